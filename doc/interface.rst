@@ -1,0 +1,544 @@
+Laoag-MSTRX interface
+=====================
+
+``mstrx`` receives the four main-link lanes of a DisplayPort 1.4 multi-stream
+link from the PHY, recovers the 64-slot MTP framing and hands up to four
+streams to the hub as 64-bit words, each paced at its own pixel rate. This
+note gives everything that can be seen at the ports and registers. The
+testbench and the reference model are written from it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``link_clk``
+     - in
+     - 1
+     -
+     - link clock from the PHY, half the symbol rate (135 MHz)
+   * - ``link_rst_n``
+     - in
+     - 1
+     - async
+     - link-domain reset, active low
+   * - ``lane0_sym`` .. ``lane3_sym``
+     - in
+     - 20
+     - link_clk
+     - two 10-bit code groups per lane and cycle
+   * - ``out_clk``
+     - in
+     - 1
+     -
+     - hub stream clock (140 MHz), asynchronous to ``link_clk``
+   * - ``out_rst_n``
+     - in
+     - 1
+     - async
+     - output-domain reset, active low
+   * - ``strN_data`` (N = 0..3)
+     - out
+     - 64
+     - out_clk
+     - stream word, first byte in bits [7:0]
+   * - ``strN_valid``
+     - out
+     - 1
+     - out_clk
+     - one word per cycle in which it is high
+   * - ``strN_sof``
+     - out
+     - 1
+     - out_clk
+     - word is the first of a frame
+   * - ``strN_eol``
+     - out
+     - 1
+     - out_clk
+     - word is the last of a line
+   * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_in_ready``
+     - in, in, out
+     - 16, 1, 1
+     - out_clk
+     - configuration requests
+   * - ``cfg_out_data``, ``cfg_out_valid``, ``cfg_out_ready``
+     - out, out, in
+     - 16, 1, 1
+     - out_clk
+     - configuration responses
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - held low in normal operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     -
+     - scan chains (``scan_out`` reads 0 in the RTL)
+
+All outputs are registered. While ``strN_valid`` is low, ``strN_data``,
+``strN_sof`` and ``strN_eol`` are 0. A transfer on a configuration port
+happens at a rising ``out_clk`` edge at which valid and ready are both high.
+
+Lane symbols
+------------
+
+In ``laneL_sym`` bits [9:0] hold the earlier code group and bits [19:10] the
+later one. Within a code group bit 0 holds ``a``, the first bit on the wire,
+so a code group reads ``{j,h,g,f,i,e,d,c,b,a}`` from bit 9 down to bit 0.
+Code groups follow the 8b/10b code of ANSI X3.230 (Fibre Channel, clause 11).
+A decoded byte holds ``A`` in bit 0 and ``H`` in bit 7.
+
+Each lane keeps its own running disparity. It starts negative after reset,
+runs from the earlier code group into the later one, and after every code
+group takes the value that the received group leaves, whether or not that
+group was in error. A code group that is in neither column of the tables is a
+code error, and is taken as the data byte 00h before descrambling. A valid
+group of the wrong column for the current running disparity is a disparity
+error, and still decodes as its code says. Both errors are counted.
+
+Control symbols
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - code
+     - byte
+     - where it is recognized
+   * - SR (scrambler reset)
+     - K28.0
+     - 1Ch
+     - MTP header
+   * - ACT (allocation change trigger)
+     - K28.3
+     - 7Ch
+     - MTP header
+   * - BS (blanking start)
+     - K28.5
+     - BCh
+     - stream slots
+   * - BE (blanking end)
+     - K27.7
+     - FBh
+     - stream slots
+   * - SS (secondary-data start)
+     - K28.2
+     - 5Ch
+     - stream slots
+   * - SE (secondary-data end)
+     - K29.7
+     - FDh
+     - stream slots
+   * - SF (stream fill)
+     - K30.7
+     - FEh
+     - stream slots
+
+Any other control symbol in a stream slot is dropped.
+
+Scrambler
+---------
+
+Data symbols are scrambled with the LFSR x^16 + x^5 + x^4 + x^3 + 1.
+Control symbols are never scrambled. Each lane has its own LFSR. SR sets it
+to FFFFh, so the symbol after SR is descrambled with FFFFh. Every other
+symbol, data or control, advances it by eight steps, and a data byte ``d`` is
+descrambled as below, bit 0 first (``s`` is the 16-bit state).
+
+.. code-block:: text
+
+   for i in 0..7:
+       d[i] = d[i] xor s[15]
+       s    = (s << 1) xor (s[15] ? 0039h : 0000h)
+
+After reset the LFSR holds FFFFh. Scrambling at the transmitter is the same
+operation.
+
+Lane alignment
+--------------
+
+Every lane absorbs up to ``2 x DESKEW_DEPTH`` symbol times of skew against the
+other lanes (32 symbol times at the default ``DESKEW_DEPTH`` of 16, which is
+a synthesis parameter from 8 to 32). Skew is taken at symbol granularity.
+
+- While the lanes are not aligned, each SR seen on a lane is held for
+  ``2 x DESKEW_DEPTH`` symbol times. When SR has been seen on all four lanes
+  within that window, the lanes are aligned so that those four SRs leave
+  together, in the earlier symbol position.
+- Once aligned, every SR that leaves any lane is checked. SR on all four
+  lanes is a hit. A position that holds a code or disparity error on a lane
+  that lacks SR is unknown and changes nothing. Anything else is a miss.
+- Two misses in a row, with no hit between them, or a loss of MTP lock clear
+  the alignment and set the event flag ``ALIGN_LOST``. Until the lanes align
+  again, the old alignment stays in use.
+
+MTP framing and the slot tables
+-------------------------------
+
+After alignment, a link cycle carries a slot pair: slot ``2p`` in the earlier
+symbol position and slot ``2p+1`` in the later, each one symbol on every lane.
+An MTP is 64 slots (32 cycles). Slot 0 is the MTP header. Within a slot, the
+byte order is lane 0, 1, 2, 3.
+
+- A valid MTP header carries the same symbol on all four lanes: SR, ACT, or
+  a data byte that descrambles to 00h. Any other header is bad.
+- Lock is gained at the first SR that leaves the aligned lanes, and that pair
+  becomes slots 0 and 1. Four bad headers in a row, or a loss of alignment,
+  clear lock and set ``LOCK_LOST``. A new SR relocks. While locked, the slot
+  count runs freely from 0 to 63. An SR elsewhere than slot 0 is dropped.
+- The payload-ID tables are two banks of 64 entries of 6 bits. One is
+  active, the other pending. Entry 0 of both is always 0. Payload ID 0 means
+  unallocated.
+- An ACT header in MTP ``k`` swaps the two banks at the boundary between MTP
+  ``k`` and ``k+1``. Every byte of MTP ``k`` is steered by the old active
+  table and every byte of MTP ``k+1`` by the new one. After the swap the
+  pending bank holds the allocation that was active before, so two ACTs with
+  no write between them return to the first allocation.
+- The configuration port writes only the pending bank. A write that reaches
+  the link domain between the ACT header and the boundary is held and
+  performed just after the swap, into the bank that is then pending. Its
+  response is sent only after it has been performed.
+
+Streams
+-------
+
+Stream ``N`` serves the payload ID in ``STREAM_ID[N]``. A slot belongs to the
+stream if the active table holds that ID for the slot and the ID is not 0.
+Two streams given the same ID both receive its slots. The bytes of a stream
+are the bytes of its slots in arrival order. A stream's bytes are read as
+below, in any state.
+
+- SF, and any control symbol that the table above does not list for stream
+  slots, is dropped.
+- BE starts a line. The data bytes that follow up to the next BS are the
+  line's pixel bytes. A BE inside a line ends that line first.
+- BS ends the line, if one is open. The next three data bytes are VB-ID,
+  Mvid[7:0] and Maud[7:0]. Only VB-ID is used: when its bit 0 (vertical
+  blanking) is 1, the next line starts a new frame.
+- SS starts the main stream attributes (MSA), which are the 24 data bytes up
+  to SE, in the order of the table below. An MSA with any other length is
+  discarded and counted in ``MSA_ERRORS``. An SS inside an MSA starts it
+  again. Bytes between SS and SE are never pixel bytes, and SS or SE inside a
+  line end the line.
+- All other data bytes outside a line are dropped.
+
+After reset no line is marked as a frame start until a VB-ID with bit 0 set
+has been received.
+
+.. list-table:: MSA bytes, most significant byte first
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0 to 2
+     - Mvid
+   * - 3, 4
+     - Htotal
+   * - 5, 6
+     - Vtotal
+   * - 7, 8
+     - Hstart
+   * - 9, 10
+     - Vstart
+   * - 11, 12
+     - HSP and HSW
+   * - 13, 14
+     - VSP and VSW
+   * - 15, 16
+     - Hwidth
+   * - 17, 18
+     - Vheight
+   * - 19 to 21
+     - Nvid
+   * - 22
+     - MISC0
+   * - 23
+     - MISC1
+
+The pixel bytes of a line are packed densely into 64-bit words, the line's
+first byte in bits [7:0] of its first word. Every line begins a new word. A
+line's last word may be short, and its unused bytes are 0. The first word of
+the first line of a frame carries SOF, and the last word of every line carries
+EOL. A one-word line carries both. A line without pixel bytes makes no word.
+
+Bits per pixel
+--------------
+
+The regenerator takes bits per pixel from MISC0. MISC0[7:5] gives the bits
+per component (000 6, 001 8, 010 10, 011 12, 100 16). MISC0[2:1] gives the
+format (00 RGB and 10 YCbCr 4:4:4 at three components, 01 YCbCr 4:2:2 at
+two). Any other code gives 0, and such an MSA issues no credits.
+
+Stream FIFOs
+------------
+
+Every stream has a FIFO of 256 words written on ``link_clk`` and read on
+``out_clk``, and a queue of 16 line and frame marks. A word's last byte is
+written into the FIFO at most 8 link cycles after the edge at which the last
+of the four lanes presents its symbol of the slot holding that byte. That
+write is at the FIFO's memory port, so the testbench measures it there. A
+word becomes readable once its marks are settled, which is when the stream's
+next pixel byte, or the BS, SS, SE or BE that ends its line, has been seen.
+
+- A line starts only if the FIFO has a free word and the mark queue two free
+  entries, as the write side sees them. Otherwise the whole line is dropped.
+- A line that finds the FIFO full part way through loses its remaining
+  bytes, and its EOL with them.
+- Every word that is dropped, for either reason or because the output
+  domain is in reset, counts once in ``OVERFLOW[N]``.
+
+Rate regeneration
+-----------------
+
+Each stream's reads are paced by a credit accumulator on ``out_clk``. When an
+MSA with non-zero Mvid, Nvid and bits per pixel has reached the output
+domain, the regenerator loads
+
+.. code-block:: text
+
+   step    = Mvid x bpp x 27
+   modulus = Nvid x 896
+   trim    = (fill - FILL_TARGET) << TRIM_SHIFT       (signed)
+
+which follow from the 270 MHz symbol rate, the 140 MHz output clock and
+64-bit words. ``fill`` is the number of readable words as the read side sees
+them, and ``trim`` is saturated to plus or minus 2^23 - 1. In every output
+cycle, once the stream has started:
+
+.. code-block:: text
+
+   sum = acc + step + trim
+   if sum >= modulus:  acc = sum - modulus, issue a credit
+   elif sum < 0:       acc = 0
+   else:               acc = sum
+
+The accumulator is 36 bits wide and updates in every output cycle. A stream
+starts when its fill first reaches ``START_LEVEL`` after a flush. A credit
+reads one word, which leaves on the stream port a fixed number of cycles
+later. A credit that finds the FIFO empty counts in ``UNDERRUNS[N]`` if the
+last word read did not carry EOL. Otherwise it is dropped, and ``trim`` is
+held at its last value while the FIFO stays empty.
+
+No credit is issued until step and modulus come from an MSA taken since the
+later of the two resets. A new MSA loads step and modulus together, at one
+edge.
+
+Configuration port
+------------------
+
+The hub's AUX controller sends packets on ``cfg_in`` and receives a response
+for every packet on ``cfg_out``. A packet starts with a header word.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [15:13]
+     - opcode: 001 write, 010 read
+   * - [12:4]
+     - first register address
+   * - [3:0]
+     - number of registers less one
+
+A write packet carries one data word for each register, which is written at
+the address and those above it. A read packet carries no data word. Any other
+opcode is illegal, and the packet is then taken to be the header alone.
+
+The response echoes the header word, then for a read gives one data word for
+each register, and then ends with a status word whose bits [2:0] are 000 for
+success, 001 for an illegal opcode, 010 for an address error and 011 for an
+access cut by a link-domain reset. Bits [15:3] are 0. When several errors
+occur the first one is reported.
+
+- Registers are accessed one at a time, in address order. The next packet's
+  header is taken only after the previous response has been sent, so
+  accesses never overlap and are performed in the order they arrive.
+- ``cfg_in_ready`` is low while ``out_rst_n`` is asserted, while a register
+  access is in flight and while a response is being sent.
+- A write to a read-only or unmapped register writes nothing and reports an
+  address error. A read of an unmapped register returns 0 and reports an
+  address error.
+- An access to a link-domain register while the link domain is in reset, or
+  one that a link reset cuts, is not performed and reports 011. A read then
+  returns 0. The remaining registers of that packet are not accessed.
+
+Registers
+---------
+
+Addresses are in 16-bit words. Counters saturate at FFFFh and are cleared by
+a write of any value. A hardware event in the cycle of a clear counts after
+it, leaving 1. Event flags are cleared by writing 1 to them, and an event in
+the cycle of a clear keeps the flag set.
+
+.. list-table:: Link domain (reached through the configuration handshake)
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 000h + s
+     - ``PENDING_TABLE[s]``
+     - RW
+     - 0
+     - [5:0] payload ID of slot s in the pending bank; s = 0 reads 0 and ignores writes
+   * - 040h + s
+     - ``ACTIVE_TABLE[s]``
+     - RO
+     - 0
+     - [5:0] payload ID of slot s in the active bank
+   * - 080h + N
+     - ``STREAM_ID[N]``
+     - RW
+     - 0
+     - [5:0] payload ID served by stream N, 0 for none
+   * - 084h
+     - ``LINK_STATUS``
+     - RO
+     - 0
+     - [0] aligned, [1] locked
+   * - 085h
+     - ``LINK_EVENTS``
+     - W1C
+     - 0
+     - [0] ``ALIGN_LOST``, [1] ``LOCK_LOST``, [2] ACT seen, [7:4] code error on lane 3..0, [11:8] disparity error on lane 3..0
+   * - 086h
+     - ``ACT_COUNT``
+     - RO
+     - 0
+     - number of table swaps, modulo 2^16
+   * - 088h + L
+     - ``CODE_ERRORS[L]``
+     - counter
+     - 0
+     - code errors on lane L
+   * - 08Ch + L
+     - ``DISPARITY_ERRORS[L]``
+     - counter
+     - 0
+     - disparity errors on lane L
+   * - 090h + N
+     - ``OVERFLOW[N]``
+     - counter
+     - 0
+     - words dropped by stream N's FIFO
+   * - 094h + N
+     - ``MSA_ERRORS[N]``
+     - counter
+     - 0
+     - MSAs of stream N discarded for their length
+   * - 098h + L
+     - ``DESKEW[L]``
+     - RO
+     - 0
+     - [5:0] lane L's delay in symbol times, valid while aligned
+   * - 0C0h + 16N + k
+     - ``MSA[N][k]``
+     - RO
+     - 0
+     - stream N's last MSA: k = 0 Mvid[23:16], 1 Mvid[15:0], 2 Htotal, 3 Vtotal, 4 Hstart, 5 Vstart, 6 HSP and HSW, 7 VSP and VSW, 8 Hwidth, 9 Vheight, 10 Nvid[23:16], 11 Nvid[15:0], 12 MISC1 in [15:8] and MISC0 in [7:0]; 13 to 15 unmapped
+
+.. list-table:: Output domain, stream N at 100h + 16N
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - contents
+   * - 0
+     - ``START_LEVEL``
+     - RW
+     - 64
+     - [8:0] fill at which reading starts
+   * - 1
+     - ``FILL_TARGET``
+     - RW
+     - 128
+     - [8:0] fill that the trim steers to
+   * - 2
+     - ``TRIM_SHIFT``
+     - RW
+     - 4
+     - [3:0] trim gain as a left shift
+   * - 3
+     - ``STREAM_STATUS``
+     - RO
+     - 0
+     - [0] rate loaded, [1] started, [2] link side in reset
+   * - 4
+     - ``UNDERRUNS``
+     - counter
+     - 0
+     - credits that found the FIFO empty inside a line
+   * - 5
+     - ``FILL``
+     - RO
+     - 0
+     - [8:0] readable words as the read side sees them
+
+Addresses from 140h up, offsets 6 to 15, and all addresses not listed are
+unmapped.
+
+Resets
+------
+
+Each domain has its own reset. Either may be asserted at any time and for any
+length, including a pulse shorter than a clock period. Assertion takes effect
+at once, and release is synchronized inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - link domain
+     - output domain
+   * - ``link_rst_n`` alone
+     - lanes, alignment, lock, both tables, stream IDs, MSAs and counters clear
+     - the FIFOs flush, outputs stay idle until the link domain is out of reset, and streams wait for ``START_LEVEL`` again; step and modulus are kept; link-domain accesses report 011
+   * - ``out_rst_n`` alone
+     - FIFO writes stop and dropped words count in ``OVERFLOW`` until the read side is back; the held MSAs are sent to the output domain again
+     - configuration, regenerators and read sides clear; ``cfg_in_ready`` is low
+
+A domain leaving reset keeps its half of every crossing flushed until its own
+reset state has come back from the other domain, so the two halves of a FIFO
+always restart together. No word leaves a stream port before fresh data has
+been written after the flush. The first access after either reset ends is
+served normally.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - pending-table write and the ACT swap
+     - the write waits for the swap and lands in the bank that is pending after it
+   * - configuration write and read of one register
+     - never overlap; performed in packet order
+   * - counter clear and a counted event in one cycle
+     - the counter reads 1
+   * - flag clear and its event in one cycle
+     - the flag stays set
+   * - write into a full FIFO
+     - the word is dropped and counted in ``OVERFLOW``
+   * - line start without two free mark entries
+     - the line is dropped and its words counted in ``OVERFLOW``
+   * - credit on an empty FIFO
+     - counted in ``UNDERRUNS`` inside a line, dropped between lines
+   * - two streams with one payload ID
+     - both receive the slots

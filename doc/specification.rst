@@ -1,0 +1,285 @@
+Laoag-MSTRX specification
+=========================
+
+Laoag-MSTRX is the DisplayPort 1.4 multi-stream main-link receiver of the
+monitor hub. It decodes, deskews and descrambles four HBR lanes, recovers the
+64-slot MTP framing, steers every slot to one of four streams and hands each
+stream to the hub as 64-bit words at the stream's own rate. It is one flat
+block, ``mstrx``, in IHP SG13G2, with eight 256x32 two-port SRAMs. What is
+seen at the ports and registers is given in the interface note, and the
+floorplan in the floorplan note.
+
+Units
+-----
+
+Every unit is one module, with the prefix ``mstrx_``. Stages are link-clock
+edges counted from the edge that samples a symbol at the lane pins. Signals
+named below are registered at the stage given, unless marked combinational.
+Every register group with an enable is clocked through ``mstrx_clock_gate``,
+whose ``scan_en`` input comes from the port of that name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+   * - L0
+     - ``mstrx_lane`` x4
+     - input register
+   * - L1
+     - ``mstrx_lane``
+     - two 8b/10b decodes with the disparity chain, errors, SR detect, deskew ring write
+   * - L2
+     - ``mstrx_lane``, ``mstrx_align``
+     - deskew read at the lane's offset, descramble, control decode
+   * - L3
+     - ``mstrx_framer``
+     - slot count, lock, ACT, payload IDs fetched at L2, per-stream slot select
+   * - L4
+     - ``mstrx_extract`` x4
+     - classify the eight bytes, MSA and VB-ID capture
+   * - L5
+     - ``mstrx_extract``
+     - compact the kept bytes
+   * - L6
+     - ``mstrx_pack`` x4
+     - append to the residue, write the word being filled
+   * - L7
+     - ``mstrx_stream_fifo`` x4
+     - SRAM write (the SRAM samples the L6 registers directly)
+
+Instances in ``mstrx``: ``u_reset`` (``mstrx_reset_ctrl``), ``u_lane0`` to
+``u_lane3``, ``u_align``, ``u_framer``, ``u_extract0`` to ``u_extract3``,
+``u_pack0`` to ``u_pack3``, ``u_stream0`` to ``u_stream3``
+(``mstrx_stream_fifo``, holding ``u_sram_lo`` and ``u_sram_hi``),
+``u_regen0`` to ``u_regen3``, ``u_cfg`` and ``u_cfg_link``.
+
+Resets and flush
+~~~~~~~~~~~~~~~~
+
+``mstrx_reset_ctrl`` holds both reset synchronizers and the exchange of reset
+states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - domain
+     - meaning
+   * - ``link_reset_n``
+     - link
+     - synchronized link reset, asynchronous assertion, active low
+   * - ``out_reset_n``
+     - out
+     - synchronized output reset, likewise
+   * - ``link_flush``
+     - link
+     - the link halves of all crossings are held empty
+   * - ``out_flush``
+     - out
+     - the output halves of all crossings are held empty
+   * - ``out_in_reset``
+     - link
+     - the output domain is in reset, as the link domain sees it
+   * - ``link_in_reset``
+     - out
+     - the link domain is in reset, as the output domain sees it
+
+A domain raises its reset state while its reset is asserted and holds it
+until the other domain has echoed it back. Its flush ends only once the echo
+of the cleared state has returned too. ``link_flush`` is therefore high while
+``link_reset_n`` is low, while ``out_in_reset`` is high, and through both
+round trips after either reset.
+
+Lane front end
+~~~~~~~~~~~~~~
+
+``mstrx_lane`` (parameter ``DESKEW_DEPTH``) and ``mstrx_align`` are
+connected between themselves as their author chooses. ``mstrx_align``
+presents the aligned lanes at L2.
+
+.. list-table:: ``mstrx_align`` outputs, registered at L2
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``lanes_data``
+     - 64
+     - byte 4p + l is lane l's byte at position p (p = 0 earlier, 1 later), descrambled
+   * - ``lanes_control``
+     - 8
+     - the byte is a control symbol
+   * - ``lanes_error``
+     - 8
+     - the position had a code or disparity error
+   * - ``lanes_aligned``
+     - 1
+     - alignment in force
+   * - ``code_error_event``, ``disparity_error_event``
+     - 8, 8
+     - one bit per lane and position, pulses counted by ``mstrx_cfg_link``
+   * - ``align_lost_event``
+     - 1
+     - pulse when alignment is cleared
+   * - ``deskew_l0`` .. ``deskew_l3``
+     - 6 each
+     - each lane's delay in symbol times
+
+Framer
+~~~~~~
+
+.. list-table:: ``mstrx_framer``
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``lanes_*``
+     - in
+     -
+     - from ``mstrx_align``
+   * - ``stream_id_0`` .. ``stream_id_3``
+     - in
+     - 6 each
+     - payload ID of each stream, from ``mstrx_cfg_link``
+   * - ``table_write``, ``table_slot``, ``table_id``
+     - in
+     - 1, 6, 6
+     - a write of the pending bank, held until ``table_done``
+   * - ``table_read_slot``, ``table_read_active``
+     - in
+     - 6, 1
+     - a read of either bank
+   * - ``table_read_id``
+     - out
+     - 6
+     - the entry read, one cycle after the address
+   * - ``table_done``
+     - out
+     - 1
+     - pulse when the held write has been performed
+   * - ``slot_data``, ``slot_control``
+     - out
+     - 64, 8
+     - the pair at L3, in the order of ``lanes_data``
+   * - ``slot_select_0`` .. ``slot_select_3``
+     - out
+     - 2 each
+     - bit p: the slot at position p belongs to that stream (one register copy per stream)
+   * - ``locked``, ``lock_lost_event``, ``act_event``
+     - out
+     - 1 each
+     - lock, and pulses for lock loss and for each swap
+
+``slot_select`` is 0 for slot 0, while unlocked, and for a stream whose ID
+is 0.
+
+Stream extraction and packing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mstrx_extract`` and ``mstrx_pack`` are connected between themselves as
+their author chooses. ``mstrx_extract`` takes ``slot_data``,
+``slot_control`` and its own ``slot_select``, and holds the stream's MSA.
+
+.. list-table:: ``mstrx_extract`` MSA outputs
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``msa_mvid``, ``msa_nvid``
+     - 24 each
+     - held MSA values
+   * - ``msa_htotal``, ``msa_vtotal``, ``msa_hstart``, ``msa_vstart``, ``msa_hsync``, ``msa_vsync``, ``msa_hwidth``, ``msa_vheight``
+     - 16 each
+     - held MSA values
+   * - ``msa_misc0``, ``msa_misc1``
+     - 8 each
+     - held MSA values
+   * - ``msa_toggle``
+     - 1
+     - flips after the held values change, and again when ``out_in_reset`` falls
+   * - ``msa_error_event``
+     - 1
+     - pulse for each discarded MSA
+
+The held values only change when ``msa_toggle`` flips, at the same edge, and
+stay stable for at least four link cycles after it.
+
+.. list-table:: ``mstrx_pack`` to ``mstrx_stream_fifo``, link domain
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``write_enable``, ``write_address``, ``write_data``
+     - pack to FIFO
+     - 1, 8, 64
+     - write the word being filled (L6 registers, sampled by the SRAM at L7)
+   * - ``close``, ``close_sof``, ``close_eol``
+     - pack to FIFO
+     - 1 each
+     - the oldest open word is settled, with its marks; at most one a cycle
+   * - ``line_space``
+     - FIFO to pack
+     - 1
+     - a line may start: at least one free word beyond those written and not yet read, and two free mark entries
+   * - ``word_space``
+     - FIFO to pack
+     - 1
+     - a further word may be started within the line
+   * - ``drop_count``
+     - pack to ``mstrx_cfg_link``
+     - 2
+     - words dropped this cycle
+
+``write_address`` counts words from 0 after ``link_flush``. Both space
+signals are 0 during ``link_flush``. Words close in address order.
+
+Stream FIFO, regenerator and outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mstrx_stream_fifo`` holds both halves of one stream's FIFO, its mark queue,
+its two SRAMs, its read side and its output registers, which drive the
+``strN_*`` ports. ``mstrx_regen`` takes the MSA crossing and paces the reads.
+The two are connected between themselves as their author chooses.
+
+.. list-table:: Output-domain register fields
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``start_level``, ``fill_target``, ``trim_shift``
+     - ``mstrx_cfg`` to stream
+     - 9, 9, 4
+     - set-up registers of the interface note
+   * - ``fill``
+     - stream to ``mstrx_cfg``
+     - 9
+     - readable words
+   * - ``rate_loaded``, ``started``, ``link_side_reset``
+     - stream to ``mstrx_cfg``
+     - 1 each
+     - ``STREAM_STATUS`` bits
+   * - ``underrun_event``
+     - stream to ``mstrx_cfg``
+     - 1
+     - pulse for each counted underrun
+
+Configuration
+~~~~~~~~~~~~~
+
+``mstrx_cfg`` (output domain) parses the port and holds the output-domain
+registers. ``mstrx_cfg_link`` (link domain) holds the link-domain registers,
+counters and event flags, and serves one request at a time. The request and
+acknowledge between them are the only signals that cross, each through
+``mstrx_sync``, with the address and data held.
+
+Every event pulse and status signal named above reaches ``mstrx_cfg_link``
+(link domain) or ``mstrx_cfg`` (output domain) directly.
