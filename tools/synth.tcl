@@ -1,0 +1,43 @@
+lassign $argv top out_dir threads sdc
+set rtl_files [lrange $argv 4 end]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count $threads
+
+# LIBRARIES
+# The SRAM view goes last, since the first Liberty sets the units
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# CELLS
+# Delay cells, tri-states, the bus holder and the gate without a test enable have no place in mapped logic
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate4sd* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+
+# REGISTERS
+# Keep every register of the RTL under its own name and polarity, so the netlist pairs with the RTL in sign-off
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_clock_gating -off
+
+# DESIGN
+read_rtl -top $top {*}$rtl_files
+read_sdc -read_dir /opt/signoff $sdc
+
+# BUILD
+synthesize -stages $out_dir/stages
+
+# REPORTS
+report_results > $out_dir/results.rpt
+report_cell_usage > $out_dir/cells.rpt
+report_estimate -path_count 20 > $out_dir/estimate.rpt
+report_checks -path_count 50 -group_path_count 50 > $out_dir/checks.rpt
+foreach clock [all_clocks] {
+    report_checks -to $clock -path_count 10 > $out_dir/checks_[get_name $clock].rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+
+write_netlist $out_dir/$top.v

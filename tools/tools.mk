@@ -1,0 +1,40 @@
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_THREADS := 4
+SYNTH_VERSION = $(shell $(SYNTH) --version)
+
+# synth_run: output folder, SDC, RTL files
+synth_run = $(SYNTH) tools/synth.tcl $(TOP) $(1) $(SYNTH_THREADS) $(2) $(3)
+
+# LAYOUT
+PNR := laypnr
+PNR_THREADS := 4
+PNR_VERSION = $(shell $(PNR) -version)
+pnr_run = $(PNR) -threads $(PNR_THREADS) -exit -no_init
+
+# SIMULATION
+SIM := poppy sim
+SIM_THREADS := 4
+SIM_VERSION = $(shell poppy --version)
+sim_run = $(SIM) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# EQUIVALENCE
+EQUIV := eqcheck
+EQUIV_THREADS := 4
+EQUIV_WALL_S := 1800
+EQUIV_VERSION = $(shell $(EQUIV) --version)
+EQUIV_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# equiv_reference: reference file, RTL files
+equiv_reference = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(1).found -o $(1) $(2)
+
+# equiv_job: job file, whose inputs are named relative to the folder it runs in
+empty :=
+comma := ,
+EQUIV_LIB_LIST = $(subst $(empty) $(empty),$(comma) ,$(strip $(EQUIV_LIBS)))
+equiv_job = sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(EQUIV_LIB_LIST)|' \
+	-e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' tools/equiv.yaml > $(1)
+
+# equiv_run: real folder holding the job, with inputs one folder below it
+equiv_run = cd $(1) && $(EQUIV) --config job.yaml
