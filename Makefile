@@ -1,0 +1,99 @@
+TOP := mstrx
+BUILD ?= build/$(TOP)
+DESIGN := design.json
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CORES := 4
+
+FUNC_SDC := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_common.sdc
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
+endif
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all synth equiv early clean FORCE
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs and settings changes, not when a file is merely touched.
+# stamp: stamp file, input files, settings
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(KIT_VIEWS),$(SYNTH_VERSION) $(SYNTH_THREADS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN) lists no RTL files"; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synth_run,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -v '^#' $(SYNTH_DIR)/results.rpt
+
+# EQUIVALENCE
+EQUIV_DIR := $(BUILD)/equiv
+
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$@,$(RTL_FILES) $(SYNTH_NETLIST) tools/equiv.yaml tools/tools.mk,$(EQUIV_VERSION) $(EQUIV_THREADS))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
+	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/report.json $(EQUIV_DIR)/equiv.log $@
+	mkdir -p $(EQUIV_DIR)/in
+	$(call equiv_reference,$(EQUIV_DIR)/in/reference.v,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call equiv_job,$(EQUIV_DIR)/job.yaml)
+	$(call equiv_run,"$$(readlink -f $(EQUIV_DIR))")
+	touch $@
+
+# EARLY SIGN-OFF
+# The flow include may point EARLY_INPUT at its placed DEF; the synthesized netlist stands in until then.
+-include flow/flow.mk
+-include tb/tb.mk
+-include model/model.mk
+
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+EARLY_DIR := $(BUILD)/early
+
+early: $(EARLY_DIR)/passed
+
+$(EARLY_DIR)/inputs.sha: $(EARLY_INPUT) FORCE
+	$(call stamp,$@,$(EARLY_INPUT) $(SDC_FILES) $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml $(DESIGN),$(SIGNOFF_CORES))
+
+$(EARLY_DIR)/passed: $(EARLY_DIR)/inputs.sha
+	rm -f $@
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT) > $(EARLY_DIR)/signoff.log 2>&1 \
+		|| { tail -40 $(EARLY_DIR)/signoff.log; exit 1; }
+	tail -1 $(EARLY_DIR)/signoff.log
+	touch $@
+
+# EVERYTHING
+# The includes add their own results to ALL_TARGETS.
+all: synth equiv early $(ALL_TARGETS)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
