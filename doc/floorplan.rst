@@ -1,0 +1,228 @@
+Laoag-MSTRX floorplan
+=====================
+
+The block is one rectangle, 1.3 times as tall as it is wide, with the eight
+stream FIFO SRAMs in a single column east of centre. Link-domain logic fills
+the west, output-domain logic fills a strip between the column and the east
+edge, and configuration sits in the band below the column. Lanes enter on
+the west edge, streams leave on the east edge, and nothing but pointers,
+MSA values and resets has to cross the column.
+
+Outline
+-------
+
+The outline is fixed by 54% utilization, counted as synthesized cell area
+plus macro area over the core. The core is inset from the die by a margin
+of 21 sites (10.08 um) on the west and east and 3 rows (11.34 um) on the
+north and south, which leaves room for the pin wires and keeps the core on
+the routing tracks. There is no power ring, because the block's supply
+pins are its TopMetal1 straps and the top joins them from above. With a die
+width *W* the core must then satisfy
+
+.. math::
+
+   (W - 2 \cdot 10.08)(1.3 W - 2 \cdot 11.34) = (A_{cells} + A_{macros}) / 0.54
+
+The floorplan stage measures the netlist's cell area, solves this for *W*,
+rounds *W* up to a whole micron and takes the height as exactly 1.3 *W*. It
+writes the die, core, areas and utilization to ``floorplan.rpt`` in its
+build folder. Before the first synthesis the outline was sized from the
+plan's estimate of 31,000 cells at about 28 um2 each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - plan estimate
+   * - cell area
+     - 875,000 um2
+   * - macro area
+     - 770,133 um2
+   * - core needed
+     - 3,046,543 um2
+   * - core
+     - 1529.76 x 1992.06 um
+   * - die
+     - 1550.0 x 2015.0 um
+
+The macro area is eight times 702.83 x 136.97 um.
+
+SRAM column
+-----------
+
+Each stream's two SRAMs form a pair. The SRAM's pins all lie on one long
+edge (its bottom edge in the LEF, on Metal2), so the upper macro of a pair
+is placed R0 and the lower one MX, and both pin rows face one channel
+between them. The channel holds the stream's write bus, write address and
+read capture flops. Its height is 13 rows (49.14 um), so both pin edges fall
+on row boundaries.
+
+- A pair is 2 x 136.97 + 49.14 = 323.08 um tall.
+- Pairs repeat every 94 rows (355.32 um), which leaves 32.24 um between
+  pairs and keeps every pair on the row grid.
+- The column is 3 x 355.32 + 323.08 = 1389.04 um tall and 702.83 um wide,
+  centred on the core's height, with stream 0 at the north.
+- Its east edge lies 300 um west of the core's east edge, on a site
+  boundary.
+
+Macros are found by their cell name and assigned to streams by instance
+name (``u_streamN`` and ``u_sram_lo`` or ``u_sram_hi``). The low half is the
+upper, R0 macro of its pair. All positions are on the 5 nm manufacturing
+grid.
+
+East strip
+----------
+
+The strip east of the column carries each stream's read side: FIFO read
+control, mark queue, rate regenerator and output registers, about 650
+flops and 55,000 um2 per stream after scan, clock tree and repair. A band
+at the height of one pair is 355.32 um tall. At the 55% density that keeps
+the band routable next to its 67 output pins, a band needs
+
+.. math::
+
+   55000 / (0.55 \cdot 355.32) = 281 \text{ um}
+
+of placeable width. With the 10 um halo beside the column this gives the
+300 um from the column to the core edge, and 290 um of rows, for a planned
+band density of 53%. The design review found that a 200 um strip ran at
+about 80%, which this width removes.
+
+Keep-outs
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - keep-out
+     - size
+     - kind
+   * - column halo, west, east, north and south
+     - 10 um
+     - hard placement blockage
+   * - gaps between pairs
+     - 32.24 um
+     - hard placement blockage
+   * - pin edge inside a channel
+     - 2 um, one row
+     - rows cut
+   * - channels
+     - 49.14 um
+     - partial blockage, 35%
+
+The gaps carry only wires, since no pin faces them. The channels keep a
+partial blockage through global placement, so that the capture flops and
+write drivers settle there but leave tracks for the buses. Every channel
+has about 117 tracks on each of Metal3 and Metal5 against some 170 nets.
+The detailed placer treats a partial blockage as a full one and would move
+the capture flops out of the channel, so the placement stage removes these
+blockages after global placement.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - order
+   * - west
+     - ``lane0_sym`` .. ``lane3_sym``, ``link_clk``, ``link_rst_n``
+     - 82
+     - Metal3
+     - lanes north to south in quarters of the edge, clock and reset at the middle
+   * - east
+     - ``strN_*``, ``out_clk``, ``out_rst_n``
+     - 270
+     - Metal3
+     - each stream's 67 pins within 80% of its band, clock and reset between bands 1 and 2
+   * - south
+     - ``cfg_*``
+     - 36
+     - Metal2
+     - below the column
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - Metal2
+     - west of the column
+
+The north edge has no pins. Pins keep 30 um from the corners. Each stream's
+band spans 284 um of edge for its 67 pins, about 4 um a pin, so pin pitch
+never limits the east edge.
+
+Layers and tracks
+-----------------
+
+Signals route on Metal1 to Metal5 and clocks on Metal2 to Metal5. The kit's
+site is 0.48 x 3.78 um and its cells' pins lie on that grid, so tracks on
+Metal1 to Metal5 use a pitch of 0.48 um in x and 0.42 um in y, from the
+die's origin. TopMetal1 carries only the supply straps, and TopMetal2 is
+never used.
+
+Power grid
+----------
+
+The grid has three levels.
+
+- Metal1 rails, 0.44 um wide, follow the cell rows.
+- TopMetal1 straps run north to south, 2.2 um wide, with one VDD and one
+  VSS strap every 75.6 um. They reach the die edge and are the block's
+  supply pins. Where they cross a rail, a via stack joins Metal1 to
+  TopMetal1.
+- Over each SRAM, Metal5 straps run east to west, 2 um wide, with one VDD
+  and one VSS strap every 40 um, 20 um apart. They join the macro's
+  Metal4 supply pins below and the TopMetal1 straps above.
+
+The macro straps must reach three pin sets on every macro, in both
+orientations. ``VSS!`` pins run the full macro height. ``VDDARRAY!`` pins
+span 83.56 um at the far side from the pin edge, and 32 of the 40 ``VDD!``
+pins span only the 47.05 um next to the pin edge. A strap of width *w* at
+pitch *p* lies wholly inside every window longer than *p* + *w*, so a
+40 um pitch with 2 um straps puts at least one VDD strap on each 47.05 um
+``VDD!`` pin and two on each ``VDDARRAY!`` pin, whatever the macro's
+position or orientation. The pdn stage was checked this way: all 896
+supply pin shapes of the eight macros have a Via4 to a strap of their net.
+``VDDARRAY!`` joins VDD, as the SRAM's bit cells share the core supply.
+
+The straps take 4 um of every 40 um of Metal5 over the column, so 90% of
+its tracks stay free for wires that cross the macros. Metal5 outside the
+column carries no supply at all. The kit needs no well taps.
+
+Scan flops
+----------
+
+Flops are swapped for scan flops after the floorplan and before the power
+grid, since the flow's own scan replacement fails on this kit once the grid
+exists. Each flop is rebuilt under its own name with the same nets, its
+``SCE`` pin joins ``scan_en``, and ``SCD`` stays open until the chains are
+stitched by location after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - scan flop
+   * - ``sg13g2_dfrbp_1``
+     - ``sg13g2_sdfrbp_1``
+   * - ``sg13g2_dfrbp_2``
+     - ``sg13g2_sdfrbp_2``
+   * - ``sg13g2_dfrbpq_1``
+     - ``sg13g2_sdfrbpq_1``
+   * - ``sg13g2_dfrbpq_2``
+     - ``sg13g2_sdfrbpq_2``
+
+Placement and checks
+--------------------
+
+Global placement is timing driven, at a target density of 0.6, and is
+followed by legalization. The stage reports the worst and total setup slack
+per clock at the slow corner with the functional constraints (5% derates),
+global-route overflow, and each stream band's cell density and overflow.
+The floorplan check holds the placed layout to this note: outline aspect,
+utilization within 1.5 points of 54%, macro column, pair orientation,
+keep-outs, channel density, pin edges and order, supply layers, band
+density at most 0.65, scan flops, and once stitched, eight chains.

@@ -1,0 +1,150 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+set stage_dir $layout_dir/place
+file mkdir $stage_dir
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $layout_dir/pdn/$design.odb
+read_sdc $func_sdc
+source $rc_script
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# GLOBAL PLACEMENT
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+if {$place_timing_driven} {
+  global_placement -timing_driven -density $place_density
+} else {
+  global_placement -density $place_density
+}
+
+# LEGALIZE
+# The legalizer treats a partial blockage as a full one and would empty the channels, so they are lifted first
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# SUPPLY
+# Buffers from timing-driven placement join the supply nets by the rules saved with the grid
+global_connect
+foreach net [list $power_net $ground_net] {
+  check_power_grid -net $net -error_file $stage_dir/$net.grid.rpt
+}
+estimate_parasitics -placement
+
+# TIMING
+set report [open $stage_dir/place.rpt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set worst [find_timing_paths -path_delay max -path_group $name -group_path_count 1]
+  set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+  set tns 0.0
+  foreach path [find_timing_paths -path_delay max -path_group $name -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set tns [expr {$tns + [get_property $path slack]}]
+  }
+  puts $report [format "clock %-10s wns_ns %8s tns_ns %10.3f" $name $wns $tns]
+}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $stage_dir/setup.rpt
+report_tns >> $stage_dir/setup.rpt
+report_wns >> $stage_dir/setup.rpt
+
+# GLOBAL ROUTE
+global_route -verbose -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+
+# STREAM BANDS
+# Each band is the east strip between the middles of the gaps around its stream's pair
+set core [$block getCoreArea]
+set strip_ux [expr {[$core xMax] / double($dbu)}]
+set pairs [dict create]
+set column_ux 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_cell} {
+    continue
+  }
+  regexp {u_stream([0-3])} [$inst getName] -> stream
+  set box [$inst getBBox]
+  set column_ux [expr {max($column_ux, [$box xMax] / double($dbu))}]
+  dict lappend pairs $stream [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+}
+set strip_lx [expr {$column_ux + $macro_halo}]
+
+set overflow_marks {}
+if {[file exists $stage_dir/congestion.rpt]} {
+  set congestion [open $stage_dir/congestion.rpt]
+  foreach line [split [read $congestion] \n] {
+    regexp {congestion:(\d+)} $line -> excess
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+      lappend overflow_marks [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $excess
+    }
+  }
+  close $congestion
+}
+
+set edges {}
+for {set stream 0} {$stream < 4} {incr stream} {
+  set ys [lsort -real [dict get $pairs $stream]]
+  lappend edges [lindex $ys end] [lindex $ys 0]
+}
+set gap [expr {[lindex $edges 1] - [lindex $edges 2]}]
+for {set stream 0} {$stream < 4} {incr stream} {
+  set pair_uy [lindex $edges [expr {2 * $stream}]]
+  set pair_ly [lindex $edges [expr {2 * $stream + 1}]]
+  if {$stream == 0} {
+    set band_uy [expr {$pair_uy + $gap / 2.0}]
+  } else {
+    set band_uy [expr {($pair_uy + [lindex $edges [expr {2 * $stream - 1}]]) / 2.0}]
+  }
+  if {$stream == 3} {
+    set band_ly [expr {$pair_ly - $gap / 2.0}]
+  } else {
+    set band_ly [expr {($pair_ly + [lindex $edges [expr {2 * $stream + 2}]]) / 2.0}]
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$x >= $strip_lx && $x < $strip_ux && $y >= $band_ly && $y < $band_uy} {
+      set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  set marks 0
+  set band_excess 0
+  foreach {x y excess} $overflow_marks {
+    if {$x >= $strip_lx && $x < $strip_ux && $y >= $band_ly && $y < $band_uy} {
+      incr marks
+      incr band_excess $excess
+    }
+  }
+  set band_area [expr {($strip_ux - $strip_lx) * ($band_uy - $band_ly)}]
+  puts $report [format "band %d x %.1f-%.1f y %.1f-%.1f cell_area_um2 %.0f density %.3f overflow_gcells %d overflow %d" \
+    $stream $strip_lx $strip_ux $band_ly $band_uy $cell_area [expr {$cell_area / $band_area}] $marks $band_excess]
+}
+set total_excess 0
+foreach {x y excess} $overflow_marks {
+  incr total_excess $excess
+}
+puts $report "overflow_gcells_total [expr {[llength $overflow_marks] / 3}] overflow_total $total_excess"
+close $report
+report_design_area
+
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def

@@ -1,0 +1,87 @@
+# PATHS
+proc env_or {name fallback} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $fallback
+}
+
+set design mstrx
+set layout_dir [env_or LAYOUT_DIR build/mstrx]
+set netlist [env_or NETLIST build/mstrx/synth/mstrx.v]
+set func_sdc [env_or FUNC_SDC constraints/mstrx_func.sdc]
+set thread_count [env_or THREADS 8]
+
+# LIBRARIES
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# FLOORPLAN
+# Cell area for sizing: empty takes the netlist's own area, a number stands in for it before the first synthesis
+set cell_area_um2 [env_or CELL_AREA_UM2 ""]
+set target_utilization 0.54
+set aspect_ratio 1.3                 ;# height over width of the die
+set die_step 1.0                     ;# die width rounded up to this, in um
+set core_margin_x 10.08              ;# 21 sites
+set core_margin_y 11.34              ;# 3 rows
+set site CoreSite
+set east_strip_width 300.0
+set channel_height 50.0
+set pair_gap 30.0
+set macro_halo 10.0                  ;# column outline and pair gaps
+set pin_edge_halo 4.0                ;# along the macro pin rows inside a channel
+set channel_max_density 35           ;# percent, partial blockage over each channel
+set column_offset_y 0.0              ;# column centre above the core centre
+
+# TRACKS
+# The kit's site is 0.48 by 3.78 um, so every layer gets 0.48 in x and 0.42 in y to land on cell pins
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set lane_pin_span 0.6                ;# share of each lane quarter of the west edge
+set stream_pin_span 0.8              ;# share of each stream band on the east edge
+set pin_corner_keepout 30.0
+
+# SCAN
+set scan_flop_map {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set scan_chain_count 8
+set scan_stitched 0                  ;# chains are judged once the stitch stage is in the flow
+
+# POWER
+set power_net VDD
+set ground_net VSS
+set top_strap_layer TopMetal1
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set rail_width 0.44
+# The macros' VDD! pins span only 47 um next to the pin row, so the strap pitch over the column stays below that
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 40.0
+set macro_strap_offset 5.0
+
+# PLACEMENT
+set place_density 0.60
+set place_timing_driven 1
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set band_density_limit 0.65
