@@ -1,0 +1,226 @@
+// Output-domain half of a stream FIFO: SRAM prefetch, marks, stream registers and fill.
+module mstrx_fifo_read (
+  input  logic         out_clk,
+  input  logic         out_reset_n,
+  input  logic         out_flush,
+  input  logic         scan_en,
+  input  logic [8:0]   write_pointer,         // synchronized, binary
+  input  logic [4:0]   mark_write_pointer,    // synchronized, binary
+  input  logic [159:0] mark_entries,
+  output logic         read_enable,
+  output logic [7:0]   read_address,
+  input  logic [63:0]  read_data,
+  output logic [8:0]   leave_gray,
+  output logic [4:0]   mark_read_gray,
+  input  logic         credit,
+  input  logic [8:0]   start_level,
+  output logic [63:0]  str_data,
+  output logic         str_valid,
+  output logic         str_sof,
+  output logic         str_eol,
+  output logic [8:0]   fill,
+  output logic         started,
+  output logic         between_lines,
+  output logic         underrun_event
+);
+
+  logic [8:0]  read_pointer;   // words whose SRAM read has been issued
+  logic [8:0]  leave_pointer;  // words that have left on the stream port
+  logic [8:0]  read_next;
+  logic [8:0]  leave_next;
+  logic [4:0]  mark_read;      // next queue entry to take into the head register
+  logic [4:0]  mark_next;
+  logic        head_load;
+  logic        head_clk;
+  logic        head_valid;
+  logic [9:0]  head_entry;     // word address, SOF, EOL
+  logic        head_hit;
+  logic        pending_sof;
+  logic        pending_eol;
+  logic [2:0]  reserve_slot;   // one-hot
+  logic [2:0]  head_slot;      // one-hot
+  logic [1:0]  reserved;
+  logic [2:0]  slot_full;
+  logic [2:0]  capture;
+  logic [63:0] slot_data [3];
+  logic [2:0]  slot_sof;
+  logic [2:0]  slot_eol;
+  logic [63:0] head_data;
+  logic        head_ready;
+  logic        pop;
+
+  // READ ISSUE
+  // Three slots cover the two cycles from read to capture and the cycle in which a slot is freed,
+  // so a word can leave in every cycle without the issue depending on this cycle's credit.
+  assign read_enable = !out_flush && read_pointer != write_pointer && reserved != 2'd3;
+  assign read_address = read_pointer[7:0];
+  assign read_next = read_pointer + 9'(read_enable);
+
+  always_ff @(posedge out_clk or negedge out_reset_n) begin
+    if (!out_reset_n) begin
+      read_pointer <= '0;
+    end else if (out_flush) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_next;
+    end
+  end
+
+  // MARKS
+  // The oldest mark waits in a head register and goes with the word whose address it carries.
+  // It is taken from the queue as soon as the synchronized pointer shows it, a cycle before its word.
+  assign head_hit = head_valid && head_entry[9:2] == read_pointer[7:0];
+  assign head_load = mark_read != mark_write_pointer && (!head_valid || (read_enable && head_hit));
+  assign mark_next = mark_read + 5'(head_load);
+
+  always_ff @(posedge out_clk or negedge out_reset_n) begin
+    if (!out_reset_n) begin
+      mark_read <= '0;
+      mark_read_gray <= '0;
+      head_valid <= 1'b0;
+    end else if (out_flush) begin
+      mark_read <= '0;
+      mark_read_gray <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      mark_read <= mark_next;
+      mark_read_gray <= mark_next ^ (mark_next >> 1);
+      head_valid <= head_load || (head_valid && !(read_enable && head_hit));
+    end
+  end
+
+  mstrx_clock_gate u_head_gate (
+    .clk       (out_clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_entry <= mark_entries[10*mark_read[3:0] +: 10];
+  end
+
+  // Marks wait a cycle so that they enter a slot together with its data
+  always_ff @(posedge out_clk or negedge out_reset_n) begin
+    if (!out_reset_n) begin
+      pending_sof <= 1'b0;
+      pending_eol <= 1'b0;
+    end else begin
+      pending_sof <= head_hit && head_entry[1];
+      pending_eol <= head_hit && head_entry[0];
+    end
+  end
+
+  // PREFETCH SLOTS
+  assign head_ready = |(slot_full & head_slot);
+  assign pop = credit && head_ready;
+
+  always_ff @(posedge out_clk or negedge out_reset_n) begin
+    if (!out_reset_n) begin
+      reserve_slot <= 3'b001;
+      head_slot <= 3'b001;
+      reserved <= '0;
+      slot_full <= '0;
+      capture <= '0;
+    end else if (out_flush) begin
+      reserve_slot <= 3'b001;
+      head_slot <= 3'b001;
+      reserved <= '0;
+      slot_full <= '0;
+      capture <= '0;
+    end else begin
+      if (read_enable) begin
+        reserve_slot <= {reserve_slot[1:0], reserve_slot[2]};
+      end
+      if (pop) begin
+        head_slot <= {head_slot[1:0], head_slot[2]};
+      end
+      reserved <= reserved + 2'(read_enable) - 2'(pop);
+      slot_full <= (slot_full | capture) & ~(head_slot & {3{pop}});
+      capture <= reserve_slot & {3{read_enable}};
+    end
+  end
+
+  // The capture flops take the SRAM outputs with no logic in front, through one clock gate per slot
+  for (genvar s = 0; s < 3; s++) begin : g_slot
+    logic        slot_clk;
+    logic [63:0] data;
+    logic        sof;
+    logic        eol;
+
+    mstrx_clock_gate u_gate (
+      .clk       (out_clk),
+      .enable    (capture[s]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data <= read_data;
+      sof <= pending_sof;
+      eol <= pending_eol;
+    end
+
+    assign slot_data[s] = data;
+    assign slot_sof[s] = sof;
+    assign slot_eol[s] = eol;
+  end
+
+  assign head_data = ({64{head_slot[0]}} & slot_data[0]) | ({64{head_slot[1]}} & slot_data[1]) | ({64{head_slot[2]}} & slot_data[2]);
+
+  // STREAM REGISTERS
+  always_ff @(posedge out_clk or negedge out_reset_n) begin
+    if (!out_reset_n) begin
+      str_valid <= 1'b0;
+      str_data <= '0;
+      str_sof <= 1'b0;
+      str_eol <= 1'b0;
+    end else begin
+      str_valid <= pop;
+      str_data <= pop ? head_data : 64'd0;
+      str_sof <= pop && |(slot_sof & head_slot);
+      str_eol <= pop && |(slot_eol & head_slot);
+    end
+  end
+
+  // LINE STATE AND UNDERRUN
+  always_ff @(posedge out_clk or negedge out_reset_n) begin
+    if (!out_reset_n) begin
+      between_lines <= 1'b1;
+      underrun_event <= 1'b0;
+    end else if (out_flush) begin
+      between_lines <= 1'b1;
+      underrun_event <= 1'b0;
+    end else begin
+      if (pop) begin
+        between_lines <= |(slot_eol & head_slot);
+      end
+      underrun_event <= credit && !head_ready && !between_lines;
+    end
+  end
+
+  // FILL AND START
+  // A word's SRAM address is handed back to the link side only once the word has left, so the
+  // prefetch slots stay inside the 256 words and the fill never exceeds 256.
+  assign leave_next = leave_pointer + 9'(pop);
+
+  always_ff @(posedge out_clk or negedge out_reset_n) begin
+    if (!out_reset_n) begin
+      leave_pointer <= '0;
+      leave_gray <= '0;
+      fill <= '0;
+      started <= 1'b0;
+    end else if (out_flush) begin
+      leave_pointer <= '0;
+      leave_gray <= '0;
+      fill <= '0;
+      started <= 1'b0;
+    end else begin
+      leave_pointer <= leave_next;
+      leave_gray <= leave_next ^ (leave_next >> 1);
+      fill <= write_pointer - leave_next;
+      started <= started || fill >= start_level;
+    end
+  end
+
+endmodule
