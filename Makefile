@@ -22,7 +22,7 @@ endif
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth equiv early clean FORCE
+.PHONY: all synth equiv equiv-place early ci clean FORCE
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs and settings changes, not when a file is merely touched.
@@ -50,23 +50,29 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	grep -v '^#' $(SYNTH_DIR)/results.rpt
 
 # EQUIVALENCE
-EQUIV_DIR := $(BUILD)/equiv
+# equiv proves the synthesized netlist, equiv-place the placed one with its scan flops, both against the RTL
+# equiv_rules: folder, netlist
+define equiv_rules
+$(1)/inputs.sha: $(2) FORCE
+	$$(call stamp,$$@,$$(RTL_FILES) $(2) tools/equiv.yaml tools/tools.mk,$$(EQUIV_VERSION) $$(EQUIV_THREADS))
 
-equiv: $(EQUIV_DIR)/passed
+$(1)/passed: $(1)/inputs.sha
+	rm -rf $(1)/in $(1)/report.json $(1)/equiv.log $$@
+	mkdir -p $(1)/in
+	$$(call equiv_reference,$(1)/in/reference.v,$$(RTL_FILES)) > $(1)/reference.log 2>&1 \
+		|| { tail -20 $(1)/reference.log; exit 1; }
+	cp $(2) $(1)/in/netlist.v
+	cp -r $$(SYNTH_DIR)/stages $(1)/in/stages
+	$$(call equiv_job,$(1)/job.yaml)
+	$$(call equiv_run,"$$$$(readlink -f $(1))")
+	touch $$@
+endef
 
-$(EQUIV_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(RTL_FILES) $(SYNTH_NETLIST) tools/equiv.yaml tools/tools.mk,$(EQUIV_VERSION) $(EQUIV_THREADS))
+equiv: $(BUILD)/equiv/passed
+equiv-place: $(BUILD)/equiv_place/passed
 
-$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
-	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/report.json $(EQUIV_DIR)/equiv.log $@
-	mkdir -p $(EQUIV_DIR)/in
-	$(call equiv_reference,$(EQUIV_DIR)/in/reference.v,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1 \
-		|| { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	$(call equiv_job,$(EQUIV_DIR)/job.yaml)
-	$(call equiv_run,"$$(readlink -f $(EQUIV_DIR))")
-	touch $@
+$(eval $(call equiv_rules,$(BUILD)/equiv,$(SYNTH_NETLIST)))
+$(eval $(call equiv_rules,$(BUILD)/equiv_place,$(BUILD)/place/$(TOP).v))
 
 # EARLY SIGN-OFF
 # The flow include may point EARLY_INPUT at its placed DEF; the synthesized netlist stands in until then.
@@ -88,6 +94,14 @@ $(EARLY_DIR)/passed: $(EARLY_DIR)/inputs.sha
 		|| { tail -40 $(EARLY_DIR)/signoff.log; exit 1; }
 	tail -1 $(EARLY_DIR)/signoff.log
 	touch $@
+
+# CONTINUOUS INTEGRATION
+# The bench, its mutants and the flow through global placement, proved equal to the RTL and held to the floorplan
+CI_DIR := $(BUILD)/ci
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(MAKE) place check_floorplan equiv-place early
 
 # EVERYTHING
 # The includes add their own results to ALL_TARGETS.
