@@ -38,3 +38,10 @@ equiv_job = sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(EQUIV_LIB_LIST)|' \
 
 # equiv_run: real folder holding the job, with inputs one folder below it
 equiv_run = cd $(1) && $(EQUIV) --config job.yaml
+
+# PRESENCE
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck signoff openroad verilator; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
