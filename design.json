@@ -68,7 +68,8 @@
       "+test=workload",
       "+test=act",
       "+test=deskew",
-      "+test=latency",
+      "+test=latency +phase=0",
+      "+test=latency +phase=1",
       "+test=short_lines",
       "+test=frames",
       "+test=underrun",

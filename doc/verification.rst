@@ -1,0 +1,151 @@
+Laoag-MSTRX verification
+========================
+
+The testbench drives ``mstrx`` only at its ports and judges it against a
+transaction-level reference model. Both were written from the interface note
+and the latency definition of the specification, without the RTL. One bench
+top, ``mstrx_tb``, holds every run. A run is chosen by plusargs, and the bench
+prints ``BENCH PASS`` as its last line only when no check failed.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/mstrx_code_pkg.sv``
+     - 8b/10b encoder with running disparity, invalid code groups, the LFSR scrambler
+   * - ``tb/mstrx_tx_pkg.sv``
+     - stream sources (lines, BS with VB-ID, Mvid and Maud, BE, SS with the MSA and SE, SF fill, gaps, stuffing, dropped control symbols) and the lane transmitter (MTPs, SR every N MTPs, ACT, bad headers, lane skew in symbol times, code and disparity errors)
+   * - ``tb/mstrx_model.sv``
+     - reference model: descrambling per lane, MTP lock and headers, both table banks and the swap, stream extraction, word packing with SOF and EOL, MSA capture, counters
+   * - ``tb/mstrx_check_pkg.sv``
+     - memory-port checker (latency, throughput) and stream-port scoreboard
+   * - ``tb/mstrx_probe_pkg.sv``, ``tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv``
+     - a model of the SRAM macro that reports every port A write to the bench
+   * - ``tb/mstrx_tb.sv``
+     - clocks, lane driver, configuration driver, output monitor, the runs
+   * - ``tb/models/sg13g2_slgcp_1.sv``
+     - clock-gate cell model for the project's own simulations only
+
+The transmitter builds each MTP as logical symbols, scrambles and encodes
+every lane with its own LFSR and disparity, and then delays each lane by its
+skew. A slot is handed to the model at the edge at which the last of the four
+lanes presents its symbol. The model sees the code groups as the receiver's
+decoder would (a code error as data 00h with its flag) and descrambles them
+itself, so the effect of an error on an SR, on the header and on the bytes
+after it, is predicted rather than assumed.
+
+Every expected word goes to two checkers. The memory-port checker follows the
+writes of the SRAM model and finds, for each word, the first write that holds
+all its bytes. The scoreboard compares every word that leaves a stream port
+with the next expected word, in data, SOF and EOL. While ``strN_valid`` is low
+the other stream outputs must be 0. Register reads are compared with the
+model or with values the run knows.
+
+After a reset the scoreboard drops the words still queued and accepts, once,
+a word further on in the expected order. A word written before the reset then
+matches nothing and fails the run, which is how "no word before fresh data"
+is checked. After an overflow the same look-ahead is allowed for the stream
+concerned.
+
+Latency and throughput
+----------------------
+
+Edges are counted on ``link_clk``. The lanes change on the falling edge, so a
+pair driven there is sampled at the next rising edge. A word's latency is the
+number of edges from the one that samples the slot holding its last byte on
+the latest lane to the one at which the SRAM model sees that byte written. The
+checker fails any word that is not in memory 8 edges after its last byte, and
+each run that measures latency prints ``FIGURE latency_cycles`` with the
+largest value seen.
+
+The workload fills all 63 payload slots: four streams on 16, 16, 16 and 15
+slots, with 5,760-byte lines and no fill. ``FIGURE payload_bytes_per_kcycle``
+is the number of pixel bytes in words written within a window of 128 whole
+MTPs (4,096 link cycles), times 1000 over the window. Words are counted when
+their last byte is written, so the figure can be off by up to seven bytes per
+stream at each end of the window, about 7 in the figure.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it checks
+   * - ``+test=workload``
+     - four streams on all 63 slots with lane skew; throughput and latency figures, every word, counters at 0, MSA registers, stream status; gives the activity for power
+   * - ``+test=act``
+     - an ACT moving slots 1 to 3 from stream 0 to stream 1, checked byte by byte across the boundary; two ACTs with no write between them, with table read-back after each; a table write issued after the ACT header, which must be answered after the boundary and land in the bank pending after the swap; a table read in the same window, answered before the boundary from the bank pending before the swap; two streams on one payload ID; ``ACT_COUNT`` and the ACT flag
+   * - ``+test=deskew``
+     - lane 0 leading lane 3 by 29, 30, 31 and 32 symbol times, with the latest SR in each symbol position; ``DESKEW``, error counters at 0, lock, traffic and latency after each
+   * - ``+test=latency +phase=0``, ``+test=latency +phase=1``
+     - latency with the latest lane's SR in the earlier and in the later symbol position, four streams on 1, 2, 7 and 20 slots
+   * - ``+test=short_lines``
+     - a stream on slots 1 to 7 with 1,372-pixel lines at 24 bpp, each ending with a 4-byte word in slot 7, and a stream on one slot; latency at most 8 and every EOL on the right word
+   * - ``+test=frames``
+     - short frames with blanking that empties the FIFO, the output clock moved by 7/16 of its period at every frame of a stream that reads whenever it can; SOF and EOL on every word; a second stream paced at half its slot rate, with no underrun and each EOL word leaving within one line time of its write
+   * - ``+test=underrun``
+     - frames with blanking and no underrun, then a 900-symbol gap inside a line that must be counted; a stream with no bits per pixel whose FIFO overflows, with ``OVERFLOW`` equal to the words beyond 256, then drains in order once a valid MSA arrives
+   * - ``+test=link_reset``
+     - a long link reset (stream status and 011 answers), then 3 ns and one-cycle pulses at eight phases against ``out_clk`` with a table write in flight, whose status must match its read-back, and pulses followed by an access in the first output cycle after the reset ends; traffic is restored after each
+   * - ``+test=out_reset``
+     - 3 ns and one-cycle ``out_rst_n`` pulses at eight phases against ``link_clk`` in mid-frame with a table write in flight, whose register must read back the same twice; an access in the first cycle after each; no word before fresh data; no burst when the stream starts again; the valid count per 1000 output cycles against step/modulus within the trim range
+   * - ``+test=rate``
+     - valid words per 1000 output cycles against step/modulus across three frames whose Mvid and bits per pixel change (24 bpp full and half density, 20 bpp from 4:2:2 at 10 bits); MSA registers; MSAs of 20 and 25 bytes counted and ignored
+   * - ``+test=errors``
+     - a code error and then a disparity error on lane 2's SR with alignment kept and no word lost; code and disparity errors on every lane; counters and W1C flags; lane 2 moved by one symbol, with ``ALIGN_LOST`` and ``LOCK_LOST`` raised and the lanes realigned; four bad headers losing lock; illegal opcodes, unmapped and read-only addresses, packets that continue past an address error, field widths, reset values
+
+``+test=codes`` is not a sign-off run either. It sends every data byte and
+control code on free slots of lane 1, in runs that visit both columns, and
+prints any code or disparity error that the counters show.
+
+``+test=xcheck`` is not a sign-off run. ``make xcheck`` runs it in the
+four-state simulator, where the output monitor fails if any of ``strN_valid``,
+``strN_sof``, ``strN_eol``, ``cfg_in_ready`` or ``cfg_out_valid`` is unknown
+from one output cycle after reset is asserted.
+
+``make bench`` builds the bench with the two-state simulator and runs every
+entry of the design description, and ``make bench-one TEST=...`` runs one.
+The X check was seen to fail with ``cfg_out_valid`` left undriven in a copy
+of the top. The memory-port and stream-port checks were seen to fail on
+earlier RTL (words not written, lane 2 bytes descrambled wrongly).
+
+Reset and start-up
+------------------
+
+Both resets rise before they first fall. A two-state simulator starts every
+flop at 0, so the output of a reset synchronizer never falls unless it has
+risen first, and registers behind it would keep 0 instead of their reset
+values. The lanes carry D21.5 while the link domain leaves reset. It is the
+same in both columns, so the receiver's running disparity and the
+transmitter's agree whatever cycle the reset ends in.
+
+After a link reset the stream-port checker accepts the words already queued
+for eight more output cycles, while the reset crosses, and then only words
+sent after the reset. After either reset the memory-port checker waits for
+the first word written after the reset before it holds words to the latency
+bound again, because the interface leaves open how long writes stay stopped.
+
+Not covered
+-----------
+
+- A counter clear and a counted event in the same cycle, and a flag clear
+  with its event in the same cycle, cannot be placed from the ports with
+  certainty, so the outcomes "reads 1" and "stays set" are not checked.
+- Counter saturation at FFFFh is not reached.
+- The mark queue limit of 16 entries is not reached on its own. The overflow
+  run fills the FIFO with 50-word lines, which stop it first.
+- ``DESKEW_DEPTH`` other than 16 is not simulated, since the bench may not
+  override parameters.
+- The scan chains and ``test_mode`` are held low.
+- An ACT whose boundary falls after a loss of lock, the absence of credits
+  after a link reset until a new MSA arrives, and the cycle at which a credit's
+  word leaves are not checked.
+- The checks hold the latency to the bound of 8 only. The RTL measures 6 or
+  7 edges, one below the pipeline that the specification's stage table
+  describes.
