@@ -162,7 +162,9 @@ descrambled as below, bit 0 first (``s`` is the 16-bit state).
        s    = (s << 1) xor (s[15] ? 0039h : 0000h)
 
 After reset the LFSR holds FFFFh. Scrambling at the transmitter is the same
-operation.
+operation. While the lanes are aligned, a position at which some lane shows
+SR and every other lane shows SR or an error sets the LFSR of every lane, so
+a lane whose SR was corrupted still descrambles the data that follows.
 
 Lane alignment
 --------------
@@ -181,6 +183,12 @@ a synthesis parameter from 8 to 32). Skew is taken at symbol granularity.
 - Two misses in a row, with no hit between them, or a loss of MTP lock clear
   the alignment and set the event flag ``ALIGN_LOST``. Until the lanes align
   again, the old alignment stays in use.
+- When the lanes align, each lane's running disparity restarts from the
+  column of its SR, so the alignment itself counts no disparity error.
+  Symbols that the new alignment repeats or skips are decoded and counted
+  like any other.
+- ``LINK_STATUS`` shows the lanes aligned from the cycle in which the aligning
+  SRs leave.
 
 MTP framing and the slot tables
 -------------------------------
@@ -204,6 +212,9 @@ byte order is lane 0, 1, 2, 3.
   table and every byte of MTP ``k+1`` by the new one. After the swap the
   pending bank holds the allocation that was active before, so two ACTs with
   no write between them return to the first allocation.
+- ACT is recognized only while locked, in slot 0, with K28.3 on all four
+  lanes. If lock is lost between an ACT and its boundary, the swap is made at
+  once.
 - The configuration port writes only the pending bank. A write that reaches
   the link domain between the ACT header and the boundary is held and
   performed just after the swap, into the bank that is then pending. Its
@@ -290,8 +301,10 @@ write is at the FIFO's memory port, so the testbench measures it there. A
 word becomes readable once its marks are settled, which is when the stream's
 next pixel byte, or the BS, SS, SE or BE that ends its line, has been seen.
 
-- A line starts only if the FIFO has a free word and the mark queue two free
-  entries, as the write side sees them. Otherwise the whole line is dropped.
+- A line starts only if the FIFO has two free words and the mark queue four
+  free entries, as the write side sees them. Otherwise the whole line is
+  dropped. The write side sees reads a few link cycles late, so a FIFO can
+  refuse a line with up to four words still free.
 - A line that finds the FIFO full part way through loses its remaining
   bytes, and its EOL with them.
 - Every word that is dropped, for either reason or because the output
@@ -324,8 +337,8 @@ cycle, once the stream has started:
 
 The accumulator is 36 bits wide and updates in every output cycle. A stream
 starts when its fill first reaches ``START_LEVEL`` after a flush. A credit
-reads one word, which leaves on the stream port a fixed number of cycles
-later. A credit that finds the FIFO empty counts in ``UNDERRUNS[N]`` if the
+reads one word, which leaves on the stream port at the next
+``out_clk`` edge. A credit that finds the FIFO empty counts in ``UNDERRUNS[N]`` if the
 last word read did not carry EOL. Otherwise it is dropped, and ``trim`` is
 held at its last value while the FIFO stays empty.
 
@@ -370,7 +383,9 @@ occur the first one is reported.
   address error. A read of an unmapped register returns 0 and reports an
   address error.
 - An access to a link-domain register while the link domain is in reset, or
-  one that a link reset cuts, is not performed and reports 011. A read then
+  one that a link reset cuts, is not performed and reports 011.
+- An access cut by ``out_rst_n`` gets no response and may or may not have
+  been performed, so the hub reads the register back after an output reset. A read then
   returns 0. The remaining registers of that packet are not accessed.
 
 Registers
@@ -507,16 +522,21 @@ at once, and release is synchronized inside.
      - output domain
    * - ``link_rst_n`` alone
      - lanes, alignment, lock, both tables, stream IDs, MSAs and counters clear
-     - the FIFOs flush, outputs stay idle until the link domain is out of reset, and streams wait for ``START_LEVEL`` again; step and modulus are kept; link-domain accesses report 011
+     - the FIFOs flush, outputs stay idle until the link domain is out of reset, and streams wait for ``START_LEVEL`` again; no credit is issued until a new MSA arrives; link-domain accesses report 011
    * - ``out_rst_n`` alone
      - FIFO writes stop and dropped words count in ``OVERFLOW`` until the read side is back; the held MSAs are sent to the output domain again
      - configuration, regenerators and read sides clear; ``cfg_in_ready`` is low
 
+The exchange of reset states below relies on the link clock never giving two
+edges between two edges of the output clock, which holds at 135 and 140 MHz.
 A domain leaving reset keeps its half of every crossing flushed until its own
 reset state has come back from the other domain, so the two halves of a FIFO
 always restart together. No word leaves a stream port before fresh data has
 been written after the flush. The first access after either reset ends is
-served normally.
+served normally. Link-domain accesses report 011 until the output domain has
+seen the link reset end, which is a few cycles of each clock after
+``link_rst_n`` rises. Output-domain registers stay accessible during a link
+reset.
 
 Where requests meet
 -------------------
@@ -530,13 +550,15 @@ Where requests meet
      - the write waits for the swap and lands in the bank that is pending after it
    * - configuration write and read of one register
      - never overlap; performed in packet order
+   * - pending-table read and the ACT swap
+     - the read is served at once and returns the bank pending before the swap
    * - counter clear and a counted event in one cycle
      - the counter reads 1
    * - flag clear and its event in one cycle
      - the flag stays set
    * - write into a full FIFO
      - the word is dropped and counted in ``OVERFLOW``
-   * - line start without two free mark entries
+   * - line start without four free mark entries
      - the line is dropped and its words counted in ``OVERFLOW``
    * - credit on an empty FIFO
      - counted in ``UNDERRUNS`` inside a line, dropped between lines

@@ -9,11 +9,51 @@ block, ``mstrx``, in IHP SG13G2, with eight 256x32 two-port SRAMs. What is
 seen at the ports and registers is given in the interface note, and the
 floorplan in the floorplan note.
 
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``link_clk``
+     - PHY, half the symbol rate
+     - 7.407 ns (135 MHz)
+     - 220 ps
+     - 50 ps
+   * - ``out_clk``
+     - hub stream clock
+     - 7.142 ns (140 MHz)
+     - 210 ps
+     - 50 ps
+
+The two clocks are asynchronous in mode ``func``. In mode ``shift`` the
+tester drives both clock pins from one 25 MHz clock, so the two are timed as
+one phase at 40 ns. ``scan_en`` and ``test_mode`` are held at 0 in ``func``
+and at 1 in ``shift``. Timing is signed off at the slow corner (1.08 V,
+125 C) for setup and at the fast corner (1.32 V, -40 C) for hold, with 5%
+on-chip variation.
+
+Every port delay counts from the mean clock arrival at the block's
+registers. Lanes arrive 2.6 ns after ``link_clk``, configuration inputs
+3.2 ns after ``out_clk``, and configuration and stream outputs must be valid
+3.2 ns and 3.6 ns before the next ``out_clk`` edge. Ports are driven by
+``sg13g2_buf_4`` and loaded with 20 fF. In mode ``shift`` every port has
+25% of the period.
+
+Each clock has its own reset. Assertion is asynchronous and release is
+synchronized inside, except in test mode, where the tester owns the reset.
+
 Units
 -----
 
-Every unit is one module, with the prefix ``mstrx_``. Stages are link-clock
-edges counted from the edge that samples a symbol at the lane pins. Signals
+Every unit is one module, with the prefix ``mstrx_``. Stages are numbered
+link-clock edges. The lane pins are sampled at L1, straight into the deskew
+ring, so the block has no separate input register (see Latency). Signals
 named below are registered at the stage given, unless marked combinational.
 Every register group with an enable is clocked through ``mstrx_clock_gate``,
 whose ``scan_en`` input comes from the port of that name.
@@ -24,15 +64,12 @@ whose ``scan_en`` input comes from the port of that name.
    * - stage
      - unit
      - work
-   * - L0
-     - ``mstrx_lane`` x4
-     - input register
    * - L1
-     - ``mstrx_lane``
-     - two 8b/10b decodes with the disparity chain, errors, SR detect, deskew ring write
+     - ``mstrx_lane`` x4
+     - deskew ring write from the pins, SR detect on the raw code groups
    * - L2
      - ``mstrx_lane``, ``mstrx_align``
-     - deskew read at the lane's offset, descramble, control decode
+     - deskew read at the lane's offset, two 8b/10b decodes with the disparity chain, errors, descramble, control decode
    * - L3
      - ``mstrx_framer``
      - slot count, lock, ACT, payload IDs fetched at L2, per-stream slot select
@@ -49,11 +86,11 @@ whose ``scan_en`` input comes from the port of that name.
      - ``mstrx_stream_fifo`` x4
      - SRAM write (the SRAM samples the L6 registers directly)
 
-Instances in ``mstrx``: ``u_reset`` (``mstrx_reset_ctrl``), ``u_lane0`` to
-``u_lane3``, ``u_align``, ``u_framer``, ``u_extract0`` to ``u_extract3``,
-``u_pack0`` to ``u_pack3``, ``u_stream0`` to ``u_stream3``
-(``mstrx_stream_fifo``, holding ``u_sram_lo`` and ``u_sram_hi``),
-``u_regen0`` to ``u_regen3``, ``u_cfg`` and ``u_cfg_link``.
+Instances in ``mstrx``: ``u_reset`` (``mstrx_reset_ctrl``),
+``g_lane[0..3].u_lane``, ``u_align``, ``u_framer``, ``u_stream0`` to
+``u_stream3`` (``mstrx_stream``, each holding ``u_extract``, ``u_pack``,
+``u_fifo`` with its ``u_sram_lo`` and ``u_sram_hi``, and ``u_regen``),
+``u_cfg`` and ``u_cfg_link``.
 
 Resets and flush
 ~~~~~~~~~~~~~~~~
@@ -97,7 +134,7 @@ Lane front end
 
 ``mstrx_lane`` (parameter ``DESKEW_DEPTH``) and ``mstrx_align`` are
 connected between themselves as their author chooses. ``mstrx_align``
-presents the aligned lanes at L2.
+presents the aligned lanes at L2, decoded and descrambled.
 
 .. list-table:: ``mstrx_align`` outputs, registered at L2
    :header-rows: 1
@@ -283,3 +320,75 @@ acknowledge between them are the only signals that cross, each through
 
 Every event pulse and status signal named above reaches ``mstrx_cfg_link``
 (link domain) or ``mstrx_cfg`` (output domain) directly.
+
+Latency
+-------
+
+The specification bounds the time from the edge that samples a word's last
+byte on the latest lane to the edge that writes the word into the SRAM at 8
+link cycles. Three effects add up.
+
+- A byte sampled at L1 is written at L7, six cycles later, when the latest
+  lane's SR arrives in the earlier symbol position.
+- When it arrives in the later position, that lane's pair waits one cycle for
+  its second symbol, so the earlier symbol of the pair is written seven
+  cycles after it was sampled.
+- The FIFO takes one word a cycle. When two words complete in one cycle (a
+  word fills and the line's short last word ends, or a line ends and a short
+  one follows), the second is written a cycle later.
+
+The worst case is therefore 8, with no spare cycle. The lane pins are
+sampled by the deskew ring itself to make room for the third effect, and no
+stage may be added between L1 and L7. Lane skew is absorbed in L1 and L2
+only.
+
+Deskew
+------
+
+``DESKEW_DEPTH`` is the skew that a lane absorbs, in entries of two symbols,
+so the default of 16 absorbs 32 symbol times. The ring holds
+``DESKEW_DEPTH`` + 2 entries, because the newest entry is read one cycle
+after it is written and a pair taken at the later symbol position spans two
+entries. It stores raw code groups. The running disparity is followed on the
+deskewed stream of each lane, which is the lane's own symbol order.
+
+Memories
+--------
+
+The eight memories are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x
+136.97 um), each behind ``mstrx_sram_2p``. Port A writes on ``link_clk`` and
+port B reads on ``out_clk``. The wrapper ties the BIST inputs off, enables
+every byte and ties ``A_DLY`` and ``B_DLY`` to 1. The macro has no collision
+handling, so the read side never reads the word being written. The Gray
+pointers, which lag by two synchronizer stages, guarantee it.
+
+At the slow corner the macro's clock-to-DOUT is 5.26 to 5.40 ns, which
+leaves about 1.2 ns of the output period after uncertainty and on-chip
+variation. The read capture flops therefore sit beside the DOUT pins, and
+the memory clock pins are tapped early in both clock trees. Write data needs
+up to 1.03 ns of hold at the slow corner against a negative setup, which the
+same early tap pays for.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - FIFO data and mark pointers
+     - Gray code through two-stage synchronizers
+   * - mark-queue entries
+     - held data, qualified by the synchronized mark pointer
+   * - MSA values
+     - held data, qualified by a synchronized toggle
+   * - configuration request and acknowledge
+     - two-stage synchronizers, with address and data held
+   * - reset states
+     - two-stage synchronizers
+   * - raw resets
+     - reset synchronizers
+
+A word's mark is pushed at least two link cycles before the data pointer
+that publishes it, so the read side never sees a word before its mark.

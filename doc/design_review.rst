@@ -1,0 +1,85 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements, the plan and the locked limits. Each finding below has its
+failing case, its severity, the fix now in the specification, and the test
+or run that covers it. A finding stays open until that test passes. R13 was
+found after the review, when the packer was checked against the latency
+bound, and changes the plan's stage table; it has not had a review of its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An ACT that moves slot 1 from stream 0 to stream 1 sent slot 1's bytes (up to twelve, for slots 1 to 3) to stream 0, because the new table was loaded when slot 0 was at L3 while payload IDs are fetched at L2.
+     - high
+     - The select flips at the edge that captures the fetch for slots 62 and 63, so the fetch for slots 0 and 1 reads the new table.
+     - bench run ``+test=act`` (slots 1 to 3 moved, byte by byte); pipeline model
+   * - R2
+     - Two ACTs with no write between them left the second allocation in force, because ACT copied pending into active instead of swapping.
+     - high
+     - Two banks and a select flop. A write waits from ACT detection to the flip.
+     - bench run ``+test=act`` (two ACTs, read-back after each, a write after the ACT header); both models
+   * - R3
+     - At 32 symbol times of skew the leading lane's SR was overwritten and the link never aligned, because 16 entries held only 29 or 30 symbol times.
+     - high
+     - The ring holds ``DESKEW_DEPTH`` + 2 entries, and ``DESKEW_DEPTH`` counts the skew absorbed.
+     - bench run ``+test=deskew`` (29 to 32 symbol times, SR in each position)
+   * - R4
+     - With the latest lane's SR in the later position, a word's last byte is written at edge 8, not 7.
+     - medium
+     - The bound is stated as 8 with no spare cycle, and no stage may be added.
+     - bench runs ``+test=latency +phase=0`` and ``+phase=1``
+   * - R5
+     - A stream on slots 1 to 7 with 1,372-pixel lines at 24 bpp ended each line with a 4-byte word that waited about 36 cycles for BE before it was written.
+     - high
+     - The packer writes the word being filled in every cycle in which it grows, and publishes it once its marks are settled.
+     - bench run ``+test=short_lines``
+   * - R6
+     - With the FIFO empty at the end of blanking, the data pointer could be seen before the mark pointer, so a frame's first word left without SOF.
+     - medium
+     - A word's mark is pushed at least two link cycles before the data pointer that publishes it.
+     - bench run ``+test=frames`` (output clock moved at every frame)
+   * - R7
+     - Blanking credits (about 37,000 a frame at 1080p60) counted as underruns and wound the trim down.
+     - medium
+     - A credit on an empty FIFO counts only inside a line. Between lines it is dropped and the trim is held.
+     - bench runs ``+test=frames`` and ``+test=underrun`` (gap counted)
+   * - R8
+     - A 3 ns ``out_rst_n`` pulse restarted the read side on the old write pointer, and a 3 ns ``link_rst_n`` pulse let a table write be performed and reported as failed.
+     - medium
+     - Each domain keeps its crossing halves flushed until its reset state has come back from the other domain. The link side serves a request only after seeing it low since its own reset. An access cut by a link reset is not performed.
+     - bench runs ``+test=link_reset`` and ``+test=out_reset``; message model
+   * - R9
+     - After an output reset, step and modulus were zero until the next MSA, so a credit was issued in every cycle, and a new MSA fed a half-built step to the accumulator.
+     - medium
+     - No credit until step and modulus come from an MSA taken since the later reset. The link side resends its MSA when the output domain leaves reset. Shadow registers load together.
+     - bench runs ``+test=out_reset`` and ``+test=rate``
+   * - R10
+     - One bit error on lane 2's SR cleared alignment until the next SR, 512 MTPs later.
+     - medium
+     - An SR position with a code or disparity error counts as unknown, and alignment clears only after two misses in a row or a loss of lock.
+     - bench run ``+test=act`` (slots 1 to 3 moved, byte by byte); pipeline model0
+   * - R11
+     - Each stream's read side, about 55,000 um2, ran at about 80% density in a 200 um east strip.
+     - medium
+     - The strip is about 300 um wide, derived from its area in the floorplan note.
+     - per-band density and overflow in the placement report, held by the floorplan check
+   * - R12
+     - The locked ``cells = 62000`` lets synthesis reach 93,000 cells before the size check fails.
+     - medium
+     - No change to the locked file. The planned 31,000 cells are held by the project's own size figure, with ``DESKEW_DEPTH`` set to come nearest.
+     - the cell count of the first synthesis, reported in the README
+   * - R13
+     - The packer writes one word a cycle. When a word fills and the line's short last word ends in the same cycle, the second write slips a cycle, and with the latest lane's SR in the later position a byte of the earlier slot then reached the SRAM 9 cycles after it was sampled.
+     - high
+     - The lane pins are sampled straight into the deskew ring, so the block has no separate input register and the worst case is 8 with the slip included. This changes the plan's stage table.
+     - bench runs ``+test=latency +phase=1`` and ``+test=short_lines``
