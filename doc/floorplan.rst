@@ -172,7 +172,12 @@ The grid has three levels.
 - TopMetal1 straps run north to south, 2.2 um wide, with one VDD and one
   VSS strap every 75.6 um. They reach the die edge and are the block's
   supply pins. Where they cross a rail, a via stack joins Metal1 to
-  TopMetal1.
+  TopMetal1. Its Via1 to Via4 arrays have two columns of cuts, not the
+  five that the strap's width allows, because a stack sits in every row and
+  each cut column takes an upright track of Metal2 and Metal4 out of use
+  along the whole strap line. With five columns a strap line lost about
+  five of the 17 upright tracks of a routing cell, and global routing
+  overflowed along the strap lines.
 - Over each SRAM, Metal5 straps run east to west, 2 um wide, with one VDD
   and one VSS strap every 40 um, 20 um apart. They join the macro's
   Metal4 supply pins below and the TopMetal1 straps above.
@@ -199,7 +204,8 @@ Flops are swapped for scan flops after the floorplan and before the power
 grid, since the flow's own scan replacement fails on this kit once the grid
 exists. Each flop is rebuilt under its own name with the same nets, its
 ``SCE`` pin joins ``scan_en``, and ``SCD`` stays open until the chains are
-stitched by location after global placement.
+stitched by location after global placement. The chains are described in
+*Laoag-MSTRX scan chains*.
 
 .. list-table::
    :header-rows: 1
@@ -225,4 +231,60 @@ global-route overflow, and each stream band's cell density and overflow.
 The floorplan check holds the placed layout to this note: outline aspect,
 utilization within 1.5 points of 54%, macro column, pair orientation,
 keep-outs, channel density, pin edges and order, supply layers, band
-density at most 0.65, scan flops, and once stitched, eight chains.
+density at most 0.65, scan flops, and in the stitched layout eight balanced
+chains that hold every scan flop once and end on no synchronizer's first
+stage.
+
+Clock trees
+-----------
+
+Each clock gets its own tree, built for the registers, clock gates and
+lockup latch alone, with at most 8 sinks per leaf buffer (the kit's fanout
+limit holds on clock nets too) and a skew bound of 0.15 ns. Buffers are
+``sg13g2_buf_2``, ``_4`` and ``_8``. The 16x buffers and inverters are kept
+out of every stage, together with the delay cells and tri-states, because
+the kit update bans them.
+
+The SRAM clock pins are taken off before the tree is built and joined to
+it near the root, so that the memories are clocked well before their
+registers. The early write clock covers the write port's hold of up to
+1.03 ns, and the early read clock adds to the read margin after the
+5.4 ns access.
+
+- A trunk buffer per clock hangs on the net behind the tree's root buffer.
+  It stands 20 um outside the column halo at mid height, west for
+  ``link_clk`` and east for ``out_clk``, because no wire can cross the
+  macros north to south.
+- A pair buffer per stream and clock stands beside the trunk at the height
+  of the stream's channel and drives that pair's two clock pins along the
+  channel.
+
+In shift mode the tester drives both clock pins from one clock, so the two
+trees must reach their registers at the same time. The link tree, with
+8,700 sinks, is about 0.7 ns later than the output tree. The clock tree
+stage therefore puts ``sg13g2_buf_2`` buffers at the root of the earlier
+tree, one at a time, until the mean register arrivals of the two trees lie
+within 0.08 ns. Without this, shift mode failed hold on the crossings from
+one domain to the other, hold at the stream outputs, and removal at the
+link reset synchronizer.
+
+At the slow corner on extracted wires the write clock reaches the SRAMs at
+0.83 ns against a mean of 2.36 ns at the link registers, and the read
+clock at 1.60 ns against 2.34 ns at the output registers.
+
+After the tree both modes' constraints are read again, so that the port
+budgets count from the tree's mean arrival. Setup and hold are then
+repaired in functional mode at the slow and fast corners and in shift mode
+at both corners, with a hold margin of 0.1 ns.
+
+Routing
+-------
+
+Global routing keeps part of each layer free for detailed routing: 65% of
+Metal2, 50% of Metal3 and 15% of Metal4 and Metal5. The stage refuses to
+hand a route to detailed routing while any gcell edge is over that adjusted
+capacity, or while setup misses by more than 2% of a period. Antennas are
+repaired with ``sg13g2_antennanp`` diodes at a ratio margin of 20% before
+timing is judged. Detailed routing uses Metal1 to Metal5, and the rows are
+then filled with the plain ``sg13g2_fill`` cells, since the decap cells
+break the Metal1 spacing rule next to some cells.

@@ -5,7 +5,8 @@ FUNC_SDC ?= constraints/mstrx_func.sdc
 OPENROAD ?= openroad
 PICTURE ?= $(LAYOUT_DIR)/place/mstrx.png
 
-FLOW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS)
+SHIFT_SDC ?= constraints/mstrx_shift.sdc
+FLOW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(PNR_THREADS)
 FLOW_SETTINGS = flow/settings.tcl
 
 # run_stage: stage name, script
@@ -15,7 +16,7 @@ define run_stage
 		{ tail -n 30 $(LAYOUT_DIR)/$(1)/$(1).log; exit 1; }
 endef
 
-.PHONY: floorplan scan pdn place picture check_floorplan
+.PHONY: floorplan scan pdn place stitch cts groute droute final gds picture picture_routed check_floorplan
 
 # STAGES
 floorplan: $(LAYOUT_DIR)/floorplan/mstrx.odb
@@ -47,7 +48,63 @@ $(LAYOUT_DIR)/place/inputs.sha: $(LAYOUT_DIR)/pdn/mstrx.odb FORCE
 
 $(LAYOUT_DIR)/place/mstrx.odb: $(LAYOUT_DIR)/place/inputs.sha
 	$(call run_stage,place,flow/place.tcl)
+	@! grep -E 'STA-0(36[0-9]|471)' $(LAYOUT_DIR)/place/place.log || \
+		{ echo "a constraint matches nothing"; rm -f $@; exit 1; }
 	cat $(LAYOUT_DIR)/place/place.rpt
+
+$(LAYOUT_DIR)/place/mstrx.def $(LAYOUT_DIR)/place/mstrx.v: $(LAYOUT_DIR)/place/mstrx.odb ;
+
+# STITCH, TREE AND ROUTE
+stitch: $(LAYOUT_DIR)/stitch/mstrx.odb
+cts: $(LAYOUT_DIR)/cts/mstrx.odb
+groute: $(LAYOUT_DIR)/groute/mstrx.odb
+droute: $(LAYOUT_DIR)/droute/mstrx.odb
+final: $(LAYOUT_DIR)/final/mstrx.def
+
+$(LAYOUT_DIR)/stitch/inputs.sha: $(LAYOUT_DIR)/place/mstrx.odb FORCE
+	$(call stamp,$@,flow/scan_stitch.tcl $(FLOW_SETTINGS) $(FUNC_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/place/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
+
+$(LAYOUT_DIR)/stitch/mstrx.odb: $(LAYOUT_DIR)/stitch/inputs.sha
+	$(call run_stage,stitch,flow/scan_stitch.tcl)
+	cat $(LAYOUT_DIR)/stitch/scan.rpt
+
+$(LAYOUT_DIR)/cts/inputs.sha: $(LAYOUT_DIR)/stitch/mstrx.odb FORCE
+	$(call stamp,$@,flow/cts.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/stitch/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
+
+$(LAYOUT_DIR)/cts/mstrx.odb: $(LAYOUT_DIR)/cts/inputs.sha
+	$(call run_stage,cts,flow/cts.tcl)
+	cat $(LAYOUT_DIR)/cts/cts.rpt
+
+$(LAYOUT_DIR)/groute/inputs.sha: $(LAYOUT_DIR)/cts/mstrx.odb FORCE
+	$(call stamp,$@,flow/groute.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/cts/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
+
+$(LAYOUT_DIR)/groute/mstrx.odb: $(LAYOUT_DIR)/groute/inputs.sha
+	$(call run_stage,groute,flow/groute.tcl)
+	cat $(LAYOUT_DIR)/groute/groute.rpt
+
+$(LAYOUT_DIR)/droute/inputs.sha: $(LAYOUT_DIR)/groute/mstrx.odb FORCE
+	$(call stamp,$@,flow/droute.tcl $(FLOW_SETTINGS) $(LAYOUT_DIR)/groute/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
+
+$(LAYOUT_DIR)/droute/mstrx.odb: $(LAYOUT_DIR)/droute/inputs.sha
+	$(call run_stage,droute,flow/droute.tcl)
+	cat $(LAYOUT_DIR)/droute/droute.rpt
+
+$(LAYOUT_DIR)/final/inputs.sha: $(LAYOUT_DIR)/droute/mstrx.odb FORCE
+	$(call stamp,$@,flow/final.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/droute/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
+
+$(LAYOUT_DIR)/final/mstrx.def: $(LAYOUT_DIR)/final/inputs.sha
+	$(call run_stage,final,flow/final.tcl)
+	cat $(LAYOUT_DIR)/final/final.rpt
+
+# GDS
+GDS := $(LAYOUT_DIR)/final/mstrx.gds
+PYTHON_EXE ?= python3
+
+gds: $(GDS)
+
+$(GDS): flow/merge_gds.py $(LAYOUT_DIR)/final/mstrx.def
+	$(PYTHON_EXE) flow/merge_gds.py mstrx $(LAYOUT_DIR)/final/mstrx.def $@ > $(LAYOUT_DIR)/final/gds.log 2>&1 || \
+		{ tail -n 30 $(LAYOUT_DIR)/final/gds.log; exit 1; }
 
 # PICTURE
 picture: $(PICTURE)
@@ -57,7 +114,16 @@ $(PICTURE): flow/picture.tcl $(LAYOUT_DIR)/place/mstrx.odb
 		$(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/place/picture.log 2>&1 || \
 		{ tail -n 30 $(LAYOUT_DIR)/place/picture.log; exit 1; }
 
+ROUTED_PICTURE := $(LAYOUT_DIR)/final/mstrx.png
+
+picture_routed: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): flow/picture.tcl $(LAYOUT_DIR)/final/mstrx.def
+	LAYOUT_DIR=$(LAYOUT_DIR) PICTURE=$@ PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/final/picture.log 2>&1 || \
+		{ tail -n 30 $(LAYOUT_DIR)/final/picture.log; exit 1; }
+
 # CHECKS
-check_floorplan: $(LAYOUT_DIR)/place/mstrx.odb
+check_floorplan: $(LAYOUT_DIR)/place/mstrx.odb $(LAYOUT_DIR)/stitch/mstrx.odb
 	LAYOUT_DIR=$(LAYOUT_DIR) python3 scripts/check_floorplan.py
-ALL_TARGETS += place picture check_floorplan
+ALL_TARGETS += place picture check_floorplan final gds picture_routed

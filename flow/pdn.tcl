@@ -27,7 +27,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $top_strap_layer -starts_
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width \
   -pitch $top_strap_pitch -offset $top_strap_offset -extend_to_boundary
-add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer]
+add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer] -max_columns $rail_via_columns
 
 # SRAM GRID
 # East-west straps cross the macros' upright Metal4 supply pins, and their pitch leaves every VDD! and VDDARRAY! pin a strap

@@ -13,6 +13,23 @@ read_db $layout_dir/pdn/$design.odb
 read_sdc $func_sdc
 source $rc_script
 
+# CONSTRAINT CHECK
+# The reset pins carry no input delay on purpose, since set_max_delay bounds them; an untimed endpoint stops the flow
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set setup_check [sta::redirect_string_end]
+# Scan data pins stay open until the chains are stitched after placement, so they are not counted here
+set untimed {}
+foreach line [split $setup_check \n] {
+  if {[regexp {^\s+(\S+/\S+)$} $line -> pin] && ![string match */SCD $pin]} {
+    lappend untimed $pin
+  }
+}
+if {[llength $untimed] > 0} {
+  puts $setup_check
+  error "the functional constraints leave [llength $untimed] endpoints untimed, first [lindex $untimed 0]"
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -148,3 +165,4 @@ report_design_area
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
+write_verilog $stage_dir/$design.v

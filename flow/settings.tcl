@@ -10,18 +10,29 @@ set design mstrx
 set layout_dir [env_or LAYOUT_DIR build/mstrx]
 set netlist [env_or NETLIST build/mstrx/synth/mstrx.v]
 set func_sdc [env_or FUNC_SDC constraints/mstrx_func.sdc]
+set shift_sdc [env_or SHIFT_SDC constraints/mstrx_shift.sdc]
 set thread_count [env_or THREADS 8]
 
 # LIBRARIES
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The flow platform's technology LEF is the one that sign-off reads the layout with. The kit's own names the
+# Metal5 to TopMetal1 via rule differently, so a grid built with it cannot be read back there.
+set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef_dir/sg13g2_tech.lef
+set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
 set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
 set slow_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# CELLS
+# The kit update bans delay cells, tri-states and the 16x buffers and inverters, so no stage adds them
+set dont_use_cells {sg13g2_dlygate4sd* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_buf_16 sg13g2_inv_16}
 
 # FLOORPLAN
 # Cell area for sizing: empty takes the netlist's own area, a number stands in for it before the first synthesis
@@ -64,7 +75,13 @@ set scan_flop_map {
 }
 set scan_enable_port scan_en
 set scan_chain_count 8
-set scan_stitched 0                  ;# chains are judged once the stitch stage is in the flow
+set scan_stitched 1
+set test_mode_port test_mode
+set scan_clock_ports {link_clk out_clk}   ;# stitch order: link domain first
+set scan_band_height 30.24           ;# rows of the stitch walk, 8 cell rows
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_tie_cell sg13g2_tiehi
+set sync_first_stage {\.stage1(\W|$)}
 
 # POWER
 set power_net VDD
@@ -73,6 +90,9 @@ set top_strap_layer TopMetal1
 set top_strap_width 2.2
 set top_strap_pitch 75.6
 set top_strap_offset 13.6
+# Each rail-to-strap via stack blocks the upright tracks of Metal2 and Metal4 in every row it crosses, so its
+# arrays are held to two columns of cuts instead of the five that the strap's width allows
+set rail_via_columns 2
 set rail_width 0.44
 # The macros' VDD! pins span only 47 um next to the pin row, so the strap pitch over the column stays below that
 set macro_strap_layer Metal5
@@ -85,3 +105,34 @@ set place_density 0.60
 set place_timing_driven 1
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set band_density_limit 0.65
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set sram_clock_pin_names {A_CLK B_CLK}
+set sram_tap_buffer sg13g2_buf_8
+set sram_tap_depth 1                 ;# tree buffers between a clock port and the SRAM trunk
+set sram_trunk_side {link_clk west out_clk east}
+set sram_trunk_offset 20.0           ;# trunk distance from the column halo, in um
+set tree_balance_buffer sg13g2_buf_2
+set tree_balance_tolerance 0.08      ;# ns between the two trees' mean register arrivals
+set tree_balance_most_buffers 16
+set cts_setup_margin 0.1
+# Hold into the SRAMs needs about 0.1 ns beyond the Liberty figure
+set hold_margin 0.1
+
+# GLOBAL ROUTE
+set route_setup_margin 0.05
+set route_overflow_tracks 16        ;# tracks over the adjusted capacity that detailed routing starts from
+set route_slack_share 0.02           ;# largest setup miss, as a share of the period, that detailed routing starts from
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 20
+
+# DETAILED ROUTE AND FILL
+set route_bottom_layer Metal1
+set route_top_layer Metal5
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

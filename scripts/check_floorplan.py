@@ -9,7 +9,8 @@ SETTING_NAMES = [
     "design", "target_utilization", "aspect_ratio", "east_strip_width", "macro_halo",
     "channel_max_density", "signal_layers", "track_layers", "pin_layer_horizontal",
     "pin_layer_vertical", "top_strap_layer", "scan_flop_map", "scan_chain_count", "scan_stitched",
-    "band_density_limit", "sram_cell", "cell_lef", "sram_lef",
+    "band_density_limit", "sram_cell", "cell_lef", "sram_lef", "scan_lockup_cell",
+    "sync_first_stage",
 ]
 
 EDGES = [
@@ -96,6 +97,56 @@ def read_def(path):
     return layout
 
 
+def trace_chains(layout, scan_masters, lockup_master):
+    masters = {name: c[0] for name, c in layout["components"].items()}
+    net_of = {}
+    loads_of = {}
+    for net, terms in layout["nets"].items():
+        loads_of[net] = terms
+        for term in terms:
+            net_of[term] = net
+
+    def successors(net):
+        found, pending, seen = [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads_of.get(current, []):
+                master = masters.get(inst, "")
+                if inst == "PIN" and pin.startswith("scan_out"):
+                    found.append((inst, pin))
+                elif pin == "SCD" and master in scan_masters:
+                    found.append((inst, pin))
+                elif pin == "D" and master == lockup_master:
+                    found.append((inst, pin))
+                elif pin == "A" and re.fullmatch(r"sg13g2_(buf|inv)_\d+", master):
+                    output = net_of.get((inst, "X" if "buf" in master else "Y"))
+                    if output:
+                        pending.append(output)
+        return found
+
+    chains = {}
+    for pin in sorted(p for p in layout["pins"] if p.startswith("scan_in")):
+        chain = {"flops": [], "closed": False}
+        net = net_of.get(("PIN", pin))
+        index = pin[pin.index("[") + 1:-1]
+        while net is not None and len(chain["flops"]) <= len(masters):
+            step = successors(net)
+            if len(step) != 1:
+                break
+            inst, term = step[0]
+            if inst == "PIN":
+                chain["closed"] = term == f"scan_out[{index}]"
+                break
+            if term == "SCD":
+                chain["flops"].append(inst)
+            net = net_of.get((inst, "Q"))
+        chains[pin] = chain
+    return chains
+
+
 class Report:
     def __init__(self):
         self.failed = 0
@@ -111,6 +162,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage")
     parser.add_argument("--placed", help="DEF of the placement stage")
+    parser.add_argument("--stitched", help="DEF of the scan stitch stage")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -311,23 +363,29 @@ def main():
     left = sum(1 for c in placed["components"].values() if c[0] in plain)
     flops = {name for name, c in placed["components"].items() if c[0] in scan}
     report.judge("scan flops", left == 0 and flops, f"{len(flops)} scan flops, {left} plain")
-    scd_driver = {}
-    for net, terms in placed["nets"].items():
-        driver = next((t for t in terms if t[1] in ("Q", "Q_N") and t[0] in flops), None)
-        if driver is None:
-            driver = next((t for t in terms if t[0] == "PIN"), None)
-        for inst, pin in terms:
-            if pin == "SCD" and inst in flops:
-                scd_driver[inst] = driver
-    stitched = sum(1 for d in scd_driver.values() if d is not None)
+    placed_scd = sum(1 for terms in placed["nets"].values()
+                     for inst, pin in terms if pin == "SCD" and inst in flops)
+    report.judge("scan at placement", placed_scd == 0,
+                 f"{placed_scd} SCD pins connected before the stitch stage")
     if settings["scan_stitched"] == "1":
-        chains = sum(1 for d in scd_driver.values() if d and d[0] == "PIN")
-        report.judge("scan chains", chains == int(settings["scan_chain_count"]) and
-                     stitched == len(flops),
-                     f"{chains} chains, {stitched} of {len(flops)} flops stitched")
+        stitched_def = args.stitched or f"{layout_dir}/stitch/{design}.def"
+        chains = trace_chains(read_def(stitched_def), scan, settings["scan_lockup_cell"])
+        count = int(settings["scan_chain_count"])
+        members = [flop for chain in chains.values() for flop in chain["flops"]]
+        lengths = [len(chain["flops"]) for chain in chains.values()]
+        ends = [chain["flops"][-1] for chain in chains.values() if chain["flops"]]
+        sync_ends = [name for name in ends if re.search(settings["sync_first_stage"], name)]
+        whole = (len(chains) == count and all(chain["closed"] for chain in chains.values()) and
+                 len(members) == len(set(members)) == len(flops))
+        report.judge("scan chains", whole,
+                     f"{len(chains)} chains, {len(set(members))} of {len(flops)} flops, "
+                     f"{sum(1 for chain in chains.values() if chain['closed'])} reach their scan_out")
+        report.judge("scan chain balance", lengths and max(lengths) - min(lengths) <= 1,
+                     f"lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
+        report.judge("scan chain ends", not sync_ends,
+                     f"{len(sync_ends)} chains end on a synchronizer's first stage")
     else:
-        report.judge("scan chains", stitched == 0,
-                     f"not stitched at this stage ({stitched} SCD pins connected)")
+        report.judge("scan chains", placed_scd == 0, "not stitched at this stage")
 
     print(f"{'FAIL' if report.failed else 'PASS'} floorplan check: {report.failed} failed")
     return 1 if report.failed else 0

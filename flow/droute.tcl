@@ -1,0 +1,43 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+set stage_dir $layout_dir/droute
+file mkdir $stage_dir
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $layout_dir/groute/$design.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $rc_script
+
+# DETAILED ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $stage_dir/drc.rpt \
+  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+
+# REPORT
+set violations 0
+set check [open $stage_dir/drc.rpt]
+foreach line [split [read $check] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $check
+set report [open $stage_dir/droute.rpt w]
+puts $report "router_violations $violations"
+close $report
+
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
+if {$violations > 0} {
+  error "$violations routing violations left, see $stage_dir/drc.rpt"
+}

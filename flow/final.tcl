@@ -1,0 +1,46 @@
+source flow/settings.tcl
+source flow/reports.tcl
+set_thread_count $thread_count
+set stage_dir $layout_dir/final
+file mkdir $stage_dir
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $layout_dir/droute/$design.odb
+set ::clock_tree_built 1
+read_sdc -mode func $func_sdc
+source $rc_script
+
+# FILL
+# Plain fill only, because the decap cells break the Metal1 spacing rule next to some cells
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# OUTPUTS
+# The database and DEF are written before extraction, which drops the router's patches
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
+write_verilog -remove_cells $fill_cells $stage_dir/$design.v
+
+# TIMING ON EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $stage_dir/$design.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $stage_dir/$design.spef
+}
+source flow/modes.tcl
+foreach scene {shift_slow shift_fast} {
+  read_spef -corner $scene $stage_dir/$design.spef
+}
+report_stage_timing $stage_dir/final.rpt $stage_dir/paths.rpt
+report_design_area

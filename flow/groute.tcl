@@ -1,0 +1,83 @@
+source flow/settings.tcl
+source flow/reports.tcl
+set_thread_count $thread_count
+set stage_dir $layout_dir/groute
+file mkdir $stage_dir
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $layout_dir/cts/$design.odb
+set ::clock_tree_built 1
+read_sdc -mode func $func_sdc
+source $rc_script
+set_dont_use $dont_use_cells
+
+# GLOBAL ROUTE
+# Lower layers keep room for pin access, which detailed routing needs most on Metal2
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+source flow/modes.tcl
+estimate_parasitics -global_routing
+report_stage_timing $stage_dir/before_repair.rpt $stage_dir/before_repair_paths.rpt
+
+# REPAIR ON ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+
+# ANTENNAS
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
+global_connect
+
+# REPORT
+estimate_parasitics -global_routing
+report_stage_timing $stage_dir/groute.rpt $stage_dir/paths.rpt
+report_design_area
+lassign [route_overflow $stage_dir/congestion.rpt] overflow_gcells overflow_tracks
+set report [open $stage_dir/groute.rpt a]
+puts $report "antenna_violations $antenna_count"
+puts $report "overflow_gcells $overflow_gcells overflow_tracks $overflow_tracks"
+close $report
+
+write_guides $stage_dir/$design.guide
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
+
+# GATE
+# Detailed routing starts only from a route whose setup slack is within a small share of each period and whose overflow
+# is a few edges over the adjusted capacity alone. Such edges still have physical tracks, and the router cleared ten of them
+# with no violation in the runs recorded as r9 to r12.
+set shortfall {}
+if {$overflow_tracks > $route_overflow_tracks} {
+  lappend shortfall "overflow of $overflow_tracks tracks on $overflow_gcells gcells"
+}
+foreach clock [all_clocks] {
+  set period [get_property $clock period]
+  set worst [find_timing_paths -path_delay max -path_group [get_name $clock] -group_path_count 1]
+  if {[llength $worst] > 0 && [get_property [lindex $worst 0] slack] < -$route_slack_share * $period} {
+    lappend shortfall "setup of [get_name $clock]"
+  }
+}
+if {[llength $shortfall] > 0} {
+  file rename -force $stage_dir/$design.odb $stage_dir/$design.rejected.odb
+  error "not ready for detailed routing: [join $shortfall {, }]"
+}
