@@ -1,0 +1,129 @@
+Runs
+====
+
+One row per run that decided something. WNS is setup at the slow corner
+(link_clk / out_clk), hold is the worst of both clocks at the fast corner,
+overflow is gcell edges over their adjusted capacity / tracks, and area is
+cells and macros. Setup TNS was 0 at every stage that had a clock tree. The
+runs from r3 on use one frozen netlist of 61,340 cells, so that they compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r1
+     - first pass of the new stages (netlist of 61,866 cells)
+     - global route
+     - +0.277 / +0.725
+     - 0
+     - +0.099
+     - 84 / 106
+     - not run
+     - 2,152,027
+   * - r2
+     - packer regions for global placement
+     - placement
+     - -1.065 / -0.824
+     - -25.2 / -0.8
+     - (ideal clocks)
+     - 260 at placement
+     - not run
+     - not read
+   * - r3
+     - new netlist, stages as committed
+     - global route
+     - +0.388 / +1.058
+     - 0
+     - +0.099
+     - 23 / 23
+     - not run
+     - 2,149,420
+   * - r4
+     - routability-driven placement
+     - global route
+     - +0.319 / +1.008
+     - 0
+     - +0.100
+     - 29 / 32
+     - not run
+     - 2,148,123
+   * - r5
+     - placement density 0.55
+     - global route
+     - +0.251 / +0.897
+     - 0
+     - +0.100
+     - 23 / 27
+     - not run
+     - 2,140,669
+   * - r6
+     - rail via stacks of two columns, Metal3 cut in the channels
+     - global route
+     - +0.454 / +1.042
+     - 0
+     - +0.100
+     - 35 / 62
+     - not run
+     - not read
+   * - r7
+     - rail via stacks of two columns only
+     - global route
+     - +0.424 / +1.059
+     - 0
+     - +0.100
+     - 14 / 16
+     - not run
+     - 2,146,129
+   * - r8
+     - scan walk by zone, SRAM trunks beside the column
+     - global route
+     - +0.219 / +1.066
+     - 0
+     - +0.100
+     - 9 / 9
+     - not run
+     - 2,153,303
+   * - r9
+     - SRAM pair buffers at the channel mouths, routed past the gate
+     - final, extracted
+     - +0.255 / +1.157
+     - 0
+     - +0.067
+     - 14 / 14
+     - 0
+     - 2,148,515
+   * - r10
+     - flow platform's LEF, so that sign-off reads the DEF
+     - final, GDS, sign-off of the layout
+     - +0.255 / +1.157
+     - 0
+     - +0.067
+     - 14 / 14
+     - 0
+     - 2,148,515
+   * - r11
+     - both trees balanced at their roots for shift mode
+     - final, GDS, sign-off of the layout
+     - +0.169 / +0.977
+     - 0
+     - +0.069
+     - 23 / 23
+     - 0
+     - 2,155,449
+   * - r12
+     - shift mode timed and repaired from the clock tree on
+     - final, GDS, sign-off of the layout
+     - +0.167 / +1.086
+     - 0
+     - +0.067 (shift +0.063)
+     - 10 / 10
+     - 0
+     - 2,170,990
