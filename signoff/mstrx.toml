@@ -1,10 +1,13 @@
 include = "signoff/mstrx.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/mstrx"
+
 [files]
-synth = "build/mstrx/synth/mstrx.v"
-def = "build/mstrx/place/mstrx.def"
-gds = "build/mstrx/final/mstrx.gds"
+synth = "$build/synth/mstrx.v"
+def = "$build/final/mstrx.def"
+gds = "$build/final/mstrx.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +19,7 @@ sdc = ["constraints/mstrx_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -63,3 +67,11 @@ reason = "the output side holds a request's address and data while the synchroni
 scheme = "qualified"
 from = ["u_cfg_link.access_read_data"]
 reason = "the link side holds read data while the synchronized acknowledge is up"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the link domain to the output domain; each opens while its launching clock is low, so the next domain's edge never races the launch"
+
+[decks]
+extra_rules = false
