@@ -78,15 +78,15 @@ Runs
    * - plusargs
      - what it checks
    * - ``+test=workload``
-     - four streams on all 63 slots with lane skew; throughput and latency figures, every word, counters at 0, MSA registers, stream status; gives the activity for power
+     - four streams on all 63 slots with lane skew and SR in one MTP of 16, so that most headers are data 00h; throughput and latency figures, every word, counters and event flags at 0, MSA registers, stream status, the valid count of every stream against step/modulus; gives the activity for power
    * - ``+test=act``
-     - an ACT moving slots 1 to 3 from stream 0 to stream 1, checked byte by byte across the boundary; two ACTs with no write between them, with table read-back after each; a table write issued after the ACT header, which must be answered after the boundary and land in the bank pending after the swap; a table read in the same window, answered before the boundary from the bank pending before the swap; two streams on one payload ID; ``ACT_COUNT`` and the ACT flag
+     - lane 1 alone latest, in the later symbol position; an ACT moving slots 1 to 3 from stream 0 to stream 1, checked byte by byte across the boundary; two ACTs with no write between them, with table read-back after each; a table write issued after the ACT header, which must be answered after the boundary and land in the bank pending after the swap; a table read in the same window, answered before the boundary from the bank pending before the swap; two streams on one payload ID; ``ACT_COUNT`` and the ACT flag
    * - ``+test=deskew``
      - lane 0 leading lane 3 by 29, 30, 31 and 32 symbol times, with the latest SR in each symbol position; ``DESKEW``, error counters at 0, lock, traffic and latency after each
    * - ``+test=latency +phase=0``, ``+test=latency +phase=1``
      - latency with the latest lane's SR in the earlier and in the later symbol position, four streams on 1, 2, 7 and 20 slots
    * - ``+test=short_lines``
-     - a stream on slots 1 to 7 with 1,372-pixel lines at 24 bpp, each ending with a 4-byte word in slot 7, and a stream on one slot; latency at most 8 and every EOL on the right word
+     - a stream on slots 1 to 7 with 1,372-pixel lines at 24 bpp, each ending with a 4-byte word in slot 7, and a stream on one slot; latency at most 8 and every EOL on the right word. Then four streams on 16, 16, 16 and 15 slots with lines of 1 to 24 bytes that read whenever a word is readable, so that every mark entry and pointer value of each stream is used: every word, ``MSA_ERRORS``, ``OVERFLOW`` and the MSA registers, a 400-symbol gap inside a line of each stream counted in ``UNDERRUNS``, and a 1,800-cycle output reset whose dropped words (240 to 290 a stream) must match ``OVERFLOW`` within 8. Last, a restart with ``test_mode`` high, where both reset pins act directly, with traffic and stream status checked
    * - ``+test=frames``
      - short frames with blanking that empties the FIFO, the output clock moved by 7/16 of its period at every frame of a stream that reads whenever it can; SOF and EOL on every word; a second stream paced at half its slot rate, with no underrun and each EOL word leaving within one line time of its write
    * - ``+test=underrun``
@@ -98,7 +98,7 @@ Runs
    * - ``+test=rate``
      - valid words per 1000 output cycles against step/modulus across three frames whose Mvid and bits per pixel change (24 bpp full and half density, 20 bpp from 4:2:2 at 10 bits); MSA registers; MSAs of 20 and 25 bytes counted and ignored
    * - ``+test=errors``
-     - a code error and then a disparity error on lane 2's SR with alignment kept and no word lost; code and disparity errors on every lane; counters and W1C flags; lane 2 moved by one symbol, with ``ALIGN_LOST`` and ``LOCK_LOST`` raised and the lanes realigned; four bad headers losing lock; illegal opcodes, unmapped and read-only addresses, packets that continue past an address error, field widths, reset values
+     - a code error and then a disparity error on lane 2's SR with alignment kept and no word lost; code and disparity errors on every lane; a code error, a disparity error and a data byte in place of the SR on each lane in turn, with every word checked; invalid groups one step from a valid code (the other 3b/4b form of D.x.7, control codes with one bit flipped) and every data byte and control code other than SR, each in both symbol positions and in the column that the disparity forbids, against the error counters; counters and W1C flags; lane 2 moved by one symbol, with ``ALIGN_LOST`` and ``LOCK_LOST`` raised and the lanes realigned; four bad headers losing lock; illegal opcodes, unmapped and read-only addresses, packets that continue past an address error, field widths, reset values
 
 ``+test=codes`` is not a sign-off run either. It sends every data byte and
 control code on free slots of lane 1, in runs that visit both columns, and
@@ -112,8 +112,12 @@ from one output cycle after reset is asserted.
 ``make bench`` builds the bench with the two-state simulator and runs every
 entry of the design description, and ``make bench-one TEST=...`` runs one.
 The X check was seen to fail with ``cfg_out_valid`` left undriven in a copy
-of the top. The memory-port and stream-port checks were seen to fail on
-earlier RTL (words not written, lane 2 bytes descrambled wrongly).
+of the top. The checks added for short lines on every stream, the code
+sweep and the test-mode restart were each seen to fail on RTL with one fault
+put in (an SE missed on lane 3 of stream 3, the D.x.7 column rule, one bit of
+an ``OVERFLOW`` counter, the reset inverted in test mode). The memory-port
+and stream-port checks were seen to fail on earlier RTL (words not written,
+lane 2 bytes descrambled wrongly).
 
 Reset and start-up
 ------------------
@@ -137,15 +141,27 @@ Not covered
 - A counter clear and a counted event in the same cycle, and a flag clear
   with its event in the same cycle, cannot be placed from the ports with
   certainty, so the outcomes "reads 1" and "stays set" are not checked.
-- Counter saturation at FFFFh is not reached.
+- Counter saturation at FFFFh is not reached. ``OVERFLOW`` reaches 240 to
+  290 and ``UNDERRUNS`` 600 to 900 on every stream.
 - The mark queue limit of 16 entries is not reached on its own. The overflow
   run fills the FIFO with 50-word lines, which stop it first.
+- Lines always end with BS and its three data bytes, so a stream never has
+  more than two lines in one link cycle. The RTL keeps only the first and the
+  last run of pixel bytes of a cycle and counts the lines between them in
+  ``OVERFLOW``. The interface note allows no such loss, so lines of at most
+  four bytes between two others in one cycle, which only BE-terminated lines
+  can give, are left unsent until the note or the RTL settles the case.
+- A stream whose lines need more than one FIFO word per link cycle for
+  several cycles (lines of one or two bytes back to back on both slots of a
+  pair) is not sent. The FIFO takes one word a cycle, so the latency bound
+  cannot hold there, and the packer's queue-full paths are not reached.
 - ``DESKEW_DEPTH`` other than 16 is not simulated, since the bench may not
   override parameters.
-- The scan chains and ``test_mode`` are held low.
+- The scan chains are held low, and ``test_mode`` is raised only for the
+  restart described above.
 - An ACT whose boundary falls after a loss of lock, the absence of credits
   after a link reset until a new MSA arrives, and the cycle at which a credit's
   word leaves are not checked.
 - The checks hold the latency to the bound of 8 only. The RTL measures 6 or
-  7 edges, one below the pipeline that the specification's stage table
-  describes.
+  7 edges in most runs, and 8 for about 40 words of the short-line phase,
+  where two words complete in one cycle.
