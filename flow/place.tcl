@@ -44,6 +44,12 @@ if {$place_timing_driven} {
   global_placement -density $place_density
 }
 
+# REPAIR
+# Slew, load and setup are repaired on the placed cells, so placed timing is judged after sizing and buffering
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+
 # LEGALIZE
 # The legalizer treats a partial blockage as a full one and would empty the channels, so they are lifted first
 foreach blockage [$block getBlockages] {
