@@ -246,6 +246,12 @@ below, in any state.
 After reset no line is marked as a frame start until a VB-ID with bit 0 set
 has been received.
 
+A link cycle carries at most eight bytes of a stream, and the receiver keeps
+the first and the last line that have pixel bytes in one cycle. A line that
+both starts and ends between them in the same cycle, which only BE-separated
+lines of one to five pixel bytes can give, is dropped, and its word counts
+in ``OVERFLOW``.
+
 .. list-table:: MSA bytes, most significant byte first
    :header-rows: 1
 

@@ -392,3 +392,64 @@ Crossings
 
 A word's mark is pushed at least two link cycles before the data pointer
 that publishes it, so the read side never sees a word before its mark.
+
+Size
+----
+
+The plan put the block at about 31,000 cells. The first synthesis of the
+whole design counted twice that, and no legal ``DESKEW_DEPTH`` comes near
+the plan, so the planned size is corrected here and nothing is padded or
+cut. ``DESKEW_DEPTH`` stays at 16, which gives the 32 symbol times of skew
+that the requirements plan for.
+
+.. list-table:: Whole design, synthesized with the project's script
+   :header-rows: 1
+
+   * - ``DESKEW_DEPTH``
+     - cells
+     - registers
+     - area (um2, SRAMs included)
+   * - 8
+     - 59,452
+     - 10,705
+     - 1,765,148
+   * - 16
+     - 61,824
+     - 11,477
+     - 1,819,653
+   * - 32
+     - 66,708
+     - 13,017
+     - 1,930,485
+
+.. list-table:: Units at ``DESKEW_DEPTH`` = 16, each synthesized alone
+   :header-rows: 1
+
+   * - unit
+     - plan
+     - cells
+   * - lane front ends and alignment
+     - 5,200
+     - 8,200
+   * - framer and slot tables
+     - 2,000
+     - 3,700
+   * - extractors and packers (four)
+     - 7,000
+     - 29,300
+   * - stream FIFO control and mark queues (four)
+     - 3,200
+     - 6,300
+   * - rate regenerators (four)
+     - 2,600
+     - 6,100
+   * - configuration and status
+     - 1,500
+     - 3,600
+
+Most of the difference is in the extractors. Each classifies eight bytes in
+parallel from the last event before each byte, keeps 24 MSA shadow bytes and
+24 held bytes behind their own clock gates, and packs through a four-word
+queue, which comes to about 7,300 cells a stream. The counts in the second
+table come from unit synthesis runs with the same library and settings, and
+add up to within 5% of the whole design's count before buffers and ties.
