@@ -3,6 +3,7 @@ BUILD ?= build/$(TOP)
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES := 4
+SIGNOFF_JOBS := 8
 
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
@@ -22,7 +23,7 @@ endif
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth equiv equiv-place early ci clean FORCE
+.PHONY: all synth equiv equiv-place early ci signoff clean FORCE
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs and settings changes, not when a file is merely touched.
@@ -102,6 +103,14 @@ CI_DIR := $(BUILD)/ci
 ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_DIR)/function
 	$(MAKE) place check_floorplan equiv-place early
+
+# SIGN-OFF
+# The whole sign-off of the rebuilt layout, then the project's own checks on its reports
+SIGNOFF_DIR := build/signoff/$(TOP)
+
+signoff: all
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) > $(BUILD)/signoff.log 2>&1; \
+		status=$$?; tail -60 $(BUILD)/signoff.log; exit $$status
 
 # EVERYTHING
 # The includes add their own results to ALL_TARGETS.

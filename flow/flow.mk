@@ -127,3 +127,4 @@ $(ROUTED_PICTURE): flow/picture.tcl $(LAYOUT_DIR)/final/mstrx.def
 check_floorplan: $(LAYOUT_DIR)/place/mstrx.odb $(LAYOUT_DIR)/stitch/mstrx.odb
 	LAYOUT_DIR=$(LAYOUT_DIR) python3 scripts/check_floorplan.py
 ALL_TARGETS += place picture check_floorplan final gds picture_routed
+-include flow/handoff.mk

@@ -1,0 +1,251 @@
+source flow/settings.tcl
+set handoff_dir [env_or HANDOFF_DIR $layout_dir/handoff]
+set views_sdc [env_or VIEWS_SDC constraints/mstrx_views.sdc]
+set step [env_or HANDOFF_STEP views]
+set corner [env_or HANDOFF_CORNER slow]
+
+# CORNERS
+set typ_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib]
+set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
+set corners [dict keys $corner_libs]
+
+# The kit's reference extraction rules are nominal. Its other rule sets are far from them in absolute terms but give
+# the corner spread, about 12% more wire capacitance at maximum RC and 12% less at minimum, so the slow and fast
+# files are the nominal extraction with their capacitance unit scaled by that much.
+set reference_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale [dict create slow 1.12 fast 0.88]
+
+# RTL PORTS
+# Bit names and directions of the RTL top, from the port list that make writes, for the checks
+proc rtl_ports {file_name} {
+  set ports {}
+  set file [open $file_name]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(input|output|inout) \[(\d+):(\d+)\] (\S+)$} $line -> direction msb lsb name]} {
+      continue
+    }
+    if {$msb == 0 && $lsb == 0} {
+      dict set ports $name $direction
+      continue
+    }
+    set stride [expr {$msb >= $lsb ? -1 : 1}]
+    for {set bit $msb} {$bit != $lsb + $stride} {incr bit $stride} {
+      dict set ports "$name\[$bit\]" $direction
+    }
+  }
+  close $file
+  if {[dict size $ports] == 0} {
+    puts "no RTL ports read from $file_name"
+    exit 1
+  }
+  return $ports
+}
+
+# report_faults: check name, list of faults
+proc report_faults {check faults} {
+  foreach fault [lrange $faults 0 19] {
+    puts "$check: $fault"
+  }
+  if {[llength $faults] > 0} {
+    puts "$check: FAIL, [llength $faults] faults"
+    exit 1
+  }
+  puts "$check: PASS"
+}
+
+switch $step {
+
+  views {
+    set_thread_count $thread_count
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    read_db $layout_dir/final/$design.odb
+
+    # ABSTRACT AND NETLIST
+    # Every routed layer is closed over the die, so the top reaches only the edge pins and the supply straps
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+    write_verilog -remove_cells $fill_cells $handoff_dir/$design.v
+
+    # PARASITICS
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $reference_rules
+    write_spef $handoff_dir/${design}_typ.spef
+
+    foreach corner {slow fast} {
+      set nominal [open $handoff_dir/${design}_typ.spef]
+      set scaled [open $handoff_dir/${design}_$corner.spef w]
+      set unit_found 0
+      while {[gets $nominal line] >= 0} {
+        if {[regexp {^\*C_UNIT (\S+) (\S+)$} $line -> value unit]} {
+          puts $scaled "*C_UNIT [expr {$value * [dict get $capacitance_scale $corner]}] $unit"
+          set unit_found 1
+          break
+        }
+        puts $scaled $line
+      }
+      fcopy $nominal $scaled
+      close $nominal
+      close $scaled
+      if {!$unit_found} {
+        puts "no capacitance unit in ${design}_typ.spef"
+        exit 1
+      }
+    }
+  }
+
+  model {
+    # One corner a session, because with several loaded the model takes the slow clock-to-output everywhere
+    set_thread_count $thread_count
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty $lib
+    }
+    read_db $layout_dir/final/$design.odb
+    set ::clock_tree_built 1
+    read_sdc $views_sdc
+    read_spef $handoff_dir/${design}_$corner.spef
+    report_parasitic_annotation
+    write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
+  }
+
+  check_lef {
+    # Read back against the kit's technology LEF, not the flow platform's
+    set ports [rtl_ports $handoff_dir/ports.txt]
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $handoff_dir/$design.lef
+    set master [[ord::get_db] findMaster $design]
+    if {$master eq "NULL"} {
+      report_faults lef [list "no macro $design"]
+    }
+    set faults {}
+
+    # signal pins
+    dict for {name direction} $ports {
+      set mterm [$master findMTerm $name]
+      if {$mterm eq "NULL"} {
+        lappend faults "port $name missing"
+      } elseif {[string tolower [$mterm getIoType]] ne $direction} {
+        lappend faults "port $name is [$mterm getIoType], RTL has $direction"
+      }
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && ![dict exists $ports [$mterm getName]]} {
+        lappend faults "pin [$mterm getName] is not an RTL port"
+      }
+    }
+
+    # supply pins
+    foreach {net use} {VDD POWER VSS GROUND} {
+      set mterm [$master findMTerm $net]
+      if {$mterm eq "NULL" || [$mterm getSigType] ne $use} {
+        lappend faults "no $use pin $net"
+        continue
+      }
+      set layers {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+      if {[lsort -unique $layers] ne "TopMetal1"} {
+        lappend faults "$net pins on [lsort -unique $layers], expected TopMetal1"
+      }
+    }
+
+    # obstructions
+    set blocked {}
+    foreach box [$master getObstructions] {
+      lappend blocked [[$box getTechLayer] getName]
+    }
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+      if {$layer ni $blocked} {
+        lappend faults "no obstruction on $layer"
+      }
+    }
+    if {"TopMetal2" in $blocked} {
+      lappend faults "obstruction on TopMetal2"
+    }
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+            lappend faults "pin [$mterm getName] on TopMetal2"
+          }
+        }
+      }
+    }
+    puts "[dict size $ports] RTL port bits, [llength [$master getMTerms]] LEF pins"
+    report_faults lef $faults
+  }
+
+  check_timing {
+    # One corner a session, so that a net missing from this corner's file cannot keep another corner's wire
+    set ports [rtl_ports $handoff_dir/ports.txt]
+
+    # timing model
+    set library_name ${design}_$corner
+    read_liberty $handoff_dir/$library_name.lib
+    if {[llength [get_lib_cells -quiet $library_name/$design]] != 1} {
+      report_faults liberty/$corner [list "no cell $design in library $library_name"]
+    }
+    set faults {}
+    dict for {name direction} $ports {
+      set pin [get_lib_pins -quiet $library_name/$design/$name]
+      if {[llength $pin] != 1} {
+        lappend faults "port $name missing"
+      } elseif {[get_property $pin direction] ne $direction} {
+        lappend faults "port $name is [get_property $pin direction], RTL has $direction"
+      }
+    }
+    report_faults liberty/$corner $faults
+
+    # parasitics
+    # A net without loads (the unused read data of the SRAMs' write ports) has no wire, so only loaded nets count
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty $lib
+    }
+    read_verilog $handoff_dir/$design.v
+    link_design $design
+    read_spef $handoff_dir/${design}_$corner.spef
+    with_output_to_variable unannotated {
+      report_parasitic_annotation -report_unannotated
+    }
+    if {![regexp {Found (\d+) unannotated drivers} $unannotated -> count]} {
+      report_faults spef/$corner [list "no annotation report"]
+    }
+    set faults {}
+    if {[regexp {Found (\d+) partially unannotated drivers} $unannotated -> partial] && $partial > 0} {
+      lappend faults "$partial partially annotated drivers"
+    }
+    set loose 0
+    foreach line [split $unannotated \n] {
+      set name [string trim $line]
+      if {$name eq "" || [string match "Found *" $name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        lappend faults "port $name unannotated"
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
+        incr loose
+        continue
+      }
+      lappend faults "net [get_full_name $net] unannotated"
+    }
+    puts "spef/$corner: $count drivers unannotated, $loose of them without loads"
+    report_faults spef/$corner $faults
+  }
+
+  default {
+    puts "unknown hand-off step $step"
+    exit 1
+  }
+}
