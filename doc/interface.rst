@@ -249,7 +249,7 @@ has been received.
 A link cycle carries at most eight bytes of a stream, and the receiver keeps
 the first and the last line that have pixel bytes in one cycle. A line that
 both starts and ends between them in the same cycle, which only BE-separated
-lines of one to five pixel bytes can give, is dropped, and its word counts
+lines of one to four pixel bytes can give, is dropped, and its word counts
 in ``OVERFLOW``.
 
 .. list-table:: MSA bytes, most significant byte first
@@ -303,7 +303,11 @@ Every stream has a FIFO of 256 words written on ``link_clk`` and read on
 ``out_clk``, and a queue of 16 line and frame marks. A word's last byte is
 written into the FIFO at most 8 link cycles after the edge at which the last
 of the four lanes presents its symbol of the slot holding that byte. That
-write is at the FIFO's memory port, so the testbench measures it there. A
+write is at the FIFO's memory port, so the testbench measures it there. The
+FIFO takes one word a cycle, so the bound holds while a stream completes at
+most one word a cycle on average. Only BE-separated lines shorter than a word,
+packed into consecutive slot pairs, can ask for more, and their words are
+then written late or dropped and counted in ``OVERFLOW``. A
 word becomes readable once its marks are settled, which is when the stream's
 next pixel byte, or the BS, SS, SE or BE that ends its line, has been seen.
 

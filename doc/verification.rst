@@ -20,7 +20,7 @@ Structure
    * - ``tb/mstrx_tx_pkg.sv``
      - stream sources (lines, BS with VB-ID, Mvid and Maud, BE, SS with the MSA and SE, SF fill, gaps, stuffing, dropped control symbols) and the lane transmitter (MTPs, SR every N MTPs, ACT, bad headers, lane skew in symbol times, code and disparity errors)
    * - ``tb/mstrx_model.sv``
-     - reference model: descrambling per lane, MTP lock and headers, both table banks and the swap, stream extraction, word packing with SOF and EOL, MSA capture, counters
+     - reference model: descrambling per lane, MTP lock and headers, both table banks and the swap, stream extraction, lines dropped inside a link cycle, word packing with SOF and EOL, MSA capture, counters
    * - ``tb/mstrx_check_pkg.sv``
      - memory-port checker (latency, throughput) and stream-port scoreboard
    * - ``tb/mstrx_probe_pkg.sv``, ``tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv``
@@ -37,6 +37,12 @@ lanes presents its symbol. The model sees the code groups as the receiver's
 decoder would (a code error as data 00h with its flag) and descrambles them
 itself, so the effect of an error on an SR, on the header and on the bytes
 after it, is predicted rather than assumed.
+
+The model groups the slots of a stream by link cycle (slots 2p and 2p+1)
+and releases a cycle's new words only when the cycle is complete. When
+three or more lines have pixel bytes in one cycle, the words of every line
+but the first and the last are dropped and added to the expected
+``OVERFLOW``.
 
 Every expected word goes to two checkers. The memory-port checker follows the
 writes of the SRAM model and finds, for each word, the first write that holds
@@ -86,7 +92,7 @@ Runs
    * - ``+test=latency +phase=0``, ``+test=latency +phase=1``
      - latency with the latest lane's SR in the earlier and in the later symbol position, four streams on 1, 2, 7 and 20 slots
    * - ``+test=short_lines``
-     - a stream on slots 1 to 7 with 1,372-pixel lines at 24 bpp, each ending with a 4-byte word in slot 7, and a stream on one slot; latency at most 8 and every EOL on the right word. Then four streams on 16, 16, 16 and 15 slots with lines of 1 to 24 bytes that read whenever a word is readable, so that every mark entry and pointer value of each stream is used: every word, ``MSA_ERRORS``, ``OVERFLOW`` and the MSA registers, a 400-symbol gap inside a line of each stream counted in ``UNDERRUNS``, and a 1,800-cycle output reset whose dropped words (240 to 290 a stream) must match ``OVERFLOW`` within 8. Last, a restart with ``test_mode`` high, where both reset pins act directly, with traffic and stream status checked
+     - a stream on slots 1 to 7 with 1,372-pixel lines at 24 bpp, each ending with a 4-byte word in slot 7, and a stream on one slot; latency at most 8 and every EOL on the right word. Then four streams on 16, 16, 16 and 15 slots with lines of 1 to 24 bytes that read whenever a word is readable, so that every mark entry and pointer value of each stream is used: every word, ``MSA_ERRORS``, ``OVERFLOW`` and the MSA registers, a 400-symbol gap inside a line of each stream counted in ``UNDERRUNS``, and a 1,800-cycle output reset whose dropped words (240 to 290 a stream) must match ``OVERFLOW`` within 8. Then four streams, each on every fourth slot pair, send BE-separated lines of one to six pixel bytes in every arrangement of BEs and pixel bytes that a cycle can hold (86 patterns, twice in two orders), so that two and three lines share a cycle and lines end at every byte position: every word, SOF and EOL, and ``OVERFLOW`` equal to the lines dropped inside cycles (74 a stream). Then each stream sends random patterns of that set on three adjacent slot pairs, which fills the packer's queue of four words, with every word and ``OVERFLOW`` checked but latency not bound. Last, a restart with ``test_mode`` high, where both reset pins act directly, with traffic and stream status checked
    * - ``+test=frames``
      - short frames with blanking that empties the FIFO, the output clock moved by 7/16 of its period at every frame of a stream that reads whenever it can; SOF and EOL on every word; a second stream paced at half its slot rate, with no underrun and each EOL word leaving within one line time of its write
    * - ``+test=underrun``
@@ -115,7 +121,10 @@ The X check was seen to fail with ``cfg_out_valid`` left undriven in a copy
 of the top. The checks added for short lines on every stream, the code
 sweep and the test-mode restart were each seen to fail on RTL with one fault
 put in (an SE missed on lane 3 of stream 3, the D.x.7 column rule, one bit of
-an ``OVERFLOW`` counter, the reset inverted in test mode). The memory-port
+an ``OVERFLOW`` counter, the reset inverted in test mode). The packed-line
+phase was seen to fail with the extractor's run count stepping wrongly, with a
+run restarted at byte 4 and with a run from byte 1 not counted, each through
+``OVERFLOW``. The memory-port
 and stream-port checks were seen to fail on earlier RTL (words not written,
 lane 2 bytes descrambled wrongly).
 
@@ -145,16 +154,13 @@ Not covered
   290 and ``UNDERRUNS`` 600 to 900 on every stream.
 - The mark queue limit of 16 entries is not reached on its own. The overflow
   run fills the FIFO with 50-word lines, which stop it first.
-- Lines always end with BS and its three data bytes, so a stream never has
-  more than two lines in one link cycle. The RTL keeps only the first and the
-  last run of pixel bytes of a cycle and counts the lines between them in
-  ``OVERFLOW``. The interface note allows no such loss, so lines of at most
-  four bytes between two others in one cycle, which only BE-terminated lines
-  can give, are left unsent until the note or the RTL settles the case.
-- A stream whose lines need more than one FIFO word per link cycle for
-  several cycles (lines of one or two bytes back to back on both slots of a
-  pair) is not sent. The FIFO takes one word a cycle, so the latency bound
-  cannot hold there, and the packer's queue-full paths are not reached.
+- Lines between the first and the last of a cycle are only ever ended by a
+  BE, since a BS, SS or SE would leave no room for a third line with pixel
+  bytes in the cycle. A line dropped this way never carries SOF.
+- A stream whose lines need more than one FIFO word per link cycle is sent
+  for bursts of three cycles only. The FIFO takes one word a cycle, so the
+  latency bound is not held there, and a longer burst, which would make the
+  packer drop words where the interface note does not say, is not sent.
 - ``DESKEW_DEPTH`` other than 16 is not simulated, since the bench may not
   override parameters.
 - The scan chains are held low, and ``test_mode`` is raised only for the
