@@ -80,6 +80,7 @@ $(eval $(call equiv_rules,$(BUILD)/equiv_place,$(BUILD)/place/$(TOP).v))
 -include flow/flow.mk
 -include tb/tb.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 EARLY_DIR := $(BUILD)/early
@@ -110,7 +111,8 @@ SIGNOFF_DIR := build/signoff/$(TOP)
 
 signoff: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) > $(BUILD)/signoff.log 2>&1; \
-		status=$$?; tail -60 $(BUILD)/signoff.log; exit $$status
+		status=$$?; tail -60 $(BUILD)/signoff.log; \
+		$(MAKE) -k own-checks SIGNOFF_RUN=$(SIGNOFF_DIR) || status=1; exit $$status
 
 # EVERYTHING
 # The includes add their own results to ALL_TARGETS.

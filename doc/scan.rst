@@ -116,5 +116,6 @@ The floorplan check traces every chain in the stitched layout from its
 ``scan_in`` port through buffers, inverters and lockup latches to its
 ``scan_out`` port. It fails unless there are eight chains that together hold
 every scan flop once, their lengths differ by one flop at most, and none
-ends on a synchronizer's first stage. A simulation that shifts a pattern
-through every chain is still to be written.
+ends on a synchronizer's first stage. ``make scan-shift`` simulates the routed netlist in shift
+mode and shifts a pattern through every chain, checking each ``scan_out``
+bit against the stitch report's order.

@@ -1,0 +1,36 @@
+include tools/scan.mk
+
+CHECK_DIR ?= $(BUILD)/checks
+SIGNOFF_RUN ?= build/signoff/$(TOP)
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+.PHONY: scan-shift current-density targets own-checks
+
+# SCAN SHIFT
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_TIMEOUT_S := 600
+SCAN_REPORT := $(LAYOUT_DIR)/stitch/scan.rpt
+SCAN_NETLIST := $(LAYOUT_DIR)/final/$(TOP).v
+SCAN_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	tb/mstrx_probe_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+
+scan-shift:
+	rm -rf $(SCAN_DIR)
+	python3 scripts/scan_shift.py prepare --report $(SCAN_REPORT) --netlist $(SCAN_NETLIST) \
+		--models $(SCAN_MODELS) --out $(SCAN_DIR)
+	cd $(SCAN_DIR) && timeout $(SCAN_TIMEOUT_S) $(call scan_sim_run,files.f,mstrx_scan_tb,$$(cat plusargs)) > shift.log 2>&1 \
+		|| { tail -20 shift.log; exit 1; }
+	python3 scripts/scan_shift.py judge --report $(SCAN_REPORT) --log $(SCAN_DIR)/shift.log
+
+# CURRENT DENSITY
+current-density:
+	python3 scripts/current_density.py --lef $(TECH_LEF) --def $(LAYOUT_DIR)/final/$(TOP).def \
+		--ir $(SIGNOFF_RUN)/ir --report $(SIGNOFF_RUN)/report.json
+
+# TARGETS
+targets:
+	python3 scripts/targets.py --layout $(LAYOUT_DIR) --synth $(SYNTH_DIR)/results.rpt \
+		--report $(SIGNOFF_RUN)/report.json --lef $(TECH_LEF)
+
+own-checks: scan-shift current-density targets
+
