@@ -98,11 +98,11 @@ $(EARLY_DIR)/passed: $(EARLY_DIR)/inputs.sha
 	touch $@
 
 # CONTINUOUS INTEGRATION
-# The bench, its mutants and the flow through global placement, proved equal to the RTL and held to the floorplan
+# The bench with its mutants and coverage, and the flow through global placement, proved equal to the RTL and held to the floorplan
 CI_DIR := $(BUILD)/ci
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 	$(MAKE) place check_floorplan equiv-place early
 
 # SIGN-OFF
