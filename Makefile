@@ -51,18 +51,21 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	grep -v '^#' $(SYNTH_DIR)/results.rpt
 
 # EQUIVALENCE
-# equiv proves the synthesized netlist, equiv-place the placed one with its scan flops, both against the RTL
-# equiv_rules: folder, netlist
+# equiv proves the synthesized netlist against the RTL. equiv-place proves the stitched netlist, the last of the
+# placement flow, in functional mode; its scan outputs carry the chains, so they leave both sides.
+SCAN_OUTPUTS := scan_out
+
+# equiv_rules: folder, netlist, outputs taken off both sides
 define equiv_rules
 $(1)/inputs.sha: $(2) FORCE
-	$$(call stamp,$$@,$$(RTL_FILES) $(2) tools/equiv.yaml tools/tools.mk,$$(EQUIV_VERSION) $$(EQUIV_THREADS))
+	$$(call stamp,$$@,$$(RTL_FILES) $(2) tools/equiv.yaml tools/tools.mk scripts/drop_outputs.py,$$(EQUIV_VERSION) $$(EQUIV_THREADS) $(3))
 
 $(1)/passed: $(1)/inputs.sha
 	rm -rf $(1)/in $(1)/report.json $(1)/equiv.log $$@
 	mkdir -p $(1)/in
-	$$(call equiv_reference,$(1)/in/reference.v,$$(RTL_FILES)) > $(1)/reference.log 2>&1 \
+	$$(call equiv_reference,$(1)/in/reference.v,$$(RTL_FILES),$(3)) > $(1)/reference.log 2>&1 \
 		|| { tail -20 $(1)/reference.log; exit 1; }
-	cp $(2) $(1)/in/netlist.v
+	$(if $(3),python3 scripts/drop_outputs.py $(2) $(1)/in/netlist.v $(3),cp $(2) $(1)/in/netlist.v)
 	cp -r $$(SYNTH_DIR)/stages $(1)/in/stages
 	$$(call equiv_job,$(1)/job.yaml)
 	$$(call equiv_run,"$$$$(readlink -f $(1))")
@@ -72,8 +75,8 @@ endef
 equiv: $(BUILD)/equiv/passed
 equiv-place: $(BUILD)/equiv_place/passed
 
-$(eval $(call equiv_rules,$(BUILD)/equiv,$(SYNTH_NETLIST)))
-$(eval $(call equiv_rules,$(BUILD)/equiv_place,$(BUILD)/place/$(TOP).v))
+$(eval $(call equiv_rules,$(BUILD)/equiv,$(SYNTH_NETLIST),))
+$(eval $(call equiv_rules,$(BUILD)/equiv_place,$(BUILD)/stitch/$(TOP).v,$(SCAN_OUTPUTS)))
 
 # EARLY SIGN-OFF
 # The flow include may point EARLY_INPUT at its placed DEF; the synthesized netlist stands in until then.
@@ -103,7 +106,7 @@ CI_DIR := $(BUILD)/ci
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
-	$(MAKE) place check_floorplan equiv-place early
+	$(MAKE) place stitch check_floorplan equiv-place early
 
 # SIGN-OFF
 # The whole sign-off of the rebuilt layout, then the project's own checks on its reports

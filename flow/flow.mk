@@ -53,6 +53,7 @@ $(LAYOUT_DIR)/place/mstrx.odb: $(LAYOUT_DIR)/place/inputs.sha
 	cat $(LAYOUT_DIR)/place/place.rpt
 
 $(LAYOUT_DIR)/place/mstrx.def $(LAYOUT_DIR)/place/mstrx.v: $(LAYOUT_DIR)/place/mstrx.odb ;
+$(LAYOUT_DIR)/stitch/mstrx.def $(LAYOUT_DIR)/stitch/mstrx.v: $(LAYOUT_DIR)/stitch/mstrx.odb ;
 
 # STITCH, TREE AND ROUTE
 stitch: $(LAYOUT_DIR)/stitch/mstrx.odb

@@ -295,3 +295,4 @@ report_design_area
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
+write_verilog $stage_dir/$design.v
