@@ -8,7 +8,7 @@ synth_run = $(SYNTH) tools/synth.tcl $(TOP) $(1) $(SYNTH_THREADS) $(2) $(3)
 
 # LAYOUT
 PNR := laypnr
-PNR_THREADS := 4
+PNR_THREADS := 8
 PNR_VERSION = $(shell $(PNR) -version)
 pnr_run = $(PNR) -threads $(PNR_THREADS) -exit -no_init
 
@@ -26,8 +26,9 @@ EQUIV_VERSION = $(shell $(EQUIV) --version)
 EQUIV_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# equiv_reference: reference file, RTL files
-equiv_reference = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(1).found -o $(1) $(2)
+# equiv_reference: reference file, RTL files, outputs that the netlist lacks
+equiv_reference = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(3)) \
+	--findings $(1).found -o $(1) $(2)
 
 # equiv_job: job file, whose inputs are named relative to the folder it runs in
 empty :=
