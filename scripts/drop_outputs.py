@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Turns named outputs of a flat Verilog netlist's top module into plain wires."""
 import argparse
 import re
 import sys
