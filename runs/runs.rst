@@ -127,3 +127,12 @@ runs from r3 on use one frozen netlist of 61,340 cells, so that they compare.
      - 10 / 10
      - 0
      - 2,170,990
+   * - r13
+     - rebuilt from synthesis, lane pins into the deskew ring, repair at placement
+     - final, GDS, whole sign-off
+     - +0.200 / +1.275
+     - 0
+     - +0.064
+     - 10 / 10
+     - see r13
+     - 2,171,536
