@@ -32,5 +32,5 @@ targets:
 	python3 scripts/targets.py --layout $(LAYOUT_DIR) --synth $(SYNTH_DIR)/results.rpt \
 		--report $(SIGNOFF_RUN)/report.json --lef $(TECH_LEF)
 
-own-checks: scan-shift current-density targets
+own-checks: xcheck scan-shift current-density targets
 

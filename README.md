@@ -92,7 +92,7 @@ the placed DEF.
 | `make all` | synthesis, equivalence, layout to GDS and the routed picture |
 | `make signoff` | `make all`, then the whole sign-off run and the project's own checks |
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty for the hub top, each checked |
-| `make -k own-checks` | scan shift simulation, current density and the targets table |
+| `make -k own-checks` | the four-state check, the scan shift simulation, current density and the targets table |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
