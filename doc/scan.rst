@@ -36,9 +36,8 @@ them as follows.
   output-domain flops, and exactly one chain passes from one domain to the
   other.
 
-Lengths differ by one flop at most. With the current netlist the stage
-reports the following, with 238 mm of scan wire in all and a median hop of
-15 um.
+Lengths differ by one flop at most. With the netlist of run r13 the stage
+reports the following for its 11,477 scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -47,20 +46,16 @@ reports the following, with 238 mm of scan wire in all and a median hop of
      - flops
      - domains
      - lockup latches
-   * - 0 to 3
-     - 1452
-     - link
-     - 0
-   * - 4
-     - 1451
+   * - 0 to 4
+     - 1435
      - link
      - 0
    * - 5
-     - 1451
+     - 1434
      - link, then output
      - 1
    * - 6, 7
-     - 1451
+     - 1434
      - output
      - 0
 
