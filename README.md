@@ -37,6 +37,8 @@ from this commit.
 | static IR drop | within 3% per rail | 0.14% on VDD, 0.15% on VSS, fed at every TopMetal1 strap pin | sign-off, ir |
 | current density | the kit's DC limits | at most 0.30 of the limit (a Metal1 rail) | `make current-density` |
 | DRC and LVS | no marker, every pin on its net | 0 markers, LVS clean | sign-off, drc and lvs |
+| mutants | 26 of 30 general, 14 of 20 control | 26 of 30, 18 of 20 | sign-off, mutants |
+| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | sign-off, coverage |
 | size | about 31,000 cells planned | 61,824 synthesized; the plan is corrected in the specification's Size section | synthesis |
 
 ## Status
@@ -66,10 +68,18 @@ Open points, none of which a check fails on:
   clears them (run records r9 to r13).
 - The sign-off DRC ran without the kit's extra rules, as the command allows
   above 10,000 cells, and without the density rules (no metal fill yet).
-- Two general and two control mutants survive within the bars: the packer's
+- Four general and two control mutants survive within the bars, among them the packer's
   refused-line bookkeeping when its word queue is full, a regenerator adder
   bit, the reset-state exchange and a packer flag. `doc/verification.rst`
   lists them.
+- The grid has Metal5 straps only over the SRAM column. Elsewhere the
+  Metal1 rails climb to the TopMetal1 straps in via stacks, which keeps
+  Metal5 free for signals (the floorplan note derives it). The static drop
+  was computed with every TopMetal1 strap pin as an ideal source, so the hub
+  top's own drop comes on top.
+- The regenerators are placed west, beside the extractors, rather than in
+  the east strip that the plan gives them; timing and the band densities
+  are met as they stand.
 - The flow's own timing extracts with one nominal rule set for both corners;
   sign-off's extraction is the one that counts.
 
@@ -79,7 +89,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks, the
 flow from synthesis through global placement with the floorplan check, the
 equivalence of the placed netlist with the RTL, and the early sign-off on
 the placed DEF.
