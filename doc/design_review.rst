@@ -6,8 +6,9 @@ requirements, the plan and the locked limits. Each finding below has its
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. A finding stays open until that test passes. R13 was
 found after the review, when the packer was checked against the latency
-bound, and changes the plan's stage table; it has not had a review of its
-own.
+bound, and changes the plan's stage table. A second review, given only the
+requirements and the specification, then worked cases through R13 and
+found R14 to R17.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +68,7 @@ own.
      - One bit error on lane 2's SR cleared alignment until the next SR, 512 MTPs later.
      - medium
      - An SR position with a code or disparity error counts as unknown, and alignment clears only after two misses in a row or a loss of lock.
-     - bench run ``+test=act`` (slots 1 to 3 moved, byte by byte); pipeline model0
+     - bench run ``+test=errors`` (a code error and then a disparity error on lane 2's SR, lane 2 shifted by one symbol)
    * - R11
      - Each stream's read side, about 55,000 um2, ran at about 80% density in a 200 um east strip.
      - medium
@@ -83,3 +84,23 @@ own.
      - high
      - The lane pins are sampled straight into the deskew ring, so the block has no separate input register and the worst case is 8 with the slip included. This changes the plan's stage table.
      - bench runs ``+test=latency +phase=1`` and ``+test=short_lines``
+   * - R14
+     - The one-cycle slip of R13 stacks. A stream on slots 1 to 63 with 9-byte lines and the shortest blanking (BS, VB-ID, Mvid, Maud, BE) completes two words in every line's last cycle and one in every other, so the FIFO's backlog grows by a word a line and a word's last byte reaches the SRAM 9 or 10 cycles after it was sampled. Lines of 8k+1 or 8k+2 bytes up to 89 bytes do the same.
+     - medium
+     - Open. No spare cycle is left, so the interface note now states the exact condition under which the bound holds (at most n + 1 words completing in any n consecutive cycles), and the README lists the departure from the requirement. Real video lines are far longer than their blanking is short, so the condition holds for them.
+     - none yet; the bench's traffic keeps to the condition
+   * - R15
+     - Decoding after the deskew ring means that symbols skipped by a realignment are never decoded, so a code error among them is not counted, and symbols repeated by it are counted twice.
+     - low
+     - The interface note now says so.
+     - not tested
+   * - R16
+     - At ``DESKEW_DEPTH`` = 32 a lane's delay reaches 64 or 65 symbol times, beyond the 6-bit ``DESKEW`` field.
+     - low
+     - The field saturates at 63, which the interface note now states. The default depth of 16 needs at most 33.
+     - not tested (the bench cannot change the depth)
+   * - R17
+     - Each lane pin bit drives ``DESKEW_DEPTH`` + 2 ring flops, beyond the kit's fanout limit of 8.
+     - low
+     - The flow buffers every port and repairs fanout after placement. Sign-off's electrical check holds every net to 8.
+     - sign-off, electrical

@@ -185,8 +185,8 @@ a synthesis parameter from 8 to 32). Skew is taken at symbol granularity.
   again, the old alignment stays in use.
 - When the lanes align, each lane's running disparity restarts from the
   column of its SR, so the alignment itself counts no disparity error.
-  Symbols that the new alignment repeats or skips are decoded and counted
-  like any other.
+  Symbols that the new alignment repeats are decoded and counted again, and
+  symbols that it skips are neither decoded nor counted.
 - ``LINK_STATUS`` shows the lanes aligned from the cycle in which the aligning
   SRs leave.
 
@@ -305,9 +305,12 @@ written into the FIFO at most 8 link cycles after the edge at which the last
 of the four lanes presents its symbol of the slot holding that byte. That
 write is at the FIFO's memory port, so the testbench measures it there. The
 FIFO takes one word a cycle, so the bound holds while a stream completes at
-most one word a cycle on average. Only BE-separated lines shorter than a word,
-packed into consecutive slot pairs, can ask for more, and their words are
-then written late or dropped and counted in ``OVERFLOW``. A
+most n + 1 words in any n consecutive link cycles. Lines whose last cycle
+completes two words, one after another with the shortest blanking (for
+example 9-byte lines on 63 slots), break that condition and their words are
+written up to two cycles late. BE-separated lines shorter than a word,
+packed into consecutive slot pairs, can ask for more still, and their words
+are then written late or dropped and counted in ``OVERFLOW``. A
 word becomes readable once its marks are settled, which is when the stream's
 next pixel byte, or the BS, SS, SE or BE that ends its line, has been seen.
 
@@ -468,7 +471,7 @@ the cycle of a clear keeps the flag set.
      - ``DESKEW[L]``
      - RO
      - 0
-     - [5:0] lane L's delay in symbol times, valid while aligned
+     - [5:0] lane L's delay in symbol times, valid while aligned, saturating at 63
    * - 0C0h + 16N + k
      - ``MSA[N][k]``
      - RO

@@ -28,7 +28,7 @@ from this commit.
 | modes | `func` and scan `shift` at 25 MHz | both timed at three corners, all met | sign-off, slack |
 | port budgets | lanes 2.6 ns, configuration 3.2 ns, streams 3.6 ns | met, port registers within 0.11 ns of the mean arrival | sign-off, sdc and clocks |
 | throughput | at least 7,850 payload bytes per 1000 link cycles | 7,869 | bench, `+test=workload` |
-| latency | at most 8 link cycles beyond lane skew | 8 at worst, 6 at best | bench, all runs |
+| latency | at most 8 link cycles beyond lane skew | 8 at worst, 6 at best, on the bench's traffic; not met for all legal traffic (R14) | bench, all runs |
 | scan | eight balanced chains | 1,434 or 1,435 flops each, one lockup latch, shifted clean | `make scan-shift` |
 | outline | west and east edges 1.3 times north and south | 1629.0 x 2117.7 um | `make targets` |
 | utilization at RTL freeze | 54% | 54.03% at the floorplan, 64.5% routed | floorplan report, sign-off placement |
@@ -60,9 +60,12 @@ Open points, none of which a check fails on:
 - The plan's size of 31,000 cells was missed by a factor of two at every
   legal `DESKEW_DEPTH`. The specification's Size section gives the counts
   and the cause.
-- Finding R13 of the design review (the latency slip that moved the lane
-  pins into the deskew ring) changed the plan's stage table and has not had
-  a review of its own.
+- The latency bound of 8 cycles is not met for every legal stream. The
+  FIFO takes one word a cycle, and a stream whose lines end with two words
+  completing in one cycle, back to back with the shortest blanking (9-byte
+  lines, for example), builds a backlog and reaches 9 or 10 cycles. This is
+  finding R14 of the design review; the interface note states the exact
+  condition, and no bench run sends such traffic yet.
 - Global routing ends with ten gcell edges one track over the adjusted
   capacity. The gate lets detailed routing start from there, and the router
   clears them (run records r9 to r13).
