@@ -126,6 +126,7 @@ Configuration
 
 - After either reset, read ``LINK_STATUS`` until the lanes are aligned and
   the framer is locked, then load ``STREAM_ID``, the pending table and each
-  stream's set-up registers, and send ACT on the link.
+  stream's set-up registers, and send ACT on the link. Stream IDs take
+  effect at the ACT's boundary, as the table does.
 - An access cut by an output reset may or may not have been performed, so
   read the register back after an output reset.

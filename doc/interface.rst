@@ -215,7 +215,13 @@ byte order is lane 0, 1, 2, 3.
 - ACT is recognized only while locked, in slot 0, with K28.3 on all four
   lanes. If lock is lost between an ACT and its boundary, the swap is made at
   once.
-- The configuration port writes only the pending bank. A write that reaches
+- Each stream's payload ID is banked in the same way, as a pending
+  ``STREAM_ID[N]`` and an active ``ACTIVE_STREAM_ID[N]``, and the ACT swaps
+  them at the same boundary as the tables. A source can therefore replace one
+  payload by another in the same slots with a single ACT: every byte of MTP
+  ``k`` goes to the stream that served the old ID, and every byte of MTP
+  ``k+1`` to the stream that serves the new one.
+- The configuration port writes only the pending banks. A write that reaches
   the link domain between the ACT header and the boundary is held and
   performed just after the swap, into the bank that is then pending. Its
   response is sent only after it has been performed.
@@ -223,11 +229,11 @@ byte order is lane 0, 1, 2, 3.
 Streams
 -------
 
-Stream ``N`` serves the payload ID in ``STREAM_ID[N]``. A slot belongs to the
-stream if the active table holds that ID for the slot and the ID is not 0.
-Two streams given the same ID both receive its slots. The bytes of a stream
-are the bytes of its slots in arrival order. A stream's bytes are read as
-below, in any state.
+Stream ``N`` serves the payload ID in ``ACTIVE_STREAM_ID[N]``. A slot
+belongs to the stream if the active table holds that ID for the slot and the
+ID is not 0. Two streams given the same ID both receive its slots. The bytes
+of a stream are the bytes of its slots in arrival order. A stream's bytes are
+read as below, in any state.
 
 - SF, and any control symbol that the table above does not list for stream
   slots, is dropped.
@@ -245,6 +251,14 @@ below, in any state.
 
 After reset no line is marked as a frame start until a VB-ID with bit 0 set
 has been received.
+
+When a swap changes a stream's active ID, the stream starts afresh at the
+boundary, since its bytes now come from another source. A line that is open
+there ends at the boundary, and its last word carries EOL. An MSA that is
+being received is discarded without being counted, and no line is marked as a
+frame start until a VB-ID with bit 0 set has been received from the new
+payload. The held MSA stays in use until the new payload's first MSA arrives.
+A swap that leaves a stream's ID as it was changes nothing in that stream.
 
 A link cycle carries at most eight bytes of a stream, and the receiver keeps
 the first and the last line that have pixel bytes in one cycle. A line that
@@ -319,9 +333,27 @@ next pixel byte, or the BS, SS, SE or BE that ends its line, has been seen.
   dropped. The write side sees reads a few link cycles late, so a FIFO can
   refuse a line with up to four words still free.
 - A line that finds the FIFO full part way through loses its remaining
-  bytes, and its EOL with them.
-- Every word that is dropped, for either reason or because the output
-  domain is in reset, counts once in ``OVERFLOW[N]``.
+  bytes, and its EOL with them. The words it has already written stay in the
+  FIFO and are read without EOL.
+- A full FIFO is never written. A dropped word never pushes a mark, so words
+  and marks are always dropped together.
+
+A stream that has lost words waits for a frame start before it writes again,
+so that the hub never receives the rest of a damaged frame. The stream
+discards every line, and counts each of its words in ``OVERFLOW[N]``, from
+the following events until the first line marked as a frame start that
+arrives while the stream holds an MSA received since the link domain's last
+reset:
+
+- the end of a link-domain reset, which clears the held MSAs,
+- the end of the flush that follows an output-domain reset, during which the
+  FIFO is not written,
+- a line dropped or cut short for want of space.
+
+While a stream discards, its bit in ``DISCARDING`` is set. A stream that
+starts mid-frame after a link reset therefore writes nothing until the next
+MSA and the frame start after it, and the first word that it writes carries
+SOF.
 
 Rate regeneration
 -----------------
@@ -350,10 +382,15 @@ cycle, once the stream has started:
 
 The accumulator is 36 bits wide and updates in every output cycle. A stream
 starts when its fill first reaches ``START_LEVEL`` after a flush. A credit
-reads one word, which leaves on the stream port at the next
-``out_clk`` edge. A credit that finds the FIFO empty counts in ``UNDERRUNS[N]`` if the
-last word read did not carry EOL. Otherwise it is dropped, and ``trim`` is
-held at its last value while the FIFO stays empty.
+reads one word, which leaves on the stream port at the next ``out_clk`` edge.
+
+Every line waits for the same threshold. After a word with EOL has left, the
+next word leaves only once the fill has again reached ``START_LEVEL`` or the
+next line's last word is readable. Until then credits are dropped and not
+counted, so a line that begins after blanking with only a few words written
+does not run dry inside the line. A credit that finds the FIFO empty counts
+in ``UNDERRUNS[N]`` if the last word read did not carry EOL. Otherwise it is
+dropped, and ``trim`` is held at its last value while the FIFO stays empty.
 
 No credit is issued until step and modulus come from an MSA taken since the
 later of the two resets. A new MSA loads step and modulus together, at one
@@ -431,7 +468,7 @@ the cycle of a clear keeps the flag set.
      - ``STREAM_ID[N]``
      - RW
      - 0
-     - [5:0] payload ID served by stream N, 0 for none
+     - [5:0] payload ID of stream N in the pending bank, 0 for none
    * - 084h
      - ``LINK_STATUS``
      - RO
@@ -447,6 +484,11 @@ the cycle of a clear keeps the flag set.
      - RO
      - 0
      - number of table swaps, modulo 2^16
+   * - 087h
+     - ``DISCARDING``
+     - RO
+     - 000Fh
+     - [3:0] stream N discards its lines until a frame start
    * - 088h + L
      - ``CODE_ERRORS[L]``
      - counter
@@ -472,6 +514,11 @@ the cycle of a clear keeps the flag set.
      - RO
      - 0
      - [5:0] lane L's delay in symbol times, valid while aligned, saturating at 63
+   * - 0A0h + N
+     - ``ACTIVE_STREAM_ID[N]``
+     - RO
+     - 0
+     - [5:0] payload ID served by stream N, 0 for none
    * - 0C0h + 16N + k
      - ``MSA[N][k]``
      - RO
@@ -534,10 +581,10 @@ at once, and release is synchronized inside.
      - link domain
      - output domain
    * - ``link_rst_n`` alone
-     - lanes, alignment, lock, both tables, stream IDs, MSAs and counters clear
+     - lanes, alignment, lock, both tables, both stream-ID banks, MSAs and counters clear; every stream discards until its next MSA and frame start
      - the FIFOs flush, outputs stay idle until the link domain is out of reset, and streams wait for ``START_LEVEL`` again; no credit is issued until a new MSA arrives; link-domain accesses report 011
    * - ``out_rst_n`` alone
-     - FIFO writes stop and dropped words count in ``OVERFLOW`` until the read side is back; the held MSAs are sent to the output domain again
+     - FIFO writes stop and dropped words count in ``OVERFLOW`` until the read side is back, then every stream discards until its next frame start; the held MSAs are sent to the output domain again
      - configuration, regenerators and read sides clear; ``cfg_in_ready`` is low
 
 The exchange of reset states below relies on the link clock never giving two
@@ -569,10 +616,14 @@ Where requests meet
      - the counter reads 1
    * - flag clear and its event in one cycle
      - the flag stays set
+   * - stream-ID write and the ACT swap
+     - the write waits for the swap and lands in the bank that is pending after it
    * - write into a full FIFO
-     - the word is dropped and counted in ``OVERFLOW``
+     - the word is dropped and counted in ``OVERFLOW``, and the stream discards until a frame start
    * - line start without four free mark entries
-     - the line is dropped and its words counted in ``OVERFLOW``
+     - the line is dropped and its words counted in ``OVERFLOW``, and the stream discards until a frame start
+   * - frame start and the end of discarding
+     - the frame's first line is written if the stream holds an MSA received since the link reset and the FIFO has space
    * - credit on an empty FIFO
      - counted in ``UNDERRUNS`` inside a line, dropped between lines
    * - two streams with one payload ID

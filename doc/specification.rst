@@ -178,18 +178,14 @@ Framer
      - in
      -
      - from ``mstrx_align``
-   * - ``stream_id_0`` .. ``stream_id_3``
+   * - ``table_write``, ``table_stream``, ``table_slot``, ``table_id``
      - in
-     - 6 each
-     - payload ID of each stream, from ``mstrx_cfg_link``
-   * - ``table_write``, ``table_slot``, ``table_id``
+     - 1, 1, 6, 6
+     - a write of the pending bank, held until ``table_done``; with ``table_stream`` set it writes stream ``table_slot[1:0]``'s pending ID
+   * - ``table_read_slot``, ``table_read_stream``, ``table_read_active``
      - in
-     - 1, 6, 6
-     - a write of the pending bank, held until ``table_done``
-   * - ``table_read_slot``, ``table_read_active``
-     - in
-     - 6, 1
-     - a read of either bank
+     - 6, 1, 1
+     - a read of either bank, of a slot or of a stream's ID
    * - ``table_read_id``
      - out
      - 6
@@ -206,6 +202,10 @@ Framer
      - out
      - 2 each
      - bit p: the slot at position p belongs to that stream (one register copy per stream)
+   * - ``slot_restart_0`` .. ``slot_restart_3``
+     - out
+     - 1 each
+     - with slots 0 and 1 at L3: the swap changed that stream's ID
    * - ``locked``, ``lock_lost_event``, ``act_event``
      - out
      - 1 each
@@ -213,6 +213,10 @@ Framer
 
 ``slot_select`` is 0 for slot 0, while unlocked, and for a stream whose ID
 is 0.
+
+The stream IDs are banked beside the tables and swapped by the same select
+flop. They are registered with the fetch, from the bank selected at that
+edge, so the compare at L3 uses the IDs of the same bank as the slot entries.
 
 Stream extraction and packing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,6 +246,9 @@ their author chooses. ``mstrx_extract`` takes ``slot_data``,
    * - ``msa_error_event``
      - 1
      - pulse for each discarded MSA
+   * - ``discarding``
+     - 1
+     - the stream discards its lines until a frame start (``DISCARDING`` bit)
 
 The held values only change when ``msa_toggle`` flips, at the same edge, and
 stay stable for at least four link cycles after it.
@@ -277,6 +284,13 @@ stay stable for at least four link cycles after it.
 ``write_address`` counts words from 0 after ``link_flush``. Both space
 signals are 0 during ``link_flush``. Words close in address order.
 
+On ``slot_restart`` the extractor ends an open line with EOL before the pair's
+bytes, drops an MSA in progress without an error pulse, and waits for a VB-ID
+with bit 0 set before it marks a frame start. The discard state of the
+interface note is set by ``link_flush`` and by every word that the packer
+drops, and is cleared when a line marked as a frame start begins while an MSA
+received since the link reset is held and the line is given space.
+
 Stream FIFO, regenerator and outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -308,6 +322,12 @@ The two are connected between themselves as their author chooses.
      - stream to ``mstrx_cfg``
      - 1
      - pulse for each counted underrun
+
+The read side holds its output after a word with EOL has left until the fill
+reaches ``start_level`` or the next EOL word is readable. The second is known
+from a full prefetch slot that holds EOL, or from the head mark when it
+carries EOL and its address lies below the synchronized write pointer, since
+a mark can be seen up to a few cycles before its word.
 
 Configuration
 ~~~~~~~~~~~~~
