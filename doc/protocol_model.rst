@@ -69,16 +69,20 @@ with the last pair of the MTP in which ACT was detected.
 The MTP is cut to 8 slots (4 pairs). At 4 pairs the detection, the flip and the
 first read of the new MTP still fall on three different edges, as at 32 pairs.
 Only slots 1, 2, 6 and 7 are written, the two pairs on either side of the
-boundary. There are two streams (payload IDs 1 and 2), four writes and four
-ACTs. The held write uses the handshake of the RTL: the register block holds
-``table_write`` until it sees ``table_done`` and drops it at that edge.
+boundary. There are two streams and payload IDs 1 and 2, four writes and four
+ACTs. Each stream's payload ID is banked like the table and written through
+the same handshake, so a write is either a table entry or a stream ID, and the
+IDs used in the compare are loaded with the fetch register from the bank
+selected at that edge. The held write uses the handshake of the RTL: the
+register block holds ``table_write`` until it sees ``table_done`` and drops it
+at that edge.
 
 A byte is modelled by its MTP number (modulo 2) and its slot. The checks are:
 
 - Steering: every slot of the select register selects exactly the streams
-  that the table in force for its MTP gives, so no byte is lost or sent to a
-  second stream. The table in force for MTP ``k+1`` is the reference's active
-  table after the swap of an ACT in MTP ``k``.
+  that the table and stream IDs in force for its MTP give, so no byte is lost
+  or sent to a second stream. The table and IDs in force for MTP ``k+1`` are
+  the reference's active banks after the swap of an ACT in MTP ``k``.
 - Order: the pending bank at ACT detection is the bank that becomes active.
 - A write is never performed at the flip edge, and each held write is
   performed once.
@@ -91,8 +95,10 @@ What the models leave out
   with a swap due is an RTL decision below, and a bench test covers it.
 - The FIFO, mark-queue and MSA crossings, which share the reset exchange but
   not the handshake.
-- Packet parsing, multi-register packets, address errors, reads of the active
-  bank and the stream ID registers.
+- Packet parsing, multi-register packets, address errors, and reads of the
+  active bank and of the stream IDs. The message model holds no stream ID,
+  because an ID write takes the same handshake and hold as a table write.
+- The extractor's restart when a stream's ID changes, which the bench covers.
 - A stopped clock. If the link clock stops during an access, the output side
   waits for the acknowledge without limit.
 - Metastability that resolves more than one cycle apart between two
@@ -123,6 +129,10 @@ belong in the specification's framer and configuration sections.
    flag does not change them.
 #. If lock is lost while a swap is owed, the swap is made at the edge that
    clears lock, so a held write is released.
+#. The stream IDs for the compare at L3 are registered with the fetch, from the
+   bank selected before the flip at that edge. The first version of the
+   extended pipeline model loaded them after the flip, and the check found the
+   last pair of the old MTP compared with the new IDs.
 #. Reads of either bank are never held. A read of the pending bank between ACT
    and flip returns the bank that is about to become active.
 #. The link side serves a request only outside ``link_flush``. A flush drops
@@ -161,15 +171,15 @@ Both models run on four threads. Times are wall-clock on the build machine.
      - 136 to 155 s
      - no error
    * - pipeline
-     - 2,041,512
-     - 3,635,054
-     - 26 to 35 s
+     - 10,301,416
+     - 18,192,382
+     - 136 s
      - no error
 
 Every cover point of both models is reached, among them a write held for the
 flip, an access cut by an output reset and then performed, an access performed,
-cleared by a link reset and answered with status 011, and a second ACT that
-restores the first table.
+cleared by a link reset and answered with status 011, a second ACT that
+restores the first table, and a stream whose ID changes at the boundary.
 
 Faults found
 ------------
@@ -222,23 +232,27 @@ run.
    * - 1
      - flip one edge late (R1)
      - slot byte steered by the wrong table
-     - 17,720
+     - 28,760
    * - 2
      - ACT copies pending into active (R2)
      - slot byte steered by the wrong table
-     - 41,224
+     - 19,726
    * - 3
      - write let through in the detection cycle
      - pending table changed between ACT and flip
-     - 1,435
+     - 17,843
    * - 4
      - wait ends at the flip edge
      - write meets the flip
-     - 5,259
+     - 5,536
    * - 5
      - no ``table_done`` guard
      - write performed twice
-     - 39
+     - 57
+   * - 6
+     - stream IDs compared from the bank selected now instead of with the fetch
+     - slot byte steered by the wrong table
+     - 82,652
 
 Counterexamples
 ~~~~~~~~~~~~~~~

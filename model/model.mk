@@ -15,12 +15,13 @@ EXPECT_act_messages_3 := invariant "(pending table holds the writes|active table
 EXPECT_act_messages_4 := pending table changed between ACT and flip
 EXPECT_act_messages_5 := $(SETTLE)
 EXPECT_act_messages_6 := acknowledge with no request|$(OUTCOME)
-FAULTS_act_pipeline := 1 2 3 4 5
+FAULTS_act_pipeline := 1 2 3 4 5 6
 EXPECT_act_pipeline_1 := slot byte steered by the wrong table
 EXPECT_act_pipeline_2 := slot byte steered by the wrong table
 EXPECT_act_pipeline_3 := pending table changed between ACT and flip
 EXPECT_act_pipeline_4 := write meets the flip
 EXPECT_act_pipeline_5 := write performed twice
+EXPECT_act_pipeline_6 := slot byte steered by the wrong table
 
 .PHONY: model model-faults
 
