@@ -178,17 +178,19 @@ module mstrx #(
   );
 
   // FRAMER AND SLOT TABLES
-  logic [5:0]  stream_id [4];
   logic        table_write;
+  logic        table_stream;
   logic [5:0]  table_slot;
   logic [5:0]  table_id;
   logic        table_done;
   logic [5:0]  table_read_slot;
+  logic        table_read_stream;
   logic        table_read_active;
   logic [5:0]  table_read_id;
   logic [63:0] slot_data;
   logic [7:0]  slot_control;
   logic [1:0]  slot_select [4];
+  logic        slot_restart [4];
 
   mstrx_framer u_framer (
     .clk               (link_clk),
@@ -198,14 +200,12 @@ module mstrx #(
     .lanes_control     (lanes_control),
     .lanes_error       (lanes_error),
     .lanes_aligned     (lanes_aligned),
-    .stream_id_0       (stream_id[0]),
-    .stream_id_1       (stream_id[1]),
-    .stream_id_2       (stream_id[2]),
-    .stream_id_3       (stream_id[3]),
     .table_write       (table_write),
+    .table_stream      (table_stream),
     .table_slot        (table_slot),
     .table_id          (table_id),
     .table_read_slot   (table_read_slot),
+    .table_read_stream (table_read_stream),
     .table_read_active (table_read_active),
     .table_read_id     (table_read_id),
     .table_done        (table_done),
@@ -215,6 +215,10 @@ module mstrx #(
     .slot_select_1     (slot_select[1]),
     .slot_select_2     (slot_select[2]),
     .slot_select_3     (slot_select[3]),
+    .slot_restart_0    (slot_restart[0]),
+    .slot_restart_1    (slot_restart[1]),
+    .slot_restart_2    (slot_restart[2]),
+    .slot_restart_3    (slot_restart[3]),
     .locked            (locked),
     .lock_lost_event   (lock_lost_event),
     .act_event         (act_event)
@@ -252,6 +256,7 @@ module mstrx #(
     .slot_data        (slot_data),
     .slot_control     (slot_control),
     .slot_select      (slot_select[0]),
+    .slot_restart     (slot_restart[0]),
     .msa_mvid         (msa_mvid[0]),
     .msa_nvid         (msa_nvid[0]),
     .msa_htotal       (msa_htotal[0]),
@@ -293,6 +298,7 @@ module mstrx #(
     .slot_data        (slot_data),
     .slot_control     (slot_control),
     .slot_select      (slot_select[1]),
+    .slot_restart     (slot_restart[1]),
     .msa_mvid         (msa_mvid[1]),
     .msa_nvid         (msa_nvid[1]),
     .msa_htotal       (msa_htotal[1]),
@@ -334,6 +340,7 @@ module mstrx #(
     .slot_data        (slot_data),
     .slot_control     (slot_control),
     .slot_select      (slot_select[2]),
+    .slot_restart     (slot_restart[2]),
     .msa_mvid         (msa_mvid[2]),
     .msa_nvid         (msa_nvid[2]),
     .msa_htotal       (msa_htotal[2]),
@@ -375,6 +382,7 @@ module mstrx #(
     .slot_data        (slot_data),
     .slot_control     (slot_control),
     .slot_select      (slot_select[3]),
+    .slot_restart     (slot_restart[3]),
     .msa_mvid         (msa_mvid[3]),
     .msa_nvid         (msa_nvid[3]),
     .msa_htotal       (msa_htotal[3]),
@@ -481,16 +489,14 @@ module mstrx #(
     .access_acknowledge    (access_acknowledge),
     .access_read_data      (access_read_data),
     .table_write           (table_write),
+    .table_stream          (table_stream),
     .table_slot            (table_slot),
     .table_id              (table_id),
     .table_done            (table_done),
     .table_read_slot       (table_read_slot),
+    .table_read_stream     (table_read_stream),
     .table_read_active     (table_read_active),
     .table_read_id         (table_read_id),
-    .stream_id_0           (stream_id[0]),
-    .stream_id_1           (stream_id[1]),
-    .stream_id_2           (stream_id[2]),
-    .stream_id_3           (stream_id[3]),
     .lanes_aligned         (lanes_aligned),
     .locked                (locked),
     .align_lost_event      (align_lost_event),

@@ -13,20 +13,16 @@ module mstrx_cfg_link (
   output logic        access_acknowledge,
   output logic [15:0] access_read_data,
 
-  // FRAMER TABLES
+  // FRAMER TABLES AND STREAM IDS
   output logic        table_write,
+  output logic        table_stream,
   output logic [5:0]  table_slot,
   output logic [5:0]  table_id,
   input  logic        table_done,
   output logic [5:0]  table_read_slot,
+  output logic        table_read_stream,
   output logic        table_read_active,
   input  logic [5:0]  table_read_id,
-
-  // STREAM IDS
-  output logic [5:0]  stream_id_0,
-  output logic [5:0]  stream_id_1,
-  output logic [5:0]  stream_id_2,
-  output logic [5:0]  stream_id_3,
 
   // LINK STATUS AND EVENTS
   input  logic        lanes_aligned,
@@ -118,6 +114,7 @@ module mstrx_cfg_link (
   localparam logic [5:0] OVERFLOW_GROUP    = 6'h24;   // 090h
   localparam logic [5:0] MSA_ERROR_GROUP   = 6'h25;   // 094h
   localparam logic [5:0] DESKEW_GROUP      = 6'h26;   // 098h
+  localparam logic [5:0] ACTIVE_ID_GROUP   = 6'h28;   // 0A0h
   localparam logic [1:0] LINK_STATUS       = 2'd0;
   localparam logic [1:0] LINK_EVENTS       = 2'd1;
   localparam logic [1:0] ACT_COUNT         = 2'd2;
@@ -126,11 +123,13 @@ module mstrx_cfg_link (
   logic        request_seen;
   logic        armed;                         // request seen low since reset
   logic        start;
-  logic        table_access;
+  logic        table_access;                  // slot tables and stream IDs, served by the framer
+  logic        stream_access;
+  logic        table_writable;
   logic        register_access;
   logic [5:0]  group;
   logic [1:0]  member;
-  logic        group_write [6];
+  logic        group_write [1:5];
   logic        capture;
   logic        capture_clk;
   logic [15:0] read_value;
@@ -142,7 +141,6 @@ module mstrx_cfg_link (
   logic [1:0]  drop_count [4];
   logic        msa_error_event [4];
   logic [5:0]  deskew [4];
-  logic [5:0]  stream_id [4];
   logic [15:0] code_errors [4];
   logic [15:0] disparity_errors [4];
   logic [15:0] overflow [4];
@@ -167,10 +165,6 @@ module mstrx_cfg_link (
   assign deskew[1] = deskew_l1;
   assign deskew[2] = deskew_l2;
   assign deskew[3] = deskew_l3;
-  assign stream_id_0 = stream_id[0];
-  assign stream_id_1 = stream_id[1];
-  assign stream_id_2 = stream_id[2];
-  assign stream_id_3 = stream_id[3];
 
   // MSA READ-BACK
   assign msa_word[0] = '{
@@ -221,12 +215,14 @@ module mstrx_cfg_link (
 
   // Address and data are held by the output side while the request is up
   assign start = (state == IDLE) && request_seen && armed && !link_flush;
-  assign table_access = !access_address[7];
-  assign register_access = start && !table_access;
   assign group = access_address[7:2];
   assign member = access_address[1:0];
+  assign stream_access = (group == STREAM_ID_GROUP) || (group == ACTIVE_ID_GROUP);
+  assign table_access = !access_address[7] || stream_access;
+  assign table_writable = access_address[7] ? (group == STREAM_ID_GROUP) : (access_address[5:0] != 6'd0);
+  assign register_access = start && !table_access;
 
-  for (genvar index = 0; index < 6; index++) begin : g_group_write
+  for (genvar index = 1; index < 6; index++) begin : g_group_write
     assign group_write[index] = register_access && access_write && (group == STREAM_ID_GROUP + 6'(index));
   end
 
@@ -243,7 +239,7 @@ module mstrx_cfg_link (
     end else begin
       case (state)
         IDLE: begin
-          if (start && table_access && access_write && (access_address[5:0] != 6'd0)) begin
+          if (start && table_access && access_write && table_writable) begin
             table_write <= 1'b1;
             state <= TABLE_WRITE;
           end else if (start && table_access && !access_write) begin
@@ -286,7 +282,8 @@ module mstrx_cfg_link (
   end
 
   // TABLE ENTRY
-  // One slot register serves both the write and the read port of the framer
+  // One slot register serves both the write and the read port of the framer. A stream ID takes the
+  // stream from the low slot bits, and its active bank from bit 5 (0A0h) where a slot's is bit 6 (040h).
   mstrx_clock_gate u_entry_gate (
     .clk       (clk),
     .enable    (start && table_access),
@@ -296,40 +293,20 @@ module mstrx_cfg_link (
 
   always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
+      table_stream <= 1'b0;
       table_slot <= '0;
       table_id <= '0;
       table_read_active <= 1'b0;
     end else begin
+      table_stream <= access_address[7];
       table_slot <= access_address[5:0];
       table_id <= access_write_data[5:0];
-      table_read_active <= access_address[6];
+      table_read_active <= access_address[7] ? access_address[5] : access_address[6];
     end
   end
 
   assign table_read_slot = table_slot;
-
-  // STREAM IDS
-  for (genvar stream = 0; stream < 4; stream++) begin : g_stream_id
-    logic [5:0] id;
-    logic       id_clk;
-
-    mstrx_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (group_write[0] && (member == 2'(stream))),
-      .scan_en   (scan_en),
-      .gated_clk (id_clk)
-    );
-
-    always_ff @(posedge id_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        id <= '0;
-      end else begin
-        id <= access_write_data[5:0];
-      end
-    end
-
-    assign stream_id[stream] = id;
-  end
+  assign table_read_stream = table_stream;
 
   // LINK EVENTS
   logic        events_clear;
@@ -427,7 +404,6 @@ module mstrx_cfg_link (
   always_comb begin
     read_value = '0;
     case (group)
-      STREAM_ID_GROUP: read_value = {10'd0, stream_id[member]};
       LINK_GROUP: begin
         case (member)
           LINK_STATUS: read_value = {14'd0, locked, lanes_aligned};

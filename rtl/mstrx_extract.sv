@@ -9,6 +9,7 @@ module mstrx_extract (
   input  logic [63:0]   slot_data,
   input  logic [7:0]    slot_control,
   input  logic [1:0]    slot_select,
+  input  logic          slot_restart,     // the stream's ID changed at the boundary before this pair
 
   // L5 pixel bytes to the packer
   output logic [119:0]  append_data,      // bytes that extend the open line, placed after its residue
@@ -107,6 +108,15 @@ module mstrx_extract (
   logic [4:0] msa_count_q;   // saturates at 25, one past a full MSA
   logic       vbid_wait_q;   // BS seen, VB-ID not yet
 
+  // A restart closes the line, the MSA and the VB-ID wait of the old payload before the pair's first byte
+  logic       in_line_carried;
+  logic       in_msa_carried;
+  logic       vbid_wait_carried;
+
+  assign in_line_carried = in_line_q && !slot_restart;
+  assign in_msa_carried = in_msa_q && !slot_restart;
+  assign vbid_wait_carried = vbid_wait_q && !slot_restart;
+
   logic [8:0][3:0] data_before;
   logic [8:0]      in_line_before;
   logic [8:0]      in_msa_before;
@@ -134,9 +144,9 @@ module mstrx_extract (
       logic [3:0] since_base;
       logic [3:0] since;
       found = 1'b0;
-      line_mode = in_line_q;
-      msa_mode = in_msa_q;
-      wait_mode = vbid_wait_q;
+      line_mode = in_line_carried;
+      msa_mode = in_msa_carried;
+      wait_mode = vbid_wait_carried;
       since_base = 4'd0;
       for (int j = k - 1; j >= 0; j--) begin
         if (!found && line_event[j]) begin
@@ -275,6 +285,7 @@ module mstrx_extract (
   logic        open_end_q;
   logic        line_open_q;
   logic [1:0]  lost_lines_q;
+  logic        restart_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -289,6 +300,7 @@ module mstrx_extract (
       open_end_q <= 1'b0;
       line_open_q <= 1'b0;
       lost_lines_q <= '0;
+      restart_q <= 1'b0;
     end else begin
       byte_data_q <= slot_data;
       first_run_q <= first_run;
@@ -298,9 +310,10 @@ module mstrx_extract (
       first_continues_q <= first_continues;
       first_ends_q <= first_ends;
       last_ends_q <= last_ends;
-      open_end_q <= in_line_q & |line_event;
+      open_end_q <= in_line_q & (slot_restart | (|line_event));
       line_open_q <= in_line_before[8];
       lost_lines_q <= (run_count > 3'd2) ? 2'(run_count - 3'd2) : 2'd0;
+      restart_q <= slot_restart;
     end
   end
 
@@ -451,12 +464,12 @@ module mstrx_extract (
   logic       line_sof_next;
   logic       frame_pending_next;
 
-  // SOF of the line that each byte position belongs to
+  // SOF of the line that each byte position belongs to. A VB-ID of the old payload is forgotten at a restart.
   always_comb begin
     logic line_sof;
     logic pending;
     line_sof = line_sof_q;
-    pending = frame_pending_q;
+    pending = frame_pending_q && !restart_q;
     for (int k = 0; k < 8; k++) begin
       if (blank_end_q[k]) begin
         line_sof = pending;

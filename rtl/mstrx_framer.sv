@@ -12,17 +12,13 @@ module mstrx_framer (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        lanes_aligned,
 
-  // STREAM IDS
-  input  logic [5:0]  stream_id_0,
-  input  logic [5:0]  stream_id_1,
-  input  logic [5:0]  stream_id_2,
-  input  logic [5:0]  stream_id_3,
-
   // TABLE ACCESS
   input  logic        table_write,
+  input  logic        table_stream,    // the access is of a stream ID, stream table_slot[1:0]
   input  logic [5:0]  table_slot,
   input  logic [5:0]  table_id,
   input  logic [5:0]  table_read_slot,
+  input  logic        table_read_stream,
   input  logic        table_read_active,
   output logic [5:0]  table_read_id,
   output logic        table_done,
@@ -34,6 +30,10 @@ module mstrx_framer (
   output logic [1:0]  slot_select_1,
   output logic [1:0]  slot_select_2,
   output logic [1:0]  slot_select_3,
+  output logic        slot_restart_0,
+  output logic        slot_restart_1,
+  output logic        slot_restart_2,
+  output logic        slot_restart_3,
 
   // STATUS
   output logic        locked,
@@ -50,7 +50,11 @@ module mstrx_framer (
   logic         act_due;
   logic         sel;                // active bank
   logic [11:0]  fetch;              // IDs of the pair at L2, slot 2p+1 in [11:6]
-  logic [5:0]   stream_id [4];
+  logic [5:0]   fetch_stream [4];   // stream IDs from the bank that the fetch read
+  logic [3:0]   fetch_restart;
+  logic [5:0]   bank_stream [2][4];
+  logic [5:0]   active_stream [4];
+  logic [5:0]   pending_stream [4];
   logic [1:0]   select_next [4];
   logic [383:0] bank_entries [2];
   logic [383:0] active_entries;
@@ -70,11 +74,6 @@ module mstrx_framer (
   logic         act_detect;
   logic         flip;
   logic         perform;
-
-  assign stream_id[0] = stream_id_0;
-  assign stream_id[1] = stream_id_1;
-  assign stream_id[2] = stream_id_2;
-  assign stream_id[3] = stream_id_3;
 
   // HEADER DECODE
   // Slot 0 sits in the earlier position, lane l in byte l
@@ -148,7 +147,7 @@ module mstrx_framer (
     end
   end
 
-  // PENDING-TABLE WRITE
+  // PENDING-BANK WRITE
   // A write held from ACT detection to the flip lands in the bank that is pending after it.
   // table_done is still high in the cycle before the request drops, so it blocks a second write.
   assign perform = table_write && !table_done && !act_due && !act_detect;
@@ -166,7 +165,7 @@ module mstrx_framer (
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
-      .write_enable (perform && (sel != 1'(bank))),
+      .write_enable (perform && !table_stream && (sel != 1'(bank))),
       .write_slot   (table_slot),
       .write_id     (table_id),
       .entries      (bank_entries[bank])
@@ -176,12 +175,51 @@ module mstrx_framer (
   assign active_entries = sel ? bank_entries[1] : bank_entries[0];
   assign pending_entries = sel ? bank_entries[0] : bank_entries[1];
 
+  // STREAM ID BANKS
+  for (genvar bank = 0; bank < 2; bank++) begin : g_stream_bank
+    for (genvar stream = 0; stream < 4; stream++) begin : g_stream
+      logic       id_clk;
+      logic [5:0] id;
+
+      mstrx_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (perform && table_stream && (sel != 1'(bank)) && (table_slot[1:0] == 2'(stream))),
+        .scan_en   (scan_en),
+        .gated_clk (id_clk)
+      );
+
+      always_ff @(posedge id_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          id <= '0;
+        end else begin
+          id <= table_id;
+        end
+      end
+
+      assign bank_stream[bank][stream] = id;
+    end
+  end
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_stream_select
+    assign active_stream[stream] = sel ? bank_stream[1][stream] : bank_stream[0][stream];
+    assign pending_stream[stream] = sel ? bank_stream[0][stream] : bank_stream[1][stream];
+  end
+
   // FETCH
+  // The stream IDs are taken with the slot entries, so the pair's compare uses one bank throughout.
+  // In the cycle after a flip the fetch is of slots 0 and 1, and a stream whose ID differs from the
+  // one fetched before is restarted with that pair.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch <= '0;
+      fetch_stream <= '{default: '0};
+      fetch_restart <= '0;
     end else begin
       fetch <= active_entries[12 * read_index +: 12];
+      fetch_stream <= active_stream;
+      for (int stream = 0; stream < 4; stream++) begin
+        fetch_restart[stream] <= act_event && (active_stream[stream] != fetch_stream[stream]);
+      end
     end
   end
 
@@ -190,8 +228,8 @@ module mstrx_framer (
     for (genvar position = 0; position < 2; position++) begin : g_position
       assign select_next[stream][position] = framing && !lose_lock
         && !(at_header && (position == 0))
-        && (stream_id[stream] != 6'd0)
-        && (fetch[6 * position +: 6] == stream_id[stream]);
+        && (fetch_stream[stream] != 6'd0)
+        && (fetch[6 * position +: 6] == fetch_stream[stream]);
     end
   end
 
@@ -203,6 +241,10 @@ module mstrx_framer (
       slot_select_1 <= '0;
       slot_select_2 <= '0;
       slot_select_3 <= '0;
+      slot_restart_0 <= 1'b0;
+      slot_restart_1 <= 1'b0;
+      slot_restart_2 <= 1'b0;
+      slot_restart_3 <= 1'b0;
     end else begin
       slot_data <= lanes_data;
       slot_control <= lanes_control;
@@ -210,6 +252,10 @@ module mstrx_framer (
       slot_select_1 <= select_next[1];
       slot_select_2 <= select_next[2];
       slot_select_3 <= select_next[3];
+      slot_restart_0 <= fetch_restart[0];
+      slot_restart_1 <= fetch_restart[1];
+      slot_restart_2 <= fetch_restart[2];
+      slot_restart_3 <= fetch_restart[3];
     end
   end
 
@@ -217,6 +263,8 @@ module mstrx_framer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_read_id <= '0;
+    end else if (table_read_stream) begin
+      table_read_id <= table_read_active ? active_stream[table_read_slot[1:0]] : pending_stream[table_read_slot[1:0]];
     end else begin
       table_read_id <= table_read_active ? active_entries[6 * table_read_slot +: 6] : pending_entries[6 * table_read_slot +: 6];
     end
