@@ -239,6 +239,7 @@ module mstrx #(
   logic [7:0]  msa_misc1 [4];
   logic        msa_error_event [4];
   logic [1:0]  drop_count [4];
+  logic        discarding [4];
   logic [8:0]  start_level [4];
   logic [8:0]  fill_target [4];
   logic [3:0]  trim_shift [4];
@@ -271,6 +272,7 @@ module mstrx #(
     .msa_misc1        (msa_misc1[0]),
     .msa_error_event  (msa_error_event[0]),
     .drop_count       (drop_count[0]),
+    .discarding       (discarding[0]),
     .out_clk          (out_clk),
     .out_reset_n      (out_reset_n),
     .out_flush        (out_flush),
@@ -313,6 +315,7 @@ module mstrx #(
     .msa_misc1        (msa_misc1[1]),
     .msa_error_event  (msa_error_event[1]),
     .drop_count       (drop_count[1]),
+    .discarding       (discarding[1]),
     .out_clk          (out_clk),
     .out_reset_n      (out_reset_n),
     .out_flush        (out_flush),
@@ -355,6 +358,7 @@ module mstrx #(
     .msa_misc1        (msa_misc1[2]),
     .msa_error_event  (msa_error_event[2]),
     .drop_count       (drop_count[2]),
+    .discarding       (discarding[2]),
     .out_clk          (out_clk),
     .out_reset_n      (out_reset_n),
     .out_flush        (out_flush),
@@ -397,6 +401,7 @@ module mstrx #(
     .msa_misc1        (msa_misc1[3]),
     .msa_error_event  (msa_error_event[3]),
     .drop_count       (drop_count[3]),
+    .discarding       (discarding[3]),
     .out_clk          (out_clk),
     .out_reset_n      (out_reset_n),
     .out_flush        (out_flush),
@@ -516,6 +521,10 @@ module mstrx #(
     .msa_error_event_1     (msa_error_event[1]),
     .msa_error_event_2     (msa_error_event[2]),
     .msa_error_event_3     (msa_error_event[3]),
+    .discarding_0          (discarding[0]),
+    .discarding_1          (discarding[1]),
+    .discarding_2          (discarding[2]),
+    .discarding_3          (discarding[3]),
     .msa_mvid_0            (msa_mvid[0]),
     .msa_nvid_0            (msa_nvid[0]),
     .msa_htotal_0          (msa_htotal[0]),

@@ -46,6 +46,10 @@ module mstrx_cfg_link (
   input  logic        msa_error_event_1,
   input  logic        msa_error_event_2,
   input  logic        msa_error_event_3,
+  input  logic        discarding_0,
+  input  logic        discarding_1,
+  input  logic        discarding_2,
+  input  logic        discarding_3,
 
   // MSA
   input  logic [23:0] msa_mvid_0,
@@ -118,6 +122,7 @@ module mstrx_cfg_link (
   localparam logic [1:0] LINK_STATUS       = 2'd0;
   localparam logic [1:0] LINK_EVENTS       = 2'd1;
   localparam logic [1:0] ACT_COUNT         = 2'd2;
+  localparam logic [1:0] DISCARDING        = 2'd3;
 
   state_t      state;
   logic        request_seen;
@@ -141,6 +146,7 @@ module mstrx_cfg_link (
   logic [1:0]  drop_count [4];
   logic        msa_error_event [4];
   logic [5:0]  deskew [4];
+  logic [3:0]  discarding;
   logic [15:0] code_errors [4];
   logic [15:0] disparity_errors [4];
   logic [15:0] overflow [4];
@@ -165,6 +171,7 @@ module mstrx_cfg_link (
   assign deskew[1] = deskew_l1;
   assign deskew[2] = deskew_l2;
   assign deskew[3] = deskew_l3;
+  assign discarding = {discarding_3, discarding_2, discarding_1, discarding_0};
 
   // MSA READ-BACK
   assign msa_word[0] = '{
@@ -409,7 +416,7 @@ module mstrx_cfg_link (
           LINK_STATUS: read_value = {14'd0, locked, lanes_aligned};
           LINK_EVENTS: read_value = {4'd0, event_flags[10:3], 1'b0, event_flags[2:0]};
           ACT_COUNT:   read_value = act_count;
-          default:     read_value = '0;
+          DISCARDING:  read_value = {12'd0, discarding};
         endcase
       end
       CODE_GROUP:      read_value = code_errors[member];

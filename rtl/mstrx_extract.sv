@@ -42,7 +42,8 @@ module mstrx_extract (
   output logic [7:0]    msa_misc0,
   output logic [7:0]    msa_misc1,
   output logic          msa_toggle,
-  output logic          msa_error_event
+  output logic          msa_error_event,
+  output logic          msa_held          // an MSA has been taken since reset
 );
 
   localparam logic [7:0] SYMBOL_BS = 8'hBC;
@@ -429,12 +430,14 @@ module mstrx_extract (
       since_flip_q <= 3'd4;
       msa_toggle <= 1'b0;
       msa_error_event <= 1'b0;
+      msa_held <= 1'b0;
     end else begin
       out_in_reset_q <= out_in_reset;
       resend_pending_q <= (resend_pending_q || (out_in_reset_q && !out_in_reset)) && !flip;
       since_flip_q <= flip ? 3'd1 : (since_flip_q[2] ? since_flip_q : since_flip_q + 3'd1);
       msa_toggle <= msa_toggle ^ flip;
       msa_error_event <= |msa_discard;
+      msa_held <= msa_held || accept;
     end
   end
 

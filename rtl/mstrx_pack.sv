@@ -21,6 +21,7 @@ module mstrx_pack (
   input  logic          start_end,
   input  logic          open_end,
   input  logic [1:0]    lost_lines,
+  input  logic          msa_held,
 
   // L6 registers to the stream FIFO, sampled by the SRAM at L7
   output logic          write_enable,
@@ -32,7 +33,8 @@ module mstrx_pack (
   input  logic          line_space,
   input  logic          word_space,
 
-  output logic [1:0]    drop_count
+  output logic [1:0]    drop_count,
+  output logic          discarding
 );
 
   localparam int DEPTH = 4;
@@ -51,6 +53,8 @@ module mstrx_pack (
   logic [DEPTH-1:0] written_q;  // has an address in the FIFO
   logic [DEPTH-1:0] dirty_q;    // holds bytes not yet written
   logic [DEPTH-1:0] dropped_q;
+  logic [DEPTH-1:0] after_loss_q; // words were lost just before this line start
+  logic [DEPTH-1:0] resume_q;   // frame start begun with an MSA held
   logic [1:0]       head_q;
   logic [2:0]       count_q;
 
@@ -58,6 +62,8 @@ module mstrx_pack (
   logic             dropping_q;   // the line at the write port lost its space
   logic             lost_q;       // the open line has no word in the queue to take its bytes
   logic [2:0]       drop_carry_q;
+  logic             discarding_q; // lines are refused at the port until a frame start
+  logic             loss_pending_q; // a loss that no newer word carries yet
 
   // ---------------------------------------------------------------------------
   // NEWEST WORD
@@ -84,6 +90,8 @@ module mstrx_pack (
   logic [DEPTH-1:0] written_next;
   logic [DEPTH-1:0] dirty_next;
   logic [DEPTH-1:0] dropped_next;
+  logic [DEPTH-1:0] after_loss_next;
+  logic [DEPTH-1:0] resume_next;
 
   assign tail = head_q + 2'(count_q) - 2'd1;
   assign tail_open = (count_q != 3'd0) && open_q[tail];
@@ -144,6 +152,8 @@ module mstrx_pack (
   logic       start_drop;
   logic       lost_after_append;
   logic       lost_next;
+  logic       start_after_loss;
+  logic       loss_pending_next;
   logic [1:0] append_place;
   logic [1:0] start_place;
   logic [2:0] count_after;
@@ -181,6 +191,16 @@ module mstrx_pack (
   end
 
   // ---------------------------------------------------------------------------
+  // LOSS ORDER
+  // ---------------------------------------------------------------------------
+
+  // A word lost before the queue is newer than every queued word, so the loss rides on the next word
+  // begun and takes effect when that word reaches the port. Such a word is always a line's first.
+  // Lines dropped inside a cycle are counted but start no discarding, because no space was wanting.
+  assign start_after_loss = !append_create && (loss_pending_q || append_word);
+  assign loss_pending_next = start_valid ? !start_create : start_after_loss;
+
+  // ---------------------------------------------------------------------------
   // QUEUE UPDATE
   // ---------------------------------------------------------------------------
 
@@ -197,6 +217,8 @@ module mstrx_pack (
     written_next = written_q;
     dirty_next = dirty_grown;
     dropped_next = dropped_q;
+    after_loss_next = after_loss_q;
+    resume_next = resume_q;
 
     if (grow) begin
       data_next[tail] = data_grown;
@@ -215,6 +237,8 @@ module mstrx_pack (
       written_next[append_place] = 1'b0;
       dirty_next[append_place] = 1'b1;
       dropped_next[append_place] = 1'b0;
+      after_loss_next[append_place] = loss_pending_q;
+      resume_next[append_place] = append_word_first && append_sof && msa_held;
     end
 
     // Word begun by a second line
@@ -229,6 +253,8 @@ module mstrx_pack (
       written_next[start_place] = 1'b0;
       dirty_next[start_place] = 1'b1;
       dropped_next[start_place] = 1'b0;
+      after_loss_next[start_place] = start_after_loss;
+      resume_next[start_place] = start_sof && msa_held;
     end
   end
 
@@ -243,6 +269,8 @@ module mstrx_pack (
   logic        port_busy;
   logic        port_new;
   logic        port_first;
+  logic [DEPTH-1:0] entry_start_allowed;
+  logic        port_start_allowed;
   logic        port_allowed;
   logic        port_write;
   logic        port_drop;
@@ -264,6 +292,10 @@ module mstrx_pack (
     end
   end
 
+  // Whether a line may start is formed for each candidate from registers and inputs, so the late choice
+  // only selects it. While discarding, only a frame start begun with an MSA held is given a line's space.
+  assign entry_start_allowed = {DEPTH{line_space}} & (~({DEPTH{discarding_q}} | after_loss_q) | resume_q);
+
   // A queued word keeps its flags in this cycle, and a word begun in it is new
   always_comb begin
     port_busy = queued_dirty || append_create || start_create;
@@ -271,21 +303,26 @@ module mstrx_pack (
       port_entry = queued_entry;
       port_new = !written_q[queued_entry];
       port_first = first_q[queued_entry];
+      port_start_allowed = entry_start_allowed[queued_entry];
     end else if (append_create) begin
       port_entry = append_place;
       port_new = 1'b1;
       port_first = append_word_first;
+      port_start_allowed = line_space && (!(discarding_q || loss_pending_q) || (append_sof && msa_held));
     end else if (start_create) begin
       port_entry = start_place;
       port_new = 1'b1;
       port_first = 1'b1;
+      port_start_allowed = line_space
+        && (!(discarding_q || loss_pending_q || append_word) || (start_sof && msa_held));
     end else begin
       port_entry = head_after;
       port_new = 1'b0;
       port_first = 1'b0;
+      port_start_allowed = 1'b0;
     end
     if (port_first) begin
-      port_allowed = line_space;
+      port_allowed = port_start_allowed;
     end else begin
       port_allowed = word_space && !dropping_q;
     end
@@ -331,16 +368,23 @@ module mstrx_pack (
       written_q <= '0;
       dirty_q <= '0;
       dropped_q <= '0;
+      after_loss_q <= '0;
+      resume_q <= '0;
       head_q <= '0;
       count_q <= '0;
       dropping_q <= 1'b0;
       lost_q <= 1'b0;
+      discarding_q <= 1'b1;
+      loss_pending_q <= 1'b0;
     end else if (link_flush) begin
       dirty_q <= '0;
+      after_loss_q <= '0;
       head_q <= '0;
       count_q <= '0;
       dropping_q <= 1'b0;
       lost_q <= 1'b1;
+      discarding_q <= 1'b1;
+      loss_pending_q <= 1'b0;
     end else begin
       first_q <= first_next;
       sof_q <= sof_next;
@@ -350,19 +394,29 @@ module mstrx_pack (
       written_q <= written_next;
       dirty_q <= dirty_next;
       dropped_q <= dropped_next;
+      after_loss_q <= after_loss_next;
+      resume_q <= resume_next;
       if (port_write || port_drop) begin
         written_q[port_entry] <= port_write;
         dirty_q[port_entry] <= 1'b0;
         dropped_q[port_entry] <= port_drop;
       end
+      if ((port_write || port_drop) && port_new) begin
+        after_loss_q[port_entry] <= 1'b0;
+      end
       head_q <= head_after;
       count_q <= count_after;
       if ((port_write || port_drop) && (port_new || port_drop)) begin
         dropping_q <= port_first ? port_drop : (dropping_q || port_drop);
+        discarding_q <= port_first ? port_drop : (discarding_q || port_drop);
       end
       lost_q <= lost_next;
+      loss_pending_q <= loss_pending_next;
     end
   end
+
+  // A loss still on its way to the port already counts as discarding
+  assign discarding = discarding_q || loss_pending_q || (after_loss_q != '0);
 
   // ---------------------------------------------------------------------------
   // L6 OUTPUT REGISTERS

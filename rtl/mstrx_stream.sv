@@ -23,6 +23,7 @@ module mstrx_stream (
   output logic [7:0]  msa_misc1,
   output logic        msa_error_event,
   output logic [1:0]  drop_count,
+  output logic        discarding,
 
   // OUTPUT DOMAIN
   input  logic        out_clk,
@@ -71,6 +72,7 @@ module mstrx_stream (
   logic         credit;
   logic         between_lines;
   logic         msa_toggle;
+  logic         msa_held;
 
   mstrx_extract u_extract (
     .clk              (link_clk),
@@ -109,7 +111,8 @@ module mstrx_stream (
     .msa_misc0        (msa_misc0),
     .msa_misc1        (msa_misc1),
     .msa_toggle       (msa_toggle),
-    .msa_error_event  (msa_error_event)
+    .msa_error_event  (msa_error_event),
+    .msa_held         (msa_held)
   );
 
   mstrx_pack u_pack (
@@ -132,6 +135,7 @@ module mstrx_stream (
     .start_end        (start_end),
     .open_end         (open_end),
     .lost_lines       (lost_lines),
+    .msa_held         (msa_held),
     .write_enable     (write_enable),
     .write_address    (write_address),
     .write_data       (write_data),
@@ -140,7 +144,8 @@ module mstrx_stream (
     .close_eol        (close_eol),
     .line_space       (line_space),
     .word_space       (word_space),
-    .drop_count       (drop_count)
+    .drop_count       (drop_count),
+    .discarding       (discarding)
   );
 
   mstrx_stream_fifo u_fifo (
