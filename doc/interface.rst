@@ -254,11 +254,19 @@ has been received.
 
 When a swap changes a stream's active ID, the stream starts afresh at the
 boundary, since its bytes now come from another source. A line that is open
-there ends at the boundary, and its last word carries EOL. An MSA that is
-being received is discarded without being counted, and no line is marked as a
-frame start until a VB-ID with bit 0 set has been received from the new
-payload. The held MSA stays in use until the new payload's first MSA arrives.
-A swap that leaves a stream's ID as it was changes nothing in that stream.
+there ends at the boundary, and its last word carries EOL. All other parsing
+state clears as at reset (an MSA being received is discarded without being
+counted, and the three bytes owed after a BS are no longer expected), and no
+line is marked as a frame start until a VB-ID with bit 0 set has been
+received from the new payload. Only the held MSA stays, and it paces the
+stream until the new payload's first MSA arrives. The restart also happens
+when lock is lost with a swap due and the swap is made at once. A swap that
+leaves a stream's ID as it was changes nothing in that stream.
+
+A payload that a swap moves from one stream to another starts in the new
+stream at its next BE, so the pixel bytes of a line in progress at the
+boundary are dropped there as bytes outside a line. The new payload's lines
+before its first frame start are written without SOF.
 
 A link cycle carries at most eight bytes of a stream, and the receiver keeps
 the first and the last line that have pixel bytes in one cycle. A line that
@@ -348,12 +356,24 @@ reset:
 - the end of a link-domain reset, which clears the held MSAs,
 - the end of the flush that follows an output-domain reset, during which the
   FIFO is not written,
-- a line dropped or cut short for want of space.
+- any word dropped for want of space: a line refused at its start, a line
+  cut short by a full FIFO, or a line that found the packer's queue full.
+
+A line dropped because it was packed between two others in one cycle is
+counted in ``OVERFLOW[N]`` but starts no discarding, because no space was
+wanting.
 
 While a stream discards, its bit in ``DISCARDING`` is set. A stream that
 starts mid-frame after a link reset therefore writes nothing until the next
 MSA and the frame start after it, and the first word that it writes carries
-SOF.
+SOF. Discarded lines count in ``OVERFLOW[N]`` too, so the counter can
+saturate during start-up and is best cleared once ``DISCARDING`` reads 0.
+
+On the read side a stream whose FIFO is empty while the link side discards
+is between lines. Its credits are dropped without counting as underruns, and
+its next word waits for ``START_LEVEL`` as after an EOL, so the words of a
+line cut short do not leave the stream counting underruns until the next
+frame.
 
 Rate regeneration
 -----------------
@@ -537,7 +557,7 @@ the cycle of a clear keeps the flag set.
      - ``START_LEVEL``
      - RW
      - 64
-     - [8:0] fill at which reading starts
+     - [8:0] fill at which reading starts and each line restarts, at most 248
    * - 1
      - ``FILL_TARGET``
      - RW

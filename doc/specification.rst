@@ -205,7 +205,7 @@ Framer
    * - ``slot_restart_0`` .. ``slot_restart_3``
      - out
      - 1 each
-     - with slots 0 and 1 at L3: the swap changed that stream's ID
+     - at L3, with the first pair steered by the new bank: the swap changed that stream's ID (also while unlocked, when lock loss forced the swap)
    * - ``locked``, ``lock_lost_event``, ``act_event``
      - out
      - 1 each
@@ -246,9 +246,9 @@ their author chooses. ``mstrx_extract`` takes ``slot_data``,
    * - ``msa_error_event``
      - 1
      - pulse for each discarded MSA
-   * - ``discarding``
+   * - ``msa_held``
      - 1
-     - the stream discards its lines until a frame start (``DISCARDING`` bit)
+     - to ``mstrx_pack``: an MSA has been taken since the link reset
 
 The held values only change when ``msa_toggle`` flips, at the same edge, and
 stay stable for at least four link cycles after it.
@@ -271,7 +271,7 @@ stay stable for at least four link cycles after it.
    * - ``line_space``
      - FIFO to pack
      - 1
-     - a line may start: at least one free word beyond those written and not yet read, and two free mark entries
+     - a line may start: two free words and four free mark entries, counting the word whose start is in flight
    * - ``word_space``
      - FIFO to pack
      - 1
@@ -280,15 +280,20 @@ stay stable for at least four link cycles after it.
      - pack to ``mstrx_cfg_link``
      - 2
      - words dropped this cycle
+   * - ``discarding``
+     - pack to ``mstrx_cfg_link`` and the read side
+     - 1
+     - the stream discards its lines until a frame start (``DISCARDING`` bit), registered
 
 ``write_address`` counts words from 0 after ``link_flush``. Both space
 signals are 0 during ``link_flush``. Words close in address order.
 
 On ``slot_restart`` the extractor ends an open line with EOL before the pair's
-bytes, drops an MSA in progress without an error pulse, and waits for a VB-ID
-with bit 0 set before it marks a frame start. The discard state of the
-interface note is set by ``link_flush`` and by every word that the packer
-drops, and is cleared when a line marked as a frame start begins while an MSA
+bytes and clears the rest of its parsing state as at reset, keeping only the
+held MSA. It drops an MSA in progress without an error pulse, and waits for a
+VB-ID with bit 0 set before it marks a frame start. The discard state of the
+interface note is held in ``mstrx_pack``. It is set by ``link_flush`` and by
+every word that the packer drops for want of space, and is cleared when a line marked as a frame start begins while an MSA
 received since the link reset is held and the line is given space.
 
 Stream FIFO, regenerator and outputs
@@ -327,7 +332,11 @@ The read side holds its output after a word with EOL has left until the fill
 reaches ``start_level`` or the next EOL word is readable. The second is known
 from a full prefetch slot that holds EOL, or from the head mark when it
 carries EOL and its address lies below the synchronized write pointer, since
-a mark can be seen up to a few cycles before its word.
+a mark can be seen up to a few cycles before its word. The head mark is the
+mark of the oldest word whose SRAM read has not been issued, so a frame's SOF
+mark leaves the head as soon as its word is prefetched. The stream's
+``discarding`` level crosses to the read side through ``mstrx_sync``. While
+it is high and the fill is 0, the read side is between lines and holds.
 
 Configuration
 ~~~~~~~~~~~~~

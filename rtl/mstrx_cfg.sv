@@ -186,9 +186,10 @@ module mstrx_cfg (
       [10'h080 : 10'h083]: access = READ_WRITE;
       10'h084:             access = READ_ONLY;
       10'h085:             access = READ_WRITE;
-      10'h086:             access = READ_ONLY;
+      [10'h086 : 10'h087]: access = READ_ONLY;
       [10'h088 : 10'h097]: access = READ_WRITE;
       [10'h098 : 10'h09B]: access = READ_ONLY;
+      [10'h0A0 : 10'h0A3]: access = READ_ONLY;
       [10'h0C0 : 10'h0FF]: access = (offset <= 4'd12) ? READ_ONLY : NO_ACCESS;
       [10'h100 : 10'h13F]: begin
         case (offset)

@@ -14,6 +14,7 @@ module mstrx_fifo_read (
   output logic [4:0]   mark_read_gray,
   input  logic         credit,
   input  logic [8:0]   start_level,
+  input  logic         link_discarding,       // link domain level
   output logic [63:0]  str_data,
   output logic         str_valid,
   output logic         str_sof,
@@ -48,6 +49,14 @@ module mstrx_fifo_read (
   logic [63:0] head_data;
   logic        head_ready;
   logic        pop;
+  logic        holding;        // a line has ended and the next one waits to start
+  logic        eol_pop;
+  logic        eol_prefetched;
+  logic        eol_published;
+  logic [8:0]  head_offset;
+  logic        line_ready;
+  logic        discarding;
+  logic        discard_idle;   // the link side discards and nothing is readable
 
   // READ ISSUE
   // Three slots cover the two cycles from read to capture and the cycle in which a slot is freed,
@@ -113,7 +122,7 @@ module mstrx_fifo_read (
 
   // PREFETCH SLOTS
   assign head_ready = |(slot_full & head_slot);
-  assign pop = credit && head_ready;
+  assign pop = credit && head_ready && !holding;
 
   always_ff @(posedge out_clk or negedge out_reset_n) begin
     if (!out_reset_n) begin
@@ -184,6 +193,17 @@ module mstrx_fifo_read (
   end
 
   // LINE STATE AND UNDERRUN
+  // A line cut short for want of space has no EOL, so an empty FIFO while the link side discards
+  // also counts as between lines.
+  mstrx_sync u_discarding_sync (
+    .clk      (out_clk),
+    .rst_n    (out_reset_n),
+    .async_in (link_discarding),
+    .sync_out (discarding)
+  );
+
+  assign discard_idle = discarding && fill == '0;
+
   always_ff @(posedge out_clk or negedge out_reset_n) begin
     if (!out_reset_n) begin
       between_lines <= 1'b1;
@@ -194,8 +214,33 @@ module mstrx_fifo_read (
     end else begin
       if (pop) begin
         between_lines <= |(slot_eol & head_slot);
+      end else if (discard_idle) begin
+        between_lines <= 1'b1;
       end
-      underrun_event <= credit && !head_ready && !between_lines;
+      underrun_event <= credit && !head_ready && !between_lines && !discard_idle;
+    end
+  end
+
+  // LINE START
+  // After an EOL word has left, the next line waits for the start level again or for its own EOL word
+  // to be readable, so that a line whose first words come in a burst after blanking does not run dry.
+  // A mark is seen a few cycles before its word, so the head mark's EOL counts only once the write
+  // pointer has passed its address.
+  assign eol_pop = pop && |(slot_eol & head_slot);
+  assign eol_prefetched = |(slot_full & slot_eol);
+  assign head_offset = {1'b0, head_entry[9:2] - read_pointer[7:0]};
+  assign eol_published = head_valid && head_entry[0] && head_offset < write_pointer - read_pointer;
+  assign line_ready = fill >= start_level || eol_prefetched || eol_published;
+
+  always_ff @(posedge out_clk or negedge out_reset_n) begin
+    if (!out_reset_n) begin
+      holding <= 1'b0;
+    end else if (out_flush) begin
+      holding <= 1'b0;
+    end else if (eol_pop || discard_idle) begin
+      holding <= 1'b1;
+    end else if (line_ready) begin
+      holding <= 1'b0;
     end
   end
 

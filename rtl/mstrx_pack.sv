@@ -415,8 +415,15 @@ module mstrx_pack (
     end
   end
 
-  // A loss still on its way to the port already counts as discarding
-  assign discarding = discarding_q || loss_pending_q || (after_loss_q != '0);
+  // A loss still on its way to the port already counts as discarding. The level is registered
+  // because the output domain takes it through a synchronizer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discarding <= 1'b1;
+    end else begin
+      discarding <= discarding_q || loss_pending_q || (after_loss_q != '0);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // L6 OUTPUT REGISTERS

@@ -167,6 +167,7 @@ module mstrx_stream (
     .word_space      (word_space),
     .credit          (credit),
     .start_level     (start_level),
+    .discarding      (discarding),
     .fill            (fill),
     .started         (started),
     .between_lines   (between_lines),

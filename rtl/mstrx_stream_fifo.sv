@@ -22,6 +22,7 @@ module mstrx_stream_fifo (
   // regenerator and configuration, output domain
   input  logic        credit,
   input  logic [8:0]  start_level,
+  input  logic        discarding,         // link domain level
   output logic [8:0]  fill,
   output logic        started,
   output logic        between_lines,
@@ -154,6 +155,7 @@ module mstrx_stream_fifo (
     .mark_read_gray     (mark_read_gray),
     .credit             (credit),
     .start_level        (start_level),
+    .link_discarding    (discarding),
     .str_data           (str_data),
     .str_valid          (str_valid),
     .str_sof            (str_sof),
