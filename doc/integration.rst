@@ -127,6 +127,12 @@ Configuration
 - After either reset, read ``LINK_STATUS`` until the lanes are aligned and
   the framer is locked, then load ``STREAM_ID``, the pending table and each
   stream's set-up registers, and send ACT on the link. Stream IDs take
-  effect at the ACT's boundary, as the table does.
+  effect at the ACT's boundary, as the table does. The ACT swaps the banks,
+  so write every ``STREAM_ID`` and the whole pending table before each ACT:
+  the pending bank holds the allocation from before the last swap.
+- After start-up, clear a stream's ``OVERFLOW`` once its ``DISCARDING`` bit
+  reads 0, because the lines discarded while it waits for its first frame are
+  counted. A stream whose ID is 0 never leaves discarding, since it has no
+  frame to wait for.
 - An access cut by an output reset may or may not have been performed, so
   read the register back after an output reset.

@@ -390,7 +390,7 @@ domain, the regenerator loads
 
 which follow from the 270 MHz symbol rate, the 140 MHz output clock and
 64-bit words. ``fill`` is the number of readable words as the read side sees
-them, and ``trim`` is saturated to plus or minus 2^23 - 1. In every output
+them, words already taken into the read side's prefetch included, and ``trim`` is saturated to plus or minus 2^23 - 1. In every output
 cycle, once the stream has started:
 
 .. code-block:: text
@@ -408,7 +408,10 @@ Every line waits for the same threshold. After a word with EOL has left, the
 next word leaves only once the fill has again reached ``START_LEVEL`` or the
 next line's last word is readable. Until then credits are dropped and not
 counted, so a line that begins after blanking with only a few words written
-does not run dry inside the line. A credit that finds the FIFO empty counts
+does not run dry inside the line. The words read per output cycle over a
+stretch that holds a line end are therefore fewer than step and modulus
+give, by up to ``START_LEVEL`` words a line end, and the trim makes up for
+them over the following lines. A credit that finds the FIFO empty counts
 in ``UNDERRUNS[N]`` if the last word read did not carry EOL. Otherwise it is
 dropped, and ``trim`` is held at its last value while the FIFO stays empty.
 
@@ -557,7 +560,7 @@ the cycle of a clear keeps the flag set.
      - ``START_LEVEL``
      - RW
      - 64
-     - [8:0] fill at which reading starts and each line restarts, at most 248
+     - [8:0] fill at which reading starts and each line restarts; above 248 a line longer than the FIFO can fill it first and be cut
    * - 1
      - ``FILL_TARGET``
      - RW

@@ -18,9 +18,9 @@ Structure
    * - ``tb/mstrx_code_pkg.sv``
      - 8b/10b encoder with running disparity, invalid code groups, the LFSR scrambler
    * - ``tb/mstrx_tx_pkg.sv``
-     - stream sources (lines, BS with VB-ID, Mvid and Maud, BE, SS with the MSA and SE, SF fill, gaps, stuffing, dropped control symbols) and the lane transmitter (MTPs, SR every N MTPs, ACT, bad headers, lane skew in symbol times, code and disparity errors)
+     - stream sources (lines, BS with VB-ID, Mvid and Maud, BE, SS with the MSA and SE, SF fill, data bytes in blanking, gaps, stuffing, dropped control symbols) and the lane transmitter (MTPs, SR every N MTPs, ACT, bad headers, lane skew in symbol times, code and disparity errors)
    * - ``tb/mstrx_model.sv``
-     - reference model: descrambling per lane, MTP lock and headers, both table banks and the swap, stream extraction, lines dropped inside a link cycle, word packing with SOF and EOL, MSA capture, counters
+     - reference model: descrambling per lane, MTP lock and headers, both table banks and both stream-ID banks with the swap, the fresh start of a stream whose ID changes, stream extraction, lines dropped inside a link cycle, word packing with SOF and EOL, MSA capture, discarding until a frame start, the FIFO space of a stream that reads nothing, counters
    * - ``tb/mstrx_check_pkg.sv``
      - memory-port checker (latency, throughput) and stream-port scoreboard
    * - ``tb/mstrx_probe_pkg.sv``, ``tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv``
@@ -42,7 +42,15 @@ The model groups the slots of a stream by link cycle (slots 2p and 2p+1)
 and releases a cycle's new words only when the cycle is complete. When
 three or more lines have pixel bytes in one cycle, the words of every line
 but the first and the last are dropped and added to the expected
-``OVERFLOW``.
+``OVERFLOW``. A stream discards from a link reset, and from a line cut short
+or refused for want of space, until a frame-start line arrives while it
+holds an MSA taken since the link reset. A line dropped inside a cycle
+starts no discarding. The model knows the FIFO space only while the stream
+reads nothing (an MSA without bits per pixel), which is the one case in
+which the bench lets a FIFO overflow. Discarded words are added to the
+expected ``OVERFLOW`` and never expected at the ports, and ``DISCARDING`` is
+compared with the model's bits at moments when these have not changed for
+16 link cycles.
 
 Every expected word goes to two checkers. The memory-port checker follows the
 writes of the SRAM model and finds, for each word, the first write that holds
@@ -51,11 +59,29 @@ with the next expected word, in data, SOF and EOL. While ``strN_valid`` is low
 the other stream outputs must be 0. Register reads are compared with the
 model or with values the run knows.
 
-After a reset the scoreboard drops the words still queued and accepts, once,
-a word further on in the expected order. A word written before the reset then
-matches nothing and fails the run, which is how "no word before fresh data"
-is checked. After an overflow the same look-ahead is allowed for the stream
-concerned.
+After an output reset the scoreboard drops the words still queued and
+accepts, once, a word further on in the expected order. That word must carry
+SOF, and no frame start whose BE reached the lane pins more than 40 link
+cycles after the reset ended (or after the set-up that follows it) may lie
+between the reset and that word. ``OVERFLOW`` must grow by the words skipped,
+within 8 for the words written just before the writes stopped. A word
+written before the reset matches nothing and fails the run, which is how "no
+word before fresh data" is checked. After a link reset the model itself
+discards, so the scoreboard accepts no look-ahead, and again the first word
+must carry SOF.
+
+The rate checks count a stream's words against step and modulus over 1000
+output cycles, with the trim at the ends of its range, but only over the
+cycles that begin inside a line, since after every line end a stream may
+drop credits until its fill is back at ``START_LEVEL``. Each stretch of a
+line may gain or lose one credit at either end, and fewer than 300 cycles
+inside lines fail the check.
+
+Some runs hold a line's last word to the next BE: it must have left its
+stream port before the edge at which the slot holding the next line's BE is
+complete on all four lanes. Others bound the spacing of words inside a line
+to the credit interval, from step and modulus with a trim of at least 0, plus
+one cycle.
 
 Latency and throughput
 ----------------------
@@ -67,6 +93,18 @@ the latest lane to the one at which the SRAM model sees that byte written. The
 checker fails any word that is not in memory 8 edges after its last byte, and
 each run that measures latency prints ``FIGURE latency_cycles`` with the
 largest value seen.
+
+A line's last cycle can complete two words, one filled and the line's short
+last word. The latency runs send a stream on all 63 slots whose 2,700-byte
+lines end on the last byte of slot 63, so that 8 bytes meet a residue of 4,
+and 2,698-byte lines that end on the last byte of slot 62, where 4 bytes
+meet a residue of 6. The model counts the lines whose last cycle completed
+two words, and every line of the phase must. The first shape stays at 7 in
+both pair phases. In the later phase its last word's bytes sit in the later
+symbol, for which the pair waits, so the waiting cycle falls on the filled
+word, which is written first. The second shape reaches the bound of 8 in the
+later phase only, since its last word's bytes sit in the earlier symbol of a
+pair that waits a cycle.
 
 The workload fills all 63 payload slots: four streams on 16, 16, 16 and 15
 slots, with 5,760-byte lines and no fill. ``FIGURE payload_bytes_per_kcycle``
@@ -84,27 +122,27 @@ Runs
    * - plusargs
      - what it checks
    * - ``+test=workload``
-     - four streams on all 63 slots with lane skew and SR in one MTP of 16, so that most headers are data 00h; throughput and latency figures, every word, counters and event flags at 0, MSA registers, stream status, the valid count of every stream against step/modulus; gives the activity for power
+     - four streams on all 63 slots with lane skew and SR in one MTP of 16, so that most headers are data 00h; throughput and latency figures, every word, counters and event flags at 0, MSA registers, stream status, the rate of every stream against step/modulus; gives the activity for power
    * - ``+test=act``
-     - lane 1 alone latest, in the later symbol position; an ACT moving slots 1 to 3 from stream 0 to stream 1, checked byte by byte across the boundary; two ACTs with no write between them, with table read-back after each; a table write issued after the ACT header, which must be answered after the boundary and land in the bank pending after the swap; a table read in the same window, answered before the boundary from the bank pending before the swap; two streams on one payload ID; ``ACT_COUNT`` and the ACT flag
+     - lane 1 alone latest, in the later symbol position; ``STREAM_ID`` and ``ACTIVE_STREAM_ID`` read back before and after the first ACT; an ACT moving slots 1 to 3 from stream 0 to stream 1, checked byte by byte across the boundary; two ACTs with no write between them, with table and stream-ID read-back after each; a table write issued after the ACT header, which must be answered after the boundary and land in the bank pending after the swap; a table read in the same window, answered before the boundary from the bank pending before the swap; two streams on one payload ID from an ACT that keeps the allocation; ``ACT_COUNT`` and the ACT flag. Then four streams on IDs 1 to 4, where one ACT replaces payload 4 by payload 5 in stream 3's slots 13 to 20 while a line of payload 4 is open: every byte of both payloads checked across the boundary, the open line ending there with EOL, payload 5's two lines before its first vertical blanking without SOF, the held MSA kept until payload 5's own, and read-back of both ID banks before and after. A second ACT with no write returns to payload 4 while payload 5 has a frame start pending, which payload 4's next line must not take. A ``STREAM_ID`` write issued after a third ACT header must be answered after the boundary and land in the bank pending after the swap
    * - ``+test=deskew``
      - lane 0 leading lane 3 by 29, 30, 31 and 32 symbol times, with the latest SR in each symbol position; ``DESKEW``, error counters at 0, lock, traffic and latency after each
    * - ``+test=latency +phase=0``, ``+test=latency +phase=1``
-     - latency with the latest lane's SR in the earlier and in the later symbol position, four streams on 1, 2, 7 and 20 slots
+     - latency with the latest lane's SR in the earlier and in the later symbol position, four streams on 1, 2, 7 and 20 slots; then one stream on all 63 slots whose lines end with two words completed in their last cycle (three 2,700-byte and three 2,698-byte lines, described above), every line counted as such and every word within 8 edges
    * - ``+test=short_lines``
-     - a stream on slots 1 to 7 with 1,372-pixel lines at 24 bpp, each ending with a 4-byte word in slot 7, and a stream on one slot; latency at most 8 and every EOL on the right word. Then four streams on 16, 16, 16 and 15 slots with lines of 1 to 24 bytes that read whenever a word is readable, so that every mark entry and pointer value of each stream is used: every word, ``MSA_ERRORS``, ``OVERFLOW`` and the MSA registers, a 400-symbol gap inside a line of each stream counted in ``UNDERRUNS``, and a 1,800-cycle output reset whose dropped words (240 to 290 a stream) must match ``OVERFLOW`` within 8. Then four streams, each on every fourth slot pair, send BE-separated lines of one to six pixel bytes in every arrangement of BEs and pixel bytes that a cycle can hold (86 patterns, twice in two orders), so that two and three lines share a cycle and lines end at every byte position: every word, SOF and EOL, and ``OVERFLOW`` equal to the lines dropped inside cycles (74 a stream). Then each stream sends random patterns of that set on three adjacent slot pairs, which fills the packer's queue of four words, with every word and ``OVERFLOW`` checked but latency not bound. Last, a restart with ``test_mode`` high, where both reset pins act directly, with traffic and stream status checked
+     - a stream on slots 1 to 7 with 1,372-pixel lines at 24 bpp, each ending with a 4-byte word in slot 7, and a stream on one slot; latency at most 8 and every EOL on the right word. Then four streams on 16, 16, 16 and 15 slots with lines of 1 to 24 bytes that read whenever a word is readable, so that every mark entry and pointer value of each stream is used: every word, ``MSA_ERRORS``, ``OVERFLOW`` and the MSA registers, a 400-symbol gap inside a line of each stream counted in ``UNDERRUNS``, and a 1,800-cycle output reset after which every stream must resume at a frame start, with ``OVERFLOW`` grown by the words dropped and discarded up to it within 8. Then four streams, each on every fourth slot pair, send BE-separated lines of one to six pixel bytes in every arrangement of BEs and pixel bytes that a cycle can hold (86 patterns, twice in two orders), so that two and three lines share a cycle and lines end at every byte position: every word, SOF and EOL, and ``OVERFLOW`` equal to the lines dropped inside cycles (74 a stream), after which the stream must not discard. Then each stream sends random patterns of that set on three adjacent slot pairs, which fills the packer's queue of four words, with every word and ``OVERFLOW`` checked but latency not bound. Last, a restart with ``test_mode`` high, where both reset pins act directly, with traffic and stream status checked
    * - ``+test=frames``
-     - short frames with blanking that empties the FIFO, the output clock moved by 7/16 of its period at every frame of a stream that reads whenever it can; SOF and EOL on every word; a second stream paced at half its slot rate, with no underrun and each EOL word leaving within one line time of its write
+     - short frames with blanking that empties the FIFO, the output clock moved by 7/16 of its period at every frame of a stream that reads whenever it can; SOF and EOL on every word; a second stream paced at half its slot rate, with no underrun and each EOL word leaving within one line time of its write. Then three frames of 256-byte lines on 16 slots, each line followed by 150 data bytes and 150 fill symbols after VB-ID, Mvid and Maud, and each frame by two blanking lines with the same bytes, the MSA and 200 fill symbols: every line's last word must leave before the next line's BE reaches the lane pins (8 line ends), no byte of blanking may appear in a word, all 9 lines and 3 frames must arrive, and ``UNDERRUNS`` and ``OVERFLOW`` stay 0
    * - ``+test=underrun``
-     - frames with blanking and no underrun, then a 900-symbol gap inside a line that must be counted; a stream with no bits per pixel whose FIFO overflows, with ``OVERFLOW`` equal to the words beyond 256, then drains in order once a valid MSA arrives
+     - frames with blanking and no underrun, then a 900-symbol gap inside a line that must be counted. A stream on 32 slots with no bits per pixel, whose FIFO overflows in the sixth line of the first frame: the cut line's words stay without EOL, the rest of the frame and the second frame (which finds no space) are discarded, and a valid MSA in the horizontal blanking of the second frame lets the FIFO drain while the lines after it are still discarded; ``OVERFLOW`` equal to the model's 344 words, ``DISCARDING`` set and then clear, the 256 stored words and the third frame complete (11 line ends, 2 frame starts), and ``UNDERRUNS`` 0, since a FIFO that runs empty while its stream discards is between lines. Last, a stream on slots 1 to 16 gets eight words in every MTP in bursts, with ``START_LEVEL`` 24, over four frames whose vertical blanking empties the FIFO and whose last line has 5 words: ``UNDERRUNS`` 0, no gap inside a line beyond the credit interval, and each frame's short last line leaving before the next frame's first BE
    * - ``+test=link_reset``
-     - a long link reset (stream status and 011 answers), then 3 ns and one-cycle pulses at eight phases against ``out_clk`` with a table write in flight, whose status must match its read-back, and pulses followed by an access in the first output cycle after the reset ends; traffic is restored after each
+     - a long link reset (stream status and 011 answers), then 3 ns and one-cycle pulses at eight phases against ``out_clk`` with a table write in flight, whose status must match its read-back, and pulses followed by an access in the first output cycle after the reset ends; traffic is restored after each, and each stream's first word after it must carry SOF. Then a 3 ns pulse in the third line of a 10-line frame: after tables, IDs and ACT are restored, ``DISCARDING`` reads 000Fh and ``FILL`` 0, no word is written until the next frame start, the lines before it are discarded and counted exactly in ``OVERFLOW``, and ``DISCARDING`` reads 000Ch once both streams have started
    * - ``+test=out_reset``
-     - 3 ns and one-cycle ``out_rst_n`` pulses at eight phases against ``link_clk`` in mid-frame with a table write in flight, whose register must read back the same twice; an access in the first cycle after each; no word before fresh data; no burst when the stream starts again; the valid count per 1000 output cycles against step/modulus within the trim range
+     - 3 ns and one-cycle ``out_rst_n`` pulses at eight phases against ``link_clk`` in mid-frame with a table write in flight, whose register must read back the same twice; an access in the first cycle after each; no word before fresh data; the stream resuming at the first frame start after the reset, with ``OVERFLOW`` grown by the words dropped up to it; no burst when the stream starts again; the rate against step/modulus within the trim range. Then a 3 ns pulse in the first line of a frame, with ``DISCARDING`` set after it, no word written until the next frame start and clear after
    * - ``+test=rate``
-     - valid words per 1000 output cycles against step/modulus across three frames whose Mvid and bits per pixel change (24 bpp full and half density, 20 bpp from 4:2:2 at 10 bits); MSA registers; MSAs of 20 and 25 bytes counted and ignored
+     - the rate against step/modulus across three frames whose Mvid and bits per pixel change (24 bpp full and half density, 20 bpp from 4:2:2 at 10 bits); MSA registers; MSAs of 20 and 25 bytes counted and ignored
    * - ``+test=errors``
-     - a code error and then a disparity error on lane 2's SR with alignment kept and no word lost; code and disparity errors on every lane; a code error, a disparity error and a data byte in place of the SR on each lane in turn, with every word checked; invalid groups one step from a valid code (the other 3b/4b form of D.x.7, control codes with one bit flipped) and every data byte and control code other than SR, each in both symbol positions and in the column that the disparity forbids, against the error counters; counters and W1C flags; lane 2 moved by one symbol, with ``ALIGN_LOST`` and ``LOCK_LOST`` raised and the lanes realigned; four bad headers losing lock; illegal opcodes, unmapped and read-only addresses, packets that continue past an address error, field widths, reset values
+     - a code error and then a disparity error on lane 2's SR with alignment kept and no word lost, where the words holding lane 2 bytes between the damaged SR and the next SR are counted (14) and must all match; code and disparity errors on every lane; a code error, a disparity error and a data byte in place of the SR on each lane in turn, with every word checked; invalid groups one step from a valid code (the other 3b/4b form of D.x.7, control codes with one bit flipped) and every data byte and control code other than SR, each in both symbol positions and in the column that the disparity forbids, against the error counters; counters and W1C flags; ``DISCARDING`` and ``ACTIVE_STREAM_ID`` at reset, read-only and within block reads; lane 2 moved by one symbol, with ``ALIGN_LOST`` and ``LOCK_LOST`` raised and the lanes realigned; four bad headers losing lock; illegal opcodes, unmapped and read-only addresses, packets that continue past an address error, field widths, reset values
 
 ``+test=codes`` is not a sign-off run either. It sends every data byte and
 control code on free slots of lane 1, in runs that visit both columns, and
@@ -114,6 +152,11 @@ prints any code or disparity error that the counters show.
 four-state simulator, where the output monitor fails if any of ``strN_valid``,
 ``strN_sof``, ``strN_eol``, ``cfg_in_ready`` or ``cfg_out_valid`` is unknown
 from one output cycle after reset is asserted.
+
+The phases added to sign-off runs can also be run alone, as ``+test=blanking``,
+``+test=bursts``, ``+test=overflow``, ``+test=replace``,
+``+test=link_discard`` and ``+test=pair_words +phase=N``. A run prints its
+first 30 errors, and ``+error_limit=N`` prints more.
 
 ``make bench`` builds the bench with the two-state simulator and runs every
 entry of the design description, and ``make bench-one TEST=...`` runs one.
@@ -128,6 +171,43 @@ run restarted at byte 4 and with a run from byte 1 not counted, each through
 and stream-port checks were seen to fail on earlier RTL (words not written,
 lane 2 bytes descrambled wrongly).
 
+The line-end, two-word and lane 2 checks were each seen to fail on a copy of
+the RTL with one fault put in.
+
+- With a line's last word published only once the next line's first word
+  closes, which is about when its BE arrives, the blanking phase of
+  ``+test=frames`` failed with "stream 0 word 31 of line 1 ... had not left
+  when the next BE reached the lane pins" at all 8 line ends, and then with
+  8 line ends of 9. In the whole run the first phase fails before it, on
+  ``UNDERRUNS[1]`` and on a line end later than one line time.
+- With the second of two words completed in one cycle written a cycle later,
+  ``+test=latency +phase=1`` failed with "word 1382 of line 11 ... (2 bytes)
+  written 9 edges after its last byte" on each 2,698-byte line. The earlier
+  phase stays within the bound (8) with this fault, so only the later phase
+  shows it.
+- With the reset of every lane's LFSR from the other lanes' SR removed,
+  ``+test=errors`` counted 14 words with lane 2 bytes after the damaged SR,
+  all 14 wrong ("14 words with lane 2 bytes between its damaged SR and the
+  next SR differ"), before the regenerator's own assertion stopped the run.
+
+The checks for banked stream IDs, for discarding after a loss and for the
+start level at every line were seen to fail on RTL that did not have these
+yet.
+
+- ``+test=act`` failed with "replacement pending: ACTIVE_STREAM_ID[0] reads
+  0, expected 1", after payload 4's words stopped as soon as ``STREAM_ID[3]``
+  was written, and with the stream-ID write during the ACT MTP answered
+  before the MTP ended.
+- ``+test=link_reset`` failed with "stream 0 made 174 memory writes while
+  discarding after a link reset", and on the first words after every pulse,
+  which lacked SOF.
+- ``+test=underrun`` failed with words of the damaged frame arriving once the
+  FIFO drained ("was never sent"), and ``+test=out_reset`` and
+  ``+test=short_lines`` with the first word after an output reset lacking
+  SOF.
+- The burst phase of ``+test=underrun`` failed with "gap of 25 output cycles
+  inside a line, at most 6 expected" and ``UNDERRUNS`` at 12.
+
 Reset and start-up
 ------------------
 
@@ -139,10 +219,11 @@ same in both columns, so the receiver's running disparity and the
 transmitter's agree whatever cycle the reset ends in.
 
 After a link reset the stream-port checker accepts the words already queued
-for eight more output cycles, while the reset crosses, and then only words
-sent after the reset. After either reset the memory-port checker waits for
-the first word written after the reset before it holds words to the latency
-bound again, because the interface leaves open how long writes stay stopped.
+for eight more output cycles, while the reset crosses, and then exactly the
+words that the model gives after the reset, the first of them with SOF.
+After either reset the memory-port checker waits for the first word written
+after the reset before it holds words to the latency bound again, because
+the interface leaves open how long writes stay stopped.
 
 Not covered
 -----------
@@ -165,9 +246,21 @@ Not covered
   override parameters.
 - The scan chains are held low, and ``test_mode`` is raised only for the
   restart described above.
+- The model knows a stream's FIFO space only while the stream reads nothing,
+  so no run lets a FIFO overflow while it is being read.
+- The end of the flush after an output reset cannot be seen at the ports, so
+  a frame start within 40 link cycles of the reset's end may be written or
+  discarded.
+- How long a stream holds after a line end is bounded only where a line's
+  last word must leave before the next BE (the blanking and burst phases).
+  The rate checks leave out the cycles between lines.
+- No swap is placed inside an MSA or among the three bytes after a BS. The
+  model starts the count of those bytes afresh at a swap that changes the
+  stream's ID.
 - An ACT whose boundary falls after a loss of lock, the absence of credits
   after a link reset until a new MSA arrives, and the cycle at which a credit's
   word leaves are not checked.
 - The checks hold the latency to the bound of 8 only. The RTL measures 6 or
-  7 edges in most runs, and 8 for about 40 words of the short-line phase,
-  where two words complete in one cycle.
+  7 edges in most runs, and 8 for about 40 words of the short-line phase and
+  for the 2,698-byte lines of the later pair phase, where two words complete
+  in one cycle.
