@@ -410,8 +410,7 @@ next line's last word is readable. Until then credits are dropped and not
 counted, so a line that begins after blanking with only a few words written
 does not run dry inside the line. The words read per output cycle over a
 stretch that holds a line end are therefore fewer than step and modulus
-give, by up to ``START_LEVEL`` words a line end, and the trim makes up for
-them over the following lines. A credit that finds the FIFO empty counts
+give, and the trim makes up for them over the following lines. A credit that finds the FIFO empty counts
 in ``UNDERRUNS[N]`` if the last word read did not carry EOL. Otherwise it is
 dropped, and ``trim`` is held at its last value while the FIFO stays empty.
 
