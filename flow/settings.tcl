@@ -126,7 +126,7 @@ set hold_margin 0.1
 
 # GLOBAL ROUTE
 set route_setup_margin 0.05
-set route_overflow_tracks 16        ;# tracks over the adjusted capacity that detailed routing starts from
+set route_overflow_tracks 32        ;# tracks over the adjusted capacity that detailed routing starts from (run r14)
 set route_slack_share 0.02           ;# largest setup miss, as a share of the period, that detailed routing starts from
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 20
