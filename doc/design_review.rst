@@ -8,7 +8,10 @@ or run that covers it. A finding stays open until that test passes. R13 was
 found after the review, when the packer was checked against the latency
 bound, and changes the plan's stage table. A second review, given only the
 requirements and the specification, then worked cases through R13 and
-found R14 to R17.
+found R14 to R17. A third review of the plan worked six cases through it
+(R18 to R23). Three of them changed the specification, and a review of those
+three rules, given only the requirements and the specification, found R24 to
+R29.
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +107,63 @@ found R14 to R17.
      - low
      - The flow buffers every port and repairs fanout after placement. Sign-off's electrical check holds every net to 8.
      - sign-off, electrical
+   * - R18
+     - A receiver that closes a line at BE holds its last word through horizontal blanking and a frame's last word through vertical blanking, counts blanking credits as underruns and can pack VB-ID, Mvid, Maud and fill after BS as pixels.
+     - high
+     - None needed. BS ends the line and settles its last word, and BE starts the next line. The bench's sources send lines as DisplayPort does.
+     - bench run ``+test=frames`` (150 data bytes and 150 fill symbols after each BS, every EOL word out before the next BE reaches the pins)
+   * - R19
+     - With 4 bytes of a word in the residue, a line's last pair fills that word and puts 4 bytes in the next, and one write a cycle leaves the second word for the next cycle.
+     - high
+     - Already handled by R13: the slipped word is written at edge 8 at worst. The stacked form stays open as R14.
+     - bench runs ``+test=latency +phase=0`` and ``+phase=1`` (2,700-byte and 2,698-byte lines on 63 slots)
+   * - R20
+     - A source that replaces payload 4 by payload 5 in the same slots with one ACT lost bytes at any time of the ``STREAM_ID`` write, because the stream ID was one set-up register.
+     - high
+     - Stream IDs are banked with the tables and swapped by the same select. The compare uses IDs loaded with the fetch. A stream whose ID changes restarts at the boundary.
+     - bench run ``+test=act``; pipeline model (fault 6)
+   * - R21
+     - After a link reset early in a frame the streams wrote lines that no credit read until the next MSA, so a FIFO filled in about 260 cycles and the next frame's first lines were refused.
+     - medium
+     - A stream discards its lines after a reset or a loss for want of space until a frame start with an MSA held. ``DISCARDING`` shows it, and the words count in ``OVERFLOW``.
+     - bench runs ``+test=link_reset``, ``+test=out_reset``, ``+test=underrun`` and ``+test=short_lines``
+   * - R22
+     - A stream on slots 1 to 16 receives eight words an MTP in one burst. Once blanking had emptied the FIFO, the next frame's first word left at once and about six credits found the FIFO empty inside the line, in every frame.
+     - medium
+     - After each EOL word the next line waits for ``START_LEVEL`` again, or for its own EOL word to be readable.
+     - bench run ``+test=underrun`` (slots 1 to 16, four frames, a 5-word last line)
+   * - R23
+     - A bit error on lane 2's SR alone would leave that lane's LFSR one byte ahead until the next SR, 1024 MTPs later.
+     - medium
+     - Already handled: SR on some lane with SR or an error on every other lane resets every lane's LFSR.
+     - bench run ``+test=errors`` (the words with lane 2 bytes between the damaged SR and the next one are counted and compared)
+   * - R24
+     - A line cut short by a full FIFO has no EOL, so once its words had left, every credit of the discard would count as an underrun, and the next frame would begin with no words buffered.
+     - medium
+     - The discard state crosses to the read side. An empty FIFO while the link side discards is between lines and holds for ``START_LEVEL``.
+     - bench run ``+test=underrun`` (a line cut while credits flow, ``UNDERRUNS`` 0, the next frame held for ``START_LEVEL``)
+   * - R25
+     - An ID change starts no discard, so a new payload that is in mid-frame at the boundary is written without SOF until its next frame start.
+     - medium
+     - None. The requirements ask that no byte is lost at the switchover, so those lines are written, and the hub finds the frame by SOF.
+     - bench run ``+test=act`` (payload 5's early lines without SOF)
+   * - R26
+     - A restart after the old payload's BS in slot 63 could keep the three bytes owed after BS, so the new payload's first pixel byte would be taken as a VB-ID and could mark a frame start.
+     - medium
+     - A restart clears all parsing state but the held MSA.
+     - bench run ``+test=act`` (the old payload's BS last before the boundary, the new payload's first byte 81h)
+   * - R27
+     - The interface note and the specification disagreed on which drops start a discard and on the mark entries a line needs.
+     - medium
+     - Both now say: drops for want of space, and four free mark entries.
+     - documents
+   * - R28
+     - Discarded lines count in ``OVERFLOW``, so a stream that starts in mid-frame can saturate the counter.
+     - low
+     - None. The integration notes ask the hub to clear ``OVERFLOW`` once ``DISCARDING`` falls.
+     - none
+   * - R29
+     - The ACT swaps stream IDs, so a hub that writes only the ID it changes leaves the others at the values from before the last swap.
+     - low
+     - None, to keep one rule for the table and the IDs. The integration notes ask for every ID and the whole pending table before each ACT.
+     - bench run ``+test=act`` (a second ACT returns to ID 4)

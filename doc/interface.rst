@@ -245,7 +245,8 @@ read as below, in any state.
 - SS starts the main stream attributes (MSA), which are the 24 data bytes up
   to SE, in the order of the table below. An MSA with any other length is
   discarded and counted in ``MSA_ERRORS``. An SS inside an MSA starts it
-  again. Bytes between SS and SE are never pixel bytes, and SS or SE inside a
+  again, and a BS or BE inside an MSA ends it, and the MSA is then discarded
+  and counted in the same way. Bytes between SS and SE are never pixel bytes, and SS or SE inside a
   line end the line.
 - All other data bytes outside a line are dropped.
 
@@ -410,9 +411,16 @@ next line's last word is readable. Until then credits are dropped and not
 counted, so a line that begins after blanking with only a few words written
 does not run dry inside the line. The words read per output cycle over a
 stretch that holds a line end are therefore fewer than step and modulus
-give, and the trim makes up for them over the following lines. A credit that finds the FIFO empty counts
-in ``UNDERRUNS[N]`` if the last word read did not carry EOL. Otherwise it is
-dropped, and ``trim`` is held at its last value while the FIFO stays empty.
+give, and the trim makes up for them over the following lines.
+
+A credit that finds the FIFO empty counts in ``UNDERRUNS[N]`` if the last
+word read did not carry EOL and the link side is not discarding. Otherwise
+it is dropped, and ``trim`` is held at its last value while the FIFO stays
+empty. The discard state reaches the read side through a two-stage
+synchronizer. When the discard ends before the FIFO has run empty, the next
+frame's first word follows the cut line's words, without an EOL between them
+and without a wait for ``START_LEVEL``, and credits that then find the FIFO
+empty count as underruns.
 
 No credit is issued until step and modulus come from an MSA taken since the
 later of the two resets. A new MSA loads step and modulus together, at one

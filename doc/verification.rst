@@ -20,7 +20,7 @@ Structure
    * - ``tb/mstrx_tx_pkg.sv``
      - stream sources (lines, BS with VB-ID, Mvid and Maud, BE, SS with the MSA and SE, SF fill, data bytes in blanking, gaps, stuffing, dropped control symbols) and the lane transmitter (MTPs, SR every N MTPs, ACT, bad headers, lane skew in symbol times, code and disparity errors)
    * - ``tb/mstrx_model.sv``
-     - reference model: descrambling per lane, MTP lock and headers, both table banks and both stream-ID banks with the swap, the fresh start of a stream whose ID changes, stream extraction, lines dropped inside a link cycle, word packing with SOF and EOL, MSA capture, discarding until a frame start, the FIFO space of a stream that reads nothing, counters
+     - reference model: descrambling per lane, MTP lock and headers, both table banks and both stream-ID banks with the swap, the fresh start of a stream whose ID changes, stream extraction, lines dropped inside a link cycle, word packing with SOF and EOL, MSA capture, discarding until a frame start, the FIFO space of a stream that reads nothing and bounds on it while the stream reads, counters
    * - ``tb/mstrx_check_pkg.sv``
      - memory-port checker (latency, throughput) and stream-port scoreboard
    * - ``tb/mstrx_probe_pkg.sv``, ``tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv``
@@ -45,12 +45,21 @@ but the first and the last are dropped and added to the expected
 ``OVERFLOW``. A stream discards from a link reset, and from a line cut short
 or refused for want of space, until a frame-start line arrives while it
 holds an MSA taken since the link reset. A line dropped inside a cycle
-starts no discarding. The model knows the FIFO space only while the stream
-reads nothing (an MSA without bits per pixel), which is the one case in
-which the bench lets a FIFO overflow. Discarded words are added to the
-expected ``OVERFLOW`` and never expected at the ports, and ``DISCARDING`` is
+starts no discarding. Discarded words are added to the expected
+``OVERFLOW`` and never expected at the ports, and ``DISCARDING`` is
 compared with the model's bits at moments when these have not changed for
 16 link cycles.
+
+The model knows the FIFO space exactly while the stream reads nothing (an
+MSA without bits per pixel). While a stream reads, the bench reports every
+word that leaves its port, and the model takes the words that left at least
+16 link cycles earlier as a lower bound on the free space. A word is sure
+to be written while that bound leaves 6 words free, and the line is sure to
+be cut once its words would not fit even with every word that has left so
+far and 8 more. The words between are in doubt. The memory-port checker
+lets them be missing, the scoreboard accepts any leading part of them, and
+the words that it skips are added to the expected ``OVERFLOW``. A run fails
+if the bound cannot settle the space at a line start or a line end.
 
 Every expected word goes to two checkers. The memory-port checker follows the
 writes of the SRAM model and finds, for each word, the first write that holds
@@ -124,7 +133,7 @@ Runs
    * - ``+test=workload``
      - four streams on all 63 slots with lane skew and SR in one MTP of 16, so that most headers are data 00h; throughput and latency figures, every word, counters and event flags at 0, MSA registers, stream status, the rate of every stream against step/modulus; gives the activity for power
    * - ``+test=act``
-     - lane 1 alone latest, in the later symbol position; ``STREAM_ID`` and ``ACTIVE_STREAM_ID`` read back before and after the first ACT; an ACT moving slots 1 to 3 from stream 0 to stream 1, checked byte by byte across the boundary; two ACTs with no write between them, with table and stream-ID read-back after each; a table write issued after the ACT header, which must be answered after the boundary and land in the bank pending after the swap; a table read in the same window, answered before the boundary from the bank pending before the swap; two streams on one payload ID from an ACT that keeps the allocation; ``ACT_COUNT`` and the ACT flag. Then four streams on IDs 1 to 4, where one ACT replaces payload 4 by payload 5 in stream 3's slots 13 to 20 while a line of payload 4 is open: every byte of both payloads checked across the boundary, the open line ending there with EOL, payload 5's two lines before its first vertical blanking without SOF, the held MSA kept until payload 5's own, and read-back of both ID banks before and after. A second ACT with no write returns to payload 4 while payload 5 has a frame start pending, which payload 4's next line must not take. A ``STREAM_ID`` write issued after a third ACT header must be answered after the boundary and land in the bank pending after the swap
+     - lane 1 alone latest, in the later symbol position; ``STREAM_ID`` and ``ACTIVE_STREAM_ID`` read back before and after the first ACT; an ACT moving slots 1 to 3 from stream 0 to stream 1, checked byte by byte across the boundary; two ACTs with no write between them, with table and stream-ID read-back after each; a table write issued after the ACT header, which must be answered after the boundary and land in the bank pending after the swap; a table read in the same window, answered before the boundary from the bank pending before the swap; two streams on one payload ID from an ACT that keeps the allocation; ``ACT_COUNT`` and the ACT flag. Then four streams on IDs 1 to 4, where one ACT replaces payload 4 by payload 5 in stream 3's slots 13 to 20 while a line of payload 4 is open: every byte of both payloads checked across the boundary, the open line ending there with EOL, payload 5's two lines before its first vertical blanking without SOF, the held MSA kept until payload 5's own, and read-back of both ID banks before and after. A second ACT with no write returns to payload 4 while payload 5 has a frame start pending, which payload 4's next line must not take. A ``STREAM_ID`` write issued after a third ACT header must be answered after the boundary and land in the bank pending after the swap. That third ACT gives the slots back to payload 5 right after a BS that payload 4 sends as the last byte of its slots before the boundary, and payload 5 resumes in mid-line data that begins with 81h, followed by a BE and a 160-byte line: the restart must clear the three bytes owed after the BS, so the 20 words of that line leave without SOF and the first SOF is on the frame start after payload 5's own VB-ID
    * - ``+test=deskew``
      - lane 0 leading lane 3 by 29, 30, 31 and 32 symbol times, with the latest SR in each symbol position; ``DESKEW``, error counters at 0, lock, traffic and latency after each
    * - ``+test=latency +phase=0``, ``+test=latency +phase=1``
@@ -134,7 +143,7 @@ Runs
    * - ``+test=frames``
      - short frames with blanking that empties the FIFO, the output clock moved by 7/16 of its period at every frame of a stream that reads whenever it can; SOF and EOL on every word; a second stream paced at half its slot rate, with no underrun and each EOL word leaving within one line time of its write. Then three frames of 256-byte lines on 16 slots, each line followed by 150 data bytes and 150 fill symbols after VB-ID, Mvid and Maud, and each frame by two blanking lines with the same bytes, the MSA and 200 fill symbols: every line's last word must leave before the next line's BE reaches the lane pins (8 line ends), no byte of blanking may appear in a word, all 9 lines and 3 frames must arrive, and ``UNDERRUNS`` and ``OVERFLOW`` stay 0
    * - ``+test=underrun``
-     - frames with blanking and no underrun, then a 900-symbol gap inside a line that must be counted. A stream on 32 slots with no bits per pixel, whose FIFO overflows in the sixth line of the first frame: the cut line's words stay without EOL, the rest of the frame and the second frame (which finds no space) are discarded, and a valid MSA in the horizontal blanking of the second frame lets the FIFO drain while the lines after it are still discarded; ``OVERFLOW`` equal to the model's 344 words, ``DISCARDING`` set and then clear, the 256 stored words and the third frame complete (11 line ends, 2 frame starts), and ``UNDERRUNS`` 0, since a FIFO that runs empty while its stream discards is between lines. Last, a stream on slots 1 to 16 gets eight words in every MTP in bursts, with ``START_LEVEL`` 24, over four frames whose vertical blanking empties the FIFO and whose last line has 5 words: ``UNDERRUNS`` 0, no gap inside a line beyond the credit interval, and each frame's short last line leaving before the next frame's first BE
+     - frames with blanking and no underrun, then a 900-symbol gap inside a line that must be counted. A stream on 32 slots with no bits per pixel, whose FIFO overflows in the sixth line of the first frame: the cut line's words stay without EOL, the rest of the frame and the second frame (which finds no space) are discarded, and a valid MSA in the horizontal blanking of the second frame lets the FIFO drain while the lines after it are still discarded; ``OVERFLOW`` equal to the model's 344 words, ``DISCARDING`` set and then clear, the 256 stored words and the third frame complete (11 line ends, 2 frame starts), and ``UNDERRUNS`` 0. Then a stream on all 63 slots reads at about a third of its write rate (Mvid 372, Nvid 768, 24 bpp, ``FILL_TARGET`` and ``TRIM_SHIFT`` 0, ``START_LEVEL`` 32), so that its FIFO fills inside a 3,600-byte line, which is cut while credits flow. The cut line's words leave up to the cut, with the words in doubt described above, and credits then find the FIFO empty for at least 200 link cycles while the stream discards: ``FILL`` 0, ``DISCARDING`` set, ``UNDERRUNS`` 0 then and after the next frame, whose first word must carry SOF and leave only after ``START_LEVEL`` words (or its line's EOL word) have been written, ``OVERFLOW`` equal to the words cut, and ``DISCARDING`` clear at the end. Last, a stream on slots 1 to 16 gets eight words in every MTP in bursts, with ``START_LEVEL`` 24, over four frames whose vertical blanking empties the FIFO and whose last line has 5 words: ``UNDERRUNS`` 0, no gap inside a line beyond the credit interval, and each frame's short last line leaving before the next frame's first BE
    * - ``+test=link_reset``
      - a long link reset (stream status and 011 answers), then 3 ns and one-cycle pulses at eight phases against ``out_clk`` with a table write in flight, whose status must match its read-back, and pulses followed by an access in the first output cycle after the reset ends; traffic is restored after each, and each stream's first word after it must carry SOF. Then a 3 ns pulse in the third line of a 10-line frame: after tables, IDs and ACT are restored, ``DISCARDING`` reads 000Fh and ``FILL`` 0, no word is written until the next frame start, the lines before it are discarded and counted exactly in ``OVERFLOW``, and ``DISCARDING`` reads 000Ch once both streams have started
    * - ``+test=out_reset``
@@ -154,7 +163,7 @@ four-state simulator, where the output monitor fails if any of ``strN_valid``,
 from one output cycle after reset is asserted.
 
 The phases added to sign-off runs can also be run alone, as ``+test=blanking``,
-``+test=bursts``, ``+test=overflow``, ``+test=replace``,
+``+test=bursts``, ``+test=overflow``, ``+test=cut_line``, ``+test=replace``,
 ``+test=link_discard`` and ``+test=pair_words +phase=N``. A run prints its
 first 30 errors, and ``+error_limit=N`` prints more.
 
@@ -208,6 +217,23 @@ yet.
 - The burst phase of ``+test=underrun`` failed with "gap of 25 output cycles
   inside a line, at most 6 expected" and ``UNDERRUNS`` at 12.
 
+The checks for a line cut while its stream reads and for a swap right after
+a BS were each seen to fail on a copy of the RTL with one fault put in.
+
+- With an empty FIFO no longer taken as between lines while the link side
+  discards (in both the underrun pulse and the line state of the read side),
+  ``+test=underrun`` failed with "UNDERRUNS[2] with credits on an empty FIFO
+  while the stream discards (124) reads 005f, expected 0000", and with 006Dh
+  after the next frame. The overflow phase of the same run passes with this
+  fault, because its FIFO is not yet empty when the next frame starts.
+- With the read side no longer held when its FIFO runs empty while the link
+  side discards, the same phase failed with "the first word after the cut
+  line left with 10 words written, START_LEVEL 32".
+- With the restart no longer clearing the VB-ID wait after a BS in the
+  extractor, ``+test=act`` failed with "stream 3 word 7eb5708402bfc1f7 sof 1
+  eol 0, expected word 417 of line 12: ... sof 0 eol 0", on the first word
+  of payload 5's line after the boundary.
+
 Reset and start-up
 ------------------
 
@@ -246,17 +272,18 @@ Not covered
   override parameters.
 - The scan chains are held low, and ``test_mode`` is raised only for the
   restart described above.
-- The model knows a stream's FIFO space only while the stream reads nothing,
-  so no run lets a FIFO overflow while it is being read.
+- While a stream reads, the model places a cut only within its words in
+  doubt (29 in the cut-line phase), so a cut a few words early or late
+  within them goes unnoticed. A line refused at its start while the stream
+  reads is not sent.
 - The end of the flush after an output reset cannot be seen at the ports, so
   a frame start within 40 link cycles of the reset's end may be written or
   discarded.
 - How long a stream holds after a line end is bounded only where a line's
   last word must leave before the next BE (the blanking and burst phases).
   The rate checks leave out the cycles between lines.
-- No swap is placed inside an MSA or among the three bytes after a BS. The
-  model starts the count of those bytes afresh at a swap that changes the
-  stream's ID.
+- No swap is placed inside an MSA, or after the VB-ID that follows a BS but
+  before Maud. A swap right after a BS is checked in ``+test=act``.
 - An ACT whose boundary falls after a loss of lock, the absence of credits
   after a link reset until a new MSA arrives, and the cycle at which a credit's
   word leaves are not checked.
@@ -264,3 +291,9 @@ Not covered
   7 edges in most runs, and 8 for about 40 words of the short-line phase and
   for the 2,698-byte lines of the later pair phase, where two words complete
   in one cycle.
+- No run sends a BS or BE inside an MSA, and the reference model keeps
+  collecting MSA bytes there, where the interface note ends and discards the
+  MSA.
+- The R14 traffic (lines whose last cycle completes two words, back to back
+  with the shortest blanking) is not sent, because the latency bound is
+  known to fail on it.
