@@ -81,6 +81,7 @@ $(eval $(call equiv_rules,$(BUILD)/equiv_place,$(BUILD)/stitch/$(TOP).v,$(SCAN_O
 # EARLY SIGN-OFF
 # The flow include may point EARLY_INPUT at its placed DEF; the synthesized netlist stands in until then.
 -include flow/flow.mk
+-include flow/eco.mk
 -include tb/tb.mk
 -include model/model.mk
 -include scripts/checks.mk

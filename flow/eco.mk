@@ -1,0 +1,77 @@
+KIT_DIR := build/kit
+ECO_DIR := $(LAYOUT_DIR)/eco
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_DIR := build/signoff/$(TOP)_eco
+FROZEN_DEF := $(LAYOUT_DIR)/final/mstrx.def
+FLOW_ENV += KIT_DIR=$(KIT_DIR)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+KIT_SOURCES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/setRC.tcl \
+	$(foreach corner,$(KIT_CORNERS),$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner).lib) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+KIT_FILES := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/setRC.tcl $(KIT_DIR)/banned.txt \
+	$(foreach corner,$(KIT_CORNERS),$(KIT_DIR)/lib/sg13g2_stdcell_$(corner).lib) \
+	$(KIT_DIR)/rcx/IHP_rcx_patterns.rules
+ECO_MACRO_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+.PHONY: kit eco eco-gds eco-check signoff-eco eco-current-density eco-scan-shift
+
+# KIT UPDATE
+# Updated copies of the kit's views, written at build time and never committed
+kit: $(KIT_DIR)/kit_update.rpt
+
+$(KIT_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,scripts/kit_update.py $(KIT_SOURCES),)
+
+$(KIT_DIR)/kit_update.rpt: $(KIT_DIR)/inputs.sha
+	rm -f $@
+	python3 scripts/kit_update.py --out $(KIT_DIR) > $(KIT_DIR)/kit_update.log 2>&1 || \
+		{ cat $(KIT_DIR)/kit_update.log; exit 1; }
+
+$(KIT_FILES): $(KIT_DIR)/kit_update.rpt ;
+
+# ECO
+# The routed database of the flow is the frozen start. The stage reruns when the hash of that database, the
+# updated kit or its own scripts changes.
+eco: $(ECO_DIR)/mstrx.def
+eco-gds: $(ECO_DIR)/mstrx.gds
+
+$(ECO_DIR)/inputs.sha: $(FROZEN_DEF) $(KIT_DIR)/kit_update.rpt FORCE
+	$(call stamp,$@,flow/eco.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/final/mstrx.odb $(KIT_FILES),$(PNR_VERSION) $(PNR_THREADS))
+
+$(ECO_DIR)/mstrx.def: $(ECO_DIR)/inputs.sha
+	$(call run_stage,eco,flow/eco.tcl)
+	cat $(ECO_DIR)/eco.rpt
+
+$(ECO_DIR)/mstrx.odb $(ECO_DIR)/mstrx.v $(ECO_DIR)/mstrx.spef: $(ECO_DIR)/mstrx.def ;
+
+$(ECO_DIR)/mstrx.gds: flow/merge_gds.py $(ECO_DIR)/mstrx.def
+	$(PYTHON_EXE) flow/merge_gds.py mstrx $(ECO_DIR)/mstrx.def $@ > $(ECO_DIR)/gds.log 2>&1 || \
+		{ tail -n 30 $(ECO_DIR)/gds.log; exit 1; }
+
+# CHECKS
+# Sign-off does not look for banned cells or compare macro places, so a script of our own does
+eco-check: $(ECO_DIR)/mstrx.def $(KIT_DIR)/banned.txt
+	python3 scripts/check_eco.py --banned $(KIT_DIR)/banned.txt --start $(FROZEN_DEF) --final $(ECO_DIR)/mstrx.def \
+		--macro-lef $(ECO_MACRO_LEF)
+
+# The scan chains keep their order, but hold buffers may join their paths, so the shift simulation runs again
+eco-scan-shift: $(ECO_DIR)/mstrx.def
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/mstrx.v SCAN_DIR=$(CHECK_DIR)/eco_scan
+
+# Current density reads the current files of the ECO's own sign-off run
+eco-current-density:
+	python3 scripts/current_density.py --lef $(TECH_LEF) --def $(ECO_DIR)/mstrx.def \
+		--ir $(ECO_SIGNOFF_DIR)/ir --report $(ECO_SIGNOFF_DIR)/report.json
+
+# SIGN-OFF
+# The ECO database is signed off on the updated kit after the frozen one, among the project's own checks, so that
+# make signoff covers both
+signoff-eco: eco eco-gds
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR) > $(BUILD)/signoff_eco.log 2>&1; \
+		status=$$?; tail -60 $(BUILD)/signoff_eco.log; exit $$status
+
+own-checks: eco-check signoff-eco eco-current-density eco-scan-shift
+
+ALL_TARGETS += eco eco-gds

@@ -1,0 +1,237 @@
+source flow/settings.tcl
+source flow/reports.tcl
+set_thread_count $thread_count
+set stage_dir $layout_dir/eco
+file mkdir $stage_dir
+
+# UPDATED KIT
+# The kit update's Liberty copies mark the banned cells dont_use, and its LEF, layer RC and extraction rules carry
+# the raised wire capacitance. Every other view is the kit's own.
+set kit_dir [env_or KIT_DIR build/kit]
+proc kit_view {path} {
+  set updated $::kit_dir/lib/[file tail $path]
+  return [expr {[file exists $updated] ? $updated : $path}]
+}
+set slow_libs [lmap lib $slow_libs {kit_view $lib}]
+set fast_libs [lmap lib $fast_libs {kit_view $lib}]
+set rc_script $kit_dir/setRC.tcl
+set rcx_rules $kit_dir/rcx/[file tail $rcx_rules]
+set banned_file [open $kit_dir/banned.txt]
+set banned_cells [split [string trim [read $banned_file]]]
+close $banned_file
+
+read_lef $kit_dir/lef/[file tail $tech_lef]
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $layout_dir/final/$design.odb
+set ::clock_tree_built 1
+read_sdc -mode func $func_sdc
+# The database keeps the technology it was routed with, so the raised capacitance enters it through the layer RC
+source $rc_script
+set_dont_use [concat $dont_use_cells $banned_cells]
+
+set block [ord::get_db_block]
+
+# PARASITICS
+# Extraction is nominal. The slow and fast corners take it with the capacitance unit scaled by 1.12 and 0.88, the
+# spread that sign-off puts on these rules, so that repair sees the wires that sign-off will.
+set capacitance_scale [dict create slow 1.12 fast 0.88 shift_slow 1.12 shift_fast 0.88]
+proc corner_parasitics {spef scenes} {
+  foreach scene $scenes {
+    set nominal [open $spef]
+    set scaled_spef [file rootname $spef]_$scene.spef
+    set scaled [open $scaled_spef w]
+    set unit_found 0
+    while {[gets $nominal line] >= 0} {
+      if {[regexp {^\*C_UNIT (\S+) (\S+)$} $line -> value unit]} {
+        puts $scaled "*C_UNIT [expr {$value * [dict get $::capacitance_scale $scene]}] $unit"
+        set unit_found 1
+        break
+      }
+      puts $scaled $line
+    }
+    fcopy $nominal $scaled
+    close $nominal
+    close $scaled
+    if {!$unit_found} {
+      error "no capacitance unit in $spef"
+    }
+    read_spef -corner $scene $scaled_spef
+    file delete $scaled_spef
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $stage_dir/frozen.spef
+corner_parasitics $stage_dir/frozen.spef {slow fast}
+source flow/modes.tcl
+corner_parasitics $stage_dir/frozen.spef {shift_slow shift_fast}
+file delete $stage_dir/frozen.spef
+report_stage_timing $stage_dir/before.rpt $stage_dir/before_paths.rpt
+
+# START STATE
+# Masters and placement status of every instance, so that unchanged cells can be held in place and the changes counted
+set start_master [dict create]
+set start_status [dict create]
+set start_location [dict create]
+foreach inst [$block getInsts] {
+  dict set start_master [$inst getName] [[$inst getMaster] getName]
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+  dict set start_location [$inst getName] "[$inst getLocation] [$inst getOrient]"
+}
+
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# BANNED CELLS
+# Each banned instance becomes the allowed cell of the same function and pins whose drive is nearest, in place
+proc drive_of {lib_cell} {
+  foreach pin [get_lib_pins -of_objects $lib_cell] {
+    if {[get_property $pin direction] in {output tristate}} {
+      return [get_property $pin drive_resistance]
+    }
+  }
+  return 0.0
+}
+
+set replaced 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $banned_cells} {
+    continue
+  }
+  set lib_cell [lindex [get_lib_cells */$master] 0]
+  set drive [drive_of $lib_cell]
+  set best ""
+  foreach candidate [sta::find_equiv_cells $lib_cell] {
+    set name [get_name $candidate]
+    if {$name in $banned_cells || $name in $dont_use_cells || [get_property $candidate dont_use]} {
+      continue
+    }
+    set distance [expr {abs(log(max([drive_of $candidate], 1e-6) / max($drive, 1e-6)))}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no allowed cell does the work of $master ([$inst getName]), so it needs a logic change"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  puts "replaced [$inst getName]: $master by $best"
+  incr replaced
+}
+
+# REPAIR
+# Limits first, then setup and hold at both corners and in both modes. Start cells are neither removed nor restructured.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# LEGALIZE
+# Unchanged cells are locked, so only new and resized cells move
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+check_placement -verbose
+
+# ROUTE
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/drc.rpt \
+  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+set violations 0
+set check [open $stage_dir/drc.rpt]
+foreach line [split [read $check] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $check
+set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# OUTPUTS
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
+write_verilog -remove_cells $fill_cells $stage_dir/$design.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $stage_dir/$design.spef
+corner_parasitics $stage_dir/$design.spef {slow fast shift_slow shift_fast}
+report_stage_timing $stage_dir/eco.rpt $stage_dir/paths.rpt
+
+# CHANGES
+set added 0
+set resized 0
+set moved 0
+set left_banned 0
+set present [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  dict set present $name 1
+  if {![dict exists $start_master $name]} {
+    incr added
+  } else {
+    if {[dict get $start_master $name] ne $master} {
+      incr resized
+    }
+    if {[dict get $start_location $name] ne "[$inst getLocation] [$inst getOrient]"} {
+      incr moved
+    }
+  }
+  if {$master in $banned_cells} {
+    incr left_banned
+  }
+}
+set removed 0
+dict for {name master} $start_master {
+  if {![dict exists $present $name] && $master ni $fill_cells} {
+    incr removed
+  }
+}
+set report [open $stage_dir/eco.rpt a]
+puts $report "banned_replaced $replaced banned_left $left_banned"
+puts $report "cells_added $added cells_removed $removed cells_resized $resized cells_moved $moved"
+puts $report "router_violations $violations antenna_violations $antenna_count"
+close $report
+report_design_area
+
+if {$violations > 0} {
+  error "$violations routing violations left, see $stage_dir/drc.rpt"
+}
+if {$left_banned > 0} {
+  error "$left_banned banned instances left"
+}
