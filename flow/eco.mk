@@ -15,7 +15,7 @@ KIT_FILES := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/setRC.tcl $(KIT_DIR)/bann
 	$(KIT_DIR)/rcx/IHP_rcx_patterns.rules
 ECO_MACRO_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: kit eco eco-gds eco-check signoff-eco eco-current-density eco-scan-shift
+.PHONY: kit eco eco-gds eco-check equiv-eco signoff-eco eco-current-density eco-scan-shift
 
 # KIT UPDATE
 # Updated copies of the kit's views, written at build time and never committed
@@ -56,6 +56,11 @@ eco-check: $(ECO_DIR)/mstrx.def $(KIT_DIR)/banned.txt
 	python3 scripts/check_eco.py --banned $(KIT_DIR)/banned.txt --start $(FROZEN_DEF) --final $(ECO_DIR)/mstrx.def \
 		--macro-lef $(ECO_MACRO_LEF)
 
+# The ECO's netlist is proved equal to the RTL as the stitched one is, with the scan outputs taken off both sides
+equiv-eco: $(BUILD)/equiv_eco/passed
+
+$(eval $(call equiv_rules,$(BUILD)/equiv_eco,$(ECO_DIR)/mstrx.v,$(SCAN_OUTPUTS)))
+
 # The scan chains keep their order, but hold buffers may join their paths, so the shift simulation runs again
 eco-scan-shift: $(ECO_DIR)/mstrx.def
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/mstrx.v SCAN_DIR=$(CHECK_DIR)/eco_scan
@@ -72,6 +77,6 @@ signoff-eco: eco eco-gds
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR) > $(BUILD)/signoff_eco.log 2>&1; \
 		status=$$?; tail -60 $(BUILD)/signoff_eco.log; exit $$status
 
-own-checks: eco-check signoff-eco eco-current-density eco-scan-shift
+own-checks: eco-check equiv-eco signoff-eco eco-current-density eco-scan-shift
 
 ALL_TARGETS += eco eco-gds

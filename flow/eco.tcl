@@ -136,7 +136,9 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Limits first, then setup and hold at both corners and in both modes. Start cells are neither removed nor restructured.
-set eco_setup_margin 0.05
+# Sign-off's own extraction read one long, weakly driven path 0.1 ns later than this one does, so setup keeps that much
+# in hand. Hold needs little, since its wires are already extracted.
+set eco_setup_margin 0.1
 set eco_hold_margin 0.03
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

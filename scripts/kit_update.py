@@ -156,8 +156,6 @@ def scale_rules(source, target):
         words = line.split()
         if words[:1] == ["Metal"] and len(words) >= 3:
             table = (int(words[1]), words[2])
-        elif words[:1] == ["END"]:
-            pass
         elif table and table[0] in scaled and table[1] != "RESOVER" and len(words) == 4 \
                 and all(re.fullmatch(r"[-+.\deE]+", word) for word in words):
             coupling, ground = float(words[1]), float(words[2])
