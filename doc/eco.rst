@@ -1,0 +1,251 @@
+Laoag-MSTRX kit update ECO
+==========================
+
+After first sign-off the kit release bans some cells and raises the wire
+capacitance of the signal layers. We absorb it by an ECO on the frozen
+routed database of ``mstrx``. The RTL, constraints and flow stages stay as
+they are, so ``make`` still rebuilds that database, and one more stage turns
+it into a database that signs off on the updated kit. Outline, pins and
+macros do not change.
+
+The release
+-----------
+
+The release has two parts.
+
+- Banned cells: the three delay cells, the tri-state buffers, and the 16x
+  buffer and inverter.
+- Wire capacitance of Metal1 to Metal5 is 15% higher, in the layer RC that
+  placement and repair estimate with and in the extraction rules that
+  sign-off extracts with. TopMetal1, TopMetal2, vias and every resistance
+  are unchanged.
+
+The kit itself is not changed. ``scripts/kit_update.py`` (``make kit``)
+reads the installed kit and the flow platform at build time and writes
+updated copies to ``build/kit``, which is never committed. It finds the
+banned cells in the Liberty by function rather than by a list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - rule in the Liberty
+     - cells found
+   * - delay cells
+     - ``sg13g2_dlygate*``, exactly three
+     - ``sg13g2_dlygate4sd1_1``, ``_sd2_1``, ``_sd3_1``
+   * - tri-state buffers
+     - one output, with ``three_state``, function a plain input
+     - ``sg13g2_ebufn_2``, ``_4``, ``_8``
+   * - 16x buffers and inverters
+     - buffer or inverter function, drive 16
+     - ``sg13g2_buf_16``, ``sg13g2_inv_16``
+
+The tri-state inverters (``sg13g2_einvn_*``) are not banned by the release.
+The flow keeps them out of every stage anyway, together with the banned
+cells.
+
+The generator writes these views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - source
+     - change
+   * - Liberty, slow, typical and fast
+     - flow platform
+     - ``dont_use : true`` on each banned cell
+   * - technology LEF
+     - flow platform
+     - ``CPERSQDIST`` and ``EDGECAPACITANCE`` of Metal1 to Metal5 times 1.15
+   * - layer RC script
+     - flow platform
+     - capacitance of Metal1 to Metal5 and of both ``set_wire_rc`` lines
+       times 1.15
+   * - extraction rules
+     - kit (OpenRCX rules of its LibreLane set)
+     - coupling and ground capacitance of every Metal1 to Metal5 table
+       times 1.15, resistance tables unchanged
+   * - banned list
+     - the Liberty
+     - one cell a line, for the ECO and its check
+
+The generator stops with an error if a layer, value, table or cell family
+that it expects to change is missing, or if the three Liberty corners
+disagree on the banned set.
+
+Three choices need a word.
+
+- The Liberty copies start from the flow platform's Liberty, which sign-off
+  times with, not from the kit's own ``libs.ref`` copy, which the layout
+  stages read. The ``libs.ref`` copy is a later revision (0.1.4 against
+  0.1.3), and on the frozen database it makes the worst link path 0.32 ns
+  slower (+0.07 ns against +0.39 ns at the slow corner, kit RC). Taking it
+  here would bring a library change into the ECO that the release does not
+  make.
+- The updated rules keep the kit's file name ``IHP_rcx_patterns.rules``.
+  Sign-off takes that file as nominal and scales its capacitance by 1.12
+  for maximum RC and 0.88 for minimum RC, and it recognizes the file by
+  name. The updated rules are nominal too, so they get the same spread.
+- The platform's layer RC gives Metal1 a placeholder capacitance of 1e-10.
+  It is scaled like the rest, so estimates still see almost no Metal1
+  capacitance. Extraction does, and every timing figure below is extracted.
+
+Extracted on the frozen database, the updated rules give 873.4 pF of wire
+capacitance against 759.5 pF with the kit's, a ratio of 1.150.
+
+The ECO stage
+-------------
+
+``flow/eco.tcl`` (``make eco``) reads the frozen database
+(``build/mstrx/final/mstrx.odb``), the updated Liberty at the slow and fast
+corners, the updated layer RC, and both modes' constraints. Every object is
+found by query, so the stage runs unchanged on a new frozen database.
+
+1. Extract with the updated rules and read the result at the slow and fast
+   corners, in both modes, with the capacitance unit scaled by 1.12 and
+   0.88 as sign-off does. Repair therefore sees the wires that sign-off
+   will see.
+2. Record every instance's master, place and status, and remove the fill.
+3. Open an incremental global route.
+4. Replace each banned instance in place by the allowed cell of the same
+   function and pins whose output drive resistance is nearest. A banned
+   cell with no allowed equivalent (a tri-state buffer) stops the stage,
+   because it needs a logic change.
+5. Repair slew, capacitance and fanout, then setup with a margin of 0.1 ns
+   and hold with a margin of 0.03 ns, at both corners and in both modes.
+   Setup repair removes no buffer and clones or restructures no gate, so
+   the logic keeps its form.
+6. Lock every cell that kept its master, legalize, and restore the status,
+   so that only new and resized cells move.
+7. Close the incremental global route and route in detail. Only the nets
+   whose pins changed lose their wires.
+8. Fill, connect supplies, and write the ODB, DEF, netlist and SPEF to
+   ``build/mstrx/eco``. ``make eco-gds`` merges the GDS from the DEF.
+
+The stage reports timing before and after, the instances replaced, added,
+resized and moved, and the router and antenna counts. It fails on a routing
+violation or a banned instance left.
+
+The hold margin is small because timing is already on extracted wires with
+sign-off's spread, and the stage's hold figures agreed with sign-off's
+within 1 ps. Setup needs more. Sign-off extracts in its own session, and on
+the worst path of the ECO database (from ``u_framer.slot_data`` through a
+chain of single-drive inverters with loads up to 250 fF, into
+``u_stream3.u_extract.held_q``) it read 0.1 ns more delay than the stage
+did (+0.068 ns against +0.165 ns), while the lane paths agreed within
+0.03 ns. The setup margin holds that difference in hand on a new frozen
+database.
+
+Running
+-------
+
+``make eco`` builds the frozen database first if it is missing or out of
+date, then the kit update and the ECO. On a routed database that is already
+in place, ``make -o build/mstrx/final/mstrx.def eco eco-gds eco-check``
+keeps make from rebuilding it. ``make signoff-eco`` runs the ECO's sign-off
+alone, into ``build/signoff/mstrx_eco``.
+
+No functional change
+--------------------
+
+The release changes no function, so the ECO needs no RTL or test change
+and ``eco/`` holds no patch. The synthesized netlist of the frozen database
+remains the reference for equivalence.
+
+Sign-off
+--------
+
+``signoff/mstrx_eco.toml`` includes the same locked limits as the frozen
+database's configuration, with the same modes, macros, crossings and goals.
+It differs in these points.
+
+- Each of the three corners takes the updated Liberty and the updated
+  extraction rules.
+- The platform LEF list puts the updated technology LEF first, with the
+  platform's cell LEF.
+- Its files are the ECO's DEF and GDS, with the frozen synthesized netlist.
+- Its ``[frozen]`` table compares with the frozen DEF and keeps ports,
+  logic, clock tree, pin shapes, pin order and outline. Placement is not
+  kept, since a resized cell may have to move to find room.
+
+Sign-off does not look for banned cells or compare macro places, so
+``scripts/check_eco.py`` (``make eco-check``) does. It fails if the ECO's
+DEF holds any instance of a banned cell, or if any block macro differs in
+name, master, place or orientation from the frozen DEF. It was seen to
+fail on the frozen database itself, which holds 8 banned instances (seven
+``sg13g2_dlygate4sd2_1`` and one ``sg13g2_inv_16``, all added by setup
+repair at placement), and on a copy of the ECO's DEF with one SRAM moved by
+0.48 um.
+
+``make signoff`` runs the ECO's sign-off after the frozen database's, among
+the project's own checks, followed by the banned-cell and macro check, the
+current density check on the ECO's sign-off run, and the scan shift
+simulation on the ECO's netlist.
+
+Results
+-------
+
+These figures come from the routed database of an earlier run of the flow
+on the same RTL, standing in for the frozen database. The first column is
+the frozen database's own sign-off on the kit as shipped. The stage's
+figures are on its own extraction with sign-off's spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen, shipped kit, sign-off
+     - frozen, updated kit, stage
+     - ECO, stage
+     - ECO, updated kit, sign-off
+   * - banned instances
+     - 8
+     - 8
+     - 0
+     - 0
+   * - setup WNS, slow, link_clk / out_clk (ns)
+     - +0.411 (worst)
+     - +0.163 / +0.846
+     - +0.163 / +0.846
+     - +0.068 (worst)
+   * - hold WNS, fast, link_clk / out_clk (ns)
+     - +0.079 (worst)
+     - +0.086 / +0.119
+     - +0.099 / +0.119
+     - +0.100 (worst)
+   * - hold WNS, fast, shift mode (ns)
+     - +0.074
+     - +0.078
+     - +0.099
+     - +0.100
+   * - setup and hold TNS (ns)
+     - 0
+     - 0
+     - 0
+     - 0
+   * - router violations, antenna violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The ECO replaced the seven delay cells by ``sg13g2_buf_1`` and the 16x
+inverter by ``sg13g2_inv_8``, added 51 hold buffers, resized 7 more cells,
+moved one of them (a resized slew buffer), removed none and rerouted 146
+nets. The stage takes under a minute on eight threads.
+
+The whole sign-off of the ECO database passed 30 checks, among them
+equivalence with the frozen synthesized netlist, the RTL comparison, gate
+simulation, timing, routing, IR drop, DRC and LVS, with static drop of
+0.15% and every ``[frozen]`` item unchanged. Its one failure is ``record``,
+because the run table has no row for ``mstrx_eco`` yet. The project's own
+checks passed on it: banned cells and macros, equivalence of the ECO's
+netlist with the RTL, current density and the scan shift simulation
+(8 chains, 2,870 shifts). The DRC ran without the kit's extra rules and
+density rules, as for the frozen database.
+
+The hand-off views of the ECO database (abstract LEF and timing models)
+are not built yet. The hand-off step builds them for the frozen database
+only.
