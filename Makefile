@@ -116,6 +116,7 @@ SIGNOFF_DIR := build/signoff/$(TOP)
 signoff: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) > $(BUILD)/signoff.log 2>&1; \
 		status=$$?; tail -60 $(BUILD)/signoff.log; \
+		$(MAKE) signoff-eco || status=1; \
 		$(MAKE) -k own-checks SIGNOFF_RUN=$(SIGNOFF_DIR) || status=1; exit $$status
 
 # EVERYTHING

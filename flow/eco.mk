@@ -71,12 +71,11 @@ eco-current-density:
 		--ir $(ECO_SIGNOFF_DIR)/ir --report $(ECO_SIGNOFF_DIR)/report.json
 
 # SIGN-OFF
-# The ECO database is signed off on the updated kit after the frozen one, among the project's own checks, so that
-# make signoff covers both
+# The ECO database is signed off on the updated kit after the frozen one
 signoff-eco: eco eco-gds
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR) > $(BUILD)/signoff_eco.log 2>&1; \
 		status=$$?; tail -60 $(BUILD)/signoff_eco.log; exit $$status
 
-own-checks: eco-check equiv-eco signoff-eco eco-current-density eco-scan-shift
+own-checks: eco-check equiv-eco eco-current-density eco-scan-shift
 
 ALL_TARGETS += eco eco-gds
