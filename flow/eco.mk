@@ -15,7 +15,7 @@ KIT_FILES := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/setRC.tcl $(KIT_DIR)/bann
 	$(KIT_DIR)/rcx/IHP_rcx_patterns.rules
 ECO_MACRO_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: kit eco eco-gds eco-check equiv-eco signoff-eco eco-current-density eco-scan-shift
+.PHONY: kit eco eco-gds eco-check handoff-eco equiv-eco signoff-eco eco-current-density eco-scan-shift
 
 # KIT UPDATE
 # Updated copies of the kit's views, written at build time and never committed
@@ -50,6 +50,14 @@ $(ECO_DIR)/mstrx.gds: flow/merge_gds.py $(ECO_DIR)/mstrx.def
 	$(PYTHON_EXE) flow/merge_gds.py mstrx $(ECO_DIR)/mstrx.def $@ > $(ECO_DIR)/gds.log 2>&1 || \
 		{ tail -n 30 $(ECO_DIR)/gds.log; exit 1; }
 
+# HAND-OFF VIEWS
+# The hub top gets the same views of the ECO database, extracted and characterized on the updated kit
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+
+handoff-eco: $(ECO_HANDOFF_DIR)/checked
+
+$(eval $(call handoff_rules,$(ECO_HANDOFF_DIR),$(ECO_DIR)/mstrx.odb,$(ECO_DIR)/mstrx.def,$(ECO_DIR)/mstrx.gds,$(KIT_DIR)))
+
 # CHECKS
 # Sign-off does not look for banned cells or compare macro places, so a script of our own does
 eco-check: $(ECO_DIR)/mstrx.def $(KIT_DIR)/banned.txt
@@ -78,4 +86,4 @@ signoff-eco: eco eco-gds
 
 own-checks: eco-check equiv-eco eco-current-density eco-scan-shift
 
-ALL_TARGETS += eco eco-gds
+ALL_TARGETS += eco eco-gds handoff-eco

@@ -3,6 +3,7 @@ set handoff_dir [env_or HANDOFF_DIR $layout_dir/handoff]
 set views_sdc [env_or VIEWS_SDC constraints/mstrx_views.sdc]
 set step [env_or HANDOFF_STEP views]
 set corner [env_or HANDOFF_CORNER slow]
+set database [env_or HANDOFF_DATABASE $layout_dir/final/$design.odb]
 
 # CORNERS
 set typ_libs [list \
@@ -16,6 +17,26 @@ set corners [dict keys $corner_libs]
 # files are the nominal extraction with their capacitance unit scaled by that much.
 set reference_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set capacitance_scale [dict create slow 1.12 fast 0.88]
+
+# UPDATED KIT
+# The ECO database is handed off on the kit update's views: its standard-cell Liberty, technology LEF and rules
+set update_dir [env_or HANDOFF_KIT_DIR ""]
+if {$update_dir ne ""} {
+  set tech_lef $update_dir/lef/[file tail $tech_lef]
+  set reference_rules $update_dir/rcx/[file tail $reference_rules]
+  dict for {name libs} $corner_libs {
+    set updated {}
+    foreach lib $libs {
+      set copy $update_dir/lib/[file tail $lib]
+      if {[string match sg13g2_stdcell_* [file tail $lib]] && ![file exists $copy]} {
+        puts "no updated Liberty $copy"
+        exit 1
+      }
+      lappend updated [expr {[file exists $copy] ? $copy : $lib}]
+    }
+    dict set corner_libs $name $updated
+  }
+}
 
 # RTL PORTS
 # Bit names and directions of the RTL top, from the port list that make writes, for the checks
@@ -62,7 +83,7 @@ switch $step {
     read_lef $tech_lef
     read_lef $cell_lef
     read_lef $sram_lef
-    read_db $layout_dir/final/$design.odb
+    read_db $database
 
     # ABSTRACT AND NETLIST
     # Every routed layer is closed over the die, so the top reaches only the edge pins and the supply straps
@@ -105,7 +126,7 @@ switch $step {
     foreach lib [dict get $corner_libs $corner] {
       read_liberty $lib
     }
-    read_db $layout_dir/final/$design.odb
+    read_db $database
     set ::clock_tree_built 1
     read_sdc $views_sdc
     read_spef $handoff_dir/${design}_$corner.spef
