@@ -34,22 +34,22 @@ plan's estimate of 31,000 cells at about 28 um2 each.
 
    * - quantity
      - plan estimate
-     - at RTL freeze (run r13)
+     - at RTL freeze (run r14)
    * - cell area
      - 875,000 um2
-     - 1,049,894 um2
+     - 1,063,062 um2
    * - macro area
      - 770,133 um2
      - 770,133 um2
    * - core needed
      - 3,046,543 um2
-     - 3,370,420 um2
+     - 3,394,806 um2
    * - core
      - 1529.76 x 1992.06 um
-     - 1608.48 x 2094.12 um
+     - 1614.72 x 2101.68 um
    * - die
      - 1550.0 x 2015.0 um
-     - 1629.0 x 2117.7 um
+     - 1635.0 x 2125.5 um
 
 The macro area is eight times 702.83 x 136.97 um.
 

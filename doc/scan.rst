@@ -36,8 +36,8 @@ them as follows.
   output-domain flops, and exactly one chain passes from one domain to the
   other.
 
-Lengths differ by one flop at most. With the netlist of run r13 the stage
-reports the following for its 11,477 scan flops.
+Lengths differ by one flop at most. With the netlist of run r14 the stage
+reports the following for its 11,598 scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -47,15 +47,15 @@ reports the following for its 11,477 scan flops.
      - domains
      - lockup latches
    * - 0 to 4
-     - 1435
+     - 1450
      - link
      - 0
    * - 5
-     - 1434
+     - 1450
      - link, then output
      - 1
    * - 6, 7
-     - 1434
+     - 1449
      - output
      - 0
 

@@ -429,7 +429,9 @@ The plan put the block at about 31,000 cells. The first synthesis of the
 whole design counted twice that, and no legal ``DESKEW_DEPTH`` comes near
 the plan, so the planned size is corrected here and nothing is padded or
 cut. ``DESKEW_DEPTH`` stays at 16, which gives the 32 symbol times of skew
-that the requirements plan for.
+that the requirements plan for. The rows for depths 8 and 32 were counted
+before the stream-ID banks, the discard state and the line hold were added,
+which put 971 cells on the count at depth 16.
 
 .. list-table:: Whole design, synthesized with the project's script
    :header-rows: 1
@@ -443,9 +445,9 @@ that the requirements plan for.
      - 10,705
      - 1,765,148
    * - 16
-     - 61,824
-     - 11,477
-     - 1,819,653
+     - 62,795
+     - 11,598
+     - 1,832,836
    * - 32
      - 66,708
      - 13,017
