@@ -20,7 +20,7 @@ Structure
    * - ``tb/mstrx_tx_pkg.sv``
      - stream sources (lines, BS with VB-ID, Mvid and Maud, BE, SS with the MSA and SE, SF fill, data bytes in blanking, gaps, stuffing, dropped control symbols) and the lane transmitter (MTPs, SR every N MTPs, ACT, bad headers, lane skew in symbol times, code and disparity errors)
    * - ``tb/mstrx_model.sv``
-     - reference model: descrambling per lane, MTP lock and headers, both table banks and both stream-ID banks with the swap, the fresh start of a stream whose ID changes, stream extraction, lines dropped inside a link cycle, word packing with SOF and EOL, MSA capture, discarding until a frame start, the FIFO space of a stream that reads nothing and bounds on it while the stream reads, counters
+     - reference model: descrambling per lane, MTP lock and headers, both table banks and both stream-ID banks with the swap, the fresh start of a stream whose ID changes, stream extraction, lines dropped inside a link cycle, word packing with SOF and EOL, MSA capture, discarding until a frame start, the FIFO space of a stream that reads nothing and bounds on it while the stream reads, a bound on the packer's queue, counters
    * - ``tb/mstrx_check_pkg.sv``
      - memory-port checker (latency, throughput) and stream-port scoreboard
    * - ``tb/mstrx_probe_pkg.sv``, ``tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv``
@@ -60,6 +60,15 @@ far and 8 more. The words between are in doubt. The memory-port checker
 lets them be missing, the scoreboard accepts any leading part of them, and
 the words that it skips are added to the expected ``OVERFLOW``. A run fails
 if the bound cannot settle the space at a line start or a line end.
+
+The packer holds at most four words waiting for the memory port, and gives
+up at most one a cycle. Where a run asks for it, the model keeps a lower
+bound on the words waiting, which grows by the words begun in a cycle less
+one. Once the bound exceeds four, a word has surely been lost, and the
+stream discards from the next cycle. The loss can come earlier, so every
+word begun while the bound is above 0 is in doubt. The scoreboard takes any
+leading part of the words in doubt, across lines, and the words that it
+skips are added to the expected ``OVERFLOW``.
 
 Every expected word goes to two checkers. The memory-port checker follows the
 writes of the SRAM model and finds, for each word, the first write that holds
@@ -143,7 +152,7 @@ Runs
    * - ``+test=frames``
      - short frames with blanking that empties the FIFO, the output clock moved by 7/16 of its period at every frame of a stream that reads whenever it can; SOF and EOL on every word; a second stream paced at half its slot rate, with no underrun and each EOL word leaving within one line time of its write. Then three frames of 256-byte lines on 16 slots, each line followed by 150 data bytes and 150 fill symbols after VB-ID, Mvid and Maud, and each frame by two blanking lines with the same bytes, the MSA and 200 fill symbols: every line's last word must leave before the next line's BE reaches the lane pins (8 line ends), no byte of blanking may appear in a word, all 9 lines and 3 frames must arrive, and ``UNDERRUNS`` and ``OVERFLOW`` stay 0
    * - ``+test=underrun``
-     - frames with blanking and no underrun, then a 900-symbol gap inside a line that must be counted. A stream on 32 slots with no bits per pixel, whose FIFO overflows in the sixth line of the first frame: the cut line's words stay without EOL, the rest of the frame and the second frame (which finds no space) are discarded, and a valid MSA in the horizontal blanking of the second frame lets the FIFO drain while the lines after it are still discarded; ``OVERFLOW`` equal to the model's 344 words, ``DISCARDING`` set and then clear, the 256 stored words and the third frame complete (11 line ends, 2 frame starts), and ``UNDERRUNS`` 0. Then a stream on all 63 slots reads at about a third of its write rate (Mvid 372, Nvid 768, 24 bpp, ``FILL_TARGET`` and ``TRIM_SHIFT`` 0, ``START_LEVEL`` 32), so that its FIFO fills inside a 3,600-byte line, which is cut while credits flow. The cut line's words leave up to the cut, with the words in doubt described above, and credits then find the FIFO empty for at least 200 link cycles while the stream discards: ``FILL`` 0, ``DISCARDING`` set, ``UNDERRUNS`` 0 then and after the next frame, whose first word must carry SOF and leave only after ``START_LEVEL`` words (or its line's EOL word) have been written, ``OVERFLOW`` equal to the words cut, and ``DISCARDING`` clear at the end. Last, a stream on slots 1 to 16 gets eight words in every MTP in bursts, with ``START_LEVEL`` 24, over four frames whose vertical blanking empties the FIFO and whose last line has 5 words: ``UNDERRUNS`` 0, no gap inside a line beyond the credit interval, and each frame's short last line leaving before the next frame's first BE
+     - frames with blanking and no underrun, then a 900-symbol gap inside a line that must be counted. A stream on 32 slots with no bits per pixel, whose FIFO overflows in the sixth line of the first frame: the cut line's words stay without EOL, the rest of the frame and the second frame (which finds no space) are discarded, and a valid MSA in the horizontal blanking of the second frame lets the FIFO drain while the lines after it are still discarded; ``OVERFLOW`` equal to the model's 344 words, ``DISCARDING`` set and then clear, the 256 stored words and the third frame complete (11 line ends, 2 frame starts), and ``UNDERRUNS`` 0. Then a stream on all 63 slots reads at about a third of its write rate (Mvid 372, Nvid 768, 24 bpp, ``FILL_TARGET`` and ``TRIM_SHIFT`` 0, ``START_LEVEL`` 32), so that its FIFO fills inside a 3,600-byte line, which is cut while credits flow. The cut line's words leave up to the cut, with the words in doubt described above, and credits then find the FIFO empty for at least 200 link cycles while the stream discards: ``FILL`` 0, ``DISCARDING`` set, ``UNDERRUNS`` 0 then and after the next frame, whose first word must carry SOF and leave only after ``START_LEVEL`` words (or its line's EOL word) have been written, ``OVERFLOW`` equal to the words cut, and ``DISCARDING`` clear at the end. Last, a stream on slots 1 to 16 gets eight words in every MTP in bursts, with ``START_LEVEL`` 24, over four frames whose vertical blanking empties the FIFO and whose last line has 5 words: ``UNDERRUNS`` 0, no gap inside a line beyond the credit interval, and each frame's short last line leaving before the next frame's first BE. Then stream 0, on slots 2 to 17, begins two words in each of eight adjacent cycles, twice, with lines of three pixel bytes begun by a BE in byte 0 or 4 (in the second burst, every other cycle from the fourth continues the last line with six bytes, so that a line whose first word was lost goes on to a second word). After each burst ``DISCARDING`` must show stream 0 set, the four lines that follow make no memory write, the next frame's first word carries SOF, at least one word of each burst is lost, and ``OVERFLOW[0]`` equals the words discarded and lost. Stream 3, on slots 24 to 39, holds an MSA but no frame start after the link reset, and sends cycles of two lines and of one line in turn, so that a line begun in byte 0 waits in the packer's queue at every entry: no memory write until its frame start, 12 words discarded, and ``OVERFLOW[3]`` exact
    * - ``+test=link_reset``
      - a long link reset (stream status and 011 answers), then 3 ns and one-cycle pulses at eight phases against ``out_clk`` with a table write in flight, whose status must match its read-back, and pulses followed by an access in the first output cycle after the reset ends; traffic is restored after each, and each stream's first word after it must carry SOF. Then a 3 ns pulse in the third line of a 10-line frame: after tables, IDs and ACT are restored, ``DISCARDING`` reads 000Fh and ``FILL`` 0, no word is written until the next frame start, the lines before it are discarded and counted exactly in ``OVERFLOW``, and ``DISCARDING`` reads 000Ch once both streams have started
    * - ``+test=out_reset``
@@ -164,8 +173,9 @@ from one output cycle after reset is asserted.
 
 The phases added to sign-off runs can also be run alone, as ``+test=blanking``,
 ``+test=bursts``, ``+test=overflow``, ``+test=cut_line``, ``+test=replace``,
-``+test=link_discard`` and ``+test=pair_words +phase=N``. A run prints its
-first 30 errors, and ``+error_limit=N`` prints more.
+``+test=link_discard``, ``+test=queue_loss`` and ``+test=pair_words
++phase=N``. A run prints its first 30 errors, and ``+error_limit=N`` prints
+more.
 
 ``make bench`` builds the bench with the two-state simulator and runs every
 entry of the design description, and ``make bench-one TEST=...`` runs one.
@@ -234,6 +244,29 @@ a BS were each seen to fail on a copy of the RTL with one fault put in.
   eol 0, expected word 417 of line 12: ... sof 0 eol 0", on the first word
   of payload 5's line after the boundary.
 
+The queue-loss phase of ``+test=underrun`` was seen to fail on copies of
+the RTL with one mutant of the sign-off draw put in by hand.
+
+- With the loss before the packer's queue never carried to the next line
+  start (``loss_pending_q`` held at 0), the first burst failed with "stream
+  0 word 00000000002dc82c sof 0 eol 1 was never sent" on the lines after the
+  loss, "DISCARDING reads 0006, expected 0007" and "stream 0 made 60 memory
+  writes while discarding after a loss in its packer's queue in burst 0"
+  (31 errors in all). The second burst alone does not show it, because
+  there the lost line's next word carries the loss in the same cycle.
+- With the queue entry 3 of stream 3's packer taken as a frame start with an
+  MSA held whenever a line's first word is begun there by the first run of a
+  cycle, the phase failed with "stream 3 word 0000000000fa25f1 sof 0 eol 1
+  was never sent" on 7 words, "stream 3 made 14 memory writes while
+  discarding with an MSA held" and ``OVERFLOW[3]`` at 5 for 12.
+- With a line whose first word found the queue full no longer marked as
+  lost (``start_valid`` taken as 0 in ``lost_next``), the second burst failed
+  with "stream 0 word 00000000000000ec sof 0 eol 1 was never sent", the
+  lost line's second word, and ``OVERFLOW[0]`` one short (0041h for 0042h).
+- With the search for the oldest unwritten word inverted at every entry of
+  stream 0's packer, stream 0's first words were "not in memory 9 edges
+  after its last byte", and no frame start left.
+
 Reset and start-up
 ------------------
 
@@ -265,9 +298,10 @@ Not covered
   BE, since a BS, SS or SE would leave no room for a third line with pixel
   bytes in the cycle. A line dropped this way never carries SOF.
 - A stream whose lines need more than one FIFO word per link cycle is sent
-  for bursts of three cycles only. The FIFO takes one word a cycle, so the
-  latency bound is not held there, and a longer burst, which would make the
-  packer drop words where the interface note does not say, is not sent.
+  for bursts of three cycles with every word checked, and for bursts of
+  eight cycles in which the model places the loss only within its words in
+  doubt (10 a burst). The FIFO takes one word a cycle, so the latency bound
+  is not held in either.
 - ``DESKEW_DEPTH`` other than 16 is not simulated, since the bench may not
   override parameters.
 - The scan chains are held low, and ``test_mode`` is raised only for the
