@@ -75,6 +75,11 @@ from = ["u_stream*.u_extract.msa_toggle", "u_cfg.access_request", "u_cfg_link.ac
 reason = "the MSA toggle and the configuration request and acknowledge qualify held data"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_stream*.u_pack.discarding"]
+reason = "a stream's discard state is a level that the read side only uses to stop counting underruns and to hold between lines"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_stream*.u_extract.held_q"]
 reason = "MSA values are held in the link domain and taken when the synchronized MSA toggle changes"
