@@ -267,6 +267,20 @@ the RTL with one mutant of the sign-off draw put in by hand.
   stream 0's packer, stream 0's first words were "not in memory 9 edges
   after its last byte", and no frame start left.
 
+The hand-made versions are broader than the mutants that the sign-off
+draws, and the sign-off run of r14 caught 27 of its 30 general mutants and
+17 of its 20 control mutants. These survive:
+
+- general: an inverted term of stream 1's regenerator adder
+  (``mstrx_regen.sv`` line 301), the link reset state stuck at 0 in the
+  reset exchange (``mstrx_reset_ctrl.sv`` line 44), and one inverted entry
+  of stream 0's search for the oldest unwritten word (``mstrx_pack.sv`` line
+  288);
+- control: the inverted ``resolve_low`` of stream 2's regenerator
+  (``mstrx_regen.sv`` line 206), entry 3 of stream 3's frame-start flag held
+  at 1 on the first run of a cycle (``mstrx_pack.sv`` line 241), and bit 13
+  of stream 3's ``UNDERRUNS`` counter, which no run takes past 8192.
+
 Reset and start-up
 ------------------
 

@@ -62,3 +62,34 @@ open.
      - +0.233 / +1.159
      - +0.081 / +0.096
      - 0 router violations
+
+Sign-off
+--------
+
+The first whole sign-off of this layout failed only on mutants: 25 of 30
+general mutants were caught, below the bar of 85%. Two survivors were in the
+new discard logic (``loss_pending_q`` of stream 0's packer stuck at 0, and
+stream 3's frame-start flag for the queue's entry 3 held at 1), because no
+run lost a word in the packer's queue and then watched the stream discard.
+The bench gained that case in ``+test=underrun``, and the second whole run,
+recorded with ``--record``, passed::
+
+   PASS  slack        42 of 42 items passed
+   PASS  crossings    11 of 11 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  coverage     3 of 3 items passed
+   SIGNOFF PASS mstrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: power_mw=63.775 period_ns=7.407 setup_slack_ns=0.42188 hold_slack_ns=0.09321
+
+Setup slack is +0.422 ns and hold slack +0.093 ns. Static drop is 0.20% on
+VDD and 0.15% on VSS with every TopMetal1 strap pin as an ideal source.
+Mutants: 27 of 30 general, 17 of 20 control. Coverage: 99.0% of lines,
+97.7% of branches. The drc check ran without the kit's extra rules and
+without density rules.
+
+The project's own checks on the first run's reports passed: the four-state
+check, the scan shift simulation (8 chains, 2,900 shifts, 11,610
+``scan_out`` bits), current density (worst 0.35 of the limit, on a Metal1
+rail of VSS) and the targets table (9 of 9).

@@ -136,3 +136,21 @@ runs from r3 on use one frozen netlist of 61,340 cells, so that they compare.
      - 10 / 10
      - see r13
      - 2,171,536
+   * - r14
+     - stream-ID banks, discard and line hold in the RTL; rebuilt from synthesis (62,795 cells), overflow gate at 32 tracks
+     - final, GDS, whole sign-off
+     - +0.233 / +1.159
+     - 0
+     - +0.081
+     - 24 / 30
+     - see r14
+     - 2,147,718
+   * - r14 ECO
+     - kit update: banned cells replaced, 15% more Metal1 to Metal5 capacitance, repaired on the routed database of r14
+     - ECO, GDS, whole sign-off on the updated kit
+     - +0.114 / +1.042
+     - 0
+     - +0.107
+     - not run (incremental)
+     - see r14
+     - 2,147,816
