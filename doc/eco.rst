@@ -145,7 +145,11 @@ Running
 date, then the kit update and the ECO. On a routed database that is already
 in place, ``make -o build/mstrx/final/mstrx.def eco eco-gds eco-check``
 keeps make from rebuilding it. ``make signoff-eco`` runs the ECO's sign-off
-alone, into ``build/signoff/mstrx_eco``.
+alone, into ``build/signoff/mstrx_eco``. ``make handoff-eco`` writes the ECO
+database's hand-off views (GDS, abstract LEF, netlist, SPEF and a timing
+model for each corner, with the constraints) to ``build/mstrx/eco/handoff``,
+extracted with the updated rules and characterized on the updated Liberty,
+and checks them as the frozen database's are checked.
 
 No functional change
 --------------------
@@ -174,23 +178,26 @@ Sign-off does not look for banned cells or compare macro places, so
 ``scripts/check_eco.py`` (``make eco-check``) does. It fails if the ECO's
 DEF holds any instance of a banned cell, or if any block macro differs in
 name, master, place or orientation from the frozen DEF. It was seen to
-fail on the frozen database itself, which holds 8 banned instances (seven
-``sg13g2_dlygate4sd2_1`` and one ``sg13g2_inv_16``, all added by setup
-repair at placement), and on a copy of the ECO's DEF with one SRAM moved by
+fail on the frozen database of an earlier run, which held 8 banned
+instances (seven ``sg13g2_dlygate4sd2_1`` and one ``sg13g2_inv_16``, all
+added by setup repair at placement, which does not apply the flow's list of
+cells kept out), and on a copy of the ECO's DEF with one SRAM moved by
 0.48 um.
 
-``make signoff`` runs the ECO's sign-off after the frozen database's, among
-the project's own checks, followed by the banned-cell and macro check, the
-current density check on the ECO's sign-off run, and the scan shift
-simulation on the ECO's netlist.
+``make signoff`` runs the ECO's sign-off after the frozen database's, and
+then the project's own checks, among them the banned-cell and macro check,
+the equivalence of the ECO's netlist with the RTL, the current density
+check on the ECO's sign-off run, and the scan shift simulation on the ECO's
+netlist.
 
 Results
 -------
 
-These figures come from the routed database of an earlier run of the flow
-on the same RTL, standing in for the frozen database. The first column is
-the frozen database's own sign-off on the kit as shipped. The stage's
-figures are on its own extraction with sign-off's spread.
+These figures are from the frozen database of run r14 and the sign-off
+rows of both databases that follow it in ``runs/signoff.csv``. The first column is the frozen
+database's own sign-off on the kit as shipped. The stage's figures are on
+its own extraction with sign-off's spread, and its setup figures are raw
+slack, before the stage's margin of 0.1 ns.
 
 .. list-table::
    :header-rows: 1
@@ -201,51 +208,36 @@ figures are on its own extraction with sign-off's spread.
      - ECO, stage
      - ECO, updated kit, sign-off
    * - banned instances
-     - 8
-     - 8
+     - 4
+     - 4
      - 0
      - 0
    * - setup WNS, slow, link_clk / out_clk (ns)
-     - +0.411 (worst)
-     - +0.163 / +0.846
-     - +0.163 / +0.846
-     - +0.068 (worst)
+     - FROZEN_SETUP (worst)
+     - -0.014 / +1.042
+     - +0.114 / +1.042
+     - ECO_SETUP (worst)
+   * - setup TNS, slow (ns)
+     - 0
+     - -0.022
+     - 0
+     - ECO_TNS
    * - hold WNS, fast, link_clk / out_clk (ns)
-     - +0.079 (worst)
-     - +0.086 / +0.119
-     - +0.099 / +0.119
-     - +0.100 (worst)
-   * - hold WNS, fast, shift mode (ns)
-     - +0.074
-     - +0.078
-     - +0.099
-     - +0.100
-   * - setup and hold TNS (ns)
-     - 0
-     - 0
-     - 0
-     - 0
+     - FROZEN_HOLD (worst)
+     - +0.097 / +0.109
+     - +0.107 / +0.109
+     - ECO_HOLD (worst)
    * - router violations, antenna violations
      - 0, 0
      - 0, 0
      - 0, 0
      - 0, 0
 
-The ECO replaced the seven delay cells by ``sg13g2_buf_1`` and the 16x
-inverter by ``sg13g2_inv_8``, added 51 hold buffers, resized 7 more cells,
-moved one of them (a resized slew buffer), removed none and rerouted 146
-nets. The stage takes under a minute on eight threads.
+On the stage's extraction, the 15% of extra wire capacitance puts the worst
+link path 14 ps past the limit on the updated kit. The ECO replaced the four
+banned instances (delay cells from setup repair at placement) by
+``sg13g2_buf_1``, added 7 cells, resized 28 and moved 5 of them, removed
+none, and routed with no violation. The stage takes about a minute on eight
+threads.
 
-The whole sign-off of the ECO database passed 30 checks, among them
-equivalence with the frozen synthesized netlist, the RTL comparison, gate
-simulation, timing, routing, IR drop, DRC and LVS, with static drop of
-0.15% and every ``[frozen]`` item unchanged. Its one failure is ``record``,
-because the run table has no row for ``mstrx_eco`` yet. The project's own
-checks passed on it: banned cells and macros, equivalence of the ECO's
-netlist with the RTL, current density and the scan shift simulation
-(8 chains, 2,870 shifts). The DRC ran without the kit's extra rules and
-density rules, as for the frozen database.
-
-The hand-off views of the ECO database (abstract LEF and timing models)
-are not built yet. The hand-off step builds them for the frozen database
-only.
+ECO_SIGNOFF_TEXT

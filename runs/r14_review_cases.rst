@@ -89,7 +89,7 @@ Mutants: 27 of 30 general, 17 of 20 control. Coverage: 99.0% of lines,
 97.7% of branches. The drc check ran without the kit's extra rules and
 without density rules.
 
-The project's own checks on the first run's reports passed: the four-state
+The project's own checks on the recorded run's reports passed: the four-state
 check, the scan shift simulation (8 chains, 2,900 shifts, 11,610
 ``scan_out`` bits), current density (worst 0.35 of the limit, on a Metal1
 rail of VSS) and the targets table (9 of 9).

@@ -10,53 +10,67 @@ output clock.
 
 ![Routed layout of mstrx](doc/mstrx_layout.png)
 
-The routed layout (1629 x 2118 um): the SRAM column east of centre, four
+The routed layout (1635 x 2126 um): the SRAM column east of centre, four
 facing pairs with stream 0 at the north, link-domain logic in the west and
 the output logic in the east strip.
 
 ## Targets and results
 
-All figures come from the sign-off run recorded in `runs/signoff.csv`, on
-the layout of run r13 (`runs/r13_rebuild.rst`), which `make signoff` rebuilds
-from this commit.
+All figures come from the sign-off run recorded last in `runs/signoff.csv`,
+on the layout of run r14 (`runs/r14_review_cases.rst`), which `make signoff`
+rebuilds from this commit. The ECO database on the updated kit is covered
+below the table.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| link clock | 135 MHz (7.407 ns), 220 ps setup uncertainty | setup slack +0.411 ns at the slow corner | sign-off, slack |
+| link clock | 135 MHz (7.407 ns), 220 ps setup uncertainty | setup slack +0.422 ns at the slow corner | sign-off, slack |
 | output clock | 140 MHz (7.142 ns), 210 ps setup uncertainty | met, worst path on the link clock | sign-off, slack |
-| hold | 50 ps uncertainty, slow and fast corners | +0.074 ns (shift mode, fast corner) | sign-off, slack |
+| hold | 50 ps uncertainty, slow and fast corners | +0.093 ns (fast corner) | sign-off, slack |
 | modes | `func` and scan `shift` at 25 MHz | both timed at three corners, all met | sign-off, slack |
-| port budgets | lanes 2.6 ns, configuration 3.2 ns, streams 3.6 ns | met, port registers within 0.11 ns of the mean arrival | sign-off, sdc and clocks |
+| port budgets | lanes 2.6 ns, configuration 3.2 ns, streams 3.6 ns | met, port registers within 0.12 ns of the mean arrival | sign-off, sdc and clocks |
 | throughput | at least 7,850 payload bytes per 1000 link cycles | 7,869 | bench, `+test=workload` |
 | latency | at most 8 link cycles beyond lane skew | 8 at worst, 6 at best, on the bench's traffic; not met for all legal traffic (R14) | bench, all runs |
-| scan | eight balanced chains | 1,434 or 1,435 flops each, one lockup latch, shifted clean | `make scan-shift` |
-| outline | west and east edges 1.3 times north and south | 1629.0 x 2117.7 um | `make targets` |
-| utilization at RTL freeze | 54% | 54.03% at the floorplan, 64.5% routed | floorplan report, sign-off placement |
+| scan | eight balanced chains | 1,449 or 1,450 flops each, one lockup latch, shifted clean | `make scan-shift` |
+| outline | west and east edges 1.3 times north and south | 1635.0 x 2125.5 um | `make targets` |
+| utilization at RTL freeze | 54% | 54.02% at the floorplan, 63.3% routed | floorplan report, sign-off placement |
 | pins | lanes west, streams east, configuration south | all on their sides | floorplan check |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | no wire on TopMetal1 or TopMetal2, grid on TopMetal1 | sign-off routing, `make targets` |
-| static IR drop | within 3% per rail | 0.14% on VDD, 0.15% on VSS, fed at every TopMetal1 strap pin | sign-off, ir |
-| current density | the kit's DC limits | at most 0.30 of the limit (a Metal1 rail) | `make current-density` |
+| static IR drop | within 3% per rail | 0.20% on VDD, 0.15% on VSS, fed at every TopMetal1 strap pin | sign-off, ir |
+| current density | the kit's DC limits | at most 0.35 of the limit (a Metal1 rail) | `make current-density` |
 | DRC and LVS | no marker, every pin on its net | 0 markers, LVS clean | sign-off, drc and lvs |
-| mutants | 26 of 30 general, 14 of 20 control | 26 of 30, 18 of 20 | sign-off, mutants |
-| coverage | 90% of lines and branches | 98.9% of lines, 97.3% of branches | sign-off, coverage |
-| size | about 31,000 cells planned | 61,824 synthesized; the plan is corrected in the specification's Size section | synthesis |
+| mutants | 85% of the general draw, 70% of the control draw | MUTANTS_RESULT | sign-off, mutants |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.7% of branches | sign-off, coverage |
+| size | about 31,000 cells planned | 62,795 synthesized; the plan is corrected in the specification's Size section | synthesis |
 
 ## Status
 
-The design passes every check of the sign-off command (SIGNOFF PASS) and the
-project's own checks, with nothing listed as pending. RTL is frozen as it stands
-since commit d8d56b9, the last that changed it: later RTL changes need a
-reason from a report, a review or a failing test, and coverage runs in CI
-from here on.
+SIGNOFF_STATUS
 
-At freeze the synthesized cells take 1,049,894 um2 and the eight SRAMs
-770,133 um2. At 54% utilization this gives a core of 1608.5 x 2094.1 um and a
-die of 1629.0 x 2117.7 um (3.45 mm2), with the west and east edges 1.3 times
+The RTL was frozen at commit d8d56b9 and opened again for three changes that
+a review of the plan showed to be needed (design review R20 to R22 and R24):
+stream payload IDs are banked with the slot tables and swapped by the ACT, a
+stream that has lost words discards its lines until a frame start, and each
+line waits for the start level on the read side. The layout was rebuilt
+from synthesis with them (run r14), and the RTL is frozen again as it stands.
+
+At freeze the synthesized cells take 1,063,062 um2 and the eight SRAMs
+770,133 um2. At 54% utilization this gives a core of 1614.7 x 2101.7 um and a
+die of 1635.0 x 2125.5 um (3.48 mm2), with the west and east edges 1.3 times
 the north and south ones.
 
-Open points, none of which a check fails on:
+### Late kit update
 
-- The late kit update and its ECO are not done yet.
+The kit release that bans the delay cells, the tri-state buffers and the 16x
+buffers and inverters, and raises Metal1 to Metal5 capacitance by 15%, is
+absorbed by an ECO on the frozen routed database (`doc/eco.rst`). `make kit`
+writes the updated views from the installed kit at build time, `make eco`
+replaces the banned cells and repairs timing on the routed database, and
+`make handoff-eco` writes the same hand-off views for it. ECO_STATUS
+
+### Open points
+
+None of these fails a check.
+
 - The plan's size of 31,000 cells was missed by a factor of two at every
   legal `DESKEW_DEPTH`. The specification's Size section gives the counts
   and the cause.
@@ -64,27 +78,35 @@ Open points, none of which a check fails on:
   FIFO takes one word a cycle, and a stream whose lines end with two words
   completing in one cycle, back to back with the shortest blanking (9-byte
   lines, for example), builds a backlog and reaches 9 or 10 cycles. This is
-  finding R14 of the design review; the interface note states the exact
-  condition, and no bench run sends such traffic yet.
-- Global routing ends with ten gcell edges one track over the adjusted
-  capacity. The gate lets detailed routing start from there, and the router
-  clears them (run records r9 to r13).
+  finding R14 of the design review. The interface note states the exact
+  condition, and no bench run sends such traffic. A single line end of that
+  kind (R19) is tested and stays within 8.
+- Global routing ends with 30 tracks over the adjusted capacity on 24 gcell
+  edges at the north-west corner of the SRAM column, where stream 1's write
+  bus runs from a packer placed north of the column. The gate lets detailed
+  routing start from 32 tracks, and the router clears them with no
+  violation (run r14). Region constraints to hold the packers at their
+  channels failed twice with this placer (runs r2 and r14).
+- The regenerators are placed west, beside the extractors, rather than in
+  the east strip that the plan gives them. Timing and the band densities
+  are met as they stand.
 - The sign-off DRC ran without the kit's extra rules, as the command allows
-  above 10,000 cells, and without the density rules (no metal fill yet).
-- Four general and two control mutants survive within the bars, among them the packer's
-  refused-line bookkeeping when its word queue is full, a regenerator adder
-  bit, the reset-state exchange and a packer flag. `doc/verification.rst`
-  lists them.
+  above 10,000 cells, and without the density rules (no metal fill).
 - The grid has Metal5 straps only over the SRAM column. Elsewhere the
   Metal1 rails climb to the TopMetal1 straps in via stacks, which keeps
   Metal5 free for signals (the floorplan note derives it). The static drop
   was computed with every TopMetal1 strap pin as an ideal source, so the hub
   top's own drop comes on top.
-- The regenerators are placed west, beside the extractors, rather than in
-  the east strip that the plan gives them; timing and the band densities
-  are met as they stand.
+- Surviving mutants within the bars are listed in `doc/verification.rst`.
 - The flow's own timing extracts with one nominal rule set for both corners;
   sign-off's extraction is the one that counts.
+- The layout stages read the kit's own Liberty, while sign-off and the ECO's
+  kit update use the flow platform's copy, an earlier revision that is
+  faster on the worst lane path (`doc/eco.rst`).
+- A swap that changes a stream's ID does not start a discard, so a new
+  payload that is in mid-frame at the boundary is written without SOF until
+  its next frame start (R25). Discarded lines count in `OVERFLOW`, which can
+  saturate during start-up (R28).
 
 ## Building and testing
 
@@ -103,10 +125,10 @@ the placed DEF.
 | `make bench` | the twelve testbench runs in the simulator |
 | `make xcheck` | the four-state run: no control output unknown after reset |
 | `make model` | both protocol models (outside CI, needs Debian's rumur) |
-| `make all` | synthesis, equivalence, layout to GDS and the routed picture |
-| `make signoff` | `make all`, then the whole sign-off run and the project's own checks |
-| `make handoff` | GDS, LEF, netlist, SPEF and Liberty for the hub top, each checked |
-| `make -k own-checks` | the four-state check, the scan shift simulation, current density and the targets table |
+| `make all` | synthesis, equivalence, layout to GDS, the routed picture, the kit update ECO and both databases' hand-off views |
+| `make signoff` | `make all`, then the whole sign-off run of the frozen and of the ECO database, and the project's own checks |
+| `make handoff`, `make handoff-eco` | GDS, LEF, netlist, SPEF and Liberty of each database for the hub top, each checked |
+| `make -k own-checks` | the four-state check, the scan shift simulation, current density and the targets table, and on the ECO database the banned-cell and macro check, its equivalence with the RTL, current density and the scan shift simulation |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
@@ -127,4 +149,5 @@ from `$PDK_ROOT`.
 - `doc/protocol_model.rst`: the Murphi models of the ACT switchover and the table handshake
 - `doc/verification.rst`: the testbench and its runs
 - `doc/integration.rst`: what the hub top needs
+- `doc/eco.rst`: the late kit update and its ECO
 - `runs/`: the table of layout runs and a record of each run that decided something
