@@ -129,14 +129,15 @@ resized and moved, and the router and antenna counts. It fails on a routing
 violation or a banned instance left.
 
 The hold margin is small because timing is already on extracted wires with
-sign-off's spread, and the stage's hold figures agreed with sign-off's
-within 1 ps. Setup needs more. Sign-off extracts in its own session, and on
-the worst path of the ECO database (from ``u_framer.slot_data`` through a
-chain of single-drive inverters with loads up to 250 fF, into
-``u_stream3.u_extract.held_q``) it read 0.1 ns more delay than the stage
-did (+0.068 ns against +0.165 ns), while the lane paths agreed within
-0.03 ns. The setup margin holds that difference in hand on a new frozen
-database.
+sign-off's spread, and on the database of an earlier run the stage's hold
+figures agreed with sign-off's within 1 ps. Setup needs more. Sign-off
+extracts in its own session, and on that database's worst path (from
+``u_framer.slot_data`` through a chain of single-drive inverters with loads
+up to 250 fF, into ``u_stream3.u_extract.held_q``) it read 0.1 ns more delay
+than the stage did (+0.068 ns against +0.165 ns), while the lane paths
+agreed within 0.03 ns. The setup margin holds that difference in hand. On
+the database of r14 the two agree more closely: the stage gives +0.114 ns
+and sign-off +0.148 ns.
 
 Running
 -------
@@ -213,20 +214,20 @@ slack, before the stage's margin of 0.1 ns.
      - 0
      - 0
    * - setup WNS, slow, link_clk / out_clk (ns)
-     - FROZEN_SETUP (worst)
+     - +0.422 (worst)
      - -0.014 / +1.042
      - +0.114 / +1.042
-     - ECO_SETUP (worst)
+     - +0.148 (worst)
    * - setup TNS, slow (ns)
      - 0
      - -0.022
      - 0
-     - ECO_TNS
+     - 0
    * - hold WNS, fast, link_clk / out_clk (ns)
-     - FROZEN_HOLD (worst)
+     - +0.093 (worst)
      - +0.097 / +0.109
      - +0.107 / +0.109
-     - ECO_HOLD (worst)
+     - +0.100 (worst)
    * - router violations, antenna violations
      - 0, 0
      - 0, 0
@@ -240,4 +241,27 @@ banned instances (delay cells from setup repair at placement) by
 none, and routed with no violation. The stage takes about a minute on eight
 threads.
 
-ECO_SIGNOFF_TEXT
+The whole sign-off of the ECO database on the updated kit passed, recorded
+with ``--record``::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  crossings    11 of 11 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS mstrx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: power_mw=65.571 period_ns=7.407 setup_slack_ns=0.14829 hold_slack_ns=0.10041
+
+Every ``[frozen]`` item is unchanged, and sign-off counts 7 cells added, 28
+resized, 5 moved, none removed and 84 nets rerouted. Static drop is 0.21% on
+VDD and 0.16% on VSS, and power 65.6 mW against 63.8 mW before the update.
+The first whole run of this configuration failed on ``crossings``, because
+the discard-state crossing added to the frozen configuration had not been
+copied here. The two files share their modes, macros, crossings and
+allowances by copy, and they must be kept in step.
+
+The project's own checks passed on the ECO database: no banned instance and
+the eight SRAMs unchanged, equivalence of its netlist with the RTL, the scan
+shift simulation (8 chains, 2,900 shifts) and current density (worst 0.37
+of the limit, on a Metal1 rail of VSS). The DRC ran without the kit's extra
+rules and density rules, as for the frozen database.

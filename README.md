@@ -38,13 +38,14 @@ below the table.
 | static IR drop | within 3% per rail | 0.20% on VDD, 0.15% on VSS, fed at every TopMetal1 strap pin | sign-off, ir |
 | current density | the kit's DC limits | at most 0.35 of the limit (a Metal1 rail) | `make current-density` |
 | DRC and LVS | no marker, every pin on its net | 0 markers, LVS clean | sign-off, drc and lvs |
-| mutants | 85% of the general draw, 70% of the control draw | MUTANTS_RESULT | sign-off, mutants |
+| mutants | 85% of the general draw, 70% of the control draw | 27 of 30, 17 of 20 | sign-off, mutants |
 | coverage | 90% of lines and branches | 99.0% of lines, 97.7% of branches | sign-off, coverage |
 | size | about 31,000 cells planned | 62,795 synthesized; the plan is corrected in the specification's Size section | synthesis |
 
 ## Status
 
-SIGNOFF_STATUS
+The frozen design passes every check of the sign-off command (SIGNOFF PASS,
+run r14) and the project's own checks, with nothing listed as pending.
 
 The RTL was frozen at commit d8d56b9 and opened again for three changes that
 a review of the plan showed to be needed (design review R20 to R22 and R24):
@@ -65,7 +66,11 @@ buffers and inverters, and raises Metal1 to Metal5 capacitance by 15%, is
 absorbed by an ECO on the frozen routed database (`doc/eco.rst`). `make kit`
 writes the updated views from the installed kit at build time, `make eco`
 replaces the banned cells and repairs timing on the routed database, and
-`make handoff-eco` writes the same hand-off views for it. ECO_STATUS
+`make handoff-eco` writes the same hand-off views for it. The ECO database
+signs off on the updated kit (SIGNOFF PASS, 30 checks, every `[frozen]`
+item unchanged) with setup slack +0.148 ns and hold slack +0.100 ns. It
+replaced four delay cells, added 7 cells and resized 28, and the project's
+own checks on it pass.
 
 ### Open points
 
