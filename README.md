@@ -52,7 +52,8 @@ a review of the plan showed to be needed (design review R20 to R22 and R24):
 stream payload IDs are banked with the slot tables and swapped by the ACT, a
 stream that has lost words discards its lines until a frame start, and each
 line waits for the start level on the read side. The layout was rebuilt
-from synthesis with them (run r14), and the RTL is frozen again as it stands.
+from synthesis with them (run r14), and the RTL is frozen again at commit
+67c8987, the last that changed it.
 
 At freeze the synthesized cells take 1,063,062 um2 and the eight SRAMs
 770,133 um2. At 54% utilization this gives a core of 1614.7 x 2101.7 um and a
