@@ -323,19 +323,50 @@ Stream FIFOs
 ------------
 
 Every stream has a FIFO of 256 words written on ``link_clk`` and read on
-``out_clk``, and a queue of 16 line and frame marks. A word's last byte is
-written into the FIFO at most 8 link cycles after the edge at which the last
-of the four lanes presents its symbol of the slot holding that byte. That
-write is at the FIFO's memory port, so the testbench measures it there. The
-FIFO takes one word a cycle, so the bound holds while a stream completes at
-most n + 1 words in any n consecutive link cycles. Lines whose last cycle
-completes two words, one after another with the shortest blanking (for
-example 9-byte lines on 63 slots), break that condition and their words are
-written up to two cycles late. BE-separated lines shorter than a word,
-packed into consecutive slot pairs, can ask for more still, and their words
-are then written late or dropped and counted in ``OVERFLOW``. A
-word becomes readable once its marks are settled, which is when the stream's
-next pixel byte, or the BS, SS, SE or BE that ends its line, has been seen.
+``out_clk``, and a queue of 16 line and frame marks. The FIFO is two
+memories of 256 x 32 bits, each with its own write port. A word is stored at
+one address, with its first half (bytes 0 to 3) in one memory and its second
+half (bytes 4 to 7) in the other.
+
+- Within a line, the first halves of all words are in the same memory.
+- A line's first half goes into the memory that did not take the previous
+  line's last half, so consecutive halves of a stream are always in different
+  memories. Every line with pixel bytes that the stream keeps counts here,
+  whether or not it is written. After a link-domain reset the first line
+  begins in the low memory (``u_sram_lo``).
+- A line's last word whose bytes all fit in its first half has no second
+  half, and the other memory is not written at that address. The stream port
+  gives its unused bytes as 0, as for every short word.
+
+Each memory takes one half a cycle. A half is written in every cycle in which
+it gains bytes, or one cycle later when its memory is busy with an older half.
+Words take their addresses in order, and a word's second half is written only
+after its first half has been. With at least the shortest legal blanking
+between lines (BS, VB-ID, Mvid[7:0], Maud[7:0] and BE, five stream symbols),
+at most three halves gain bytes in a cycle, only the newest of them can
+wait, and no half waits twice.
+
+A word's last byte is therefore written into the FIFO at most 8 link cycles
+after the edge at which the last of the four lanes presents its symbol of the
+slot holding that byte, for any stream whose lines are separated by at least
+the shortest legal blanking. That write is at the memory port, so the
+testbench measures it there. Lines separated by a BE alone, without BS, are
+outside the DisplayPort format. The receiver takes them as described below,
+but their words can be written later.
+
+A word becomes readable once its marks are settled, which is when the
+stream's next pixel byte, or the BS, SS, SE or BE that ends its line, has
+been seen. Words are settled one a cycle, in address order, and the packer
+holds four words between their first byte and their settling. Lines of fewer
+than about 150 bytes at the shortest blanking complete more than one word a
+cycle on average, more than the stream port can read, so such lines can only
+come in bursts. A line that finds the packer's four words taken is dropped
+for want of space, as below.
+
+Every line's first word and last word carry a mark. The first word's mark
+gives the memory that holds the line's first halves, and the last word's
+mark gives EOL and whether the word has a second half. A one-word line has
+one mark for both.
 
 - A line starts only if the FIFO has two free words and the mark queue four
   free entries, as the write side sees them. Otherwise the whole line is

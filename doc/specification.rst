@@ -262,12 +262,16 @@ stay stable for at least four link cycles after it.
      - meaning
    * - ``write_enable``, ``write_address``, ``write_data``
      - pack to FIFO
-     - 1, 8, 64
-     - write the word being filled (L6 registers, sampled by the SRAM at L7)
-   * - ``close``, ``close_sof``, ``close_eol``
+     - 2, 2 x 8, 2 x 32
+     - one write port for each memory (index 0 for ``u_sram_lo``): the half that gained bytes, at its word's address (L6 registers, sampled by the SRAM at L7)
+   * - ``word_start``
+     - pack to FIFO
+     - 1
+     - a word took the next address in this cycle's writes; at most one a cycle
+   * - ``close``, ``close_sof``, ``close_eol``, ``close_first``, ``close_parity``, ``close_short``
      - pack to FIFO
      - 1 each
-     - the oldest open word is settled, with its marks; at most one a cycle
+     - the oldest open word is settled, with its marks (line's first word and the memory of its first halves, EOL and no second half); at most one a cycle
    * - ``line_space``
      - FIFO to pack
      - 1
@@ -285,8 +289,14 @@ stay stable for at least four link cycles after it.
      - 1
      - the stream discards its lines until a frame start (``DISCARDING`` bit), registered
 
-``write_address`` counts words from 0 after ``link_flush``. Both space
-signals are 0 during ``link_flush``. Words close in address order.
+Word addresses count from 0 after ``link_flush``. Both space signals are 0
+during ``link_flush``. Words take their addresses and close in address
+order. Each memory's port takes the oldest half that has gained bytes and
+is not yet written. A word's first half can take the next address only when
+every older word has an address or was dropped at the start of the cycle,
+and its second half is written only from the cycle after. The extractor
+gives each line the memory of its first halves and tells the packer which
+halves gain bytes.
 
 On ``slot_restart`` the extractor ends an open line with EOL before the pair's
 bytes and clears the rest of its parsing state as at reset, keeping only the
@@ -328,6 +338,14 @@ The two are connected between themselves as their author chooses.
      - 1
      - pulse for each counted underrun
 
+The read side reads both memories at a word's address into one prefetch
+slot. The mark of a line's first word gives the memory that holds the
+line's first halves, and the read side keeps it for the line's later words,
+which carry no mark. The halves are put in order between the slot and the
+output register, and a last word without a second half leaves with bytes 4
+to 7 at 0. A mark queue entry holds the word address, SOF, EOL, the first
+word flag, the memory of the first halves and the no-second-half flag.
+
 The read side holds its output after a word with EOL has left until the fill
 reaches ``start_level`` or the next EOL word is readable. The second is known
 from a full prefetch slot that holds EOL, or from the head mark when it
@@ -362,9 +380,11 @@ link cycles. Three effects add up.
 - When it arrives in the later position, that lane's pair waits one cycle for
   its second symbol, so the earlier symbol of the pair is written seven
   cycles after it was sampled.
-- The FIFO takes one word a cycle. When two words complete in one cycle (a
-  word fills and the line's short last word ends, or a line ends and a short
-  one follows), the second is written a cycle later.
+- Each of the FIFO's two memories takes one half a cycle. Consecutive halves
+  of a stream are in different memories, so with the shortest legal blanking
+  at most three halves gain bytes in a cycle and at most two of them share a
+  memory. The newer of the two waits one cycle. A half that waited is the
+  oldest of its memory in the next cycle, so no half waits twice.
 
 The worst case is therefore 8, with no spare cycle. The lane pins are
 sampled by the deskew ring itself to make room for the third effect, and no
