@@ -91,7 +91,7 @@ R29.
      - The one-cycle slip of R13 stacks. A stream on slots 1 to 63 with 9-byte lines and the shortest blanking (BS, VB-ID, Mvid, Maud, BE) completes two words in every line's last cycle and one in every other, so the FIFO's backlog grows by a word a line and a word's last byte reaches the SRAM 9 or 10 cycles after it was sampled. Lines of 8k+1 or 8k+2 bytes up to 89 bytes do the same.
      - medium
      - Open. No spare cycle is left, so the interface note now states the exact condition under which the bound holds (at most n + 1 words completing in any n consecutive cycles), and the README lists the departure from the requirement. Real video lines are far longer than their blanking is short, so the condition holds for them.
-     - none yet; the bench's traffic keeps to the condition
+     - bench runs ``+test=latency +phase=0`` and ``+phase=1`` (lines of 1 to 4, 8k + 1 and 8k + 2 bytes at the shortest blanking on slots 1 to 63 and 1 to 16), which fail with 9 edges on slots 1 to 63
    * - R15
      - Decoding after the deskew ring means that symbols skipped by a realignment are never decoded, so a code error among them is not counted, and symbols repeated by it are counted twice.
      - low

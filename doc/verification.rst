@@ -72,10 +72,17 @@ skips are added to the expected ``OVERFLOW``.
 
 Every expected word goes to two checkers. The memory-port checker follows the
 writes of the SRAM model and finds, for each word, the first write that holds
-all its bytes. The scoreboard compares every word that leaves a stream port
-with the next expected word, in data, SOF and EOL. While ``strN_valid`` is low
-the other stream outputs must be 0. Register reads are compared with the
-model or with values the run knows.
+all its bytes. A word of one to three bytes can equal the start of another
+word, so a write to an address at which one of the last 16 words was found
+is passed over, and a reset clears that list. A word that is not in memory
+at the bound is looked for until 40 edges after its last byte, so that its
+latency is measured and not only flagged. The scoreboard compares every word
+that leaves a stream port with the next expected word, in data, SOF and EOL.
+When the word that left matches one further on, the words before it fail the
+run as never sent and the comparison goes on from there, so that a loss
+gives one error and not a failure of every later word. While ``strN_valid``
+is low the other stream outputs must be 0. Register reads are compared with
+the model or with values the run knows.
 
 After an output reset the scoreboard drops the words still queued and
 accepts, once, a word further on in the expected order. That word must carry
@@ -124,6 +131,36 @@ word, which is written first. The second shape reaches the bound of 8 in the
 later phase only, since its last word's bytes sit in the earlier symbol of a
 pair that waits a cycle.
 
+Short lines at the shortest blanking complete two words in many cycles. The
+latency runs send lines of 1 to 4 bytes and of 8k + 1 and 8k + 2 bytes up to
+89 (9, 10, 17, 18 and so on to 81, 82 and 89), with only BS, VB-ID, Mvid,
+Maud and BE between one line's last pixel byte and the next line's first.
+Each slot range is run in turn, slots 1 to 63 and then slots 1 to 16. On 63
+slots such lines need more than one word a link cycle, more than the read
+side takes at one word an output cycle, so endless traffic of this kind would
+overflow any FIFO. Each length therefore goes in two bursts, each its own
+frame, with 64 link cycles' worth of fill after it.
+
+- A burst holds six lines or 40 words, whichever is fewer. Every line may
+  take two of the 16 mark entries, and a line starts only with four free, so
+  six lines fit even if nothing is read. 40 words fit the FIFO many times
+  over.
+- The model's lower bound on the packer's queue must stay at 4 or below, or
+  the run fails on its own traffic. It reaches 2 on 63 slots and 1 on 16.
+- The first burst of a length begins on an odd byte of a slot pair and the
+  second on an even one. From an odd byte every line of 8k + 1 bytes
+  completes two words in its last cycle.
+- Mvid 1040 and Nvid 768 at 24 bpp pace the read side at 0.98 credits an
+  output cycle. ``START_LEVEL`` is 12, the words of the longest line, so
+  every line waits until its last word is readable and no credit finds the
+  FIFO empty inside a line.
+
+Every word is checked against the model at the memory port and at the stream
+port. Every line must leave, and ``OVERFLOW``, ``UNDERRUNS`` and
+``DISCARDING`` must read 0 after each slot range. For each length and slot
+range the run prints a latency line with the worst latency, the cycles that
+completed two words, the words not written and the lines not out.
+
 The workload fills all 63 payload slots: four streams on 16, 16, 16 and 15
 slots, with 5,760-byte lines and no fill. ``FIGURE payload_bytes_per_kcycle``
 is the number of pixel bytes in words written within a window of 128 whole
@@ -146,7 +183,7 @@ Runs
    * - ``+test=deskew``
      - lane 0 leading lane 3 by 29, 30, 31 and 32 symbol times, with the latest SR in each symbol position; ``DESKEW``, error counters at 0, lock, traffic and latency after each
    * - ``+test=latency +phase=0``, ``+test=latency +phase=1``
-     - latency with the latest lane's SR in the earlier and in the later symbol position, four streams on 1, 2, 7 and 20 slots; then one stream on all 63 slots whose lines end with two words completed in their last cycle (three 2,700-byte and three 2,698-byte lines, described above), every line counted as such and every word within 8 edges
+     - latency with the latest lane's SR in the earlier and in the later symbol position, four streams on 1, 2, 7 and 20 slots; then one stream on all 63 slots whose lines end with two words completed in their last cycle (three 2,700-byte and three 2,698-byte lines, described above), every line counted as such and every word within 8 edges. Then short lines at the shortest blanking (lines of 1 to 4, 8k + 1 and 8k + 2 bytes up to 89, in bursts of six lines or 40 words, described above), on slots 1 to 63 and on slots 1 to 16: every word within 8 edges and byte for byte at both ports, every line out, ``OVERFLOW``, ``UNDERRUNS`` and ``DISCARDING`` at 0, and the worst latency of each length printed
    * - ``+test=short_lines``
      - a stream on slots 1 to 7 with 1,372-pixel lines at 24 bpp, each ending with a 4-byte word in slot 7, and a stream on one slot; latency at most 8 and every EOL on the right word. Then four streams on 16, 16, 16 and 15 slots with lines of 1 to 24 bytes that read whenever a word is readable, so that every mark entry and pointer value of each stream is used: every word, ``MSA_ERRORS``, ``OVERFLOW`` and the MSA registers, a 400-symbol gap inside a line of each stream counted in ``UNDERRUNS``, and a 1,800-cycle output reset after which every stream must resume at a frame start, with ``OVERFLOW`` grown by the words dropped and discarded up to it within 8. Then four streams, each on every fourth slot pair, send BE-separated lines of one to six pixel bytes in every arrangement of BEs and pixel bytes that a cycle can hold (86 patterns, twice in two orders), so that two and three lines share a cycle and lines end at every byte position: every word, SOF and EOL, and ``OVERFLOW`` equal to the lines dropped inside cycles (74 a stream), after which the stream must not discard. Then each stream sends random patterns of that set on three adjacent slot pairs, which fills the packer's queue of four words, with every word and ``OVERFLOW`` checked but latency not bound. Last, a restart with ``test_mode`` high, where both reset pins act directly, with traffic and stream status checked
    * - ``+test=frames``
@@ -165,6 +202,8 @@ Runs
 ``+test=codes`` is not a sign-off run either. It sends every data byte and
 control code on free slots of lane 1, in runs that visit both columns, and
 prints any code or disparity error that the counters show.
+
+The short-line phase can be run alone as ``+test=short_blanking +phase=N``.
 
 ``+test=xcheck`` is not a sign-off run. ``make xcheck`` runs it in the
 four-state simulator, where the output monitor fails if any of ``strN_valid``,
@@ -336,12 +375,94 @@ Not covered
   after a link reset until a new MSA arrives, and the cycle at which a credit's
   word leaves are not checked.
 - The checks hold the latency to the bound of 8 only. The RTL measures 6 or
-  7 edges in most runs, and 8 for about 40 words of the short-line phase and
+  7 edges in most runs, 8 for about 40 words of the short-line phase and
   for the 2,698-byte lines of the later pair phase, where two words complete
-  in one cycle.
+  in one cycle, and 9 for the short lines at the shortest blanking (see
+  Open failures).
 - No run sends a BS or BE inside an MSA, and the reference model keeps
   collecting MSA bytes there, where the interface note ends and discards the
   MSA.
-- The R14 traffic (lines whose last cycle completes two words, back to back
-  with the shortest blanking) is not sent, because the latency bound is
-  known to fail on it.
+- Short lines at the shortest blanking are sent in bursts of six lines at
+  most. Endless streams of them cannot be served by any FIFO, and longer
+  bursts can run the mark queue out of entries or, on this RTL, overrun the
+  packer's queue (see Open failures).
+
+Open failures
+-------------
+
+Both latency runs fail on the current RTL, on the short lines at the
+shortest blanking on slots 1 to 63. This is finding R14 of the design
+review. The FIFO takes one word a cycle, so when lines complete two words in
+one cycle again and again, the second word waits behind the first and a
+backlog builds up. One word of a 9-byte line reaches memory 9 edges after
+its last byte in the earlier pair phase, and five words (three of 9-byte
+lines, one each of 33 and 41-byte lines) in the later one.
+
+.. code-block:: text
+
+   ERROR at 63605.1 ns: stream 0 word 2133 of line 68: 00000000000000ce sof 0 eol 1 (1 bytes) written 9 edges after its last byte
+   latency slots 1 to 63, phase 0, lines of 9 bytes: worst 9 edges over 24 words, 11 cycles with two words, 0 words not written, 0 of 12 lines not out
+
+No word was dropped. Every line left its stream port complete, and
+``OVERFLOW``, ``UNDERRUNS`` and ``DISCARDING`` read 0. Both runs print
+``FIGURE latency_cycles 9``. The worst latency of each length, in edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line bytes
+     - slots 1 to 63, phase 0
+     - slots 1 to 63, phase 1
+     - slots 1 to 16, phase 0
+     - slots 1 to 16, phase 1
+   * - 1
+     - 8
+     - 8
+     - 7
+     - 8
+   * - 2, 3, 4
+     - 7, 6, 6
+     - 7, 7, 7
+     - 7, 6, 6
+     - 7, 7, 7
+   * - 9
+     - 9
+     - 9
+     - 8
+     - 8
+   * - 10
+     - 8
+     - 8
+     - 7
+     - 8
+   * - 17, 25
+     - 8
+     - 8
+     - 8, 7
+     - 8
+   * - 33, 41
+     - 8
+     - 9
+     - 7, 8
+     - 8
+   * - 49 to 89, 8k + 1
+     - 7 or 8
+     - 8
+     - 7
+     - 8
+   * - 18 to 82, 8k + 2
+     - 7 or 8
+     - 7 or 8
+     - 7
+     - 8
+
+Both runs stand in ``signoff/pending``, and so do the checks that need
+every run to pass. Coverage and mutants are not measured until the runs
+pass, and the gate-level runs fail as the RTL does. The sign-off command
+takes figures from passing runs only, so its ``bench_max_latency_cycles``
+stays at 8 and the latency goal does not show the miss. The checks of this phase were seen
+to fail on bad traffic as well. With bursts of up to 20 lines, the 9-byte lines
+overran the packer's queue (bound 5). In the earlier phase, ``OVERFLOW[0]``
+then read 0029h, 26 of 479 lines never left, and the scoreboard reported the
+words lost in four places. With ``START_LEVEL`` at 1, lines ran dry and
+``UNDERRUNS[0]`` read 9 on 63 slots and 0A4Dh on 16.
