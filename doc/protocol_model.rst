@@ -8,7 +8,8 @@ handshake between the two clock domains, ACT, MTP boundaries and both resets.
 The pipeline model covers the table read, the fetch register and the stream
 select cycle by cycle, with both banks and the held write. Both run under
 ``make model`` (Rumur, outside CI), and ``make model-faults`` builds each
-known fault into them and expects it to be found.
+known fault into them and expects it to be found. A third model, in C++,
+replays the stream FIFO's write ports against the latency bound.
 
 Message model
 -------------
@@ -335,11 +336,265 @@ are 1, 2 and 3 for streams 0 to 2 unless stated.
    * - overlapping resets (message 6)
      - ``out_rst_n`` pulse, then a ``link_rst_n`` pulse 1 to 10 output cycles after its release, a read and a write at each ``cfg_in_ready``
      - every outcome matching the read-back
+   * - write ports, shortest counterexample
+     - 1-byte lines at the shortest blanking on slots 1 to 63, the first pixel byte in slot 2 on lane 0, the latest lane at pair phase 1
+     - every pixel byte at the memory port within 8 link cycles (the write rule as specified misses this in cycle 8)
+
+Write port model
+----------------
+
+Each stream FIFO memory has its own write port, and the specification bounds
+the time from a byte's latest lane to its write at 8 link cycles. Before the
+packer RTL is changed for the two ports, we replayed the write rule of the
+specification's section on stream extraction and packing cycle by cycle in
+``model/write_ports.cc``. The state is small but the traffic space is large,
+so the model is plain C++ rather than Murphi.
+
+The model runs one stream. In each link cycle the stream receives the symbols
+of its slots in the pair, and slot 0 is never one of them. A line is a run of
+pixel bytes, and the blanking between two lines is a count of other symbols,
+because BS, VB-ID, Mvid, Maud, SF, dropped data and BE all look the same to
+the packer. Bytes are packed into words and halves as in the interface note,
+and a line's first halves go into the memory that did not take the previous
+line's last half. In every cycle each port writes the oldest half that has
+gained bytes and is eligible:
+
+- (a) the first half of a word without an address, which gives the word the
+  next address, only if every older word had an address at the start of the
+  cycle,
+- (b) a second half only if its word took its address in an earlier cycle,
+- a first half that is written again, at any time.
+
+A byte's latency is its write cycle less its pair's cycle at the packer, plus
+6, plus 1 for a byte of the earlier slot when the latest lane is at pair
+phase 1. The model checks every byte, not only a word's last one, and both
+phases from the same run. It also checks that no second half is written
+before its word has an address.
+
+Every traffic pattern runs on slots 1 to 63, 1 to 16, 1 to 2, 1, 31 to 33 and
+62 to 63, from every stream symbol of the MTP as the first line's first pixel
+byte, and with fill from every fill phase. A case runs until it reaches a
+state already followed. States with no half waiting are looked up in every
+cycle and the others at MTP boundaries, with words and memories taken
+relative to the current line, and the cases of one pattern share their
+states. The results therefore hold for each periodic traffic without end, not
+for a fixed number of lines. A case whose backlog reaches 16 words without an
+address is stopped and counted as over the bound (column "grows" below).
+
+.. list-table:: Traffic
+   :header-rows: 1
+
+   * - class
+     - line lengths
+     - between lines
+   * - one length
+     - 1 to 200
+     - 5 to 12 symbols
+   * - fill inside lines
+     - 1 to 200
+     - 5 symbols, and one SF in every 2 to 8 stream symbols throughout
+   * - two lengths
+     - every ordered pair from 1 to 24, alternating
+     - 5 symbols
+   * - short against long
+     - 1, 2, 3, 4 or 9 alternating with 1 to 200, both orders
+     - 5 symbols
+   * - BE only, one length
+     - 1 to 200
+     - BE alone
+   * - BE only, two lengths
+     - every ordered pair from 1 to 24, alternating
+     - BE alone
+   * - BE after every other line
+     - every ordered pair from 1 to 24, alternating
+     - BE alone, then 5 symbols
+
+Fill within the blanking is only longer blanking to the packer, so the
+blanking of 6 to 12 symbols covers it. Lines separated by BE alone are outside
+the DisplayPort format and the bound is not claimed for them. For them the
+model drops a line that starts and ends between two others in one pair, as the
+interface note states.
+
+Results
+~~~~~~~
+
+The model runs in about 5 s on two threads (10.5 s of processor time), after
+3 s to compile. The worst latencies are over the patterns whose backlog stays
+bounded. The worst number of halves left waiting in one memory after the
+writes is 2 on legal traffic and 6 on BE-separated lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - patterns
+     - worst, phase 0
+     - worst, phase 1
+     - over 8
+     - grows
+   * - one length
+     - 9,600
+     - 9
+     - 9
+     - 32
+     - 29
+   * - fill inside lines
+     - 8,400
+     - 8
+     - 8
+     - 4
+     - 4
+   * - two lengths
+     - 3,312
+     - 8
+     - 9
+     - 102
+     - 84
+   * - short against long
+     - 12,000
+     - 9
+     - 9
+     - 454
+     - 398
+   * - BE only, one length
+     - 1,200
+     - 15
+     - 16
+     - 171
+     - 120
+   * - BE only, two lengths
+     - 3,312
+     - 14
+     - 15
+     - 936
+     - 504
+   * - BE after every other line
+     - 3,456
+     - 14
+     - 15
+     - 555
+     - 324
+
+At one length the lines over 8 are:
+
+- at 5 symbols of blanking, 1, 2, 9, 10, 17, 18, 25, 26, 33, 34, 41, 42, 49
+  and 50 bytes, and 8k + 1 bytes from 57 to 113,
+- at 6 symbols, 8k + 1 bytes from 1 to 49,
+- at 7 to 12 symbols, none.
+
+The write rule as specified breaks the bound for legal traffic. Rule (a) lets
+at most one word take an address in a cycle, so the two ports together start
+one word a cycle, as the single 64-bit port did. Lines of 8k + 1 or 8k + 2
+bytes at the shortest blanking complete more than one word a cycle, and the
+backlog of design review R14 remains. With a single 64-bit port (fault 1
+below) the lines over 8 at one length are exactly the same. Rule (b) holds
+back the second half of a word whose both halves fill in one cycle. The
+argument of the specification's Latency section counts memory conflicts
+only, and its claim that no half waits twice does not hold. The rule must be
+changed before the packer RTL is written.
+
+The shortest counterexample has 1-byte lines at 5 symbols of blanking on slots
+1 to 63, with the first pixel byte in slot 2 on lane 0 (stream symbol 4 of the
+MTP) and the latest lane at pair phase 1. Line ``n`` is the ``n``-th line, and
+``e`` marks a byte in the earlier slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - pixel bytes of lines
+     - write (line to memory, cycles waited)
+     - halves waiting in memory 0, 1
+   * - 1
+     - 0e, 1
+     - 0 to 0, 0
+     - 0, 1
+   * - 2
+     - 2
+     - 1 to 1, 1
+     - 1, 0
+   * - 3
+     - 3e
+     - 2 to 0, 1
+     - 0, 1
+   * - 4
+     - 4e, 5
+     - 3 to 1, 1
+     - 1, 1
+   * - 5
+     - 6
+     - 4 to 0, 1
+     - 1, 1
+   * - 6
+     - 7e
+     - 5 to 1, 2
+     - 1, 1
+   * - 7
+     - 8e, 9
+     - 6 to 0, 2
+     - 1, 2
+   * - 8
+     - 10
+     - 7 to 1, 2
+     - 2, 1
+
+Line 7's byte arrives in the earlier slot in cycle 6 and is written in cycle
+8, at a latency of 2 + 6 + 1 = 9. Each cycle writes one new word, because
+rule (a) lets only one word take an address, while four lines arrive every
+three cycles. Line 7 starts with two older words still waiting, so the
+packer's queue of four words, which the model leaves out, would not drop it.
+
+Faults
+~~~~~~
+
+The rule itself breaks the bound, so a fault counts as found when it goes over
+8 on a pattern that the rule keeps within 8, or breaks the order check.
+``make model-faults`` runs each one against the rule and expects the message
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - found as
+   * - 1
+     - one 64-bit port, one word written a cycle
+     - over 8 where the rule holds in 30 legal patterns, the first with 1- and 11-byte lines alternating on slots 1 to 16
+   * - 2
+     - every line's first halves in memory 0
+     - over 8 where the rule holds only on BE-separated lines, the first with 51-byte lines on slots 1 to 16
+   * - 3
+     - second halves written without waiting for the word's address (rule (b) removed)
+     - second half written before its word had an address
+   * - 4
+     - each port takes the newest eligible half
+     - over 8 where the rule holds in 3,033 patterns of one length, the first with 5-byte lines on slots 1 to 63
+
+Fault 2 changes no latency on legal traffic, only the worst number of halves
+waiting in one memory (3 instead of 2). Under rule (a) the newer of two first
+halves waits for its address whichever memory it is in, so the alternation
+only pays once two words can start in one cycle.
+
+What the write port model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Lines dropped for want of space: the packer's four-word queue, the space
+  signals, a full FIFO and the discard state. Where the backlog grows, the
+  RTL would drop lines instead, and the model counts the pattern as over 8.
+- Settling, marks and the read side.
+- The restart at a swap or on loss of lock. An MSA between lines only
+  lengthens the blanking.
+- Lane skew, which is absorbed before L2 and does not change the 6 cycles.
+- Other streams, which have their own ports.
+- Fill other than one SF in every few symbols, mixes of more than two line
+  lengths, and blanking beyond 12 symbols.
 
 Running
 -------
 
-``make model`` builds and runs both models, and ``make model-faults`` runs
-each fault. Outputs and logs go to ``build/model``. Each verifier is stopped
-after 300 s, and a verifier that is stopped, crashes or reports no error where
-a fault is built in fails the target.
+``make model`` builds and runs the three models, and ``make model-faults``
+runs each fault. Outputs and logs go to ``build/model``. Each verifier is
+stopped after 300 s, and a verifier that is stopped, crashes or reports no
+error where a fault is built in fails the target. The write port model fails
+``make model`` until the write rule meets the bound.

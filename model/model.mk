@@ -25,9 +25,9 @@ EXPECT_act_pipeline_6 := slot byte steered by the wrong table
 
 .PHONY: model model-faults
 
-model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .passed,$(MODELS)))
+model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .passed,$(MODELS))) $(MODEL_BUILD)/write_ports.passed
 
-model-faults: $(addprefix $(MODEL_BUILD)/,$(addsuffix .faults,$(MODELS)))
+model-faults: $(addprefix $(MODEL_BUILD)/,$(addsuffix .faults,$(MODELS))) $(MODEL_BUILD)/write_ports.faults
 
 # model_build: source, verifier
 define model_build
@@ -62,4 +62,40 @@ $(MODEL_BUILD)/act_messages.faults $(MODEL_BUILD)/act_pipeline.faults: $(MODEL_B
 	@mkdir -p $(MODEL_BUILD)/faults
 	rm -f $@
 	$(foreach fault,$(FAULTS_$*),$(call fault_run,$*,$(fault)))
+	touch $@
+
+# WRITE PORT MODEL
+# Faults 1, 3 and 4 must break what the rule keeps on legal traffic. Fault 2
+# shows only on BE-separated lines, because the rule starts one word a cycle.
+WRITE_PORTS := $(MODEL_BUILD)/write_ports
+FAULTS_write_ports := 1 2 3 4
+EXPECT_write_ports_1 := ^1 to 24 against 1 to 24, blanking 5: over 8 where the rule holds
+EXPECT_write_ports_2 := ^BE only, one length 1 to 200: over 8 where the rule holds
+EXPECT_write_ports_3 := ^one length, blanking 5 to 12: second half written before its word had an address
+EXPECT_write_ports_4 := ^one length, blanking 5 to 12: over 8 where the rule holds
+
+$(WRITE_PORTS): model/write_ports.cc model/model.mk
+	@mkdir -p $(MODEL_BUILD)
+	c++ -std=c++17 -O2 -pthread -o $@ $<
+
+$(MODEL_BUILD)/write_ports.passed: $(WRITE_PORTS)
+	rm -f $@
+	/usr/bin/time -f '%e s' -o $(MODEL_BUILD)/write_ports.time timeout $(MODEL_TIMEOUT) $(WRITE_PORTS) > $(MODEL_BUILD)/write_ports.log \
+		|| { sed -n '3,11p;/^shortest/,$$p' $(MODEL_BUILD)/write_ports.log; exit 1; }
+	grep -q '^PASS' $(MODEL_BUILD)/write_ports.log
+	@echo "write_ports: $$(tail -1 $(MODEL_BUILD)/write_ports.log), $$(cat $(MODEL_BUILD)/write_ports.time)"
+	touch $@
+
+# write_ports_fault: fault number
+define write_ports_fault
+	! timeout $(MODEL_TIMEOUT) $(WRITE_PORTS) --fault $(1) > $(MODEL_BUILD)/faults/write_ports_$(1).log
+	grep -qE '$(EXPECT_write_ports_$(1))' $(MODEL_BUILD)/faults/write_ports_$(1).log
+	@echo "write_ports fault $(1): $$(grep -m1 -E '$(EXPECT_write_ports_$(1))' $(MODEL_BUILD)/faults/write_ports_$(1).log)"
+
+endef
+
+$(MODEL_BUILD)/write_ports.faults: $(WRITE_PORTS)
+	@mkdir -p $(MODEL_BUILD)/faults
+	rm -f $@
+	$(foreach fault,$(FAULTS_write_ports),$(call write_ports_fault,$(fault)))
 	touch $@
