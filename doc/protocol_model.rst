@@ -345,7 +345,7 @@ Write port model
 
 Each stream FIFO memory has its own write port, and the specification bounds
 the time from a byte's latest lane to its write at 8 link cycles. Before the
-packer RTL is changed for the two ports, we replayed the write rule of the
+packer RTL was changed for the two ports, we replayed the write rule of the
 specification's section on stream extraction and packing cycle by cycle in
 ``model/write_ports.cc``. The state is small but the traffic space is large,
 so the model is plain C++ rather than Murphi.
@@ -359,11 +359,14 @@ and a line's first halves go into the memory that did not take the previous
 line's last half. In every cycle each port writes the oldest half that has
 gained bytes and is eligible:
 
-- (a) the first half of a word without an address, which gives the word the
-  next address, only if every older word had an address at the start of the
-  cycle,
-- (b) a second half only if its word took its address in an earlier cycle,
-- a first half that is written again, at any time.
+- the first half of the oldest word without an address, which gives the
+  word the next address,
+- the first half of the word behind it, which takes the following address,
+  when the oldest word's first half goes through the other port in the same
+  cycle (it then has no second half, and the word behind starts a line),
+- a second half whose word had an address at the start of the cycle, or
+  whose first half goes through the other port in the same cycle,
+- a half that is written again, at any time.
 
 A byte's latency is its write cycle less its pair's cycle at the packer, plus
 6, plus 1 for a byte of the earlier slot when the latest lane is at pair
@@ -418,10 +421,10 @@ interface note states.
 Results
 ~~~~~~~
 
-The model runs in about 5 s on two threads (10.5 s of processor time), after
-3 s to compile. The worst latencies are over the patterns whose backlog stays
-bounded. The worst number of halves left waiting in one memory after the
-writes is 2 on legal traffic and 6 on BE-separated lines.
+The model runs in about 4 s on two threads (8.5 s of processor time), after
+3 s to compile. Every byte of legal traffic is written at most one cycle
+after it reached the packer, so the worst latency is 7, and at most one half
+is left waiting in each memory after the writes.
 
 .. list-table::
    :header-rows: 1
@@ -431,72 +434,52 @@ writes is 2 on legal traffic and 6 on BE-separated lines.
      - worst, phase 0
      - worst, phase 1
      - over 8
-     - grows
    * - one length
      - 9,600
-     - 9
-     - 9
-     - 32
-     - 29
+     - 7
+     - 7
+     - 0
    * - fill inside lines
      - 8,400
-     - 8
-     - 8
-     - 4
-     - 4
+     - 7
+     - 7
+     - 0
    * - two lengths
      - 3,312
-     - 8
-     - 9
-     - 102
-     - 84
+     - 7
+     - 7
+     - 0
    * - short against long
      - 12,000
-     - 9
-     - 9
-     - 454
-     - 398
+     - 7
+     - 7
+     - 0
    * - BE only, one length
      - 1,200
-     - 15
-     - 16
-     - 171
-     - 120
+     - 9
+     - 10
+     - 47
    * - BE only, two lengths
      - 3,312
-     - 14
-     - 15
-     - 936
-     - 504
+     - 10
+     - 11
+     - 338
    * - BE after every other line
      - 3,456
-     - 14
-     - 15
-     - 555
-     - 324
+     - 7
+     - 8
+     - 0
 
-At one length the lines over 8 are:
+Lines separated by BE alone can still reach 11, which the interface note
+allows for, since the bound is stated for the shortest legal blanking.
 
-- at 5 symbols of blanking, 1, 2, 9, 10, 17, 18, 25, 26, 33, 34, 41, 42, 49
-  and 50 bytes, and 8k + 1 bytes from 57 to 113,
-- at 6 symbols, 8k + 1 bytes from 1 to 49,
-- at 7 to 12 symbols, none.
-
-The write rule as specified breaks the bound for legal traffic. Rule (a) lets
-at most one word take an address in a cycle, so the two ports together start
-one word a cycle, as the single 64-bit port did. Lines of 8k + 1 or 8k + 2
-bytes at the shortest blanking complete more than one word a cycle, and the
-backlog of design review R14 remains. With a single 64-bit port (fault 1
-below) the lines over 8 at one length are exactly the same. Rule (b) holds
-back the second half of a word whose both halves fill in one cycle. The
-argument of the specification's Latency section counts memory conflicts
-only, and its claim that no half waits twice does not hold. The rule must be
-changed before the packer RTL is written.
-
-The shortest counterexample has 1-byte lines at 5 symbols of blanking on slots
-1 to 63, with the first pixel byte in slot 2 on lane 0 (stream symbol 4 of the
-MTP) and the latest lane at pair phase 1. Line ``n`` is the ``n``-th line, and
-``e`` marks a byte in the earlier slot.
+The rule was first written with one word taking an address a cycle and a
+second half written only from the cycle after its word's address. That form
+broke the bound on legal traffic exactly where the single 64-bit port had
+(fault 5 below). The shortest counterexample has 1-byte lines at 5 symbols
+of blanking on slots 1 to 63, with the first pixel byte in slot 2 on lane 0
+(stream symbol 4 of the MTP) and the latest lane at pair phase 1. Line ``n``
+is the ``n``-th line, and ``e`` marks a byte in the earlier slot.
 
 .. list-table::
    :header-rows: 1
@@ -539,18 +522,18 @@ MTP) and the latest lane at pair phase 1. Line ``n`` is the ``n``-th line, and
      - 2, 1
 
 Line 7's byte arrives in the earlier slot in cycle 6 and is written in cycle
-8, at a latency of 2 + 6 + 1 = 9. Each cycle writes one new word, because
-rule (a) lets only one word take an address, while four lines arrive every
-three cycles. Line 7 starts with two older words still waiting, so the
-packer's queue of four words, which the model leaves out, would not drop it.
+8, at a latency of 2 + 6 + 1 = 9, because four lines arrive every three
+cycles and only one word could start in each. The bench's latency runs send
+this traffic (1-byte lines at the shortest blanking on slots 1 to 63, both
+phases), and the specification now lets two words start in a cycle and a
+second half go with its first.
 
 Faults
 ~~~~~~
 
-The rule itself breaks the bound, so a fault counts as found when it goes over
-8 on a pattern that the rule keeps within 8, or breaks the order check.
-``make model-faults`` runs each one against the rule and expects the message
-below.
+A fault counts as found when it goes over 8 on a pattern that the rule keeps
+within 8, or breaks the order check. ``make model-faults`` runs each one
+against the rule and expects the message below.
 
 .. list-table::
    :header-rows: 1
@@ -560,28 +543,29 @@ below.
      - found as
    * - 1
      - one 64-bit port, one word written a cycle
-     - over 8 where the rule holds in 30 legal patterns, the first with 1- and 11-byte lines alternating on slots 1 to 16
+     - over 8 in 112 patterns of two lengths, the first with 1- and 2-byte lines on slots 1 to 63
    * - 2
      - every line's first halves in memory 0
-     - over 8 where the rule holds only on BE-separated lines, the first with 51-byte lines on slots 1 to 16
+     - over 8 in 30 patterns of one length, the first with 1-byte lines on slots 1 to 63
    * - 3
-     - second halves written without waiting for the word's address (rule (b) removed)
+     - second halves written without their word's address, newest half first
      - second half written before its word had an address
    * - 4
      - each port takes the newest eligible half
-     - over 8 where the rule holds in 3,033 patterns of one length, the first with 5-byte lines on slots 1 to 63
-
-Fault 2 changes no latency on legal traffic, only the worst number of halves
-waiting in one memory (3 instead of 2). Under rule (a) the newer of two first
-halves waits for its address whichever memory it is in, so the alternation
-only pays once two words can start in one cycle.
+     - over 8 in 3,060 patterns of one length, the first with 5-byte lines on slots 1 to 63
+   * - 5
+     - one word takes an address a cycle (the first form of the rule)
+     - over 8 in 30 patterns of one length, the first with 1-byte lines on slots 1 to 63
+   * - 6
+     - a second half waits for the cycle after its word's address (the first form of the rule)
+     - over 8 in 26 patterns of one length, the first with 9-byte lines on slots 1 to 63
 
 What the write port model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Lines dropped for want of space: the packer's four-word queue, the space
-  signals, a full FIFO and the discard state. Where the backlog grows, the
-  RTL would drop lines instead, and the model counts the pattern as over 8.
+  signals, a full FIFO and the discard state. The model counts a pattern
+  whose backlog grows as over 8, and none of the legal patterns does.
 - Settling, marks and the read side.
 - The restart at a swap or on loss of lock. An MSA between lines only
   lengthens the blanking.
@@ -596,5 +580,4 @@ Running
 ``make model`` builds and runs the three models, and ``make model-faults``
 runs each fault. Outputs and logs go to ``build/model``. Each verifier is
 stopped after 300 s, and a verifier that is stopped, crashes or reports no
-error where a fault is built in fails the target. The write port model fails
-``make model`` until the write rule meets the bound.
+error where a fault is built in fails the target.

@@ -65,14 +65,15 @@ $(MODEL_BUILD)/act_messages.faults $(MODEL_BUILD)/act_pipeline.faults: $(MODEL_B
 	touch $@
 
 # WRITE PORT MODEL
-# Faults 1, 3 and 4 must break what the rule keeps on legal traffic. Fault 2
-# shows only on BE-separated lines, because the rule starts one word a cycle.
+# Every fault must break what the rule keeps on legal traffic
 WRITE_PORTS := $(MODEL_BUILD)/write_ports
-FAULTS_write_ports := 1 2 3 4
+FAULTS_write_ports := 1 2 3 4 5 6
 EXPECT_write_ports_1 := ^1 to 24 against 1 to 24, blanking 5: over 8 where the rule holds
-EXPECT_write_ports_2 := ^BE only, one length 1 to 200: over 8 where the rule holds
+EXPECT_write_ports_2 := ^one length, blanking 5 to 12: over 8 where the rule holds
 EXPECT_write_ports_3 := ^one length, blanking 5 to 12: second half written before its word had an address
 EXPECT_write_ports_4 := ^one length, blanking 5 to 12: over 8 where the rule holds
+EXPECT_write_ports_5 := ^one length, blanking 5 to 12: over 8 where the rule holds
+EXPECT_write_ports_6 := ^one length, blanking 5 to 12: over 8 where the rule holds
 
 $(WRITE_PORTS): model/write_ports.cc model/model.mk
 	@mkdir -p $(MODEL_BUILD)

@@ -22,9 +22,11 @@ constexpr int kMaxMtps = 4096;
 // FAULTS
 // 1: one 64-bit port, one word a cycle
 // 2: every line's first halves in memory 0
-// 3: a second half may be written before its word has an address
+// 3: a second half may be written before its word has an address, newest half first
 // 4: each port takes the newest eligible half instead of the oldest
-constexpr int kFaults = 4;
+// 5: one word takes an address a cycle
+// 6: a second half waits for the cycle after its word took an address
+constexpr int kFaults = 6;
 
 struct Unit {
   int length;
@@ -252,12 +254,21 @@ void Replay::write_ports(int cycle, CaseResult* result, bool trace) {
       chosen[0] = dirty_.front();
     }
   } else {
+    // A second half may go with its first through the other port, and the word behind the oldest
+    // without an address may take the next address there when that port is free.
     for (int id : dirty_) {
       int word = id / 2;
       bool second = id % 2;
-      bool eligible = second ? (word < unaddressed || fault_ == 3) : word <= unaddressed;
       int mem = at(id).mem;
-      if (eligible && (chosen[mem] < 0 || fault_ == 4)) {
+      bool first_now = chosen[1 - mem] == 2 * word;
+      bool eligible;
+      if (second) {
+        eligible = word < unaddressed || (first_now && fault_ != 6) || fault_ == 3;
+      } else {
+        bool behind = word == unaddressed + 1 && chosen[1 - mem] == 2 * unaddressed && fault_ != 5;
+        eligible = word <= unaddressed || behind;
+      }
+      if (eligible && (chosen[mem] < 0 || fault_ == 3 || fault_ == 4)) {
         chosen[mem] = id;
       }
     }
@@ -282,10 +293,10 @@ void Replay::write_ports(int cycle, CaseResult* result, bool trace) {
     int id = written[i];
     Half& half = at(id);
     int word = id / 2;
-    if (id % 2 == 1 && word >= unaddressed && fault_ != 1) {
+    if (id % 2 == 1 && word >= unaddressed && fault_ != 1 && chosen[1 - half.mem] != 2 * word) {
       result->order_error = true;
     }
-    if (id % 2 == 0 && word == unaddressed) {
+    if (id % 2 == 0 && word >= unaddressed_) {
       unaddressed_ = word + 1;
     }
     int latency[2] = {cycle - half.first_arrival + kPipeline, cycle + half.worst_early + kPipeline};
