@@ -329,22 +329,21 @@ one address, with its first half (bytes 0 to 3) in one memory and its second
 half (bytes 4 to 7) in the other.
 
 - Within a line, the first halves of all words are in the same memory.
-- A line's first half goes into the memory that did not take the previous
-  line's last half, so consecutive halves of a stream are always in different
-  memories. Every line with pixel bytes that the stream keeps counts here,
-  whether or not it is written. After a link-domain reset the first line
-  begins in the low memory (``u_sram_lo``).
+- A line's first half goes into the memory that did not take the last half
+  written before it, so the halves written into a stream's FIFO alternate
+  between the two memories. Lines that are dropped write nothing and do not
+  count. After a reset or a flush the first line begins in the low memory
+  (``u_sram_lo``). A restart at an ACT boundary does not change the rule.
 - A line's last word whose bytes all fit in its first half has no second
   half, and the other memory is not written at that address. The stream port
   gives its unused bytes as 0, as for every short word.
 
-Each memory takes one half a cycle. A half is written in every cycle in which
-it gains bytes, or one cycle later when its memory is busy with an older half.
-Words take their addresses in order, and a word's second half is written only
-after its first half has been. With at least the shortest legal blanking
-between lines (BS, VB-ID, Mvid[7:0], Maud[7:0] and BE, five stream symbols),
-at most three halves gain bytes in a cycle, only the newest of them can
-wait, and no half waits twice.
+Each memory takes one half a cycle, the oldest that holds unwritten bytes.
+Words take their addresses in order, up to two a cycle, and a word's second
+half is never written before its first. With at least the shortest legal
+blanking between lines (BS, VB-ID, Mvid[7:0], Maud[7:0] and BE, five stream
+symbols), every half is written in the cycle in which it gains bytes or in
+the next one.
 
 A word's last byte is therefore written into the FIFO at most 8 link cycles
 after the edge at which the last of the four lanes presents its symbol of the
@@ -357,22 +356,24 @@ but their words can be written later.
 A word becomes readable once its marks are settled, which is when the
 stream's next pixel byte, or the BS, SS, SE or BE that ends its line, has
 been seen. Words are settled one a cycle, in address order, and the packer
-holds four words between their first byte and their settling. Lines of fewer
-than about 150 bytes at the shortest blanking complete more than one word a
-cycle on average, more than the stream port can read, so such lines can only
-come in bursts. A line that finds the packer's four words taken is dropped
+holds four words between their first byte and their settling. Lines of 25
+bytes or fewer at the shortest blanking on 63 slots complete more words than
+the stream port can read, so such lines can only come in bursts. A line that finds the packer's four words taken is dropped
 for want of space, as below.
 
-Every line's first word and last word carry a mark. The first word's mark
-gives the memory that holds the line's first halves, and the last word's
-mark gives EOL and whether the word has a second half. A one-word line has
-one mark for both.
+The mark of a line's last word also says whether the word has a second half.
+The read side therefore knows, from the marks alone, that the next line
+begins in the other memory exactly when a line ended with a word that has
+no second half. A line cut short for want of space ends with a full word, so
+it needs no mark for this.
 
-- A line starts only if the FIFO has two free words and the mark queue four
-  free entries, as the write side sees them. Otherwise the whole line is
+- A line starts only if the FIFO has four free words and the mark queue six
+  free entries, as the write side sees them. The entries allow for the
+  marks still owed by the words that the packer holds. Otherwise the whole line is
   dropped. The write side sees reads a few link cycles late, so a FIFO can
-  refuse a line with up to four words still free.
-- A line that finds the FIFO full part way through loses its remaining
+  refuse a line with up to six words still free.
+- A further word of a line also needs four free words as the write side
+  sees them. A line that finds the FIFO full part way through loses its remaining
   bytes, and its EOL with them. The words it has already written stay in the
   FIFO and are read without EOL.
 - A full FIFO is never written. A dropped word never pushes a mark, so words
@@ -433,7 +434,9 @@ cycle, once the stream has started:
    else:               acc = sum
 
 The accumulator is 36 bits wide and updates in every output cycle. A stream
-starts when its fill first reaches ``START_LEVEL`` after a flush. A credit
+starts when its fill first reaches ``START_LEVEL`` after a flush, or earlier
+when a line's last word is readable, so that a stream whose lines are
+shorter than ``START_LEVEL`` words still starts. A credit
 reads one word, which leaves on the stream port at the next ``out_clk`` edge.
 
 Every line waits for the same threshold. After a word with EOL has left, the
@@ -598,7 +601,7 @@ the cycle of a clear keeps the flag set.
      - ``START_LEVEL``
      - RW
      - 64
-     - [8:0] fill at which reading starts and each line restarts; above 248 a line longer than the FIFO can fill it first and be cut
+     - [8:0] fill at which reading starts and each line restarts; above 246 a line longer than the FIFO can fill it first and be cut
    * - 1
      - ``FILL_TARGET``
      - RW
@@ -681,7 +684,7 @@ Where requests meet
      - the write waits for the swap and lands in the bank that is pending after it
    * - write into a full FIFO
      - the word is dropped and counted in ``OVERFLOW``, and the stream discards until a frame start
-   * - line start without four free mark entries
+   * - line start without six free mark entries
      - the line is dropped and its words counted in ``OVERFLOW``, and the stream discards until a frame start
    * - frame start and the end of discarding
      - the frame's first line is written if the stream holds an MSA received since the link reset and the FIFO has space

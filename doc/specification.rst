@@ -268,18 +268,18 @@ stay stable for at least four link cycles after it.
      - pack to FIFO
      - 1
      - a word took the next address in this cycle's writes; at most one a cycle
-   * - ``close``, ``close_sof``, ``close_eol``, ``close_first``, ``close_parity``, ``close_short``
+   * - ``close``, ``close_sof``, ``close_eol``, ``close_short``
      - pack to FIFO
      - 1 each
-     - the oldest open word is settled, with its marks (line's first word and the memory of its first halves, EOL and no second half); at most one a cycle
+     - the oldest open word is settled, with its marks (SOF, EOL, no second half); at most one a cycle
    * - ``line_space``
      - FIFO to pack
      - 1
-     - a line may start: two free words and four free mark entries, counting the word whose start is in flight
+     - a line may start: four free words and six free mark entries, counting the words whose start is in flight
    * - ``word_space``
      - FIFO to pack
      - 1
-     - a further word may be started within the line
+     - a further word may be started within the line: four free words
    * - ``drop_count``
      - pack to ``mstrx_cfg_link``
      - 2
@@ -292,11 +292,16 @@ stay stable for at least four link cycles after it.
 Word addresses count from 0 after ``link_flush``. Both space signals are 0
 during ``link_flush``. Words take their addresses and close in address
 order. Each memory's port takes the oldest half that has gained bytes and
-is not yet written. A word's first half can take the next address only when
-every older word has an address or was dropped at the start of the cycle,
-and its second half is written only from the cycle after. The extractor
-gives each line the memory of its first halves and tells the packer which
-halves gain bytes.
+is not yet written. A word takes the next address through the first write
+of its first half, when every older word had an address or was dropped at
+the start of the cycle. Its second half can go through the other port in
+the same cycle. When the oldest word without an address has no second half
+and the next one starts a line, the next one can take the following address
+through the other port in the same cycle, so up to two words take addresses
+in a cycle. The second is only ever written, never dropped, in that cycle.
+The packer chooses a line's memory when its first word takes an address,
+from the newest word that has one, and the extractor tells it which halves
+gain bytes in each cycle.
 
 On ``slot_restart`` the extractor ends an open line with EOL before the pair's
 bytes and clears the rest of its parsing state as at reset, keeping only the
@@ -339,12 +344,12 @@ The two are connected between themselves as their author chooses.
      - pulse for each counted underrun
 
 The read side reads both memories at a word's address into one prefetch
-slot. The mark of a line's first word gives the memory that holds the
-line's first halves, and the read side keeps it for the line's later words,
-which carry no mark. The halves are put in order between the slot and the
-output register, and a last word without a second half leaves with bytes 4
-to 7 at 0. A mark queue entry holds the word address, SOF, EOL, the first
-word flag, the memory of the first halves and the no-second-half flag.
+slot. It keeps the memory of the current line's first halves, starting from
+the low memory after a flush, and changes it after every EOL word whose
+mark says it has no second half. The halves are put in order between the
+slot and the output register, and such a last word leaves with bytes 4 to 7
+at 0. A mark queue entry holds the word address, SOF, EOL and the
+no-second-half flag.
 
 The read side holds its output after a word with EOL has left until the fill
 reaches ``start_level`` or the next EOL word is readable. The second is known
@@ -383,8 +388,12 @@ link cycles. Three effects add up.
 - Each of the FIFO's two memories takes one half a cycle. Consecutive halves
   of a stream are in different memories, so with the shortest legal blanking
   at most three halves gain bytes in a cycle and at most two of them share a
-  memory. The newer of the two waits one cycle. A half that waited is the
-  oldest of its memory in the next cycle, so no half waits twice.
+  memory. Lines of one byte can start four in three cycles, so two words
+  must be able to take addresses in one cycle, and a word whose halves fill
+  in one cycle must be able to write both. With both, the write-port model
+  of the protocol model note replays every line length from 1 to 200 bytes
+  at every offset and both pair phases and finds no half written later than
+  the cycle after it gained bytes.
 
 The worst case is therefore 8, with no spare cycle. The lane pins are
 sampled by the deskew ring itself to make room for the third effect, and no

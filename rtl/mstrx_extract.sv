@@ -21,10 +21,14 @@ module mstrx_extract (
   output logic          append_full,      // the low word reaches eight bytes
   output logic          append_spill,     // bytes reach into a second word
   output logic          append_end,       // the line of these bytes ends in the cycle
+  output logic          append_low,       // bytes land in the first half of the word at the residue
+  output logic          append_high,      // bytes land in the second half of that word
+  output logic          spill_high,       // bytes land in the second half of the spilled word
   output logic [55:0]   start_data,       // bytes of a second line that starts in the cycle
   output logic          start_valid,
   output logic          start_sof,
   output logic          start_end,
+  output logic          start_high,
   output logic          open_end,         // the line open at the start of the cycle ends in it
   output logic [1:0]    lost_lines,       // lines between the two above, dropped
 
@@ -599,10 +603,14 @@ module mstrx_extract (
       append_full <= 1'b0;
       append_spill <= 1'b0;
       append_end <= 1'b0;
+      append_low <= 1'b0;
+      append_high <= 1'b0;
+      spill_high <= 1'b0;
       start_data <= '0;
       start_valid <= 1'b0;
       start_sof <= 1'b0;
       start_end <= 1'b0;
+      start_high <= 1'b0;
       open_end <= 1'b0;
       lost_lines <= '0;
     end else begin
@@ -615,10 +623,14 @@ module mstrx_extract (
       append_full <= first_valid & fill[3];
       append_spill <= first_valid & fill[3] & (fill[2:0] != 3'd0);
       append_end <= first_valid & first_ends_q;
+      append_low <= first_valid & (base < 3'd4);
+      append_high <= first_valid & (fill > 4'd4);
+      spill_high <= first_valid & (fill > 4'd12);
       start_data <= start_next;
       start_valid <= last_valid;
       start_sof <= last_valid & last_sof;
       start_end <= last_valid & last_ends_q;
+      start_high <= last_valid & (last_rank[8] > 4'd4);
       open_end <= open_end_q;
       lost_lines <= lost_lines_q;
     end

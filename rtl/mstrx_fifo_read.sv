@@ -6,7 +6,7 @@ module mstrx_fifo_read (
   input  logic         scan_en,
   input  logic [8:0]   write_pointer,         // synchronized, binary
   input  logic [4:0]   mark_write_pointer,    // synchronized, binary
-  input  logic [159:0] mark_entries,
+  input  logic [175:0] mark_entries,
   output logic         read_enable,
   output logic [7:0]   read_address,
   input  logic [63:0]  read_data,
@@ -34,10 +34,13 @@ module mstrx_fifo_read (
   logic        head_load;
   logic        head_clk;
   logic        head_valid;
-  logic [9:0]  head_entry;     // word address, SOF, EOL
+  logic [10:0] head_entry;     // word address, SOF, EOL, no second half
   logic        head_hit;
   logic        pending_sof;
   logic        pending_eol;
+  logic        pending_swap;
+  logic        pending_short;
+  logic        line_swap;      // the line being read has its first halves in the high memory
   logic [2:0]  reserve_slot;   // one-hot
   logic [2:0]  head_slot;      // one-hot
   logic [1:0]  reserved;
@@ -46,6 +49,8 @@ module mstrx_fifo_read (
   logic [63:0] slot_data [3];
   logic [2:0]  slot_sof;
   logic [2:0]  slot_eol;
+  logic [2:0]  slot_swap;
+  logic [2:0]  slot_short;
   logic [63:0] head_data;
   logic        head_ready;
   logic        pop;
@@ -78,7 +83,7 @@ module mstrx_fifo_read (
   // MARKS
   // The oldest mark waits in a head register and goes with the word whose address it carries.
   // It is taken from the queue as soon as the synchronized pointer shows it, a cycle before its word.
-  assign head_hit = head_valid && head_entry[9:2] == read_pointer[7:0];
+  assign head_hit = head_valid && head_entry[10:3] == read_pointer[7:0];
   assign head_load = mark_read != mark_write_pointer && (!head_valid || (read_enable && head_hit));
   assign mark_next = mark_read + 5'(head_load);
 
@@ -106,7 +111,19 @@ module mstrx_fifo_read (
   );
 
   always_ff @(posedge head_clk) begin
-    head_entry <= mark_entries[10*mark_read[3:0] +: 10];
+    head_entry <= mark_entries[11*mark_read[3:0] +: 11];
+  end
+
+  // Halves alternate between the memories, so a line starts in the other memory exactly when the
+  // line before ended with a word that has no second half
+  always_ff @(posedge out_clk or negedge out_reset_n) begin
+    if (!out_reset_n) begin
+      line_swap <= 1'b0;
+    end else if (out_flush) begin
+      line_swap <= 1'b0;
+    end else if (read_enable && head_hit && head_entry[0]) begin
+      line_swap <= !line_swap;
+    end
   end
 
   // Marks wait a cycle so that they enter a slot together with its data
@@ -114,9 +131,13 @@ module mstrx_fifo_read (
     if (!out_reset_n) begin
       pending_sof <= 1'b0;
       pending_eol <= 1'b0;
+      pending_swap <= 1'b0;
+      pending_short <= 1'b0;
     end else begin
-      pending_sof <= head_hit && head_entry[1];
-      pending_eol <= head_hit && head_entry[0];
+      pending_sof <= head_hit && head_entry[2];
+      pending_eol <= head_hit && head_entry[1];
+      pending_swap <= line_swap;
+      pending_short <= head_hit && head_entry[0];
     end
   end
 
@@ -156,6 +177,8 @@ module mstrx_fifo_read (
     logic [63:0] data;
     logic        sof;
     logic        eol;
+    logic        swap;
+    logic        short_word;
 
     mstrx_clock_gate u_gate (
       .clk       (out_clk),
@@ -168,14 +191,28 @@ module mstrx_fifo_read (
       data <= read_data;
       sof <= pending_sof;
       eol <= pending_eol;
+      swap <= pending_swap;
+      short_word <= pending_short;
     end
 
     assign slot_data[s] = data;
     assign slot_sof[s] = sof;
     assign slot_eol[s] = eol;
+    assign slot_swap[s] = swap;
+    assign slot_short[s] = short_word;
   end
 
   assign head_data = ({64{head_slot[0]}} & slot_data[0]) | ({64{head_slot[1]}} & slot_data[1]) | ({64{head_slot[2]}} & slot_data[2]);
+
+  // Halves in byte order; a last word without a second half leaves with bytes 4 to 7 at 0
+  logic        head_swap;
+  logic        head_short;
+  logic [63:0] head_word;
+
+  assign head_swap = |(slot_swap & head_slot);
+  assign head_short = |(slot_short & head_slot);
+  assign head_word[31:0] = head_swap ? head_data[63:32] : head_data[31:0];
+  assign head_word[63:32] = head_short ? 32'd0 : (head_swap ? head_data[31:0] : head_data[63:32]);
 
   // STREAM REGISTERS
   always_ff @(posedge out_clk or negedge out_reset_n) begin
@@ -186,7 +223,7 @@ module mstrx_fifo_read (
       str_eol <= 1'b0;
     end else begin
       str_valid <= pop;
-      str_data <= pop ? head_data : 64'd0;
+      str_data <= pop ? head_word : 64'd0;
       str_sof <= pop && |(slot_sof & head_slot);
       str_eol <= pop && |(slot_eol & head_slot);
     end
@@ -228,8 +265,8 @@ module mstrx_fifo_read (
   // pointer has passed its address.
   assign eol_pop = pop && |(slot_eol & head_slot);
   assign eol_prefetched = |(slot_full & slot_eol);
-  assign head_offset = {1'b0, head_entry[9:2] - read_pointer[7:0]};
-  assign eol_published = head_valid && head_entry[0] && head_offset < write_pointer - read_pointer;
+  assign head_offset = {1'b0, head_entry[10:3] - read_pointer[7:0]};
+  assign eol_published = head_valid && head_entry[1] && head_offset < write_pointer - read_pointer;
   assign line_ready = fill >= start_level || eol_prefetched || eol_published;
 
   always_ff @(posedge out_clk or negedge out_reset_n) begin
@@ -245,6 +282,8 @@ module mstrx_fifo_read (
   end
 
   // FILL AND START
+  // A stream of short lines may never reach the start level, because the mark queue refuses lines
+  // first, so a whole readable line also starts the stream.
   // A word's SRAM address is handed back to the link side only once the word has left, so the
   // prefetch slots stay inside the 256 words and the fill never exceeds 256.
   assign leave_next = leave_pointer + 9'(pop);
@@ -264,7 +303,7 @@ module mstrx_fifo_read (
       leave_pointer <= leave_next;
       leave_gray <= leave_next ^ (leave_next >> 1);
       fill <= write_pointer - leave_next;
-      started <= started || fill >= start_level;
+      started <= started || line_ready;
     end
   end
 

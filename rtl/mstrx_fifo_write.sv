@@ -3,16 +3,16 @@ module mstrx_fifo_write (
   input  logic       link_clk,
   input  logic       link_reset_n,
   input  logic       link_flush,
-  input  logic       write_enable,
-  input  logic [7:0] write_address,
+  input  logic [1:0] word_start,
   input  logic       close,
   input  logic       close_sof,
   input  logic       close_eol,
+  input  logic       close_short,
   input  logic [8:0] leave_pointer,       // synchronized, binary
   input  logic [4:0] mark_read_pointer,   // synchronized, binary
   output logic       mark_push,
   output logic [3:0] mark_slot,
-  output logic [9:0] mark_entry,
+  output logic [10:0] mark_entry,
   output logic [8:0] data_gray,
   output logic [4:0] mark_gray,
   output logic       line_space,
@@ -36,9 +36,9 @@ module mstrx_fifo_write (
   assign mark_full = (mark_pointer - mark_read_pointer) == 5'd16;
   assign mark_push = close && (close_sof || close_eol) && !mark_full && !link_flush;
   assign mark_slot = mark_pointer[3:0];
-  assign mark_entry = {close_pointer[7:0], close_sof, close_eol};
+  assign mark_entry = {close_pointer[7:0], close_sof, close_eol, close_eol && close_short};
 
-  assign start_next = start_pointer + 9'(write_enable && write_address == start_pointer[7:0]);
+  assign start_next = start_pointer + 9'(word_start);
   assign close_next = close_pointer + 9'(close);
   assign mark_next = mark_pointer + 5'(mark_push);
 
@@ -80,8 +80,10 @@ module mstrx_fifo_write (
   end
 
   // SPACE
-  // The packer decides a cycle before its write reaches us, so one uncounted word start is allowed
-  // for. A line needs its own two marks, plus the previous line's EOL and one push in flight.
+  // The packer decides a cycle before its write reaches us and starts up to two words a cycle, so
+  // four uncounted word starts are allowed for. Marks are pushed only when words settle, so a line
+  // start allows for the marks still owed by the three other words that the packer can hold, its own
+  // two and one push seen late.
   assign words_used = start_next - leave_pointer;
   assign marks_used = mark_next - mark_read_pointer;
 
@@ -93,8 +95,8 @@ module mstrx_fifo_write (
       word_space_q <= 1'b0;
       line_space_q <= 1'b0;
     end else begin
-      word_space_q <= words_used <= 9'd254;
-      line_space_q <= words_used <= 9'd254 && marks_used <= 5'd12;
+      word_space_q <= words_used <= 9'd252;
+      line_space_q <= words_used <= 9'd252 && marks_used <= 5'd10;
     end
   end
 

@@ -4,13 +4,13 @@ module mstrx_mark_queue (
   input  logic         scan_en,
   input  logic         push,
   input  logic [3:0]   push_slot,
-  input  logic [9:0]   push_entry,   // word address, SOF, EOL
-  output logic [159:0] entries
+  input  logic [10:0]  push_entry,   // word address, SOF, EOL, no second half
+  output logic [175:0] entries
 );
 
   for (genvar i = 0; i < 16; i++) begin : g_entry
     logic entry_clk;
-    logic [9:0] entry;
+    logic [10:0] entry;
 
     mstrx_clock_gate u_gate (
       .clk       (link_clk),
@@ -23,7 +23,7 @@ module mstrx_mark_queue (
       entry <= push_entry;
     end
 
-    assign entries[10*i +: 10] = entry;
+    assign entries[11*i +: 11] = entry;
   end
 
 endmodule

@@ -15,21 +15,27 @@ module mstrx_pack (
   input  logic          append_full,
   input  logic          append_spill,
   input  logic          append_end,
+  input  logic          append_low,
+  input  logic          append_high,
+  input  logic          spill_high,
   input  logic [55:0]   start_data,
   input  logic          start_valid,
   input  logic          start_sof,
   input  logic          start_end,
+  input  logic          start_high,
   input  logic          open_end,
   input  logic [1:0]    lost_lines,
   input  logic          msa_held,
 
-  // L6 registers to the stream FIFO, sampled by the SRAM at L7
-  output logic          write_enable,
-  output logic [7:0]    write_address,
-  output logic [63:0]   write_data,
+  // L6 registers to the stream FIFO, one write port per memory, sampled by the SRAM at L7
+  output logic [1:0]        write_enable,
+  output logic [1:0][7:0]   write_address,
+  output logic [1:0][31:0]  write_data,
+  output logic [1:0]        word_start,     // words that took an address, at most two
   output logic          close,
   output logic          close_sof,
   output logic          close_eol,
+  output logic          close_short,
   input  logic          line_space,
   input  logic          word_space,
 
@@ -51,7 +57,11 @@ module mstrx_pack (
   logic [DEPTH-1:0] settled_q;  // EOL is known
   logic [DEPTH-1:0] eol_q;
   logic [DEPTH-1:0] written_q;  // has an address in the FIFO
-  logic [DEPTH-1:0] dirty_q;    // holds bytes not yet written
+  logic [DEPTH-1:0] dirty_first_q;  // first half holds bytes not yet written
+  logic [DEPTH-1:0] dirty_second_q;
+  logic [DEPTH-1:0] parity_q;   // memory of the first half
+  logic [DEPTH-1:0] second_used_q;
+  logic [7:0]       address_q [DEPTH];
   logic [DEPTH-1:0] dropped_q;
   logic [DEPTH-1:0] after_loss_q; // words were lost just before this line start
   logic [DEPTH-1:0] resume_q;   // frame start begun with an MSA held
@@ -78,7 +88,9 @@ module mstrx_pack (
   logic [DEPTH-1:0] open_grown;
   logic [DEPTH-1:0] settled_grown;
   logic [DEPTH-1:0] eol_grown;
-  logic [DEPTH-1:0] dirty_grown;
+  logic [DEPTH-1:0] dirty_first_grown;
+  logic [DEPTH-1:0] dirty_second_grown;
+  logic [DEPTH-1:0] second_used_grown;
 
   logic [63:0]      data_next [DEPTH];
   logic [DEPTH-1:0] load;
@@ -88,7 +100,9 @@ module mstrx_pack (
   logic [DEPTH-1:0] settled_next;
   logic [DEPTH-1:0] eol_next;
   logic [DEPTH-1:0] written_next;
-  logic [DEPTH-1:0] dirty_next;
+  logic [DEPTH-1:0] dirty_first_next;
+  logic [DEPTH-1:0] dirty_second_next;
+  logic [DEPTH-1:0] second_used_next;
   logic [DEPTH-1:0] dropped_next;
   logic [DEPTH-1:0] after_loss_next;
   logic [DEPTH-1:0] resume_next;
@@ -104,9 +118,13 @@ module mstrx_pack (
     open_grown = open_q;
     settled_grown = settled_q;
     eol_grown = eol_q;
-    dirty_grown = dirty_q;
+    dirty_first_grown = dirty_first_q;
+    dirty_second_grown = dirty_second_q;
+    second_used_grown = second_used_q;
     if (grow) begin
-      dirty_grown[tail] = !dropped_q[tail];
+      dirty_first_grown[tail] = dirty_first_q[tail] || (append_low && !dropped_q[tail]);
+      dirty_second_grown[tail] = dirty_second_q[tail] || (append_high && !dropped_q[tail]);
+      second_used_grown[tail] = second_used_q[tail] || append_high;
       if (append_full || append_end) begin
         open_grown[tail] = 1'b0;
         settled_grown[tail] = append_spill || append_end;
@@ -135,7 +153,8 @@ module mstrx_pack (
   logic head_close;
   logic head_remove;
 
-  assign head_close = (count_q != 3'd0) && written_q[head_q] && !dirty_grown[head_q] && settled_grown[head_q] && !dropped_q[head_q];
+  assign head_close = (count_q != 3'd0) && written_q[head_q] && !dirty_first_grown[head_q] && !dirty_second_grown[head_q]
+    && settled_grown[head_q] && !dropped_q[head_q];
   assign head_remove = head_close || ((count_q != 3'd0) && dropped_q[head_q] && !open_grown[head_q]);
 
   // ---------------------------------------------------------------------------
@@ -215,7 +234,9 @@ module mstrx_pack (
     settled_next = settled_grown;
     eol_next = eol_grown;
     written_next = written_q;
-    dirty_next = dirty_grown;
+    dirty_first_next = dirty_first_grown;
+    dirty_second_next = dirty_second_grown;
+    second_used_next = second_used_grown;
     dropped_next = dropped_q;
     after_loss_next = after_loss_q;
     resume_next = resume_q;
@@ -235,7 +256,9 @@ module mstrx_pack (
       settled_next[append_place] = append_end;
       eol_next[append_place] = append_end;
       written_next[append_place] = 1'b0;
-      dirty_next[append_place] = 1'b1;
+      dirty_first_next[append_place] = 1'b1;
+      dirty_second_next[append_place] = append_new_word ? append_high : spill_high;
+      second_used_next[append_place] = append_new_word ? append_high : spill_high;
       dropped_next[append_place] = 1'b0;
       after_loss_next[append_place] = loss_pending_q;
       resume_next[append_place] = append_word_first && append_sof && msa_held;
@@ -251,7 +274,9 @@ module mstrx_pack (
       settled_next[start_place] = start_end;
       eol_next[start_place] = start_end;
       written_next[start_place] = 1'b0;
-      dirty_next[start_place] = 1'b1;
+      dirty_first_next[start_place] = 1'b1;
+      dirty_second_next[start_place] = start_high;
+      second_used_next[start_place] = start_high;
       dropped_next[start_place] = 1'b0;
       after_loss_next[start_place] = start_after_loss;
       resume_next[start_place] = start_sof && msa_held;
@@ -259,76 +284,171 @@ module mstrx_pack (
   end
 
   // ---------------------------------------------------------------------------
-  // WRITE PORT
+  // WRITE PORTS
   // ---------------------------------------------------------------------------
 
-  // Words take the port in address order, so a rewrite is always of the newest address given out
-  logic [1:0]  queued_entry;
-  logic        queued_dirty;
-  logic [1:0]  port_entry;
-  logic        port_busy;
-  logic        port_new;
-  logic        port_first;
-  logic [DEPTH-1:0] entry_start_allowed;
-  logic        port_start_allowed;
-  logic        port_allowed;
-  logic        port_write;
-  logic        port_drop;
-  logic [63:0] port_data;
+  // Words take addresses in order, through the first write of their first half. The two oldest words
+  // without an address can take one in the same cycle, each through its own memory's port, which a
+  // stream of short lines needs because its lines can start four in three cycles.
+  logic [1:0]       undecided;
+  logic [1:0][1:0]  undecided_entry;
 
-  // A new word can only take the place of a removed head, which is never dirty. The oldest dirty word
-  // is therefore found among the words queued at the start of the cycle, ahead of the words begun in
-  // it, and the search does not wait for the head removal.
+  // A new word can only take the place of a removed head, which is never dirty or undecided. The search
+  // therefore runs over the words queued at the start of the cycle and does not wait for the removal.
   always_comb begin
-    queued_dirty = 1'b0;
-    queued_entry = head_q;
-    for (int position = DEPTH - 1; position >= 0; position--) begin
+    logic found;
+    undecided = '0;
+    undecided_entry = '{default: head_q};
+    found = 1'b0;
+    for (int position = 0; position < DEPTH; position++) begin
       logic [1:0] entry;
       entry = head_q + 2'(position);
-      if (3'(position) < count_q && dirty_grown[entry]) begin
-        queued_dirty = 1'b1;
-        queued_entry = entry;
+      if (3'(position) < count_q && !written_q[entry] && !dropped_q[entry]) begin
+        if (!found) begin
+          undecided[0] = 1'b1;
+          undecided_entry[0] = entry;
+        end else if (!undecided[1]) begin
+          undecided[1] = 1'b1;
+          undecided_entry[1] = entry;
+        end
+        found = 1'b1;
       end
     end
   end
 
-  // Whether a line may start is formed for each candidate from registers and inputs, so the late choice
-  // only selects it. While discarding, only a frame start begun with an MSA held is given a line's space.
-  assign entry_start_allowed = {DEPTH{line_space}} & (~({DEPTH{discarding_q}} | after_loss_q) | resume_q);
+  // Candidates in age order: the queued words without an address, then the words begun in this cycle
+  logic [1:0]       new_valid;
+  logic [1:0][1:0]  new_entry;
+  logic [1:0]       new_first;
+  logic [1:0]       new_loss;     // words were lost just before this line start
+  logic [1:0]       new_resume;   // frame start begun with an MSA held
+  logic             start_loss;
 
-  // A queued word keeps its flags in this cycle, and a word begun in it is new
+  assign start_loss = append_create ? 1'b0 : (loss_pending_q || append_word);
+
   always_comb begin
-    port_busy = queued_dirty || append_create || start_create;
-    if (queued_dirty) begin
-      port_entry = queued_entry;
-      port_new = !written_q[queued_entry];
-      port_first = first_q[queued_entry];
-      port_start_allowed = entry_start_allowed[queued_entry];
-    end else if (append_create) begin
-      port_entry = append_place;
-      port_new = 1'b1;
-      port_first = append_word_first;
-      port_start_allowed = line_space && (!(discarding_q || loss_pending_q) || (append_sof && msa_held));
-    end else if (start_create) begin
-      port_entry = start_place;
-      port_new = 1'b1;
-      port_first = 1'b1;
-      port_start_allowed = line_space
-        && (!(discarding_q || loss_pending_q || append_word) || (start_sof && msa_held));
-    end else begin
-      port_entry = head_after;
-      port_new = 1'b0;
-      port_first = 1'b0;
-      port_start_allowed = 1'b0;
+    logic [3:0]       candidate_valid;
+    logic [3:0][1:0]  candidate_entry;
+    logic [3:0]       candidate_first;
+    logic [3:0]       candidate_loss;
+    logic [3:0]       candidate_resume;
+    candidate_valid = {start_create, append_create, undecided[1], undecided[0]};
+    candidate_entry = {start_place, append_place, undecided_entry[1], undecided_entry[0]};
+    candidate_first = {1'b1, append_word_first, first_q[undecided_entry[1]], first_q[undecided_entry[0]]};
+    candidate_loss = {start_loss, loss_pending_q, after_loss_q[undecided_entry[1]], after_loss_q[undecided_entry[0]]};
+    candidate_resume = {start_sof && msa_held, append_sof && msa_held,
+                        resume_q[undecided_entry[1]], resume_q[undecided_entry[0]]};
+    new_valid = '0;
+    new_entry = '{default: head_after};
+    new_first = '0;
+    new_loss = '0;
+    new_resume = '0;
+    for (int candidate = 3; candidate >= 0; candidate--) begin
+      if (candidate_valid[candidate]) begin
+        new_valid[1] = new_valid[0];
+        new_entry[1] = new_entry[0];
+        new_first[1] = new_first[0];
+        new_loss[1] = new_loss[0];
+        new_resume[1] = new_resume[0];
+        new_valid[0] = 1'b1;
+        new_entry[0] = candidate_entry[candidate];
+        new_first[0] = candidate_first[candidate];
+        new_loss[0] = candidate_loss[candidate];
+        new_resume[0] = candidate_resume[candidate];
+      end
     end
-    if (port_first) begin
-      port_allowed = port_start_allowed;
-    end else begin
-      port_allowed = word_space && !dropping_q;
+  end
+
+  // Halves alternate between the memories in the order they are given addresses. A line's first half
+  // therefore goes into the memory that did not take the last half written, and the read side follows
+  // the same rule from the EOL marks alone, whatever lines were dropped between them.
+  logic       line_parity_q;     // memory of the open line's first halves
+  logic       newest_parity_q;   // memory of the first half of the newest word with an address
+  logic       newest_second_q;   // that word has a second half
+  logic       newest_second;
+  logic [1:0] new_parity;
+  logic [1:0] new_has_second;
+
+  assign newest_second = newest_second_q || (grow && written_q[tail] && append_high);
+  assign new_has_second[0] = second_used_next[new_entry[0]];
+  assign new_has_second[1] = second_used_next[new_entry[1]];
+  assign new_parity[0] = new_first[0] ? (newest_second ? newest_parity_q : !newest_parity_q) : line_parity_q;
+  assign new_parity[1] = new_has_second[0] ? new_parity[0] : !new_parity[0];
+
+  // Each memory takes the oldest half that holds unwritten bytes. A word without an address is younger
+  // than every word with one. The oldest such word's second half may go with its first, through the
+  // other port, and the next such word may start there instead when the oldest has no second half.
+  logic [1:0]       old_valid;
+  logic [1:0][1:0]  old_entry;
+  logic [1:0]       new_taken;
+  logic [1:0]       new_second;
+  logic [1:0]       next_taken;
+  logic             new_allowed;
+  logic             next_allowed;
+  logic             new_write;
+  logic             new_drop;
+  logic             next_write;
+  logic             new_second_dirty;
+  logic [1:0]       port_write;
+  logic [1:0][31:0] port_data;
+  logic [1:0][7:0]  port_address;
+
+  always_comb begin
+    for (int memory = 0; memory < 2; memory++) begin
+      old_valid[memory] = 1'b0;
+      old_entry[memory] = head_q;
+      for (int position = DEPTH - 1; position >= 0; position--) begin
+        logic [1:0] entry;
+        logic       half_dirty;
+        entry = head_q + 2'(position);
+        half_dirty = (parity_q[entry] == 1'(memory)) ? dirty_first_grown[entry] : dirty_second_grown[entry];
+        if (3'(position) < count_q && written_q[entry] && half_dirty) begin
+          old_valid[memory] = 1'b1;
+          old_entry[memory] = entry;
+        end
+      end
+      new_taken[memory] = new_valid[0] && !old_valid[memory] && new_parity[0] == 1'(memory);
     end
-    port_write = port_busy && !link_flush && (!port_new || port_allowed);
-    port_drop = port_busy && !link_flush && port_new && !port_allowed;
-    port_data = data_next[port_entry];
+
+    // While discarding, only a frame start begun with an MSA held is given a line's space. The next word
+    // is only ever a line start behind a word that is written, so a first word ahead of it has ended
+    // the discard.
+    if (new_first[0]) begin
+      new_allowed = line_space && (!(discarding_q || new_loss[0]) || new_resume[0]);
+    end else begin
+      new_allowed = word_space && !dropping_q;
+    end
+    next_allowed = line_space && (!((discarding_q && !new_first[0]) || new_loss[1]) || new_resume[1]);
+    new_write = |new_taken && !link_flush && new_allowed;
+    new_drop = |new_taken && !link_flush && !new_allowed;
+    new_second_dirty = dirty_second_next[new_entry[0]];
+
+    for (int memory = 0; memory < 2; memory++) begin
+      new_second[memory] = new_taken[1 - memory] && new_write && new_second_dirty && !old_valid[memory];
+      next_taken[memory] = new_taken[1 - memory] && new_write && !new_has_second[0] && new_valid[1]
+        && new_first[1] && !old_valid[memory];
+    end
+    next_write = |next_taken && next_allowed;
+
+    for (int memory = 0; memory < 2; memory++) begin
+      logic [63:0] word;
+      if (old_valid[memory]) begin
+        word = data_next[old_entry[memory]];
+        port_write[memory] = !link_flush;
+        port_data[memory] = (parity_q[old_entry[memory]] == 1'(memory)) ? word[31:0] : word[63:32];
+        port_address[memory] = address_q[old_entry[memory]];
+      end else if (next_taken[memory]) begin
+        word = data_next[new_entry[1]];
+        port_write[memory] = next_write;
+        port_data[memory] = word[31:0];
+        port_address[memory] = next_address_q + 8'd1;
+      end else begin
+        word = data_next[new_entry[0]];
+        port_write[memory] = (new_taken[memory] || new_second[memory]) && new_write;
+        port_data[memory] = new_taken[memory] ? word[31:0] : word[63:32];
+        port_address[memory] = next_address_q;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -366,7 +486,10 @@ module mstrx_pack (
       settled_q <= '0;
       eol_q <= '0;
       written_q <= '0;
-      dirty_q <= '0;
+      dirty_first_q <= '0;
+      dirty_second_q <= '0;
+      parity_q <= '0;
+      second_used_q <= '0;
       dropped_q <= '0;
       after_loss_q <= '0;
       resume_q <= '0;
@@ -377,7 +500,8 @@ module mstrx_pack (
       discarding_q <= 1'b1;
       loss_pending_q <= 1'b0;
     end else if (link_flush) begin
-      dirty_q <= '0;
+      dirty_first_q <= '0;
+      dirty_second_q <= '0;
       after_loss_q <= '0;
       head_q <= '0;
       count_q <= '0;
@@ -392,27 +516,93 @@ module mstrx_pack (
       settled_q <= settled_next;
       eol_q <= eol_next;
       written_q <= written_next;
-      dirty_q <= dirty_next;
+      dirty_first_q <= dirty_first_next;
+      dirty_second_q <= dirty_second_next;
+      second_used_q <= second_used_next;
       dropped_q <= dropped_next;
       after_loss_q <= after_loss_next;
       resume_q <= resume_next;
-      if (port_write || port_drop) begin
-        written_q[port_entry] <= port_write;
-        dirty_q[port_entry] <= 1'b0;
-        dropped_q[port_entry] <= port_drop;
+      for (int memory = 0; memory < 2; memory++) begin
+        if (old_valid[memory]) begin
+          if (parity_q[old_entry[memory]] == 1'(memory)) begin
+            dirty_first_q[old_entry[memory]] <= 1'b0;
+          end else begin
+            dirty_second_q[old_entry[memory]] <= 1'b0;
+          end
+        end
       end
-      if ((port_write || port_drop) && port_new) begin
-        after_loss_q[port_entry] <= 1'b0;
+      if (new_write || new_drop) begin
+        written_q[new_entry[0]] <= new_write;
+        parity_q[new_entry[0]] <= new_parity[0];
+        dirty_first_q[new_entry[0]] <= 1'b0;
+        if (new_drop || |new_second) begin
+          dirty_second_q[new_entry[0]] <= 1'b0;
+        end
+        dropped_q[new_entry[0]] <= new_drop;
+        after_loss_q[new_entry[0]] <= 1'b0;
+        dropping_q <= new_first[0] ? new_drop : (dropping_q || new_drop);
+        discarding_q <= new_first[0] ? new_drop : (discarding_q || new_drop);
+      end
+      if (next_write) begin
+        written_q[new_entry[1]] <= 1'b1;
+        parity_q[new_entry[1]] <= new_parity[1];
+        dirty_first_q[new_entry[1]] <= 1'b0;
+        after_loss_q[new_entry[1]] <= 1'b0;
+        dropping_q <= 1'b0;
+        discarding_q <= 1'b0;
       end
       head_q <= head_after;
       count_q <= count_after;
-      if ((port_write || port_drop) && (port_new || port_drop)) begin
-        dropping_q <= port_first ? port_drop : (dropping_q || port_drop);
-        discarding_q <= port_first ? port_drop : (discarding_q || port_drop);
-      end
       lost_q <= lost_next;
       loss_pending_q <= loss_pending_next;
     end
+  end
+
+  // The first line after a flush begins in the low memory
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_parity_q <= 1'b0;
+      newest_parity_q <= 1'b1;
+      newest_second_q <= 1'b0;
+    end else if (link_flush) begin
+      line_parity_q <= 1'b0;
+      newest_parity_q <= 1'b1;
+      newest_second_q <= 1'b0;
+    end else if (next_write) begin
+      line_parity_q <= new_parity[1];
+      newest_parity_q <= new_parity[1];
+      newest_second_q <= new_has_second[1];
+    end else if (new_write) begin
+      line_parity_q <= new_parity[0];
+      newest_parity_q <= new_parity[0];
+      newest_second_q <= new_has_second[0];
+    end else begin
+      newest_second_q <= newest_second;
+    end
+  end
+
+  // A word keeps the address it took for the rewrites of its halves
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_address
+    logic entry_clk;
+
+    mstrx_clock_gate u_address_gate (
+      .clk       (clk),
+      .enable    ((new_write && new_entry[0] == 2'(entry)) || (next_write && new_entry[1] == 2'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [7:0] address;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        address <= '0;
+      end else begin
+        address <= (next_write && new_entry[1] == 2'(entry)) ? next_address_q + 8'd1 : next_address_q;
+      end
+    end
+
+    assign address_q[entry] = address;
   end
 
   // A loss still on its way to the port already counts as discarding. The level is registered
@@ -429,48 +619,55 @@ module mstrx_pack (
   // L6 OUTPUT REGISTERS
   // ---------------------------------------------------------------------------
 
-  logic       port_clk;
-  logic       address_clk;
   logic [3:0] drop_base;
   logic [1:0] drop_late;
   logic [3:0][1:0] count_choice;
   logic [3:0][2:0] carry_choice;
 
-  mstrx_clock_gate u_port_gate (
-    .clk       (clk),
-    .enable    (port_write || link_flush),
-    .scan_en   (scan_en),
-    .gated_clk (port_clk)
-  );
+  // The late port decision reaches the data and address registers only through their gates
+  for (genvar memory = 0; memory < 2; memory++) begin : g_port
+    logic port_clk;
 
-  always_ff @(posedge port_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_data <= '0;
-    end else begin
-      write_data <= port_data;
+    mstrx_clock_gate u_port_gate (
+      .clk       (clk),
+      .enable    (port_write[memory]),
+      .scan_en   (scan_en),
+      .gated_clk (port_clk)
+    );
+
+    logic [31:0] data;
+    logic [7:0]  address;
+
+    always_ff @(posedge port_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+        address <= '0;
+      end else begin
+        data <= port_data[memory];
+        address <= port_address[memory];
+      end
     end
+
+    assign write_data[memory] = data;
+    assign write_address[memory] = address;
   end
 
-  // The address registers move only when an address is given out, so the late port decision reaches
-  // them through the gate and never through the increment. A rewrite finds write_address already
-  // holding the newest address.
-  mstrx_clock_gate u_address_gate (
+  logic next_address_clk;
+
+  mstrx_clock_gate u_next_address_gate (
     .clk       (clk),
-    .enable    ((port_write && port_new) || link_flush),
+    .enable    (new_write || link_flush),
     .scan_en   (scan_en),
-    .gated_clk (address_clk)
+    .gated_clk (next_address_clk)
   );
 
-  always_ff @(posedge address_clk or negedge rst_n) begin
+  always_ff @(posedge next_address_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_address <= '0;
       next_address_q <= '0;
     end else if (link_flush) begin
-      write_address <= '0;
       next_address_q <= '0;
     end else begin
-      write_address <= next_address_q;
-      next_address_q <= next_address_q + 8'd1;
+      next_address_q <= next_write ? next_address_q + 8'd2 : next_address_q + 8'd1;
     end
   end
 
@@ -478,7 +675,7 @@ module mstrx_pack (
   // The outcome for each number of words lost by the queue and the port is formed ahead, and those
   // late flags only select it.
   assign drop_base = 4'(drop_carry_q) + 4'(lost_lines);
-  assign drop_late = 2'(append_drop) + 2'(start_drop) + 2'(port_drop);
+  assign drop_late = 2'(append_drop) + 2'(start_drop) + 2'(new_drop);
 
   always_comb begin
     for (int late = 0; late < 4; late++) begin
@@ -491,17 +688,21 @@ module mstrx_pack (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_enable <= 1'b0;
+      write_enable <= '0;
+      word_start <= '0;
       close <= 1'b0;
       close_sof <= 1'b0;
       close_eol <= 1'b0;
+      close_short <= 1'b0;
       drop_count <= '0;
       drop_carry_q <= '0;
     end else begin
       write_enable <= port_write;
+      word_start <= 2'(new_write) + 2'(next_write);
       close <= head_close && !link_flush;
       close_sof <= head_close && !link_flush && sof_q[head_q];
       close_eol <= head_close && !link_flush && eol_grown[head_q];
+      close_short <= !second_used_q[head_q];
       drop_count <= count_choice[drop_late];
       drop_carry_q <= carry_choice[drop_late];
     end

@@ -55,18 +55,24 @@ module mstrx_stream (
   logic         append_full;
   logic         append_spill;
   logic         append_end;
+  logic         append_low;
+  logic         append_high;
+  logic         spill_high;
   logic [55:0]  start_data;
   logic         start_valid;
   logic         start_sof;
   logic         start_end;
+  logic         start_high;
   logic         open_end;
   logic [1:0]   lost_lines;
-  logic         write_enable;
-  logic [7:0]   write_address;
-  logic [63:0]  write_data;
+  logic [1:0]       write_enable;
+  logic [1:0][7:0]  write_address;
+  logic [1:0][31:0] write_data;
+  logic [1:0]   word_start;
   logic         close;
   logic         close_sof;
   logic         close_eol;
+  logic         close_short;
   logic         line_space;
   logic         word_space;
   logic         credit;
@@ -92,10 +98,14 @@ module mstrx_stream (
     .append_full      (append_full),
     .append_spill     (append_spill),
     .append_end       (append_end),
+    .append_low       (append_low),
+    .append_high      (append_high),
+    .spill_high       (spill_high),
     .start_data       (start_data),
     .start_valid      (start_valid),
     .start_sof        (start_sof),
     .start_end        (start_end),
+    .start_high       (start_high),
     .open_end         (open_end),
     .lost_lines       (lost_lines),
     .msa_mvid         (msa_mvid),
@@ -129,19 +139,25 @@ module mstrx_stream (
     .append_full      (append_full),
     .append_spill     (append_spill),
     .append_end       (append_end),
+    .append_low       (append_low),
+    .append_high      (append_high),
+    .spill_high       (spill_high),
     .start_data       (start_data),
     .start_valid      (start_valid),
     .start_sof        (start_sof),
     .start_end        (start_end),
+    .start_high       (start_high),
     .open_end         (open_end),
     .lost_lines       (lost_lines),
     .msa_held         (msa_held),
     .write_enable     (write_enable),
     .write_address    (write_address),
     .write_data       (write_data),
+    .word_start       (word_start),
     .close            (close),
     .close_sof        (close_sof),
     .close_eol        (close_eol),
+    .close_short      (close_short),
     .line_space       (line_space),
     .word_space       (word_space),
     .drop_count       (drop_count),
@@ -160,9 +176,11 @@ module mstrx_stream (
     .write_enable    (write_enable),
     .write_address   (write_address),
     .write_data      (write_data),
+    .word_start      (word_start),
     .close           (close),
     .close_sof       (close_sof),
     .close_eol       (close_eol),
+    .close_short     (close_short),
     .line_space      (line_space),
     .word_space      (word_space),
     .credit          (credit),

@@ -10,12 +10,14 @@ module mstrx_stream_fifo (
   input  logic        scan_en,
 
   // packer, link domain
-  input  logic        write_enable,
-  input  logic [7:0]  write_address,
-  input  logic [63:0] write_data,
+  input  logic [1:0]       write_enable,     // index 0 for u_sram_lo
+  input  logic [1:0][7:0]  write_address,
+  input  logic [1:0][31:0] write_data,
+  input  logic [1:0]  word_start,
   input  logic        close,
   input  logic        close_sof,
   input  logic        close_eol,
+  input  logic        close_short,
   output logic        line_space,
   output logic        word_space,
 
@@ -46,8 +48,8 @@ module mstrx_stream_fifo (
   logic [4:0]   mark_read_pointer;
   logic         mark_push;
   logic [3:0]   mark_slot;
-  logic [9:0]   mark_entry;
-  logic [159:0] mark_entries;
+  logic [10:0]  mark_entry;
+  logic [175:0] mark_entries;
   logic         read_enable;
   logic [7:0]   read_address;
   logic [63:0]  read_data;
@@ -57,9 +59,9 @@ module mstrx_stream_fifo (
   // MEMORIES
   mstrx_sram_2p u_sram_lo (
     .wr_clk  (link_clk),
-    .wr_en   (write_enable),
-    .wr_addr (write_address),
-    .wr_data (write_data[31:0]),
+    .wr_en   (write_enable[0]),
+    .wr_addr (write_address[0]),
+    .wr_data (write_data[0]),
     .rd_clk  (out_clk),
     .rd_en   (read_enable),
     .rd_addr (read_address),
@@ -68,9 +70,9 @@ module mstrx_stream_fifo (
 
   mstrx_sram_2p u_sram_hi (
     .wr_clk  (link_clk),
-    .wr_en   (write_enable),
-    .wr_addr (write_address),
-    .wr_data (write_data[63:32]),
+    .wr_en   (write_enable[1]),
+    .wr_addr (write_address[1]),
+    .wr_data (write_data[1]),
     .rd_clk  (out_clk),
     .rd_en   (read_enable),
     .rd_addr (read_address),
@@ -82,11 +84,11 @@ module mstrx_stream_fifo (
     .link_clk          (link_clk),
     .link_reset_n      (link_reset_n),
     .link_flush        (link_flush),
-    .write_enable      (write_enable),
-    .write_address     (write_address),
+    .word_start        (word_start),
     .close             (close),
     .close_sof         (close_sof),
     .close_eol         (close_eol),
+    .close_short       (close_short),
     .leave_pointer     (leave_pointer),
     .mark_read_pointer (mark_read_pointer),
     .mark_push         (mark_push),
