@@ -11,7 +11,8 @@ requirements and the specification, then worked cases through R13 and
 found R14 to R17. A third review of the plan worked six cases through it
 (R18 to R23). Three of them changed the specification, and a review of those
 three rules, given only the requirements and the specification, found R24 to
-R29.
+R29. The write side that fixes R14 changes the architecture, and a review of
+it, given only the requirements and the specification, found R30 to R36.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +91,8 @@ R29.
    * - R14
      - The one-cycle slip of R13 stacks. A stream on slots 1 to 63 with 9-byte lines and the shortest blanking (BS, VB-ID, Mvid, Maud, BE) completes two words in every line's last cycle and one in every other, so the FIFO's backlog grows by a word a line and a word's last byte reaches the SRAM 9 or 10 cycles after it was sampled. Lines of 8k+1 or 8k+2 bytes up to 89 bytes do the same.
      - medium
-     - Open. No spare cycle is left, so the interface note now states the exact condition under which the bound holds (at most n + 1 words completing in any n consecutive cycles), and the README lists the departure from the requirement. Real video lines are far longer than their blanking is short, so the condition holds for them.
-     - bench runs ``+test=latency +phase=0`` and ``+phase=1`` (lines of 1 to 4, 8k + 1 and 8k + 2 bytes at the shortest blanking on slots 1 to 63 and 1 to 16), which fail with 9 edges on slots 1 to 63
+     - Each FIFO memory has its own write port and takes one 32-bit half a cycle. A stream's halves alternate between the memories, a word's second half can go with its first, and two words can take addresses in one cycle. Every byte of legal traffic is then written within one cycle of reaching the packer.
+     - bench runs ``+test=latency +phase=0`` and ``+phase=1`` (lines of 1 to 4, 8k + 1 and 8k + 2 bytes up to 89 at the shortest blanking on slots 1 to 63 and 1 to 16); write-port model
    * - R15
      - Decoding after the deskew ring means that symbols skipped by a realignment are never decoded, so a code error among them is not counted, and symbols repeated by it are counted twice.
      - low
@@ -167,3 +168,38 @@ R29.
      - low
      - None, to keep one rule for the table and the IDs. The integration notes ask for every ID and the whole pending table before each ACT.
      - bench run ``+test=act`` (a second ACT returns to ID 4)
+   * - R30
+     - The first form of the two-port write side let one word take an address a cycle and wrote a second half only from the cycle after its word's address. Lines of 9 bytes at the shortest blanking on 63 slots then still reached 9 cycles, and so did lines of one byte, four of which start in three cycles.
+     - high
+     - Two words can take addresses in one cycle, through different ports, when the older has no second half and the younger starts a line, and a second half goes with its first.
+     - write-port model (faults 5 and 6 are the first form); bench runs ``+test=latency +phase=0`` and ``+phase=1``
+   * - R31
+     - Marks are pushed when words settle, but a line start counted only the marks already queued. With 12 marks unread and three words in the packer still owing marks, a new line could take the queue to 17 entries.
+     - medium
+     - A line starts only with six free mark entries, which covers the marks owed by the packer's other words and the line's own two.
+     - bench run ``+test=short_lines`` (one-word lines with a slow read side, no EOL lost)
+   * - R32
+     - A stream of lines of six words or fewer with ``START_LEVEL`` at its reset value of 64 never started, because the mark queue refused lines before the fill reached the start level.
+     - medium
+     - A stream also starts when a line's last word is readable.
+     - bench run ``+test=short_lines`` (lines of six words with ``START_LEVEL`` at 64)
+   * - R33
+     - The interface note and the specification disagreed on when a half is written.
+     - low
+     - Both state the rule of the specification, and the interface note gives its outcome (a half is written in the cycle in which it gains bytes or the next).
+     - documents; write-port model
+   * - R34
+     - The interface note put the longest line that outruns the stream port at about 150 bytes. At the shortest blanking on 63 slots it is 25 bytes.
+     - low
+     - Corrected.
+     - documents
+   * - R35
+     - The documents did not say whether an ACT restart changes which memory takes the next line's first half.
+     - low
+     - The choice follows the halves written, and a restart does not change it.
+     - bench run ``+test=act`` (the open line's last half in the low memory at the boundary)
+   * - R36
+     - The latency bound is stated for lines with at least the shortest legal blanking, a condition that the requirements' target does not have.
+     - low
+     - Lines separated by BE alone are outside the DisplayPort format, which always begins blanking with BS. The interface note states the condition and the README lists it with the latency target.
+     - write-port model (lines separated by BE alone reach 11 cycles)
