@@ -96,12 +96,12 @@ R29.
      - Decoding after the deskew ring means that symbols skipped by a realignment are never decoded, so a code error among them is not counted, and symbols repeated by it are counted twice.
      - low
      - The interface note now says so.
-     - not tested
+     - bench run ``+test=deskew`` (one realignment repeats a code error and one skips one, counters exact)
    * - R16
      - At ``DESKEW_DEPTH`` = 32 a lane's delay reaches 64 or 65 symbol times, beyond the 6-bit ``DESKEW`` field.
      - low
      - The field saturates at 63, which the interface note now states. The default depth of 16 needs at most 33.
-     - not tested (the bench cannot change the depth)
+     - ``make bench-deep``, outside sign-off (``DESKEW_DEPTH`` 32, 62 to 64 symbol times of skew, ``DESKEW`` capped at 63)
    * - R17
      - Each lane pin bit drives ``DESKEW_DEPTH`` + 2 ring flops, beyond the kit's fanout limit of 8.
      - low
@@ -161,7 +161,7 @@ R29.
      - Discarded lines count in ``OVERFLOW``, so a stream that starts in mid-frame can saturate the counter.
      - low
      - None. The integration notes ask the hub to clear ``OVERFLOW`` once ``DISCARDING`` falls.
-     - none
+     - bench run ``+test=link_reset`` (``OVERFLOW[2]`` saturated by discarded words, cleared once ``DISCARDING`` reads 0, then counting from 0)
    * - R29
      - The ACT swaps stream IDs, so a hub that writes only the ID it changes leaves the others at the values from before the last swap.
      - low

@@ -131,6 +131,28 @@ MTPs (4,096 link cycles), times 1000 over the window. Words are counted when
 their last byte is written, so the figure can be off by up to seven bytes per
 stream at each end of the window, about 7 in the figure.
 
+Realignment
+-----------
+
+The lanes are decoded after the deskew ring, so a realignment that moves a
+lane's read offset decides which of its symbols are decoded. A lane whose
+delay grows by k symbols reads the aligning SR and the k - 1 symbols after
+it a second time. A lane whose delay shrinks by k symbols never reads the k
+symbols before that SR. The realignment phase uses k of 2 and 1.
+
+- From aligned lanes, lane 2 is made two symbols later. Lanes 0, 1 and 3 then
+  repeat the SR and slot 1 of the MTP that realigns them.
+- Lanes 0, 1 and 3 are then made one symbol later. Their delay shrinks by one,
+  and they skip slot 63 of the MTP before the realigning SR.
+
+Which SR realigns depends on when two misses clear the alignment, so a code
+error is placed on lane 0's slot 1 in each of the six SR MTPs after the first
+shift, and on lane 1's slot 63 before each of the six SRs after the second.
+Every error is counted once, but the one that the realignment repeats or
+skips, so the counters must read exactly one more and one fewer than were
+sent. The model counts each error once, and the run adds or takes away that
+one.
+
 Runs
 ----
 
@@ -144,17 +166,17 @@ Runs
    * - ``+test=act``
      - lane 1 alone latest, in the later symbol position; ``STREAM_ID`` and ``ACTIVE_STREAM_ID`` read back before and after the first ACT; an ACT moving slots 1 to 3 from stream 0 to stream 1, checked byte by byte across the boundary; two ACTs with no write between them, with table and stream-ID read-back after each; a table write issued after the ACT header, which must be answered after the boundary and land in the bank pending after the swap; a table read in the same window, answered before the boundary from the bank pending before the swap; two streams on one payload ID from an ACT that keeps the allocation; ``ACT_COUNT`` and the ACT flag. Then four streams on IDs 1 to 4, where one ACT replaces payload 4 by payload 5 in stream 3's slots 13 to 20 while a line of payload 4 is open: every byte of both payloads checked across the boundary, the open line ending there with EOL, payload 5's two lines before its first vertical blanking without SOF, the held MSA kept until payload 5's own, and read-back of both ID banks before and after. A second ACT with no write returns to payload 4 while payload 5 has a frame start pending, which payload 4's next line must not take. A ``STREAM_ID`` write issued after a third ACT header must be answered after the boundary and land in the bank pending after the swap. That third ACT gives the slots back to payload 5 right after a BS that payload 4 sends as the last byte of its slots before the boundary, and payload 5 resumes in mid-line data that begins with 81h, followed by a BE and a 160-byte line: the restart must clear the three bytes owed after the BS, so the 20 words of that line leave without SOF and the first SOF is on the frame start after payload 5's own VB-ID
    * - ``+test=deskew``
-     - lane 0 leading lane 3 by 29, 30, 31 and 32 symbol times, with the latest SR in each symbol position; ``DESKEW``, error counters at 0, lock, traffic and latency after each
+     - lane 0 leading lane 3 by 29, 30, 31 and 32 symbol times, with the latest SR in each symbol position; ``DESKEW``, error counters at 0, lock, traffic and latency after each. Then two realignments with code errors placed on the symbols that they repeat and skip (see Realignment): ``CODE_ERRORS[0]`` one above the errors sent, ``CODE_ERRORS[1]`` one below, and ``DESKEW`` after each
    * - ``+test=latency +phase=0``, ``+test=latency +phase=1``
      - latency with the latest lane's SR in the earlier and in the later symbol position, four streams on 1, 2, 7 and 20 slots; then one stream on all 63 slots whose lines end with two words completed in their last cycle (three 2,700-byte and three 2,698-byte lines, described above), every line counted as such and every word within 8 edges
    * - ``+test=short_lines``
      - a stream on slots 1 to 7 with 1,372-pixel lines at 24 bpp, each ending with a 4-byte word in slot 7, and a stream on one slot; latency at most 8 and every EOL on the right word. Then four streams on 16, 16, 16 and 15 slots with lines of 1 to 24 bytes that read whenever a word is readable, so that every mark entry and pointer value of each stream is used: every word, ``MSA_ERRORS``, ``OVERFLOW`` and the MSA registers, a 400-symbol gap inside a line of each stream counted in ``UNDERRUNS``, and a 1,800-cycle output reset after which every stream must resume at a frame start, with ``OVERFLOW`` grown by the words dropped and discarded up to it within 8. Then four streams, each on every fourth slot pair, send BE-separated lines of one to six pixel bytes in every arrangement of BEs and pixel bytes that a cycle can hold (86 patterns, twice in two orders), so that two and three lines share a cycle and lines end at every byte position: every word, SOF and EOL, and ``OVERFLOW`` equal to the lines dropped inside cycles (74 a stream), after which the stream must not discard. Then each stream sends random patterns of that set on three adjacent slot pairs, which fills the packer's queue of four words, with every word and ``OVERFLOW`` checked but latency not bound. Last, a restart with ``test_mode`` high, where both reset pins act directly, with traffic and stream status checked
    * - ``+test=frames``
-     - short frames with blanking that empties the FIFO, the output clock moved by 7/16 of its period at every frame of a stream that reads whenever it can; SOF and EOL on every word; a second stream paced at half its slot rate, with no underrun and each EOL word leaving within one line time of its write. Then three frames of 256-byte lines on 16 slots, each line followed by 150 data bytes and 150 fill symbols after VB-ID, Mvid and Maud, and each frame by two blanking lines with the same bytes, the MSA and 200 fill symbols: every line's last word must leave before the next line's BE reaches the lane pins (8 line ends), no byte of blanking may appear in a word, all 9 lines and 3 frames must arrive, and ``UNDERRUNS`` and ``OVERFLOW`` stay 0
+     - short frames with blanking that empties the FIFO, the output clock moved by 7/16 of its period at every frame of a stream that reads whenever it can; SOF and EOL on every word; a second stream paced at half its slot rate, with no underrun and each EOL word leaving within one line time of its write. Then three frames of 256-byte lines on 16 slots, each line followed by 150 data bytes and 150 fill symbols after VB-ID, Mvid and Maud, and each frame by two blanking lines with the same bytes, the MSA and 200 fill symbols: every line's last word must leave before the next line's BE reaches the lane pins (8 line ends), no byte of blanking may appear in a word, all 9 lines and 3 frames must arrive, and ``UNDERRUNS`` and ``OVERFLOW`` stay 0. Last, stream 3 holds an MSA after a link reset and discards, and two cycles of two short lines leave words waiting in the packer's queue when a frame start follows with its VB-ID, Mvid, Maud, BE and first four pixel bytes in one cycle and a full word in the next. It is run with none to three one-word lines ahead, so that the waiting words take every queue entry: no line before the frame start may leave, the frame must arrive whole with one SOF, ``OVERFLOW[3]`` exact and ``DISCARDING`` clear
    * - ``+test=underrun``
-     - frames with blanking and no underrun, then a 900-symbol gap inside a line that must be counted. A stream on 32 slots with no bits per pixel, whose FIFO overflows in the sixth line of the first frame: the cut line's words stay without EOL, the rest of the frame and the second frame (which finds no space) are discarded, and a valid MSA in the horizontal blanking of the second frame lets the FIFO drain while the lines after it are still discarded; ``OVERFLOW`` equal to the model's 344 words, ``DISCARDING`` set and then clear, the 256 stored words and the third frame complete (11 line ends, 2 frame starts), and ``UNDERRUNS`` 0. Then a stream on all 63 slots reads at about a third of its write rate (Mvid 372, Nvid 768, 24 bpp, ``FILL_TARGET`` and ``TRIM_SHIFT`` 0, ``START_LEVEL`` 32), so that its FIFO fills inside a 3,600-byte line, which is cut while credits flow. The cut line's words leave up to the cut, with the words in doubt described above, and credits then find the FIFO empty for at least 200 link cycles while the stream discards: ``FILL`` 0, ``DISCARDING`` set, ``UNDERRUNS`` 0 then and after the next frame, whose first word must carry SOF and leave only after ``START_LEVEL`` words (or its line's EOL word) have been written, ``OVERFLOW`` equal to the words cut, and ``DISCARDING`` clear at the end. Last, a stream on slots 1 to 16 gets eight words in every MTP in bursts, with ``START_LEVEL`` 24, over four frames whose vertical blanking empties the FIFO and whose last line has 5 words: ``UNDERRUNS`` 0, no gap inside a line beyond the credit interval, and each frame's short last line leaving before the next frame's first BE. Then stream 0, on slots 2 to 17, begins two words in each of eight adjacent cycles, twice, with lines of three pixel bytes begun by a BE in byte 0 or 4 (in the second burst, every other cycle from the fourth continues the last line with six bytes, so that a line whose first word was lost goes on to a second word). After each burst ``DISCARDING`` must show stream 0 set, the four lines that follow make no memory write, the next frame's first word carries SOF, at least one word of each burst is lost, and ``OVERFLOW[0]`` equals the words discarded and lost. Stream 3, on slots 24 to 39, holds an MSA but no frame start after the link reset, and sends cycles of two lines and of one line in turn, so that a line begun in byte 0 waits in the packer's queue at every entry: no memory write until its frame start, 12 words discarded, and ``OVERFLOW[3]`` exact
+     - frames with blanking and no underrun, then a 900-symbol gap inside a line that must be counted. A stream on 32 slots with no bits per pixel, whose FIFO overflows in the sixth line of the first frame: the cut line's words stay without EOL, the rest of the frame and the second frame (which finds no space) are discarded, and a valid MSA in the horizontal blanking of the second frame lets the FIFO drain while the lines after it are still discarded; ``OVERFLOW`` equal to the model's 344 words, ``DISCARDING`` set and then clear, the 256 stored words and the third frame complete (11 line ends, 2 frame starts), and ``UNDERRUNS`` 0. Then a stream on all 63 slots reads at about a third of its write rate (Mvid 372, Nvid 768, 24 bpp, ``FILL_TARGET`` and ``TRIM_SHIFT`` 0, ``START_LEVEL`` 32), so that its FIFO fills inside a 3,600-byte line, which is cut while credits flow. The cut line's words leave up to the cut, with the words in doubt described above, and credits then find the FIFO empty for at least 200 link cycles while the stream discards: ``FILL`` 0, ``DISCARDING`` set, ``UNDERRUNS`` 0 then and after the next frame, whose first word must carry SOF and leave only after ``START_LEVEL`` words (or its line's EOL word) have been written, ``OVERFLOW`` equal to the words cut, and ``DISCARDING`` clear at the end. Last, a stream on slots 1 to 16 gets eight words in every MTP in bursts, with ``START_LEVEL`` 24, over four frames whose vertical blanking empties the FIFO and whose last line has 5 words: ``UNDERRUNS`` 0, no gap inside a line beyond the credit interval, and each frame's short last line leaving before the next frame's first BE. Then stream 0, on slots 2 to 17, begins two words in each of eight adjacent cycles, twice, with lines of three pixel bytes begun by a BE in byte 0 or 4 (in the second burst, every other cycle from the fourth continues the last line with six bytes, so that a line whose first word was lost goes on to a second word). After each burst ``DISCARDING`` must show stream 0 set, the four lines that follow make no memory write, the next frame's first word carries SOF, at least one word of each burst is lost, and ``OVERFLOW[0]`` equals the words discarded and lost. Stream 3, on slots 24 to 39, holds an MSA but no frame start after the link reset, and sends cycles of two lines and of one line in turn, so that a line begun in byte 0 waits in the packer's queue at every entry: no memory write until its frame start, 12 words discarded, and ``OVERFLOW[3]`` exact. Last, every stream's line stops for 16,800 fill symbols after 20 pixel bytes, with ``FILL_TARGET`` and ``TRIM_SHIFT`` 0, so that the trim is 0 while the FIFO is empty and every credit between the line's second and third word is an underrun: ``UNDERRUNS[N]`` within 2 of the credits that step and modulus give over those output cycles (about 9,300). Stream 3 takes a credit in every cycle, passes 8192 and is read six times while it counts. Stream 1 runs at 16 bpp (YCbCr 4:2:2 at 8 bits) with Mvid and Nvid 1, a step of 432 against a modulus of 896
    * - ``+test=link_reset``
-     - a long link reset (stream status and 011 answers), then 3 ns and one-cycle pulses at eight phases against ``out_clk`` with a table write in flight, whose status must match its read-back, and pulses followed by an access in the first output cycle after the reset ends; traffic is restored after each, and each stream's first word after it must carry SOF. Then a 3 ns pulse in the third line of a 10-line frame: after tables, IDs and ACT are restored, ``DISCARDING`` reads 000Fh and ``FILL`` 0, no word is written until the next frame start, the lines before it are discarded and counted exactly in ``OVERFLOW``, and ``DISCARDING`` reads 000Ch once both streams have started
+     - a long link reset (stream status and 011 answers), then 3 ns and one-cycle pulses at eight phases against ``out_clk`` with a table write in flight, whose status must match its read-back, and pulses followed by an access in the first output cycle after the reset ends; traffic is restored after each, and each stream's first word after it must carry SOF. Then a 3 ns pulse in the third line of a 10-line frame: after tables, IDs and ACT are restored, ``DISCARDING`` reads 000Fh and ``FILL`` 0, no word is written until the next frame start, the lines before it are discarded and counted exactly in ``OVERFLOW``, and ``DISCARDING`` reads 000Ch once both streams have started. Then 3 ns link reset pulses at eight phases against ``out_clk`` with ``test_mode`` high, where the pin acts directly, so that the link domain's reset state is set for less than an output cycle: traffic restored after each, every word checked and each stream's first word with SOF. Last, stream 2 comes up in mid-frame after a link reset with no MSA, on slots 2 to 63, and sends lines of two, two and one pixel bytes in every cycle, three words a cycle, for 22,000 cycles: ``OVERFLOW[2]`` equal to the model's 36,000 at a pause on the way and FFFFh after 66,000, still FFFFh once the frame start has cleared ``DISCARDING``, then 0 after a clear and 8 after eight lines dropped inside cycles
    * - ``+test=out_reset``
      - 3 ns and one-cycle ``out_rst_n`` pulses at eight phases against ``link_clk`` in mid-frame with a table write in flight, whose register must read back the same twice; an access in the first cycle after each; no word before fresh data; the stream resuming at the first frame start after the reset, with ``OVERFLOW`` grown by the words dropped up to it; no burst when the stream starts again; the rate against step/modulus within the trim range. Then a 3 ns pulse in the first line of a frame, with ``DISCARDING`` set after it, no word written until the next frame start and clear after
    * - ``+test=rate``
@@ -173,9 +195,10 @@ from one output cycle after reset is asserted.
 
 The phases added to sign-off runs can also be run alone, as ``+test=blanking``,
 ``+test=bursts``, ``+test=overflow``, ``+test=cut_line``, ``+test=replace``,
-``+test=link_discard``, ``+test=queue_loss`` and ``+test=pair_words
-+phase=N``. A run prints its first 30 errors, and ``+error_limit=N`` prints
-more.
+``+test=link_discard``, ``+test=queue_loss``, ``+test=realign_counts``,
+``+test=frame_after_pairs``, ``+test=long_gap``, ``+test=test_mode_pulses``,
+``+test=overflow_saturation`` and ``+test=pair_words +phase=N``. A run
+prints its first 30 errors, and ``+error_limit=N`` prints more.
 
 ``make bench`` builds the bench with the two-state simulator and runs every
 entry of the design description, and ``make bench-one TEST=...`` runs one.
@@ -269,17 +292,108 @@ the RTL with one mutant of the sign-off draw put in by hand.
 
 The hand-made versions are broader than the mutants that the sign-off
 draws, and the sign-off run of r14 caught 27 of its 30 general mutants and
-17 of its 20 control mutants. These survive:
+17 of its 20 control mutants. We put each of the six survivors into a
+scratch copy of the RTL, on its own instance only and without the RTL's
+assertions, as sign-off simulates it, and ran the twelve runs on each. Four
+are now caught, each by one run, and the unchanged RTL passes every run. A
+sign-off run of the design, bench and mutant checks alone on this bench then
+caught 29 of the same 30 general mutants and 19 of the 20 control mutants,
+with the last two below as the only survivors.
 
-- general: an inverted term of stream 1's regenerator adder
-  (``mstrx_regen.sv`` line 301), the link reset state stuck at 0 in the
-  reset exchange (``mstrx_reset_ctrl.sv`` line 44), and one inverted entry
-  of stream 0's search for the oldest unwritten word (``mstrx_pack.sv`` line
-  288);
-- control: the inverted ``resolve_low`` of stream 2's regenerator
-  (``mstrx_regen.sv`` line 206), entry 3 of stream 3's frame-start flag held
-  at 1 on the first run of a cycle (``mstrx_pack.sv`` line 241), and bit 13
-  of stream 3's ``UNDERRUNS`` counter, which no run takes past 8192.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - survivor
+     - what it does
+     - caught by
+   * - stream 1's regenerator, ``mstrx_regen.sv`` line 301, one term of the
+       sum's prefix adder inverted (level 2, position 4)
+     - the carry into bit 5 of acc + step + trim is inverted whenever bit 4
+       generates none, so the accumulator is off by 32 in most cycles
+       without a credit
+     - ``+test=underrun``, credits over a long gap: "long gap: UNDERRUNS[1]
+       reads 4655 for 4489.2 credits over 9311 output cycles"
+   * - the link reset state, ``mstrx_reset_ctrl.sv`` line 44, stuck at 0
+     - the state falls one link cycle after the reset ends instead of
+       waiting for the echo. A 3 ns pulse in test mode then ends before the
+       output domain samples it, and the read side keeps its pointers
+     - ``+test=link_reset``, pulses in test mode: "stream 0 word
+       d6d9ce3b7d2159ac eol 0 is the first after a reset or loss and lacks
+       SOF", 392 errors in all
+   * - stream 3's packer, ``mstrx_pack.sv`` line 241, bit 3 of the place
+       select of the frame-start flag stuck at 1
+     - every word begun by the first run of a cycle also writes its flag
+       into queue entry 3. A waiting line ahead of a frame start then takes
+       the frame start's flag and is written, or a waiting frame start takes
+       0 from the word after it and is dropped
+     - ``+test=frames``, frame start behind two-line cycles: "stream 3 word
+       00000000000088cf sof 0 eol 1, expected word 4 of line 5 ... sof 1"
+       with no line ahead, and "stream 3 gave 0 frame starts, expected 1"
+       with three lines ahead
+   * - stream 3's ``UNDERRUNS``, ``mstrx_cfg_counter.sv`` line 23, bit 13 of
+       the adder input inverted
+     - every event toggles bit 13 as it counts, so the count reads 8192 off
+       after an odd number of underruns
+     - ``+test=underrun``, credits over a long gap: "long gap:
+       UNDERRUNS[3] reads 12697 between 4501 and 4511 output cycles into
+       the gap"
+   * - stream 0's packer, ``mstrx_pack.sv`` line 288, ``dirty_grown`` of
+       queue position 3 inverted in the search for the oldest unwritten word
+     - nothing that reaches a port, see below
+     - not caught
+   * - stream 2's regenerator, ``mstrx_regen.sv`` line 206, ``resolve_low``
+       inverted as the condition for ``modulus_carry``
+     - nothing, see below
+     - not caught
+
+The last two change no output.
+
+- Position 3 is looked at only when the queue holds four words, and then
+  decides the port only when positions 0 to 2 are all written or dropped. A
+  word leaves the queue in the cycle after it is written once its line's end
+  is known, and that is known for every word but the newest, so a full queue
+  always has a waiting word among its three oldest. A bounded search with
+  SymbiYosys over the extractor and the packer together, with every byte,
+  control flag, slot select, restart, flush and space input left free,
+  found no such state within 22 cycles of reset, though it reached a full
+  queue in 6. The result holds only to that bound, and the search is not
+  kept in the repository.
+- ``modulus_carry`` is then written from ``modulus_low`` in every cycle of
+  the shift-add sequence but the one in which it should be. ``modulus_low``
+  depends only on the captured Nvid, which cannot change during a sequence
+  because a new MSA abandons it, so the register already holds the right
+  carry when the next cycle reads it, and that cycle overwrites it.
+
+The checks added for the review findings R15, R16 and R28 were each seen to
+fail on a copy of the RTL with one fault put in.
+
+- With no code error counted in the first pair read at new offsets, the
+  realignment phase of ``+test=deskew`` failed with "a realignment that
+  repeats a code error on lane 0: CODE_ERRORS[0] reads 6, expected 7".
+- With ``DESKEW`` no longer capped at 63, ``make bench-deep`` failed with
+  "DESKEW[0] reads 0, expected 63 for lane skew 64 and DESKEW[3] 0", and
+  likewise at 63 symbol times in the later position.
+- With the counters wrapping at FFFFh, the saturation phase of
+  ``+test=link_reset`` failed with "OVERFLOW[2] after more than FFFFh
+  discarded words (092) reads 01d0, expected ffff".
+
+Deskew depth 32
+---------------
+
+Sign-off builds the design as it stands, with ``DESKEW_DEPTH`` at 16, and the
+bench may not override parameters. The depth of 32, at which a lane's delay
+reaches 65 symbol times and ``DESKEW`` is capped at 63, is therefore
+simulated outside sign-off. ``make bench-deep`` copies ``rtl/mstrx.sv`` into
+``build/tb_deep`` with the default changed to 32, builds the unchanged bench
+against it and runs ``+test=deep_deskew``. The target fails unless the run
+ends with ``BENCH PASS``, and also when the copy holds no such default.
+
+The run puts lane 3 62, 63 and 64 symbol times behind lane 0, with its SR in
+each symbol position, and checks every ``DESKEW`` against the skew from
+lane 3's own value, capped at 63, then lock, traffic and latency. At 64
+symbol times the link must align, which is the skew that the interface note
+gives for this depth. The run takes about a second once built.
 
 Reset and start-up
 ------------------
@@ -304,8 +418,10 @@ Not covered
 - A counter clear and a counted event in the same cycle, and a flag clear
   with its event in the same cycle, cannot be placed from the ports with
   certainty, so the outcomes "reads 1" and "stays set" are not checked.
-- Counter saturation at FFFFh is not reached. ``OVERFLOW`` reaches 240 to
-  290 and ``UNDERRUNS`` 600 to 900 on every stream.
+- Counter saturation at FFFFh is reached only by ``OVERFLOW[2]``, in the
+  link reset run. The other ``OVERFLOW`` counters reach 240 to 290, the
+  ``UNDERRUNS`` counters about 9,300 and the error counters far less. Bits
+  14 and 15 of ``UNDERRUNS`` are set by no run.
 - The mark queue limit of 16 entries is not reached on its own. The overflow
   run fills the FIFO with 50-word lines, which stop it first.
 - Lines between the first and the last of a cycle are only ever ended by a
@@ -316,10 +432,14 @@ Not covered
   eight cycles in which the model places the loss only within its words in
   doubt (10 a burst). The FIFO takes one word a cycle, so the latency bound
   is not held in either.
-- ``DESKEW_DEPTH`` other than 16 is not simulated, since the bench may not
-  override parameters.
+- ``DESKEW_DEPTH`` 32 is simulated only outside sign-off, as described
+  above, and 8 not at all.
 - The scan chains are held low, and ``test_mode`` is raised only for the
-  restart described above.
+  test-mode restart and the test-mode link reset pulses described above. No
+  output reset pulse is sent in test mode.
+- A realignment is checked only for a delay that grows by two symbols and
+  one that shrinks by one, and only with code errors, not disparity errors,
+  on the symbols repeated or skipped.
 - While a stream reads, the model places a cut only within its words in
   doubt (29 in the cut-line phase), so a cut a few words early or late
   within them goes unnoticed. A line refused at its start while the stream
