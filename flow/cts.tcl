@@ -1,23 +1,8 @@
-source flow/settings.tcl
+source flow/stage.tcl
 source flow/reports.tcl
-set_thread_count $thread_count
-set stage_dir $layout_dir/cts
-file mkdir $stage_dir
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $layout_dir/stitch/$design.odb
+open_stage cts stitch {slow fast}
 read_sdc $func_sdc
 source $rc_script
-set_dont_use $dont_use_cells
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,19 +1,5 @@
-source flow/settings.tcl
-set_thread_count $thread_count
-set stage_dir $layout_dir/droute
-file mkdir $stage_dir
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $layout_dir/groute/$design.odb
+source flow/stage.tcl
+open_stage droute groute {slow fast}
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $rc_script

@@ -1,41 +1,32 @@
-source flow/settings.tcl
+source flow/stage.tcl
 source flow/reports.tcl
-set_thread_count $thread_count
-set stage_dir $layout_dir/eco
-file mkdir $stage_dir
 
 # UPDATED KIT
 # The kit update's Liberty copies mark the banned cells dont_use, and its LEF, layer RC and extraction rules carry
-# the raised wire capacitance. Every other view is the kit's own.
+# the raised wire capacitance. Every other view is the one the frozen database was built with.
 set kit_dir [env_or KIT_DIR build/kit]
 proc kit_view {path} {
   set updated $::kit_dir/lib/[file tail $path]
   return [expr {[file exists $updated] ? $updated : $path}]
 }
-set slow_libs [lmap lib $slow_libs {kit_view $lib}]
-set fast_libs [lmap lib $fast_libs {kit_view $lib}]
+dict for {corner libs} $corner_libs {
+  dict set corner_libs $corner [lmap lib $libs {kit_view $lib}]
+}
+set slow_libs [dict get $corner_libs slow]
+set fast_libs [dict get $corner_libs fast]
+set tech_lef $kit_dir/lef/[file tail $tech_lef]
 set rc_script $kit_dir/setRC.tcl
 set rcx_rules $kit_dir/rcx/[file tail $rcx_rules]
 set banned_file [open $kit_dir/banned.txt]
 set banned_cells [split [string trim [read $banned_file]]]
 close $banned_file
 
-read_lef $kit_dir/lef/[file tail $tech_lef]
-read_lef $cell_lef
-read_lef $sram_lef
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $layout_dir/final/$design.odb
+open_stage eco final {slow fast}
 set ::clock_tree_built 1
 read_sdc -mode func $func_sdc
 # The database keeps the technology it was routed with, so the raised capacitance enters it through the layer RC
 source $rc_script
-set_dont_use [concat $dont_use_cells $banned_cells]
+set_dont_use $banned_cells
 
 set block [ord::get_db_block]
 

@@ -1,20 +1,6 @@
-source flow/settings.tcl
+source flow/stage.tcl
 source flow/reports.tcl
-set_thread_count $thread_count
-set stage_dir $layout_dir/final
-file mkdir $stage_dir
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $layout_dir/droute/$design.odb
+open_stage final droute {slow fast}
 set ::clock_tree_built 1
 read_sdc -mode func $func_sdc
 source $rc_script

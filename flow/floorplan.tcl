@@ -1,15 +1,7 @@
-source flow/settings.tcl
-set_thread_count $thread_count
-set stage_dir $layout_dir/floorplan
-file mkdir $stage_dir
+source flow/stage.tcl
+open_stage floorplan "" slow
 
 # DESIGN
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-foreach lib $slow_libs {
-  read_liberty $lib
-}
 read_verilog $netlist
 link_design $design
 

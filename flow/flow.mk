@@ -7,7 +7,7 @@ PICTURE ?= $(LAYOUT_DIR)/place/mstrx.png
 
 SHIFT_SDC ?= constraints/mstrx_shift.sdc
 FLOW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(PNR_THREADS)
-FLOW_SETTINGS = flow/settings.tcl
+FLOW_SETTINGS = flow/settings.tcl flow/stage.tcl
 
 # run_stage: stage name, script
 define run_stage

@@ -1,15 +1,5 @@
-source flow/settings.tcl
-set_thread_count $thread_count
-set stage_dir $layout_dir/pdn
-file mkdir $stage_dir
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-read_db $layout_dir/scan/$design.odb
+source flow/stage.tcl
+open_stage pdn scan slow
 
 # SUPPLY NETS
 # VDDARRAY! is the bit-cell supply of the SRAM and joins the same VDD as its periphery

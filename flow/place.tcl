@@ -1,15 +1,5 @@
-source flow/settings.tcl
-set_thread_count $thread_count
-set stage_dir $layout_dir/place
-file mkdir $stage_dir
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-read_db $layout_dir/pdn/$design.odb
+source flow/stage.tcl
+open_stage place pdn slow
 read_sdc $func_sdc
 source $rc_script
 

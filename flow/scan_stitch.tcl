@@ -1,18 +1,7 @@
-source flow/settings.tcl
-set_thread_count $thread_count
-set stage_dir $layout_dir/stitch
-file mkdir $stage_dir
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-read_db $layout_dir/place/$design.odb
+source flow/stage.tcl
+open_stage stitch place slow
 read_sdc $func_sdc
 source $rc_script
-set_dont_use $dont_use_cells
 
 set db [ord::get_db]
 set block [ord::get_db_block]

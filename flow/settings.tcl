@@ -22,12 +22,11 @@ set tech_lef $platform_lef_dir/sg13g2_tech.lef
 set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
 set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
-set slow_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
-set fast_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
+set corner_libs [dict create \
+  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib] \
+  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]]
+set slow_libs [dict get $corner_libs slow]
+set fast_libs [dict get $corner_libs fast]
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # CELLS
