@@ -9,12 +9,17 @@ FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_common.sdc
 
+# KIT VIEWS
+# Synthesis, layout, equivalence, the kit update and the hand-off read the views that sign-off reads for this kit:
+# the flow platform's cell Liberty and LEF, and the kit's SRAM views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-	$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
-	$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+SRAM_CELL := RM_IHPSG13_2P_256x32_c2_bm_bist
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+LEF_FILES := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM_CELL).lef
+KIT_VIEWS := $(SLOW_LIBS) $(LEF_FILES)
 
 ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)

@@ -5,7 +5,6 @@ ECO_SIGNOFF_DIR := build/signoff/$(TOP)_eco
 FROZEN_DEF := $(LAYOUT_DIR)/final/mstrx.def
 FLOW_ENV += KIT_DIR=$(KIT_DIR)
 
-PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 KIT_SOURCES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/setRC.tcl \
 	$(foreach corner,$(KIT_CORNERS),$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner).lib) \
@@ -13,7 +12,7 @@ KIT_SOURCES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/setRC.tcl \
 KIT_FILES := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/setRC.tcl $(KIT_DIR)/banned.txt \
 	$(foreach corner,$(KIT_CORNERS),$(KIT_DIR)/lib/sg13g2_stdcell_$(corner).lib) \
 	$(KIT_DIR)/rcx/IHP_rcx_patterns.rules
-ECO_MACRO_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+ECO_MACRO_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM_CELL).lef
 
 .PHONY: kit eco eco-gds eco-check handoff-eco equiv-eco signoff-eco eco-current-density eco-scan-shift
 

@@ -31,40 +31,13 @@ set_dont_use $banned_cells
 set block [ord::get_db_block]
 
 # PARASITICS
-# Extraction is nominal. The slow and fast corners take it with the capacitance unit scaled by 1.12 and 0.88, the
-# spread that sign-off puts on these rules, so that repair sees the wires that sign-off will.
-set capacitance_scale [dict create slow 1.12 fast 0.88 shift_slow 1.12 shift_fast 0.88]
-proc corner_parasitics {spef scenes} {
-  foreach scene $scenes {
-    set nominal [open $spef]
-    set scaled_spef [file rootname $spef]_$scene.spef
-    set scaled [open $scaled_spef w]
-    set unit_found 0
-    while {[gets $nominal line] >= 0} {
-      if {[regexp {^\*C_UNIT (\S+) (\S+)$} $line -> value unit]} {
-        puts $scaled "*C_UNIT [expr {$value * [dict get $::capacitance_scale $scene]}] $unit"
-        set unit_found 1
-        break
-      }
-      puts $scaled $line
-    }
-    fcopy $nominal $scaled
-    close $nominal
-    close $scaled
-    if {!$unit_found} {
-      error "no capacitance unit in $spef"
-    }
-    read_spef -corner $scene $scaled_spef
-    file delete $scaled_spef
-  }
-}
-
+# Repair sees the wires that sign-off will, extracted with the updated rules and spread to the corners as sign-off does
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/frozen.spef
-corner_parasitics $stage_dir/frozen.spef {slow fast}
+read_scaled_spef $stage_dir/frozen.spef {slow fast}
 source flow/modes.tcl
-corner_parasitics $stage_dir/frozen.spef {shift_slow shift_fast}
+read_scaled_spef $stage_dir/frozen.spef {shift_slow shift_fast}
 file delete $stage_dir/frozen.spef
 report_stage_timing $stage_dir/before.rpt $stage_dir/before_paths.rpt
 
@@ -179,7 +152,7 @@ write_verilog -remove_cells $fill_cells $stage_dir/$design.v
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/$design.spef
-corner_parasitics $stage_dir/$design.spef {slow fast shift_slow shift_fast}
+read_scaled_spef $stage_dir/$design.spef {slow fast shift_slow shift_fast}
 report_stage_timing $stage_dir/eco.rpt $stage_dir/paths.rpt
 
 # CHANGES

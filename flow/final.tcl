@@ -21,12 +21,8 @@ write_verilog -remove_cells $fill_cells $stage_dir/$design.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/$design.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/$design.spef
-}
+read_scaled_spef $stage_dir/$design.spef {slow fast}
 source flow/modes.tcl
-foreach scene {shift_slow shift_fast} {
-  read_spef -corner $scene $stage_dir/$design.spef
-}
+read_scaled_spef $stage_dir/$design.spef {shift_slow shift_fast}
 report_stage_timing $stage_dir/final.rpt $stage_dir/paths.rpt
 report_design_area

@@ -7,9 +7,8 @@ YOSYS ?= yosys
 handoff_env = LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(1) HANDOFF_DATABASE=$(2) HANDOFF_KIT_DIR=$(3) \
 	VIEWS_SDC=$(VIEWS_SDC) THREADS=$(PNR_THREADS)
 
-# The RTL's port list is elaborated against the kit's cell and SRAM views, read as black boxes
-HANDOFF_PORT_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+# The RTL's port list is elaborated against the cell and SRAM views, read as black boxes
+HANDOFF_PORT_LIBS := $(TYP_LIBS)
 
 # run_handoff: tool command, step, log name, views folder, routed database, updated kit folder
 define run_handoff

@@ -1,29 +1,16 @@
-source flow/settings.tcl
+source flow/stage.tcl
 set handoff_dir [env_or HANDOFF_DIR $layout_dir/handoff]
 set views_sdc [env_or VIEWS_SDC constraints/mstrx_views.sdc]
 set step [env_or HANDOFF_STEP views]
 set corner [env_or HANDOFF_CORNER slow]
 set database [env_or HANDOFF_DATABASE $layout_dir/final/$design.odb]
 
-# CORNERS
-set typ_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $kit/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib]
-set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
-set corners [dict keys $corner_libs]
-
-# The kit's reference extraction rules are nominal. Its other rule sets are far from them in absolute terms but give
-# the corner spread, about 12% more wire capacitance at maximum RC and 12% less at minimum, so the slow and fast
-# files are the nominal extraction with their capacitance unit scaled by that much.
-set reference_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set capacitance_scale [dict create slow 1.12 fast 0.88]
-
 # UPDATED KIT
 # The ECO database is handed off on the kit update's views: its standard-cell Liberty, technology LEF and rules
 set update_dir [env_or HANDOFF_KIT_DIR ""]
 if {$update_dir ne ""} {
   set tech_lef $update_dir/lef/[file tail $tech_lef]
-  set reference_rules $update_dir/rcx/[file tail $reference_rules]
+  set rcx_rules $update_dir/rcx/[file tail $rcx_rules]
   dict for {name libs} $corner_libs {
     set updated {}
     foreach lib $libs {
@@ -92,28 +79,10 @@ switch $step {
 
     # PARASITICS
     define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $reference_rules
+    extract_parasitics -ext_model_file $rcx_rules
     write_spef $handoff_dir/${design}_typ.spef
-
     foreach corner {slow fast} {
-      set nominal [open $handoff_dir/${design}_typ.spef]
-      set scaled [open $handoff_dir/${design}_$corner.spef w]
-      set unit_found 0
-      while {[gets $nominal line] >= 0} {
-        if {[regexp {^\*C_UNIT (\S+) (\S+)$} $line -> value unit]} {
-          puts $scaled "*C_UNIT [expr {$value * [dict get $capacitance_scale $corner]}] $unit"
-          set unit_found 1
-          break
-        }
-        puts $scaled $line
-      }
-      fcopy $nominal $scaled
-      close $nominal
-      close $scaled
-      if {!$unit_found} {
-        puts "no capacitance unit in ${design}_typ.spef"
-        exit 1
-      }
+      scale_spef $handoff_dir/${design}_typ.spef $handoff_dir/${design}_$corner.spef [dict get $capacitance_scale $corner]
     }
   }
 
@@ -135,9 +104,9 @@ switch $step {
   }
 
   check_lef {
-    # Read back against the kit's technology LEF, not the flow platform's
+    # Read back against the technology LEF that the layout was built and signed off with
     set ports [rtl_ports $handoff_dir/ports.txt]
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $tech_lef
     read_lef $handoff_dir/$design.lef
     set master [[ord::get_db] findMaster $design]
     if {$master eq "NULL"} {

@@ -14,20 +14,28 @@ set shift_sdc [env_or SHIFT_SDC constraints/mstrx_shift.sdc]
 set thread_count [env_or THREADS 8]
 
 # LIBRARIES
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-# The flow platform's technology LEF is the one that sign-off reads the layout with. The kit's own names the
-# Metal5 to TopMetal1 via rule differently, so a grid built with it cannot be read back there.
-set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
-set tech_lef $platform_lef_dir/sg13g2_tech.lef
-set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
+# Every stage reads the views that sign-off reads for this kit: the flow platform's cell Liberty and LEF, and the
+# kit's SRAM views, which the platform lacks. The platform's technology LEF also names the Metal5 to TopMetal1 via
+# rule as sign-off expects, so a grid built with it reads back there.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
-set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
+set sram_lef $sram_dir/lef/$sram_cell.lef
 set corner_libs [dict create \
-  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib] \
-  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]]
+  slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib] \
+  typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_cell}_typ_1p20V_25C.lib] \
+  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]]
 set slow_libs [dict get $corner_libs slow]
 set fast_libs [dict get $corner_libs fast]
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_script $platform_dir/setRC.tcl
+
+# EXTRACTION
+# Sign-off extracts with these nominal rules and scales the capacitance unit by 1.12 at maximum RC (slow corner) and
+# 0.88 at minimum RC (fast corner), so the flow's own extracted timing takes the same spread
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88 shift_slow 1.12 shift_fast 0.88}
 
 # CELLS
 # The kit update bans delay cells, tri-states and the 16x buffers and inverters, so no stage adds them
@@ -134,4 +142,3 @@ set antenna_ratio_margin 20
 set route_bottom_layer Metal1
 set route_top_layer Metal5
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

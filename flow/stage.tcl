@@ -28,3 +28,36 @@ proc open_stage {stage previous corners} {
   }
   set_dont_use $dont_use_cells
 }
+
+# SCALED PARASITICS
+# Extraction is nominal, and a corner's SPEF is the nominal one with its capacitance unit scaled, as sign-off does
+# scale_spef: nominal SPEF, scaled copy, capacitance factor
+proc scale_spef {nominal_file scaled_file factor} {
+  set nominal [open $nominal_file]
+  set scaled [open $scaled_file w]
+  set unit_found 0
+  while {[gets $nominal line] >= 0} {
+    if {[regexp {^\*C_UNIT (\S+) (\S+)$} $line -> value unit]} {
+      puts $scaled "*C_UNIT [expr {$value * $factor}] $unit"
+      set unit_found 1
+      break
+    }
+    puts $scaled $line
+  }
+  fcopy $nominal $scaled
+  close $nominal
+  close $scaled
+  if {!$unit_found} {
+    error "no capacitance unit in $nominal_file"
+  }
+}
+
+# read_scaled_spef: nominal SPEF, scenes that each read it scaled for their corner
+proc read_scaled_spef {spef scenes} {
+  foreach scene $scenes {
+    set scaled [file rootname $spef]_$scene.spef
+    scale_spef $spef $scaled [dict get $::capacitance_scale $scene]
+    read_spef -corner $scene $scaled
+    file delete $scaled
+  }
+}

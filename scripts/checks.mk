@@ -2,7 +2,6 @@ include tools/scan.mk
 
 CHECK_DIR ?= $(BUILD)/checks
 SIGNOFF_RUN ?= build/signoff/$(TOP)
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 .PHONY: scan-shift current-density targets own-checks
 

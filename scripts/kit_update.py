@@ -180,8 +180,8 @@ def main():
 
     pdk = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
     platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
-    # Sign-off times cells with the flow platform's Liberty, an earlier revision than the kit's libs.ref copy, so the
-    # release is applied to that one
+    # Sign-off and every stage of the flow time cells with the flow platform's Liberty, not the kit's libs.ref copy,
+    # so the release is applied to that one
     library_dir = platform / "lib"
     sources = {
         "lef": platform / "lef" / "sg13g2_tech.lef",
