@@ -1,19 +1,20 @@
 lassign $argv top out_dir threads sdc
 set rtl_files [lrange $argv 4 end]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $threads
 
 # LIBRARIES
-# The SRAM view goes last, since the first Liberty sets the units
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+# The Makefile passes the views that every step reads. The SRAM comes last, since the first Liberty sets the units.
+foreach lib $::env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+foreach lef $::env(SYNTH_LEFS) {
+    read_lef $lef
+}
 
 # CELLS
-# Delay cells, tri-states, the bus holder and the gate without a test enable have no place in mapped logic
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate4sd* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+# Delay cells, tri-states, the bus holder and the gate without a test enable have no place in mapped logic, and the
+# kit update bans the 16x buffer and inverter
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate4sd* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_buf_16 sg13g2_inv_16 sg13g2_antennanp}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # REGISTERS

@@ -4,7 +4,7 @@ SYNTH_THREADS := 4
 SYNTH_VERSION = $(shell $(SYNTH) --version)
 
 # synth_run: output folder, SDC, RTL files
-synth_run = $(SYNTH) tools/synth.tcl $(TOP) $(1) $(SYNTH_THREADS) $(2) $(3)
+synth_run = SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_LEFS='$(LEF_FILES)' $(SYNTH) tools/synth.tcl $(TOP) $(1) $(SYNTH_THREADS) $(2) $(3)
 
 # LAYOUT
 PNR := laypnr
@@ -23,8 +23,7 @@ EQUIV := eqcheck
 EQUIV_THREADS := 4
 EQUIV_WALL_S := 1800
 EQUIV_VERSION = $(shell $(EQUIV) --version)
-EQUIV_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+EQUIV_LIBS := $(SLOW_LIBS)
 
 # equiv_reference: reference file, RTL files, outputs that the netlist lacks
 equiv_reference = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(3)) \
