@@ -25,22 +25,8 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 8} {
   error "expected 8 SRAM instances, found [llength $macros]"
 }
-if {$cell_area_um2 ne ""} {
-  set sizing_area $cell_area_um2
-} else {
-  set sizing_area $logic_area
-}
 
 # OUTLINE
-# Solve (w - 2 mx) (a w - 2 my) = area / utilization for the die width w
-set core_needed [expr {($sizing_area + $macro_area) / $target_utilization}]
-set quad_a $aspect_ratio
-set quad_b [expr {-(2.0 * $core_margin_y + 2.0 * $aspect_ratio * $core_margin_x)}]
-set quad_c [expr {4.0 * $core_margin_x * $core_margin_y - $core_needed}]
-set die_width [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $quad_a * $quad_c)) / (2.0 * $quad_a)}]
-set die_width [expr {ceil($die_width / $die_step) * $die_step}]
-set die_height [expr {$die_width * $aspect_ratio}]
-
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y \
@@ -172,18 +158,20 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
 
 # REPORT
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+set utilization [expr {100.0 * ($logic_area + $macro_area) / $core_area}]
 set report [open $stage_dir/floorplan.rpt w]
 puts $report [format "die_um            %.3f x %.3f" $die_width $die_height]
+puts $report [format "die_area_um2      %.1f" [expr {$die_width * $die_height}]]
 puts $report [format "core_um           %.3f %.3f %.3f %.3f" $core_lx $core_ly $core_ux $core_uy]
 puts $report [format "logic_area_um2    %.1f" $logic_area]
-puts $report [format "sizing_area_um2   %.1f" $sizing_area]
 puts $report [format "macro_area_um2    %.1f" $macro_area]
-puts $report [format "utilization_pct   %.2f" [expr {100.0 * ($logic_area + $macro_area) / $core_area}]]
+puts $report [format "utilization_pct   %.2f" $utilization]
 puts $report [format "column_um         %.3f %.3f %.3f %.3f" $column_lx $column_bottom $column_ux $column_top]
 puts $report [format "channel_um        %.3f" $channel]
 puts $report [format "pair_pitch_um     %.3f" $pair_pitch]
 puts $report [format "east_strip_um     %.3f" [expr {$core_ux - $halo_ux}]]
 close $report
+puts [format "utilization %.2f%% of the frozen core" $utilization]
 report_design_area
 
 write_db $stage_dir/$design.odb

@@ -42,11 +42,11 @@ set capacitance_scale {slow 1.12 typ 1.0 fast 0.88 shift_slow 1.12 shift_fast 0.
 set dont_use_cells {sg13g2_dlygate4sd* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_buf_16 sg13g2_inv_16}
 
 # FLOORPLAN
-# Cell area for sizing: empty takes the netlist's own area, a number stands in for it before the first synthesis
-set cell_area_um2 [env_or CELL_AREA_UM2 ""]
-set target_utilization 0.54
+# The outline was frozen at RTL freeze (run r14, 54% utilization) and is a locked limit, so the die is given
+set die_width 1635.0
+set die_height 2125.5
+set target_utilization 0.54          ;# at RTL freeze
 set aspect_ratio 1.3                 ;# height over width of the die
-set die_step 1.0                     ;# die width rounded up to this, in um
 set core_margin_x 10.08              ;# 21 sites
 set core_margin_y 11.34              ;# 3 rows
 set site CoreSite

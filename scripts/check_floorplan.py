@@ -4,9 +4,10 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 SETTING_NAMES = [
-    "design", "target_utilization", "aspect_ratio", "east_strip_width", "macro_halo",
+    "design", "die_width", "die_height", "target_utilization", "aspect_ratio", "east_strip_width", "macro_halo",
     "channel_max_density", "signal_layers", "track_layers", "pin_layer_horizontal",
     "pin_layer_vertical", "top_strap_layer", "scan_flop_map", "scan_chain_count", "scan_stitched",
     "band_density_limit", "sram_cell", "cell_lef", "sram_lef", "scan_lockup_cell",
@@ -160,6 +161,7 @@ class Report:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--limits", default="signoff/mstrx.limits.toml")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage")
     parser.add_argument("--placed", help="DEF of the placement stage")
     parser.add_argument("--stitched", help="DEF of the scan stitch stage")
@@ -188,6 +190,18 @@ def main():
     aspect = float(settings["aspect_ratio"])
     report.judge("outline aspect", abs(height / width - aspect) < 0.001,
                  f"{width:.2f} x {height:.2f} um, height/width {height / width:.4f}")
+    frozen = (float(settings["die_width"]), float(settings["die_height"]))
+    report.judge("frozen outline", abs(width - frozen[0]) < 0.005 and abs(height - frozen[1]) < 0.005,
+                 f"{width:.3f} x {height:.3f} um against {frozen[0]:.3f} x {frozen[1]:.3f} um")
+    with open(args.limits, "rb") as limits_file:
+        goals = [goal for goal in tomllib.load(limits_file).get("goal", [])
+                 if goal.get("figure") == "die_area_um2" and "max" in goal]
+    if not goals:
+        report.judge("die area", False, f"{args.limits} holds no die_area_um2 bound")
+    else:
+        bound = min(goal["max"] for goal in goals)
+        report.judge("die area", width * height <= bound,
+                     f"{width * height:.0f} um2 against at most {bound:.0f} um2")
 
     site_width = 0.48
     row_height = 3.78
@@ -205,7 +219,7 @@ def main():
     utilization = 100.0 * cell_area / core_area
     target = 100.0 * float(settings["target_utilization"])
     report.judge("utilization at floorplan", abs(utilization - target) <= 1.5,
-                 f"{utilization:.2f}% against {target:.0f}% (cells and macros over the core)")
+                 f"{utilization:.2f}% against {target:.0f}% (cells and macros over the frozen core)")
 
     # MACROS
     placed = read_def(placed_def)
