@@ -150,6 +150,17 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set moved [lindex $members $index]
     set members [concat [lreplace $members $index $index] [list $moved]]
   }
+
+  # Nor start on one, because scan_in carries a delay against both clocks and the path into a first stage is then a
+  # crossing whose bound the input delay alone uses up
+  set index 0
+  while {[regexp $sync_first_stage [[lindex $members $index 0] getName]]} {
+    incr index
+  }
+  if {$index != 0} {
+    set moved [lindex $members $index]
+    set members [concat [list $moved] [lreplace $members $index $index]]
+  }
   lappend chains $members
 }
 

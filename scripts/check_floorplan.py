@@ -22,13 +22,14 @@ EDGES = [
 
 
 def read_settings(path):
+    # Each value goes out as its own string, since a list operation would eat the backslashes of a pattern
     script = f"source {path}\n" + "".join(
-        f'puts [list {name} [join [set {name}] " "]]\n' for name in SETTING_NAMES)
+        f'puts "{name}\\t[string map [list \\n {{ }}] [set {name}]]"\n' for name in SETTING_NAMES)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
     settings = {}
     for line in result.stdout.splitlines():
-        name, _, value = line.partition(" ")
-        settings[name] = value.strip("{}")
+        name, _, value = line.partition("\t")
+        settings[name] = " ".join(value.split())
     missing = [name for name in SETTING_NAMES if name not in settings]
     if missing:
         raise SystemExit(f"FAIL settings: not set: {missing}")
@@ -389,6 +390,8 @@ def main():
         lengths = [len(chain["flops"]) for chain in chains.values()]
         ends = [chain["flops"][-1] for chain in chains.values() if chain["flops"]]
         sync_ends = [name for name in ends if re.search(settings["sync_first_stage"], name)]
+        starts = [chain["flops"][0] for chain in chains.values() if chain["flops"]]
+        sync_starts = [name for name in starts if re.search(settings["sync_first_stage"], name)]
         whole = (len(chains) == count and all(chain["closed"] for chain in chains.values()) and
                  len(members) == len(set(members)) == len(flops))
         report.judge("scan chains", whole,
@@ -398,6 +401,8 @@ def main():
                      f"lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
         report.judge("scan chain ends", not sync_ends,
                      f"{len(sync_ends)} chains end on a synchronizer's first stage")
+        report.judge("scan chain starts", not sync_starts,
+                     f"{len(sync_starts)} chains start on a synchronizer's first stage")
     else:
         report.judge("scan chains", placed_scd == 0, "not stitched at this stage")
 
