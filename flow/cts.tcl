@@ -165,6 +165,7 @@ repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+improve_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

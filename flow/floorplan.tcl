@@ -125,6 +125,18 @@ foreach box $channel_boxes {
   add_blockage $block $dbu $lx $ly $ux $uy $channel_max_density
 }
 
+# Every net between the west and the logic north or south of the column turns at a west corner of the halo, so each
+# of those corners gets an L of partial blockage: one arm beside the column and one beyond its end
+set arm $corner_blockage_size
+set halo_top [expr {$column_top + $macro_halo}]
+set halo_bottom [expr {$column_bottom - $macro_halo}]
+foreach {edge beyond} [list $halo_top [expr {$halo_top + $arm}] $halo_bottom [expr {$halo_bottom - $arm}]] {
+  add_blockage $block $dbu [expr {$halo_lx - $arm}] [expr {$edge - $arm}] $halo_lx [expr {$edge + $arm}] \
+    $corner_max_density
+  add_blockage $block $dbu $halo_lx [expr {min($edge, $beyond)}] [expr {$halo_lx + $arm}] [expr {max($edge, $beyond)}] \
+    $corner_max_density
+}
+
 # PINS
 set west_quarter [expr {$die_height / 4.0}]
 for {set lane 0} {$lane < 4} {incr lane} {

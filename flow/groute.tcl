@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+global_route -congestion_report_file $stage_dir/before_repair_congestion.rpt -verbose
 estimate_parasitics -global_routing
 source flow/modes.tcl
 estimate_parasitics -global_routing
@@ -24,6 +24,11 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+
+# FINAL ROUTE
+# The incremental route leaves every net that repair did not touch where it was, so the repaired netlist is routed
+# again as a whole before it is judged
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 global_connect
 estimate_parasitics -global_routing
 
@@ -49,8 +54,7 @@ write_def $stage_dir/$design.def
 
 # GATE
 # Detailed routing starts only from a route whose setup slack is within a small share of each period and whose overflow
-# is a few edges over the adjusted capacity alone. Such edges still have physical tracks, and the router cleared ten of them
-# with no violation in the runs recorded as r9 to r12.
+# stays within the settings' bound
 set shortfall {}
 if {$overflow_tracks > $route_overflow_tracks} {
   lappend shortfall "overflow of $overflow_tracks tracks on $overflow_gcells gcells"

@@ -23,6 +23,121 @@ if {[llength $untimed] > 0} {
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# WRITE REGISTERS
+# The registers that drive a stream's SRAM write ports stand at the west mouth of its channel through global placement,
+# so that the packer and the FIFO's write side gather there. Left free, stream 1's packer settled north of the column
+# and its write bus ran down the column's west side, where global routing overflowed (run r14).
+proc register_behind {iterm registers} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in $registers} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set registers [dict values $scan_flop_map]
+set write_registers [dict create]
+set channels [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_cell} {
+    continue
+  }
+  regexp {u_stream([0-3])\W} [$inst getName] -> stream
+  set box [$inst getBBox]
+  # The upper macro of a pair is R0 and faces the channel with its bottom edge
+  set side [expr {[$inst getOrient] eq "R0" ? 0 : 2}]
+  dict set channels $stream column_lx [$box xMin]
+  dict set channels $stream [expr {$side ? "channel_ly" : "channel_uy"}] [expr {$side ? [$box yMax] : [$box yMin]}]
+  foreach iterm [$inst getITerms] {
+    set write_pin 0
+    foreach pattern $write_port_pins {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} {
+        set write_pin 1
+      }
+    }
+    if {!$write_pin} {
+      continue
+    }
+    set register [register_behind $iterm $registers]
+    if {$register eq ""} {
+      continue
+    }
+    set pin_x [[$iterm getBBox] xMin]
+    set name [$register getName]
+    if {[dict exists $write_registers $stream $name] && [lindex [dict get $write_registers $stream $name] 0] != $side} {
+      dict set write_registers $stream $name [list 1 $pin_x $register]
+    } else {
+      dict set write_registers $stream $name [list $side $pin_x $register]
+    }
+  }
+}
+
+# Upper macro's registers in the upper rows, the shared address and enable in the middle, the lower macro's below
+set anchored [dict create]
+dict for {stream members} $write_registers {
+  set column_lx [dict get $channels $stream column_lx]
+  set block_ux [expr {$column_lx - round($macro_halo * $dbu)}]
+  # Rows that run through the channel reach the mouth too, so each row counts up to the halo's west edge
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [dict get $channels $stream channel_ly] && [$box yMax] <= [dict get $channels $stream channel_uy] &&
+        [$box xMin] < $block_ux} {
+      lappend rows [list [$box yMin] [$box xMin] [expr {min([$box xMax], $block_ux)}] [$row getOrient] \
+        [[$row getSite] getWidth]]
+    }
+  }
+  if {[llength $rows] == 0} {
+    error "no rows at the west mouth of stream $stream's channel"
+  }
+  set rows [lsort -integer -decreasing -index 0 $rows]
+  set order [lsort -integer -index 0 [lsort -integer -index 1 [dict values $members]]]
+  set per_row [expr {int(ceil([llength $order] / double([llength $rows])))}]
+  set widest 0
+  foreach member $order {
+    set widest [expr {max($widest, [[[lindex $member 2] getMaster] getWidth])}]
+  }
+  set index 0
+  foreach member $order {
+    lassign [lindex $rows [expr {$index / $per_row}]] row_y row_lx row_ux orient site_width
+    set x [expr {$row_ux - round(($index % $per_row + 1) * $widest / $write_register_density)}]
+    set x [expr {$x - ($x - $row_lx) % $site_width}]
+    if {$x < $row_lx} {
+      error "stream $stream's write registers do not fit at the west mouth of its channel"
+    }
+    set inst [lindex $member 2]
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  dict set anchored $stream $index
+}
+for {set stream 0} {$stream < 4} {incr stream} {
+  if {![dict exists $anchored $stream]} {
+    error "no register drives the write port of stream $stream's SRAMs"
+  }
+  puts "stream $stream: [dict get $anchored $stream] write registers at the channel's west mouth"
+}
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
@@ -32,6 +147,11 @@ if {$place_timing_driven} {
   global_placement -timing_driven -density $place_density
 } else {
   global_placement -density $place_density
+}
+dict for {stream members} $write_registers {
+  dict for {name member} $members {
+    [lindex $member 2] setPlacementStatus PLACED
+  }
 }
 
 # REPAIR
@@ -48,6 +168,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 detailed_placement
+improve_placement
 check_placement -verbose
 
 # SUPPLY
@@ -60,6 +181,9 @@ estimate_parasitics -placement
 
 # TIMING
 set report [open $stage_dir/place.rpt w]
+dict for {stream count} $anchored {
+  puts $report "stream $stream write_registers $count"
+}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set worst [find_timing_paths -path_delay max -path_group $name -group_path_count 1]

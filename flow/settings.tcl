@@ -56,6 +56,8 @@ set pair_gap 30.0
 set macro_halo 10.0                  ;# column outline and pair gaps
 set pin_edge_halo 4.0                ;# along the macro pin rows inside a channel
 set channel_max_density 35           ;# percent, partial blockage over each channel
+set corner_blockage_size 80.0        ;# arm of the partial blockage at each west corner of the column
+set corner_max_density 30            ;# percent
 set column_offset_y 0.0              ;# column centre above the core centre
 
 # TRACKS
@@ -111,6 +113,8 @@ set macro_strap_offset 5.0
 set place_density 0.60
 set place_timing_driven 1
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set write_port_pins {A_DIN* A_ADDR* A_MEN A_WEN}
+set write_register_density 0.5       ;# at the channel mouths, through global placement
 set band_density_limit 0.65
 
 # CLOCK TREE
@@ -133,7 +137,7 @@ set hold_margin 0.1
 
 # GLOBAL ROUTE
 set route_setup_margin 0.05
-set route_overflow_tracks 32        ;# tracks over the adjusted capacity that detailed routing starts from (run r14)
+set route_overflow_tracks 0         ;# tracks over the adjusted capacity that detailed routing starts from
 set route_slack_share 0.02           ;# largest setup miss, as a share of the period, that detailed routing starts from
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 20

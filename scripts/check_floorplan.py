@@ -8,7 +8,7 @@ import tomllib
 
 SETTING_NAMES = [
     "design", "die_width", "die_height", "target_utilization", "aspect_ratio", "east_strip_width", "macro_halo",
-    "channel_max_density", "signal_layers", "track_layers", "pin_layer_horizontal",
+    "channel_max_density", "corner_max_density", "signal_layers", "track_layers", "pin_layer_horizontal",
     "pin_layer_vertical", "top_strap_layer", "scan_flop_map", "scan_chain_count", "scan_stitched",
     "band_density_limit", "sram_cell", "cell_lef", "sram_lef", "scan_lockup_cell",
     "sync_first_stage",
@@ -305,11 +305,18 @@ def main():
         gaps_ok = gaps_ok and covered(column_lx, gap_ly, column_ux, gap_uy)
     report.judge("pair gap keep-outs", gaps_ok, "three gaps blocked")
     limit = float(settings["channel_max_density"])
-    channels = [box for density, box in floorplan["blockages"] if density is not None]
+    partial = [(density, box) for density, box in floorplan["blockages"] if density is not None]
+    channels = [box for _, box in partial if box[0] >= column_lx - 0.01 and box[2] <= column_ux + 0.01]
     report.judge("channel blockages",
-                 len(channels) == 4 and all(density <= limit for density, _ in
-                                            floorplan["blockages"] if density is not None),
-                 f"{len(channels)} partial blockages at most {limit}% in the floorplan")
+                 len(channels) == 4 and all(density <= limit for density, box in partial if box in channels),
+                 f"{len(channels)} partial blockages at most {limit}% over the channels in the floorplan")
+    corner_limit = float(settings["corner_max_density"])
+    corners = [(density, box) for density, box in partial if box not in channels]
+    west_corner = [box for _, box in corners if abs(box[0] - (column_lx - halo)) < 0.01 or
+                   abs(box[2] - (column_lx - halo)) < 0.01]
+    report.judge("corner blockages",
+                 len(corners) == 4 and len(west_corner) == 4 and all(d <= corner_limit for d, _ in corners),
+                 f"{len(corners)} partial blockages at most {corner_limit}% at the column's west corners")
     channel_density = [100.0 * area_within(lx, ly, ux, uy) / ((ux - lx) * (uy - ly))
                        for lx, ly, ux, uy in channels]
     report.judge("channel density", all(d <= limit for d in channel_density),
