@@ -43,7 +43,13 @@ banned cells in the Liberty by function rather than by a list.
 
 The tri-state inverters (``sg13g2_einvn_*``) are not banned by the release.
 The flow keeps them out of every stage anyway, together with the banned
-cells.
+cells. Synthesis maps to none of them, and every layout stage marks them
+``dont_use`` when it starts, placement included. Up to run r14 the
+placement stage repaired without that list, and its setup repair left delay
+cells and 16x inverters in the frozen database (four delay cells in r14),
+which the ECO then had to replace. From run r15 on the frozen database
+holds no banned instance, so the ECO's replacement step finds nothing to do
+and only the repair for the raised capacitance remains.
 
 The generator writes these views.
 
@@ -78,12 +84,12 @@ disagree on the banned set.
 Three choices need a word.
 
 - The Liberty copies start from the flow platform's Liberty, which sign-off
-  times with, not from the kit's own ``libs.ref`` copy, which the layout
-  stages read. The ``libs.ref`` copy is a later revision (0.1.4 against
-  0.1.3), and on the frozen database it makes the worst link path 0.32 ns
-  slower (+0.07 ns against +0.39 ns at the slow corner, kit RC). Taking it
-  here would bring a library change into the ECO that the release does not
-  make.
+  times with and every step of the flow reads (see *Laoag-MSTRX floorplan*,
+  Timing views). The kit's own ``libs.ref`` copy is a later revision (0.1.4
+  against 0.1.3) that no step reads. Up to run r14 the layout stages read
+  it, and on the frozen database of r14 it made the worst link path 0.32 ns
+  slower than the platform's (+0.07 ns against +0.39 ns at the slow corner,
+  kit RC), so timing was closed on one model and signed off on another.
 - The updated rules keep the kit's file name ``IHP_rcx_patterns.rules``.
   Sign-off takes that file as nominal and scales its capacitance by 1.12
   for maximum RC and 0.88 for minimum RC, and it recognizes the file by
@@ -106,7 +112,8 @@ found by query, so the stage runs unchanged on a new frozen database.
 1. Extract with the updated rules and read the result at the slow and fast
    corners, in both modes, with the capacitance unit scaled by 1.12 and
    0.88 as sign-off does. Repair therefore sees the wires that sign-off
-   will see.
+   will see. The final stage and the hand-off scale their extraction the
+   same way, through the same procedure.
 2. Record every instance's master, place and status, and remove the fill.
 3. Open an incremental global route.
 4. Replace each banned instance in place by the allowed cell of the same
@@ -163,8 +170,10 @@ Sign-off
 --------
 
 ``signoff/mstrx_eco.toml`` includes the same locked limits as the frozen
-database's configuration, with the same modes, macros, crossings and goals.
-It differs in these points.
+database's configuration, and both include ``signoff/mstrx_common.toml``,
+which holds the modes, the macro, the inserted scan ports, the crossings,
+the allowances and the deck setting. The ECO's configuration differs in
+these points.
 
 - Each of the three corners takes the updated Liberty and the updated
   extraction rules.
@@ -257,8 +266,9 @@ resized, 5 moved, none removed and 84 nets rerouted. Static drop is 0.21% on
 VDD and 0.16% on VSS, and power 65.6 mW against 63.8 mW before the update.
 The first whole run of this configuration failed on ``crossings``, because
 the discard-state crossing added to the frozen configuration had not been
-copied here. The two files share their modes, macros, crossings and
-allowances by copy, and they must be kept in step.
+copied here. The two files have since taken their shared part from one
+included file, and ``signoff validate`` reads both to the same merged
+configuration as before.
 
 The project's own checks passed on the ECO database: no banned instance and
 the eight SRAMs unchanged, equivalence of its netlist with the RTL, the scan

@@ -11,23 +11,29 @@ MSA values and resets has to cross the column.
 Outline
 -------
 
-The outline is fixed by 54% utilization, counted as synthesized cell area
-plus macro area over the core. The core is inset from the die by a margin
-of 21 sites (10.08 um) on the west and east and 3 rows (11.34 um) on the
-north and south, which leaves room for the pin wires and keeps the core on
-the routing tracks. There is no power ring, because the block's supply
-pins are its TopMetal1 straps and the top joins them from above. With a die
-width *W* the core must then satisfy
+The die is 1635.0 x 2125.5 um (3,475,192 um2). It is the outline frozen at
+RTL freeze with run r14, and the specification's locked limits hold it as a
+die area of at most 3,475,200 um2. The floorplan stage takes the die from
+the settings (``die_width``, ``die_height``) and no longer sizes it from the
+netlist, so a later netlist changes the utilization, not the outline.
+
+The core is inset from the die by a margin of 21 sites (10.08 um) on the
+west and east and 3 rows (11.34 um) on the north and south, which leaves
+room for the pin wires and keeps the core on the routing tracks. There is
+no power ring, because the block's supply pins are its TopMetal1 straps and
+the top joins them from above. The core is 1614.72 x 2101.68 um.
+
+At RTL freeze the outline was derived from 54% utilization, counted as
+synthesized cell area plus macro area over the core, with the die 1.3 times
+as tall as it is wide. With a die width *W* the core had to satisfy
 
 .. math::
 
    (W - 2 \cdot 10.08)(1.3 W - 2 \cdot 11.34) = (A_{cells} + A_{macros}) / 0.54
 
-The floorplan stage measures the netlist's cell area, solves this for *W*,
-rounds *W* up to a whole micron and takes the height as exactly 1.3 *W*. It
-writes the die, core, areas and utilization to ``floorplan.rpt`` in its
-build folder. Before the first synthesis the outline was sized from the
-plan's estimate of 31,000 cells at about 28 um2 each.
+and *W* was rounded up to a whole micron, with the height exactly 1.3 *W*.
+Before the first synthesis the outline was sized from the plan's estimate
+of 31,000 cells at about 28 um2 each.
 
 .. list-table::
    :header-rows: 1
@@ -35,21 +41,40 @@ plan's estimate of 31,000 cells at about 28 um2 each.
    * - quantity
      - plan estimate
      - at RTL freeze (run r14)
+     - current RTL (run r17)
    * - cell area
      - 875,000 um2
      - 1,063,062 um2
+     - 1,058,741 um2
    * - macro area
      - 770,133 um2
      - 770,133 um2
-   * - core needed
+     - 770,133 um2
+   * - core needed at 54%
      - 3,046,543 um2
      - 3,394,806 um2
+     - 3,386,804 um2
    * - core
      - 1529.76 x 1992.06 um
      - 1614.72 x 2101.68 um
+     - 1614.72 x 2101.68 um (frozen)
    * - die
      - 1550.0 x 2015.0 um
      - 1635.0 x 2125.5 um
+     - 1635.0 x 2125.5 um (frozen)
+   * - utilization at the floorplan
+     -
+     - 54.02%
+     - 53.89%
+
+The current cell area is synthesis on the views that sign-off reads (see
+Timing views below), 62,465 cells against 62,795 at freeze. The floorplan
+stage writes the die, its area, the core, both areas and the utilization to
+``floorplan.rpt`` in its build folder. The floorplan check holds the die to
+the frozen outline and to the locked area, and the utilization within 1.5
+points of 54%. On the frozen core 1.5 points are about 50,000 um2 of cells,
+so a rework of the RTL that moves the cell area by more than that fails the
+check and needs a decision on the outline.
 
 The macro area is eight times 702.83 x 136.97 um.
 
@@ -59,9 +84,9 @@ SRAM column
 Each stream's two SRAMs form a pair. The SRAM's pins all lie on one long
 edge (its bottom edge in the LEF, on Metal2), so the upper macro of a pair
 is placed R0 and the lower one MX, and both pin rows face one channel
-between them. The channel holds the stream's write bus, write address and
-read capture flops. Its height is 13 rows (49.14 um), so both pin edges fall
-on row boundaries.
+between them. The channel holds the stream's write bus and read capture
+flops, and the write registers stand at its west mouth. Its height is 13
+rows (49.14 um), so both pin edges fall on row boundaries.
 
 - A pair is 2 x 136.97 + 49.14 = 323.08 um tall.
 - Pairs repeat every 94 rows (355.32 um), which leaves 32.24 um between
@@ -115,14 +140,26 @@ Keep-outs
    * - channels
      - 49.14 um
      - partial blockage, 35%
+   * - west corners of the halo
+     - an L of two 80 um arms
+     - partial blockage, 30%
 
 The gaps carry only wires, since no pin faces them. The channels keep a
-partial blockage through global placement, so that the capture flops and
-write drivers settle there but leave tracks for the buses. Every channel
-has about 117 tracks on each of Metal3 and Metal5 against some 170 nets.
+partial blockage through global placement, so that the capture flops settle
+there but leave tracks for the buses. Every channel has about 117 tracks on
+each of Metal3 and Metal5 against some 170 nets.
+
+Every net between the west and the logic north or south of the column turns
+at one of the column's west corners, because no wire below Metal5 crosses
+the macros. Each of those corners therefore gets an L of partial blockage
+around the halo's corner, one arm of 80 x 160 um beside the column and one
+of 80 x 80 um beyond its end, so that fewer cells compete there with the
+turning wires. In run r15 the south-west corner was the most crowded spot
+of global routing without them.
+
 The detailed placer treats a partial blockage as a full one and would move
-the capture flops out of the channel, so the placement stage removes these
-blockages after global placement.
+the capture flops out of the channel, so the placement stage removes all
+partial blockages after global placement.
 
 Pins
 ----
@@ -230,16 +267,32 @@ stitched by location after global placement. The chains are described in
 Placement and checks
 --------------------
 
+Before global placement the registers that drive each stream's SRAM write
+port are fixed at the west mouth of the stream's channel. They are found
+from the macros: the stage walks back from each macro's ``A_DIN``,
+``A_ADDR``, ``A_MEN`` and ``A_WEN`` pins through buffers and inverters to
+the register behind them, which on the current netlist gives the packer's
+64 data, 8 address and one enable register of each stream. They fill the
+channel's 13 rows just west of the halo at 50% density, the upper macro's
+registers in the upper rows, the shared address and enable in the middle
+and the lower macro's below, so that the write bus enters its channel from
+the link domain's side. They are released before repair and legalization.
+Left free (run r14), stream 1's packer settled north of the column, its
+write bus ran down the column's west side, and global routing overflowed at
+the column's north-west corner.
+
 Global placement is timing driven, at a target density of 0.6, and is
-followed by legalization. The stage reports the worst and total setup slack
+followed by repair, legalization and the detailed placement optimizer
+(``improve_placement``). The stage reports the worst and total setup slack
 per clock at the slow corner with the functional constraints (5% derates),
-global-route overflow, and each stream band's cell density and overflow.
-The floorplan check holds the placed layout to this note: outline aspect,
-utilization within 1.5 points of 54%, macro column, pair orientation,
-keep-outs, channel density, pin edges and order, supply layers, band
-density at most 0.65, scan flops, and in the stitched layout eight balanced
-chains that hold every scan flop once and end on no synchronizer's first
-stage.
+the write registers placed for each stream, global-route overflow, and each
+stream band's cell density and overflow. The floorplan check holds the
+placed layout to this note: the frozen outline and its locked area, outline
+aspect, utilization within 1.5 points of 54%, macro column, pair
+orientation, keep-outs, channel and corner blockages, channel density, pin
+edges and order, supply layers, band density at most 0.65, scan flops, and
+in the stitched layout eight balanced chains that hold every scan flop once
+and neither start nor end on a synchronizer's first stage.
 
 Clock trees
 -----------
@@ -281,16 +334,71 @@ clock at 1.60 ns against 2.34 ns at the output registers.
 After the tree both modes' constraints are read again, so that the port
 budgets count from the tree's mean arrival. Setup and hold are then
 repaired in functional mode at the slow and fast corners and in shift mode
-at both corners, with a hold margin of 0.1 ns.
+at both corners, with a hold margin of 0.1 ns, and the placement is
+legalized and optimized again.
 
 Routing
 -------
 
 Global routing keeps part of each layer free for detailed routing: 65% of
-Metal2, 50% of Metal3 and 15% of Metal4 and Metal5. The stage refuses to
-hand a route to detailed routing while any gcell edge is over that adjusted
-capacity, or while setup misses by more than 2% of a period. Antennas are
-repaired with ``sg13g2_antennanp`` diodes at a ratio margin of 20% before
-timing is judged. Detailed routing uses Metal1 to Metal5, and the rows are
-then filled with the plain ``sg13g2_fill`` cells, since the decap cells
-break the Metal1 spacing rule next to some cells.
+Metal2, 50% of Metal3 and 15% of Metal4 and Metal5. Timing is repaired on
+the routes, and the repaired netlist is then routed again as a whole,
+because the incremental route leaves every net that repair did not touch
+where it was. The stage refuses to hand a route to detailed routing while
+any gcell edge is over that adjusted capacity, or while setup misses by
+more than 2% of a period. Antennas are repaired with ``sg13g2_antennanp``
+diodes at a ratio margin of 20% before timing is judged. Detailed routing
+uses Metal1 to Metal5, and the rows are then filled with the plain
+``sg13g2_fill`` cells, since the decap cells break the Metal1 spacing rule
+next to some cells.
+
+On the current RTL the route still ends 2 tracks over the adjusted capacity
+on 2 gcell edges (run r17), so the stage stops there. Routed in detail
+outside the flow, the refused route had no violation.
+
+Timing views
+------------
+
+Every step reads the views that sign-off reads for this kit and these
+corners, so timing is closed on the model that it is signed off on. The
+kit's own ``libs.ref`` copies of the standard cells (revision 0.1.4) are
+read by no step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - read by
+   * - cell Liberty
+     - flow platform (``$FLOW_HOME/platforms/ihp-sg13g2/lib``),
+       ``sg13g2_stdcell_slow_1p08V_125C``, ``_typ_1p20V_25C`` and
+       ``_fast_1p32V_m40C``, revision 0.1.3
+     - synthesis and equivalence (slow), every layout stage (slow, with
+       fast from the clock tree on), kit update (all three, as the source
+       of its copies), hand-off (each corner in turn)
+   * - SRAM Liberty
+     - kit (``libs.ref/sg13g2_sram/lib``),
+       ``RM_IHPSG13_2P_256x32_c2_bm_bist`` at ``slow_1p08V_125C``,
+       ``typ_1p20V_25C`` and ``fast_1p32V_m55C``
+     - the same steps but the kit update. The platform carries no two-port
+       SRAM, so sign-off takes the kit's.
+   * - technology and cell LEF
+     - flow platform, ``lef/sg13g2_tech.lef`` and ``lef/sg13g2_stdcell.lef``
+     - synthesis, every layout stage, the hand-off's LEF check, kit update
+       (technology LEF)
+   * - SRAM LEF
+     - kit, ``libs.ref/sg13g2_sram/lef``
+     - synthesis, every layout stage, the ECO's macro check
+   * - extraction rules
+     - kit, ``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``, nominal,
+       with the capacitance scaled by 1.12 at the slow corner and 0.88 at
+       the fast one
+     - final stage, ECO, hand-off, kit update
+   * - layer RC for estimates
+     - flow platform, ``setRC.tcl``
+     - placement to global routing, and the ECO through the kit update
+
+The ECO and its hand-off read the kit update's copies of the cell Liberty,
+the technology LEF, the layer RC and the extraction rules, which are made
+from the same files.

@@ -5,7 +5,9 @@ One row per run that decided something. WNS is setup at the slow corner
 (link_clk / out_clk), hold is the worst of both clocks at the fast corner,
 overflow is gcell edges over their adjusted capacity / tracks, and area is
 cells and macros. Setup TNS was 0 at every stage that had a clock tree. The
-runs from r3 on use one frozen netlist of 61,340 cells, so that they compare.
+runs from r3 to r12 use one frozen netlist of 61,340 cells, so that they
+compare. From r15 on every step reads sign-off's views, and the die is the
+frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +156,30 @@ runs from r3 on use one frozen netlist of 61,340 cells, so that they compare.
      - not run (incremental)
      - see r14
      - 2,147,816
+   * - r15
+     - sign-off's views in every step (62,465 cells), frozen die, write registers fixed at the channel mouths
+     - global route, refused
+     - +0.311 / +0.919
+     - 0
+     - +0.102
+     - 23 / 25
+     - not run
+     - not read
+   * - r16
+     - partial blockages at the column's west corners, no scan chain starts on a synchronizer
+     - global route, refused
+     - +0.170 / +1.310
+     - 0
+     - +0.100
+     - 16 / 17
+     - not run
+     - not read
+   * - r17
+     - placement optimizer after placement and after the tree stage's repair, full route after repair on routes, overflow gate at 0
+     - global route, refused at the gate
+     - +0.344 / +1.253
+     - 0
+     - +0.072
+     - 2 / 2
+     - 0 (routed outside make)
+     - 2,150,447

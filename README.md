@@ -45,7 +45,9 @@ below the table.
 ## Status
 
 The frozen design passes every check of the sign-off command (SIGNOFF PASS,
-run r14) and the project's own checks, with nothing listed as pending.
+run r14) and the project's own checks, with nothing listed as pending. The
+flow has changed since (runs r15 to r17, below), and its new layout has not
+been signed off.
 
 The RTL was frozen at commit d8d56b9 and opened again for three changes that
 a review of the plan showed to be needed (design review R20 to R22 and R24):
@@ -75,7 +77,7 @@ own checks on it pass.
 
 ### Open points
 
-None of these fails a check.
+Apart from the routing gate below, none of these fails a check.
 
 - The plan's size of 31,000 cells was missed by a factor of two at every
   legal `DESKEW_DEPTH`. The specification's Size section gives the counts
@@ -87,15 +89,18 @@ None of these fails a check.
   finding R14 of the design review. The interface note states the exact
   condition, and no bench run sends such traffic. A single line end of that
   kind (R19) is tested and stays within 8.
-- Global routing ends with 30 tracks over the adjusted capacity on 24 gcell
-  edges at the north-west corner of the SRAM column, where stream 1's write
-  bus runs from a packer placed north of the column. The gate lets detailed
-  routing start from 32 tracks, and the router clears them with no
-  violation (run r14). Region constraints to hold the packers at their
-  channels failed twice with this placer (runs r2 and r14).
-- The regenerators are placed west, beside the extractors, rather than in
-  the east strip that the plan gives them. Timing and the band densities
-  are met as they stand.
+- From run r15 on every step reads the views that sign-off reads, the die
+  is the frozen outline (53.89% utilization on the current RTL), each
+  stream's write registers stand at its channel's west mouth through global
+  placement, and the column's west corners carry partial blockages. Global
+  routing of the current RTL still ends 2 tracks over the adjusted capacity
+  on 2 gcell edges (run r17). The gate before detailed routing stands at 0
+  tracks, so `make groute`, and with it `make all` and `make signoff`, stop
+  there. Outside make, that route was routed in detail with no violation.
+- The regenerators of streams 1 to 3 are placed south of the column and
+  stream 0's in the east strip, rather than each in its band of the east
+  strip as the plan gives them. The held MSA values then turn at the
+  column's south-west corner, where one of the two edges of r17 lies.
 - The sign-off DRC ran without the kit's extra rules, as the command allows
   above 10,000 cells, and without the density rules (no metal fill).
 - The grid has Metal5 straps only over the SRAM column. Elsewhere the
@@ -104,11 +109,6 @@ None of these fails a check.
   was computed with every TopMetal1 strap pin as an ideal source, so the hub
   top's own drop comes on top.
 - Surviving mutants within the bars are listed in `doc/verification.rst`.
-- The flow's own timing extracts with one nominal rule set for both corners;
-  sign-off's extraction is the one that counts.
-- The layout stages read the kit's own Liberty, while sign-off and the ECO's
-  kit update use the flow platform's copy, an earlier revision that is
-  faster on the worst lane path (`doc/eco.rst`).
 - A swap that changes a stream's ID does not start a discard, so a new
   payload that is in mid-frame at the boundary is written without SOF until
   its next frame start (R25). Discarded lines count in `OVERFLOW`, which can
