@@ -1,79 +1,43 @@
-source flow/settings.tcl
+source flow/stage.tcl
 source flow/reports.tcl
-set_thread_count $thread_count
-set stage_dir $layout_dir/eco
-file mkdir $stage_dir
 
 # UPDATED KIT
 # The kit update's Liberty copies mark the banned cells dont_use, and its LEF, layer RC and extraction rules carry
-# the raised wire capacitance. Every other view is the kit's own.
+# the raised wire capacitance. Every other view is the one the frozen database was built with.
 set kit_dir [env_or KIT_DIR build/kit]
 proc kit_view {path} {
   set updated $::kit_dir/lib/[file tail $path]
   return [expr {[file exists $updated] ? $updated : $path}]
 }
-set slow_libs [lmap lib $slow_libs {kit_view $lib}]
-set fast_libs [lmap lib $fast_libs {kit_view $lib}]
+dict for {corner libs} $corner_libs {
+  dict set corner_libs $corner [lmap lib $libs {kit_view $lib}]
+}
+set slow_libs [dict get $corner_libs slow]
+set fast_libs [dict get $corner_libs fast]
+set tech_lef $kit_dir/lef/[file tail $tech_lef]
 set rc_script $kit_dir/setRC.tcl
 set rcx_rules $kit_dir/rcx/[file tail $rcx_rules]
 set banned_file [open $kit_dir/banned.txt]
 set banned_cells [split [string trim [read $banned_file]]]
 close $banned_file
 
-read_lef $kit_dir/lef/[file tail $tech_lef]
-read_lef $cell_lef
-read_lef $sram_lef
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $layout_dir/final/$design.odb
+open_stage eco final {slow fast}
 set ::clock_tree_built 1
 read_sdc -mode func $func_sdc
 # The database keeps the technology it was routed with, so the raised capacitance enters it through the layer RC
 source $rc_script
-set_dont_use [concat $dont_use_cells $banned_cells]
+set_dont_use $banned_cells
 
 set block [ord::get_db_block]
 
 # PARASITICS
-# Extraction is nominal. The slow and fast corners take it with the capacitance unit scaled by 1.12 and 0.88, the
-# spread that sign-off puts on these rules, so that repair sees the wires that sign-off will.
-set capacitance_scale [dict create slow 1.12 fast 0.88 shift_slow 1.12 shift_fast 0.88]
-proc corner_parasitics {spef scenes} {
-  foreach scene $scenes {
-    set nominal [open $spef]
-    set scaled_spef [file rootname $spef]_$scene.spef
-    set scaled [open $scaled_spef w]
-    set unit_found 0
-    while {[gets $nominal line] >= 0} {
-      if {[regexp {^\*C_UNIT (\S+) (\S+)$} $line -> value unit]} {
-        puts $scaled "*C_UNIT [expr {$value * [dict get $::capacitance_scale $scene]}] $unit"
-        set unit_found 1
-        break
-      }
-      puts $scaled $line
-    }
-    fcopy $nominal $scaled
-    close $nominal
-    close $scaled
-    if {!$unit_found} {
-      error "no capacitance unit in $spef"
-    }
-    read_spef -corner $scene $scaled_spef
-    file delete $scaled_spef
-  }
-}
-
+# Repair sees the wires that sign-off will, extracted with the updated rules and spread to the corners as sign-off does
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/frozen.spef
-corner_parasitics $stage_dir/frozen.spef {slow fast}
+read_scaled_spef $stage_dir/frozen.spef {slow fast}
 source flow/modes.tcl
-corner_parasitics $stage_dir/frozen.spef {shift_slow shift_fast}
+read_scaled_spef $stage_dir/frozen.spef {shift_slow shift_fast}
 file delete $stage_dir/frozen.spef
 report_stage_timing $stage_dir/before.rpt $stage_dir/before_paths.rpt
 
@@ -188,7 +152,7 @@ write_verilog -remove_cells $fill_cells $stage_dir/$design.v
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/$design.spef
-corner_parasitics $stage_dir/$design.spef {slow fast shift_slow shift_fast}
+read_scaled_spef $stage_dir/$design.spef {slow fast shift_slow shift_fast}
 report_stage_timing $stage_dir/eco.rpt $stage_dir/paths.rpt
 
 # CHANGES

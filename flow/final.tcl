@@ -1,20 +1,6 @@
-source flow/settings.tcl
+source flow/stage.tcl
 source flow/reports.tcl
-set_thread_count $thread_count
-set stage_dir $layout_dir/final
-file mkdir $stage_dir
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $layout_dir/droute/$design.odb
+open_stage final droute {slow fast}
 set ::clock_tree_built 1
 read_sdc -mode func $func_sdc
 source $rc_script
@@ -35,12 +21,8 @@ write_verilog -remove_cells $fill_cells $stage_dir/$design.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/$design.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/$design.spef
-}
+read_scaled_spef $stage_dir/$design.spef {slow fast}
 source flow/modes.tcl
-foreach scene {shift_slow shift_fast} {
-  read_spef -corner $scene $stage_dir/$design.spef
-}
+read_scaled_spef $stage_dir/$design.spef {shift_slow shift_fast}
 report_stage_timing $stage_dir/final.rpt $stage_dir/paths.rpt
 report_design_area

@@ -1,18 +1,7 @@
-source flow/settings.tcl
-set_thread_count $thread_count
-set stage_dir $layout_dir/stitch
-file mkdir $stage_dir
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-read_db $layout_dir/place/$design.odb
+source flow/stage.tcl
+open_stage stitch place slow
 read_sdc $func_sdc
 source $rc_script
-set_dont_use $dont_use_cells
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -160,6 +149,17 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   if {$index != $last_index} {
     set moved [lindex $members $index]
     set members [concat [lreplace $members $index $index] [list $moved]]
+  }
+
+  # Nor start on one, because scan_in carries a delay against both clocks and the path into a first stage is then a
+  # crossing whose bound the input delay alone uses up
+  set index 0
+  while {[regexp $sync_first_stage [[lindex $members $index 0] getName]]} {
+    incr index
+  }
+  if {$index != 0} {
+    set moved [lindex $members $index]
+    set members [concat [list $moved] [lreplace $members $index $index]]
   }
   lappend chains $members
 }

@@ -14,32 +14,39 @@ set shift_sdc [env_or SHIFT_SDC constraints/mstrx_shift.sdc]
 set thread_count [env_or THREADS 8]
 
 # LIBRARIES
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-# The flow platform's technology LEF is the one that sign-off reads the layout with. The kit's own names the
-# Metal5 to TopMetal1 via rule differently, so a grid built with it cannot be read back there.
-set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
-set tech_lef $platform_lef_dir/sg13g2_tech.lef
-set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
+# Every stage reads the views that sign-off reads for this kit: the flow platform's cell Liberty and LEF, and the
+# kit's SRAM views, which the platform lacks. The platform's technology LEF also names the Metal5 to TopMetal1 via
+# rule as sign-off expects, so a grid built with it reads back there.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
-set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
-set slow_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
-set fast_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set sram_lef $sram_dir/lef/$sram_cell.lef
+set corner_libs [dict create \
+  slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib] \
+  typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_cell}_typ_1p20V_25C.lib] \
+  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]]
+set slow_libs [dict get $corner_libs slow]
+set fast_libs [dict get $corner_libs fast]
+set rc_script $platform_dir/setRC.tcl
+
+# EXTRACTION
+# Sign-off extracts with these nominal rules and scales the capacitance unit by 1.12 at maximum RC (slow corner) and
+# 0.88 at minimum RC (fast corner), so the flow's own extracted timing takes the same spread
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88 shift_slow 1.12 shift_fast 0.88}
 
 # CELLS
 # The kit update bans delay cells, tri-states and the 16x buffers and inverters, so no stage adds them
 set dont_use_cells {sg13g2_dlygate4sd* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_buf_16 sg13g2_inv_16}
 
 # FLOORPLAN
-# Cell area for sizing: empty takes the netlist's own area, a number stands in for it before the first synthesis
-set cell_area_um2 [env_or CELL_AREA_UM2 ""]
-set target_utilization 0.54
+# The outline was frozen at RTL freeze (run r14, 54% utilization) and is a locked limit, so the die is given
+set die_width 1635.0
+set die_height 2125.5
+set target_utilization 0.54          ;# at RTL freeze
 set aspect_ratio 1.3                 ;# height over width of the die
-set die_step 1.0                     ;# die width rounded up to this, in um
 set core_margin_x 10.08              ;# 21 sites
 set core_margin_y 11.34              ;# 3 rows
 set site CoreSite
@@ -49,6 +56,8 @@ set pair_gap 30.0
 set macro_halo 10.0                  ;# column outline and pair gaps
 set pin_edge_halo 4.0                ;# along the macro pin rows inside a channel
 set channel_max_density 35           ;# percent, partial blockage over each channel
+set corner_blockage_size 80.0        ;# arm of the partial blockage at each west corner of the column
+set corner_max_density 30            ;# percent
 set column_offset_y 0.0              ;# column centre above the core centre
 
 # TRACKS
@@ -104,6 +113,8 @@ set macro_strap_offset 5.0
 set place_density 0.60
 set place_timing_driven 1
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set write_port_pins {A_DIN* A_ADDR* A_MEN A_WEN}
+set write_register_density 0.5       ;# at the channel mouths, through global placement
 set band_density_limit 0.65
 
 # CLOCK TREE
@@ -126,7 +137,7 @@ set hold_margin 0.1
 
 # GLOBAL ROUTE
 set route_setup_margin 0.05
-set route_overflow_tracks 32        ;# tracks over the adjusted capacity that detailed routing starts from (run r14)
+set route_overflow_tracks 0         ;# tracks over the adjusted capacity that detailed routing starts from
 set route_slack_share 0.02           ;# largest setup miss, as a share of the period, that detailed routing starts from
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 20
@@ -135,4 +146,3 @@ set antenna_ratio_margin 20
 set route_bottom_layer Metal1
 set route_top_layer Metal5
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

@@ -4,10 +4,11 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 SETTING_NAMES = [
-    "design", "target_utilization", "aspect_ratio", "east_strip_width", "macro_halo",
-    "channel_max_density", "signal_layers", "track_layers", "pin_layer_horizontal",
+    "design", "die_width", "die_height", "target_utilization", "aspect_ratio", "east_strip_width", "macro_halo",
+    "channel_max_density", "corner_max_density", "signal_layers", "track_layers", "pin_layer_horizontal",
     "pin_layer_vertical", "top_strap_layer", "scan_flop_map", "scan_chain_count", "scan_stitched",
     "band_density_limit", "sram_cell", "cell_lef", "sram_lef", "scan_lockup_cell",
     "sync_first_stage",
@@ -21,13 +22,14 @@ EDGES = [
 
 
 def read_settings(path):
+    # Each value goes out as its own string, since a list operation would eat the backslashes of a pattern
     script = f"source {path}\n" + "".join(
-        f'puts [list {name} [join [set {name}] " "]]\n' for name in SETTING_NAMES)
+        f'puts "{name}\\t[string map [list \\n {{ }}] [set {name}]]"\n' for name in SETTING_NAMES)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
     settings = {}
     for line in result.stdout.splitlines():
-        name, _, value = line.partition(" ")
-        settings[name] = value.strip("{}")
+        name, _, value = line.partition("\t")
+        settings[name] = " ".join(value.split())
     missing = [name for name in SETTING_NAMES if name not in settings]
     if missing:
         raise SystemExit(f"FAIL settings: not set: {missing}")
@@ -160,6 +162,7 @@ class Report:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--limits", default="signoff/mstrx.limits.toml")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage")
     parser.add_argument("--placed", help="DEF of the placement stage")
     parser.add_argument("--stitched", help="DEF of the scan stitch stage")
@@ -188,6 +191,18 @@ def main():
     aspect = float(settings["aspect_ratio"])
     report.judge("outline aspect", abs(height / width - aspect) < 0.001,
                  f"{width:.2f} x {height:.2f} um, height/width {height / width:.4f}")
+    frozen = (float(settings["die_width"]), float(settings["die_height"]))
+    report.judge("frozen outline", abs(width - frozen[0]) < 0.005 and abs(height - frozen[1]) < 0.005,
+                 f"{width:.3f} x {height:.3f} um against {frozen[0]:.3f} x {frozen[1]:.3f} um")
+    with open(args.limits, "rb") as limits_file:
+        goals = [goal for goal in tomllib.load(limits_file).get("goal", [])
+                 if goal.get("figure") == "die_area_um2" and "max" in goal]
+    if not goals:
+        report.judge("die area", False, f"{args.limits} holds no die_area_um2 bound")
+    else:
+        bound = min(goal["max"] for goal in goals)
+        report.judge("die area", width * height <= bound,
+                     f"{width * height:.0f} um2 against at most {bound:.0f} um2")
 
     site_width = 0.48
     row_height = 3.78
@@ -205,7 +220,7 @@ def main():
     utilization = 100.0 * cell_area / core_area
     target = 100.0 * float(settings["target_utilization"])
     report.judge("utilization at floorplan", abs(utilization - target) <= 1.5,
-                 f"{utilization:.2f}% against {target:.0f}% (cells and macros over the core)")
+                 f"{utilization:.2f}% against {target:.0f}% (cells and macros over the frozen core)")
 
     # MACROS
     placed = read_def(placed_def)
@@ -290,11 +305,18 @@ def main():
         gaps_ok = gaps_ok and covered(column_lx, gap_ly, column_ux, gap_uy)
     report.judge("pair gap keep-outs", gaps_ok, "three gaps blocked")
     limit = float(settings["channel_max_density"])
-    channels = [box for density, box in floorplan["blockages"] if density is not None]
+    partial = [(density, box) for density, box in floorplan["blockages"] if density is not None]
+    channels = [box for _, box in partial if box[0] >= column_lx - 0.01 and box[2] <= column_ux + 0.01]
     report.judge("channel blockages",
-                 len(channels) == 4 and all(density <= limit for density, _ in
-                                            floorplan["blockages"] if density is not None),
-                 f"{len(channels)} partial blockages at most {limit}% in the floorplan")
+                 len(channels) == 4 and all(density <= limit for density, box in partial if box in channels),
+                 f"{len(channels)} partial blockages at most {limit}% over the channels in the floorplan")
+    corner_limit = float(settings["corner_max_density"])
+    corners = [(density, box) for density, box in partial if box not in channels]
+    west_corner = [box for _, box in corners if abs(box[0] - (column_lx - halo)) < 0.01 or
+                   abs(box[2] - (column_lx - halo)) < 0.01]
+    report.judge("corner blockages",
+                 len(corners) == 4 and len(west_corner) == 4 and all(d <= corner_limit for d, _ in corners),
+                 f"{len(corners)} partial blockages at most {corner_limit}% at the column's west corners")
     channel_density = [100.0 * area_within(lx, ly, ux, uy) / ((ux - lx) * (uy - ly))
                        for lx, ly, ux, uy in channels]
     report.judge("channel density", all(d <= limit for d in channel_density),
@@ -375,6 +397,8 @@ def main():
         lengths = [len(chain["flops"]) for chain in chains.values()]
         ends = [chain["flops"][-1] for chain in chains.values() if chain["flops"]]
         sync_ends = [name for name in ends if re.search(settings["sync_first_stage"], name)]
+        starts = [chain["flops"][0] for chain in chains.values() if chain["flops"]]
+        sync_starts = [name for name in starts if re.search(settings["sync_first_stage"], name)]
         whole = (len(chains) == count and all(chain["closed"] for chain in chains.values()) and
                  len(members) == len(set(members)) == len(flops))
         report.judge("scan chains", whole,
@@ -384,6 +408,8 @@ def main():
                      f"lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
         report.judge("scan chain ends", not sync_ends,
                      f"{len(sync_ends)} chains end on a synchronizer's first stage")
+        report.judge("scan chain starts", not sync_starts,
+                     f"{len(sync_starts)} chains start on a synchronizer's first stage")
     else:
         report.judge("scan chains", placed_scd == 0, "not stitched at this stage")
 
