@@ -20,9 +20,9 @@ Structure
    * - ``tb/mstrx_tx_pkg.sv``
      - stream sources (lines, BS with VB-ID, Mvid and Maud, BE, SS with the MSA and SE, SF fill, data bytes in blanking, gaps, stuffing, dropped control symbols) and the lane transmitter (MTPs, SR every N MTPs, ACT, bad headers, lane skew in symbol times, code and disparity errors)
    * - ``tb/mstrx_model.sv``
-     - reference model: descrambling per lane, MTP lock and headers, both table banks and both stream-ID banks with the swap, the fresh start of a stream whose ID changes, stream extraction, lines dropped inside a link cycle, word packing with SOF and EOL, MSA capture, discarding until a frame start, the FIFO space of a stream that reads nothing and bounds on it while the stream reads, a bound on the packer's queue, counters
+     - reference model: descrambling per lane, MTP lock and headers, both table banks and both stream-ID banks with the swap, the fresh start of a stream whose ID changes, stream extraction, lines dropped inside a link cycle, word packing with SOF and EOL, MSA capture, discarding until a frame start, bounds on the FIFO space and the mark entries as the write side sees them, a bound on the packer's queue, counters
    * - ``tb/mstrx_check_pkg.sv``
-     - memory-port checker (latency, throughput) and stream-port scoreboard
+     - memory-port checker (latency, throughput, the memory and address of every half) and stream-port scoreboard
    * - ``tb/mstrx_probe_pkg.sv``, ``tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv``
      - a model of the SRAM macro that reports every port A write to the bench
    * - ``tb/mstrx_tb.sv``
@@ -50,16 +50,32 @@ starts no discarding. Discarded words are added to the expected
 compared with the model's bits at moments when these have not changed for
 16 link cycles.
 
-The model knows the FIFO space exactly while the stream reads nothing (an
-MSA without bits per pixel). While a stream reads, the bench reports every
-word that leaves its port, and the model takes the words that left at least
-16 link cycles earlier as a lower bound on the free space. A word is sure
-to be written while that bound leaves 6 words free, and the line is sure to
-be cut once its words would not fit even with every word that has left so
-far and 8 more. The words between are in doubt. The memory-port checker
-lets them be missing, the scoreboard accepts any leading part of them, and
-the words that it skips are added to the expected ``OVERFLOW``. A run fails
-if the bound cannot settle the space at a line start or a line end.
+The model bounds the FIFO space and the mark entries as the write side sees
+them, for a stream that reads nothing (an MSA without bits per pixel) and
+for a stream whose leaves the bench reports. A line starts with four free
+words and six free mark entries, and a further word of a line needs four
+free words.
+
+- The lower bounds count every word and mark begun as taken, and free only
+  the words that left at least 16 link cycles earlier.
+- The upper bounds add the words begun in the last 16 link cycles, the marks
+  of words that the packer may not have settled yet, the leaves not yet
+  counted and 8 more for the read side's prefetch.
+- Within a line, a word is sure to be written while the lower bound leaves
+  four words free, and the line is sure to be cut once the upper bound leaves
+  none. The words between are in doubt. The memory-port checker lets them be
+  missing, the scoreboard accepts any leading part of them, and the words
+  that it skips are added to the expected ``OVERFLOW``.
+- A line start between the bounds puts the whole line in doubt. If it was
+  refused, the stream discards until a frame start, so every later line is
+  in doubt too, up to a frame start with an MSA held that surely finds room.
+  The scoreboard passes over such lines whole, but only up to a frame start
+  that matches the word that left, and adds their words to the expected
+  ``OVERFLOW``.
+
+The memory-port checker tells the model which words in doubt were written,
+and the space of those that were not is given back. The cut-line phase fails
+if the bounds cannot settle the space at a line start or a line end.
 
 The packer holds at most four words waiting for the memory port, and gives
 up at most one a cycle. Where a run asks for it, the model keeps a lower
@@ -71,12 +87,32 @@ leading part of the words in doubt, across lines, and the words that it
 skips are added to the expected ``OVERFLOW``.
 
 Every expected word goes to two checkers. The memory-port checker follows the
-writes of the SRAM model and finds, for each word, the first write that holds
-all its bytes. A word of one to three bytes can equal the start of another
-word, so a write to an address at which one of the last 16 words was found
-is passed over, and a reset clears that list. A word that is not in memory
-at the bound is looked for until 40 edges after its last byte, so that its
-latency is measured and not only flagged. The scoreboard compares every word
+writes of both SRAM models of every stream and finds a word by its halves.
+Its first half (bytes 0 to 3) must hold all those bytes in the memory that
+the write rule gives the word's line, and its second half the rest, at the
+same address in the other memory. The word's write is the later of the two.
+The rule is the interface note's: the first line after a reset begins in
+``u_sram_lo``, every word of a line has its first half in the line's
+memory, and a line's first half goes into the memory that did not take the
+last half written before it. A line refused at its start writes nothing,
+and a line cut short ends on a full word, so neither moves the rule. After
+any other loss the checker takes the rule up again from the next line that
+it finds. It also fails
+
+- a first half in the other memory, which it looks for once the word is 40
+  edges late,
+- a second half written before its first,
+- a write into the other memory at the address of a last word of at most
+  four bytes, from the word's first byte until 40 edges after it was found,
+- a word at any address but the one after the previous word's.
+
+A word of one to three bytes can equal the start of another word, so a write
+to an address at which one of the last 16 words was found is passed over,
+and a reset clears that list. A word that is not in memory at the bound, or
+that is in doubt, is looked for until 40 edges after its last byte, so that
+its latency is measured and not only flagged. Every run prints, for each
+stream, the halves placed and the last words without a second half. The
+scoreboard compares every word
 that leaves a stream port with the next expected word, in data, SOF and EOL.
 When the word that left matches one further on, the words before it fail the
 run as never sent and the comparison goes on from there, so that a loss
@@ -114,8 +150,8 @@ Latency and throughput
 Edges are counted on ``link_clk``. The lanes change on the falling edge, so a
 pair driven there is sampled at the next rising edge. A word's latency is the
 number of edges from the one that samples the slot holding its last byte on
-the latest lane to the one at which the SRAM model sees that byte written. The
-checker fails any word that is not in memory 8 edges after its last byte, and
+the latest lane to the later of the two that write its halves. The checker
+fails any word that is not in memory 8 edges after its last byte, and
 each run that measures latency prints ``FIGURE latency_cycles`` with the
 largest value seen.
 
@@ -124,12 +160,11 @@ last word. The latency runs send a stream on all 63 slots whose 2,700-byte
 lines end on the last byte of slot 63, so that 8 bytes meet a residue of 4,
 and 2,698-byte lines that end on the last byte of slot 62, where 4 bytes
 meet a residue of 6. The model counts the lines whose last cycle completed
-two words, and every line of the phase must. The first shape stays at 7 in
-both pair phases. In the later phase its last word's bytes sit in the later
-symbol, for which the pair waits, so the waiting cycle falls on the filled
-word, which is written first. The second shape reaches the bound of 8 in the
-later phase only, since its last word's bytes sit in the earlier symbol of a
-pair that waits a cycle.
+two words, and every line of the phase must. The halves that such a cycle
+fills lie in different memories, whose ports write them in the same cycle.
+Every word of
+``+test=pair_words +phase=0`` measures 6 edges, and ``+phase=1`` measures 7
+at most.
 
 Short lines at the shortest blanking complete two words in many cycles. The
 latency runs send lines of 1 to 4 bytes and of 8k + 1 and 8k + 2 bytes up to
@@ -141,10 +176,10 @@ side takes at one word an output cycle, so endless traffic of this kind would
 overflow any FIFO. Each length therefore goes in two bursts, each its own
 frame, with 64 link cycles' worth of fill after it.
 
-- A burst holds six lines or 40 words, whichever is fewer. Every line may
-  take two of the 16 mark entries, and a line starts only with four free, so
-  six lines fit even if nothing is read. 40 words fit the FIFO many times
-  over.
+- A burst holds six lines or 40 words, whichever is fewer. A burst is one
+  frame, so its lines take seven of the 16 mark entries at most, and the
+  sixth line still finds the six free that a line start needs even if
+  nothing is read. 40 words fit the FIFO many times over.
 - The model's lower bound on the packer's queue must stay at 4 or below, or
   the run fails on its own traffic. It reaches 2 on 63 slots and 1 on 16.
 - The first burst of a length begins on an odd byte of a slot pair and the
@@ -159,7 +194,34 @@ Every word is checked against the model at the memory port and at the stream
 port. Every line must leave, and ``OVERFLOW``, ``UNDERRUNS`` and
 ``DISCARDING`` must read 0 after each slot range. For each length and slot
 range the run prints a latency line with the worst latency, the cycles that
-completed two words, the words not written and the lines not out.
+completed two words, the words not written and the lines not out. Every line
+leaves, and the worst latencies, in edges, are these.
+
+.. list-table:: Short lines at the shortest blanking, ``+test=latency``
+   :header-rows: 1
+
+   * - line bytes
+     - slots 1 to 63, ``+phase=0``
+     - slots 1 to 63, ``+phase=1``
+     - slots 1 to 16, ``+phase=0``
+     - slots 1 to 16, ``+phase=1``
+   * - 1, 2, 3, 4
+     - 6
+     - 7
+     - 6
+     - 7
+   * - 9 to 89, 8k + 1
+     - 7
+     - 7
+     - 7
+     - 7
+   * - 10 to 82, 8k + 2
+     - 7 (6 for 34, 50 and 58)
+     - 7
+     - 7
+     - 7
+
+Both runs print ``FIGURE latency_cycles 7``.
 
 The workload fills all 63 payload slots: four streams on 16, 16, 16 and 15
 slots, with 5,760-byte lines and no fill. ``FIGURE payload_bytes_per_kcycle``
@@ -179,17 +241,17 @@ Runs
    * - ``+test=workload``
      - four streams on all 63 slots with lane skew and SR in one MTP of 16, so that most headers are data 00h; throughput and latency figures, every word, counters and event flags at 0, MSA registers, stream status, the rate of every stream against step/modulus; gives the activity for power
    * - ``+test=act``
-     - lane 1 alone latest, in the later symbol position; ``STREAM_ID`` and ``ACTIVE_STREAM_ID`` read back before and after the first ACT; an ACT moving slots 1 to 3 from stream 0 to stream 1, checked byte by byte across the boundary; two ACTs with no write between them, with table and stream-ID read-back after each; a table write issued after the ACT header, which must be answered after the boundary and land in the bank pending after the swap; a table read in the same window, answered before the boundary from the bank pending before the swap; two streams on one payload ID from an ACT that keeps the allocation; ``ACT_COUNT`` and the ACT flag. Then four streams on IDs 1 to 4, where one ACT replaces payload 4 by payload 5 in stream 3's slots 13 to 20 while a line of payload 4 is open: every byte of both payloads checked across the boundary, the open line ending there with EOL, payload 5's two lines before its first vertical blanking without SOF, the held MSA kept until payload 5's own, and read-back of both ID banks before and after. A second ACT with no write returns to payload 4 while payload 5 has a frame start pending, which payload 4's next line must not take. A ``STREAM_ID`` write issued after a third ACT header must be answered after the boundary and land in the bank pending after the swap. That third ACT gives the slots back to payload 5 right after a BS that payload 4 sends as the last byte of its slots before the boundary, and payload 5 resumes in mid-line data that begins with 81h, followed by a BE and a 160-byte line: the restart must clear the three bytes owed after the BS, so the 20 words of that line leave without SOF and the first SOF is on the frame start after payload 5's own VB-ID
+     - lane 1 alone latest, in the later symbol position; ``STREAM_ID`` and ``ACTIVE_STREAM_ID`` read back before and after the first ACT; an ACT moving slots 1 to 3 from stream 0 to stream 1, checked byte by byte across the boundary; two ACTs with no write between them, with table and stream-ID read-back after each; a table write issued after the ACT header, which must be answered after the boundary and land in the bank pending after the swap; a table read in the same window, answered before the boundary from the bank pending before the swap; two streams on one payload ID from an ACT that keeps the allocation; ``ACT_COUNT`` and the ACT flag. Then four streams on IDs 1 to 4, where one ACT replaces payload 4 by payload 5 in stream 3's slots 13 to 20 while a line of payload 4 is open: every byte of both payloads checked across the boundary, the open line ending there with EOL, payload 5's two lines before its first vertical blanking without SOF, the held MSA kept until payload 5's own, and read-back of both ID banks before and after. A second ACT with no write returns to payload 4 while payload 5 has a frame start pending, which payload 4's next line must not take. A ``STREAM_ID`` write issued after a third ACT header must be answered after the boundary and land in the bank pending after the swap. That third ACT gives the slots back to payload 5 right after a BS that payload 4 sends as the last byte of its slots before the boundary, and payload 5 resumes in mid-line data that begins with 81h, followed by a BE and a 160-byte line: the restart must clear the three bytes owed after the BS, so the 20 words of that line leave without SOF and the first SOF is on the frame start after payload 5's own VB-ID. Last, stream 0 changes payload at two ACTs, each while a line is open whose last half lies in ``u_sram_lo`` (a 19-byte line with its first halves there, then a 24-byte line with its first halves in ``u_sram_hi``): the line after each swap must begin in ``u_sram_hi``, every byte must leave in order, and ``OVERFLOW`` stays 0
    * - ``+test=deskew``
      - lane 0 leading lane 3 by 29, 30, 31 and 32 symbol times, with the latest SR in each symbol position; ``DESKEW``, error counters at 0, lock, traffic and latency after each
    * - ``+test=latency +phase=0``, ``+test=latency +phase=1``
      - latency with the latest lane's SR in the earlier and in the later symbol position, four streams on 1, 2, 7 and 20 slots; then one stream on all 63 slots whose lines end with two words completed in their last cycle (three 2,700-byte and three 2,698-byte lines, described above), every line counted as such and every word within 8 edges. Then short lines at the shortest blanking (lines of 1 to 4, 8k + 1 and 8k + 2 bytes up to 89, in bursts of six lines or 40 words, described above), on slots 1 to 63 and on slots 1 to 16: every word within 8 edges and byte for byte at both ports, every line out, ``OVERFLOW``, ``UNDERRUNS`` and ``DISCARDING`` at 0, and the worst latency of each length printed
    * - ``+test=short_lines``
-     - a stream on slots 1 to 7 with 1,372-pixel lines at 24 bpp, each ending with a 4-byte word in slot 7, and a stream on one slot; latency at most 8 and every EOL on the right word. Then four streams on 16, 16, 16 and 15 slots with lines of 1 to 24 bytes that read whenever a word is readable, so that every mark entry and pointer value of each stream is used: every word, ``MSA_ERRORS``, ``OVERFLOW`` and the MSA registers, a 400-symbol gap inside a line of each stream counted in ``UNDERRUNS``, and a 1,800-cycle output reset after which every stream must resume at a frame start, with ``OVERFLOW`` grown by the words dropped and discarded up to it within 8. Then four streams, each on every fourth slot pair, send BE-separated lines of one to six pixel bytes in every arrangement of BEs and pixel bytes that a cycle can hold (86 patterns, twice in two orders), so that two and three lines share a cycle and lines end at every byte position: every word, SOF and EOL, and ``OVERFLOW`` equal to the lines dropped inside cycles (74 a stream), after which the stream must not discard. Then each stream sends random patterns of that set on three adjacent slot pairs, which fills the packer's queue of four words, with every word and ``OVERFLOW`` checked but latency not bound. Last, a restart with ``test_mode`` high, where both reset pins act directly, with traffic and stream status checked
+     - a stream on slots 1 to 7 with 1,372-pixel lines at 24 bpp, each ending with a 4-byte word in slot 7, and a stream on one slot; latency at most 8 and every EOL on the right word. Then four streams on 16, 16, 16 and 15 slots with lines of 1 to 24 bytes that read whenever a word is readable, so that every mark entry and pointer value of each stream is used: every word, ``MSA_ERRORS``, ``OVERFLOW`` and the MSA registers, a 400-symbol gap inside a line of each stream counted in ``UNDERRUNS``, and a 1,800-cycle output reset after which every stream must resume at a frame start, with ``OVERFLOW`` grown by the words dropped and discarded up to it within 8. Then four streams, each on every fourth slot pair, send BE-separated lines of one to six pixel bytes in every arrangement of BEs and pixel bytes that a cycle can hold (86 patterns, twice in two orders), so that two and three lines share a cycle and lines end at every byte position: every word, SOF and EOL, and ``OVERFLOW`` equal to the lines dropped inside cycles (74 a stream), after which the stream must not discard. Then each stream sends random patterns of that set on three adjacent slot pairs, which fills the packer's queue of four words, with every word and ``OVERFLOW`` checked but latency not bound. Then 164 lines of one pixel byte at the shortest blanking on slots 1 to 16, with a frame start every eighth line, to a stream that reads one word in 32 output cycles, so that the packer still owes marks when lines start and the mark queue fills: every line must leave whole with its EOL or be refused whole and counted in ``OVERFLOW``, only a frame start may leave after a refused line, at least 10 lines must wait in the FIFO at once, every word is bound to 8 edges, and a last frame sent after the drain must leave complete. Then a frame of eight lines of 1 to 48 bytes with ``START_LEVEL`` at its reset value of 64: every line must leave, each only after its own last word was written and within 64 link cycles of it. Last, a restart with ``test_mode`` high, where both reset pins act directly, with traffic and stream status checked
    * - ``+test=frames``
      - short frames with blanking that empties the FIFO, the output clock moved by 7/16 of its period at every frame of a stream that reads whenever it can; SOF and EOL on every word; a second stream paced at half its slot rate, with no underrun and each EOL word leaving within one line time of its write. Then three frames of 256-byte lines on 16 slots, each line followed by 150 data bytes and 150 fill symbols after VB-ID, Mvid and Maud, and each frame by two blanking lines with the same bytes, the MSA and 200 fill symbols: every line's last word must leave before the next line's BE reaches the lane pins (8 line ends), no byte of blanking may appear in a word, all 9 lines and 3 frames must arrive, and ``UNDERRUNS`` and ``OVERFLOW`` stay 0
    * - ``+test=underrun``
-     - frames with blanking and no underrun, then a 900-symbol gap inside a line that must be counted. A stream on 32 slots with no bits per pixel, whose FIFO overflows in the sixth line of the first frame: the cut line's words stay without EOL, the rest of the frame and the second frame (which finds no space) are discarded, and a valid MSA in the horizontal blanking of the second frame lets the FIFO drain while the lines after it are still discarded; ``OVERFLOW`` equal to the model's 344 words, ``DISCARDING`` set and then clear, the 256 stored words and the third frame complete (11 line ends, 2 frame starts), and ``UNDERRUNS`` 0. Then a stream on all 63 slots reads at about a third of its write rate (Mvid 372, Nvid 768, 24 bpp, ``FILL_TARGET`` and ``TRIM_SHIFT`` 0, ``START_LEVEL`` 32), so that its FIFO fills inside a 3,600-byte line, which is cut while credits flow. The cut line's words leave up to the cut, with the words in doubt described above, and credits then find the FIFO empty for at least 200 link cycles while the stream discards: ``FILL`` 0, ``DISCARDING`` set, ``UNDERRUNS`` 0 then and after the next frame, whose first word must carry SOF and leave only after ``START_LEVEL`` words (or its line's EOL word) have been written, ``OVERFLOW`` equal to the words cut, and ``DISCARDING`` clear at the end. Last, a stream on slots 1 to 16 gets eight words in every MTP in bursts, with ``START_LEVEL`` 24, over four frames whose vertical blanking empties the FIFO and whose last line has 5 words: ``UNDERRUNS`` 0, no gap inside a line beyond the credit interval, and each frame's short last line leaving before the next frame's first BE. Then stream 0, on slots 2 to 17, begins two words in each of eight adjacent cycles, twice, with lines of three pixel bytes begun by a BE in byte 0 or 4 (in the second burst, every other cycle from the fourth continues the last line with six bytes, so that a line whose first word was lost goes on to a second word). After each burst ``DISCARDING`` must show stream 0 set, the four lines that follow make no memory write, the next frame's first word carries SOF, at least one word of each burst is lost, and ``OVERFLOW[0]`` equals the words discarded and lost. Stream 3, on slots 24 to 39, holds an MSA but no frame start after the link reset, and sends cycles of two lines and of one line in turn, so that a line begun in byte 0 waits in the packer's queue at every entry: no memory write until its frame start, 12 words discarded, and ``OVERFLOW[3]`` exact
+     - frames with blanking and no underrun, then a 900-symbol gap inside a line that must be counted. A stream on 32 slots with no bits per pixel, whose FIFO overflows in the sixth line of the first frame: the cut line's words stay without EOL, the rest of the frame and the second frame (which finds no space) are discarded, and a valid MSA in the horizontal blanking of the second frame lets the FIFO drain while the lines after it are still discarded; ``OVERFLOW`` equal to the model's 344 words and those of the three words in doubt before the FIFO filled that were not written (a further word needs four free words as the write side sees them, so 253 to 256 words are stored), ``DISCARDING`` set and then clear, the stored words and the third frame complete (11 line ends, 2 frame starts), and ``UNDERRUNS`` 0. Then a stream on all 63 slots reads at about a third of its write rate (Mvid 372, Nvid 768, 24 bpp, ``FILL_TARGET`` and ``TRIM_SHIFT`` 0, ``START_LEVEL`` 32), so that its FIFO fills inside a 3,600-byte line, which is cut while credits flow. The cut line's words leave up to the cut, with the words in doubt described above, and credits then find the FIFO empty for at least 200 link cycles while the stream discards: ``FILL`` 0, ``DISCARDING`` set, ``UNDERRUNS`` 0 then and after the next frame, whose first word must carry SOF and leave only after ``START_LEVEL`` words (or its line's EOL word) have been written, ``OVERFLOW`` equal to the words cut, and ``DISCARDING`` clear at the end. Last, a stream on slots 1 to 16 gets eight words in every MTP in bursts, with ``START_LEVEL`` 24, over four frames whose vertical blanking empties the FIFO and whose last line has 5 words: ``UNDERRUNS`` 0, no gap inside a line beyond the credit interval, and each frame's short last line leaving before the next frame's first BE. Then stream 0, on slots 2 to 17, begins two words in each of eight adjacent cycles, twice, with lines of three pixel bytes begun by a BE in byte 0 or 4 (in the second burst, every other cycle from the fourth continues the last line with six bytes, so that a line whose first word was lost goes on to a second word). After each burst ``DISCARDING`` must show stream 0 set, the four lines that follow make no memory write, the next frame's first word carries SOF, at least one word of each burst is lost, and ``OVERFLOW[0]`` equals the words discarded and lost. Stream 3, on slots 24 to 39, holds an MSA but no frame start after the link reset, and sends cycles of two lines and of one line in turn, so that a line begun in byte 0 waits in the packer's queue at every entry: no memory write until its frame start, 12 words discarded, and ``OVERFLOW[3]`` exact
    * - ``+test=link_reset``
      - a long link reset (stream status and 011 answers), then 3 ns and one-cycle pulses at eight phases against ``out_clk`` with a table write in flight, whose status must match its read-back, and pulses followed by an access in the first output cycle after the reset ends; traffic is restored after each, and each stream's first word after it must carry SOF. Then a 3 ns pulse in the third line of a 10-line frame: after tables, IDs and ACT are restored, ``DISCARDING`` reads 000Fh and ``FILL`` 0, no word is written until the next frame start, the lines before it are discarded and counted exactly in ``OVERFLOW``, and ``DISCARDING`` reads 000Ch once both streams have started
    * - ``+test=out_reset``
@@ -212,8 +274,9 @@ from one output cycle after reset is asserted.
 
 The phases added to sign-off runs can also be run alone, as ``+test=blanking``,
 ``+test=bursts``, ``+test=overflow``, ``+test=cut_line``, ``+test=replace``,
-``+test=link_discard``, ``+test=queue_loss`` and ``+test=pair_words
-+phase=N``. A run prints its first 30 errors, and ``+error_limit=N`` prints
+``+test=link_discard``, ``+test=queue_loss``, ``+test=pair_words
++phase=N``, ``+test=restart_halves``, ``+test=mark_entries`` and
+``+test=short_start``. A run prints its first 30 errors, and ``+error_limit=N`` prints
 more.
 
 ``make bench`` builds the bench with the two-state simulator and runs every
@@ -306,6 +369,36 @@ the RTL with one mutant of the sign-off draw put in by hand.
   stream 0's packer, stream 0's first words were "not in memory 9 edges
   after its last byte", and no frame start left.
 
+The memory-port checker for the two write ports, and the checks added with
+it, were each seen to fail on a copy of the RTL with one fault put in.
+
+- With every line's first halves put into ``u_sram_lo``, and the read side
+  changed to match so that the stream ports stay right, ``+test=latency
+  +phase=0`` failed with "stream 2 word 38 of line 2: cbb3ca0b656266d6 sof
+  0 eol 0 (8 bytes) has its first half in u_sram_lo, but the line's first
+  halves go into u_sram_hi".
+- With a word's second half written whenever its first half is written
+  new, ``+test=short_lines`` failed with "stream 0 word 1030 of line 3:
+  00000000623abf61 sof 1 eol 1 (4 bytes) has no second half, but u_sram_hi
+  was written at its address 0".
+- With a line start allowed at four free mark entries, the mark-entry phase
+  failed with "stream 0 word 0000000000000080 sof 0 eol 0, expected word 68
+  of line 69: 0000000000000080 sof 0 eol 1 (1 bytes)", a line whose EOL
+  mark was lost, and so it did at three and at two free entries. At five it
+  passes.
+- With the stream started only by its fill reaching ``START_LEVEL``, the
+  short-start phase failed on all eight lines ("short start: stream 0 word
+  3 of line 1: 000000007afb65fb sof 0 eol 1 (4 bytes) was not written or did
+  not leave").
+- With the first line after a swap put into ``u_sram_lo``, ``+test=act``
+  failed with "stream 0 word 35 of line 6: 84cfea225cf3aa8d sof 0 eol 0 (8
+  bytes) has its first half in u_sram_lo, but the line's first halves go
+  into u_sram_hi", and the line's words left with their halves swapped.
+- With a further word of a line allowed only down to eight free words, the
+  overflow phase of ``+test=underrun`` failed with "stream 1 word 251 of
+  line 6: ... not in memory 41 edges after its last byte" and
+  ``OVERFLOW[1]`` at 00C6h for 00C5h.
+
 The hand-made versions are broader than the mutants that the sign-off
 draws, and the sign-off run of r14 caught 27 of its 30 general mutants and
 17 of its 20 control mutants. These survive:
@@ -345,22 +438,25 @@ Not covered
   certainty, so the outcomes "reads 1" and "stays set" are not checked.
 - Counter saturation at FFFFh is not reached. ``OVERFLOW`` reaches 240 to
   290 and ``UNDERRUNS`` 600 to 900 on every stream.
-- The mark queue limit of 16 entries is not reached on its own. The overflow
-  run fills the FIFO with 50-word lines, which stop it first.
+- The mark queue is filled only in the mark-entry phase, where the model
+  cannot tell which lines are refused (149 of its 164 lines are in doubt at
+  their start). That phase checks what every line must do, not which lines
+  are refused.
 - Lines between the first and the last of a cycle are only ever ended by a
   BE, since a BS, SS or SE would leave no room for a third line with pixel
   bytes in the cycle. A line dropped this way never carries SOF.
 - A stream whose lines need more than one FIFO word per link cycle is sent
   for bursts of three cycles with every word checked, and for bursts of
   eight cycles in which the model places the loss only within its words in
-  doubt (10 a burst). The FIFO takes one word a cycle, so the latency bound
-  is not held in either.
+  doubt (10 a burst). Their lines are separated by BE alone, for which the
+  interface note does not claim the latency bound, so it is not held in
+  either.
 - ``DESKEW_DEPTH`` other than 16 is not simulated, since the bench may not
   override parameters.
 - The scan chains are held low, and ``test_mode`` is raised only for the
   restart described above.
 - While a stream reads, the model places a cut only within its words in
-  doubt (29 in the cut-line phase), so a cut a few words early or late
+  doubt (15 in the cut-line phase), so a cut a few words early or late
   within them goes unnoticed. A line refused at its start while the stream
   reads is not sent.
 - The end of the flush after an output reset cannot be seen at the ports, so
@@ -374,95 +470,39 @@ Not covered
 - An ACT whose boundary falls after a loss of lock, the absence of credits
   after a link reset until a new MSA arrives, and the cycle at which a credit's
   word leaves are not checked.
-- The checks hold the latency to the bound of 8 only. The RTL measures 6 or
-  7 edges in most runs, 8 for about 40 words of the short-line phase and
-  for the 2,698-byte lines of the later pair phase, where two words complete
-  in one cycle, and 9 for the short lines at the shortest blanking (see
-  Open failures).
+- The checks hold the latency to the bound of 8 only. Every run that prints
+  ``FIGURE latency_cycles`` measures 7 at most, except ``+test=short_lines``,
+  where six words measure 8 and three measure 9 (see Open failures).
 - No run sends a BS or BE inside an MSA, and the reference model keeps
   collecting MSA bytes there, where the interface note ends and discards the
   MSA.
 - Short lines at the shortest blanking are sent in bursts of six lines at
   most. Endless streams of them cannot be served by any FIFO, and longer
-  bursts can run the mark queue out of entries or, on this RTL, overrun the
-  packer's queue (see Open failures).
+  bursts run the mark queue out of entries, as the mark-entry phase does on
+  purpose, or overrun the packer's queue.
 
 Open failures
 -------------
 
-Both latency runs fail on the current RTL, on the short lines at the
-shortest blanking on slots 1 to 63. This is finding R14 of the design
-review. The FIFO takes one word a cycle, so when lines complete two words in
-one cycle again and again, the second word waits behind the first and a
-backlog builds up. One word of a 9-byte line reaches memory 9 edges after
-its last byte in the earlier pair phase, and five words (three of 9-byte
-lines, one each of 33 and 41-byte lines) in the later one.
+``+test=short_lines`` fails in its mark-entry phase. Three frame starts that
+end a discard, each a line of one pixel byte, are written 9 edges after
+their last byte, one edge beyond the bound. Each waits a cycle and then goes
+into memory in the same cycle as the next line's word. All other words of
+the run are written within 8 edges, and the phase's other checks pass: no
+EOL is lost, every refused line is counted in ``OVERFLOW`` and followed by a
+frame start, and the last frame leaves complete.
 
 .. code-block:: text
 
-   ERROR at 63605.1 ns: stream 0 word 2133 of line 68: 00000000000000ce sof 0 eol 1 (1 bytes) written 9 edges after its last byte
-   latency slots 1 to 63, phase 0, lines of 9 bytes: worst 9 edges over 24 words, 11 cycles with two words, 0 words not written, 0 of 12 lines not out
+   ERROR at 174495.4 ns: stream 0 word 2450 of line 1027: 0000000000000093 sof 1 eol 1 (1 bytes) written 9 edges after its last byte
+   mark entries: 149 of 164 lines in doubt at their start, 130 refused, 34 words out, at most 17 lines waiting
+   latency all: 3893 words checked, edges:words 6:1988 7:1896 8:6 9:3
 
-No word was dropped. Every line left its stream port complete, and
-``OVERFLOW``, ``UNDERRUNS`` and ``DISCARDING`` read 0. Both runs print
-``FIGURE latency_cycles 9``. The worst latency of each length, in edges:
-
-.. list-table::
-   :header-rows: 1
-
-   * - line bytes
-     - slots 1 to 63, phase 0
-     - slots 1 to 63, phase 1
-     - slots 1 to 16, phase 0
-     - slots 1 to 16, phase 1
-   * - 1
-     - 8
-     - 8
-     - 7
-     - 8
-   * - 2, 3, 4
-     - 7, 6, 6
-     - 7, 7, 7
-     - 7, 6, 6
-     - 7, 7, 7
-   * - 9
-     - 9
-     - 9
-     - 8
-     - 8
-   * - 10
-     - 8
-     - 8
-     - 7
-     - 8
-   * - 17, 25
-     - 8
-     - 8
-     - 8, 7
-     - 8
-   * - 33, 41
-     - 8
-     - 9
-     - 7, 8
-     - 8
-   * - 49 to 89, 8k + 1
-     - 7 or 8
-     - 8
-     - 7
-     - 8
-   * - 18 to 82, 8k + 2
-     - 7 or 8
-     - 7 or 8
-     - 7
-     - 8
-
-Both runs stand in ``signoff/pending``, and so do the checks that need
-every run to pass. Coverage and mutants are not measured until the runs
-pass, and the gate-level runs fail as the RTL does. The sign-off command
-takes figures from passing runs only, so its ``bench_max_latency_cycles``
-stays at 8 and the latency goal does not show the miss. The checks of this phase were seen
-to fail on bad traffic as well. With bursts of up to 20 lines, the 9-byte lines
-overran the packer's queue (bound 5). In the earlier phase, ``OVERFLOW[0]``
-then read 0029h, 26 of 479 lines never left, and the scoreboard reported the
-words lost in four places. With ``START_LEVEL`` at 1, lines ran dry and
-``UNDERRUNS[0]`` read 9 on 63 slots and 0A4Dh on 16.
+The run prints ``FIGURE latency_cycles 9``. It stands in ``signoff/pending``
+with gate-level simulation, coverage and mutants, which need every run to
+pass. The sign-off command's lock, design and bench checks, run alone, leave
+the bench check open on that row only, with the other eleven runs passing in
+13.5 s of simulation. The command takes figures from passing runs only, so
+its ``bench_max_latency_cycles`` reads 7. The short lines at the shortest blanking of design review R14, on
+which both latency runs failed at 9 edges before each memory had its own
+write port, now measure 7 at most, and those runs pass.

@@ -29,7 +29,7 @@ below the table.
 | modes | `func` and scan `shift` at 25 MHz | both timed at three corners, all met | sign-off, slack |
 | port budgets | lanes 2.6 ns, configuration 3.2 ns, streams 3.6 ns | met, port registers within 0.12 ns of the mean arrival | sign-off, sdc and clocks |
 | throughput | at least 7,850 payload bytes per 1000 link cycles | 7,869 | bench, `+test=workload` |
-| latency | at most 8 link cycles beyond lane skew | 9 on short lines at the shortest blanking (R14, pending), 8 on all other bench traffic, 6 at best | bench, all runs |
+| latency | at most 8 link cycles beyond lane skew | 7 on short lines at the shortest blanking (R14), 9 for three frame starts that end a discard (pending), 6 at best | bench runs, not yet the sign-off run: `+test=latency +phase=0` and `+phase=1` give 7, `+test=short_lines` 9, every other run 7 or none |
 | scan | eight balanced chains | 1,449 or 1,450 flops each, one lockup latch, shifted clean | `make scan-shift` |
 | outline | west and east edges 1.3 times north and south | 1635.0 x 2125.5 um | `make targets` |
 | utilization at RTL freeze | 54% | 54.02% at the floorplan, 63.3% routed | floorplan report, sign-off placement |
@@ -47,8 +47,13 @@ below the table.
 The frozen design passes every check of the sign-off command (SIGNOFF PASS,
 run r14) and the project's own checks, with nothing listed as pending. The
 bench has since been given the traffic of design review R14, on which both
-latency runs fail at 9 cycles. Those runs stand in `signoff/pending`, with
-gate-level simulation, coverage and mutants, which need every run to pass.
+latency runs failed at 9 cycles, and each FIFO memory has since been given
+its own write port. In the bench runs both latency runs now pass at 7 cycles
+at most. `+test=short_lines` fails, because its new mark-entry phase finds
+three frame starts that end a discard written at 9 cycles. That run stands
+in `signoff/pending`, with gate-level simulation, coverage and mutants,
+which need every run to pass. The whole sign-off run has not been repeated
+since the write ports changed.
 
 The RTL was frozen at commit d8d56b9 and opened again for three changes that
 a review of the plan showed to be needed (design review R20 to R22 and R24):
@@ -78,19 +83,18 @@ own checks on it pass.
 
 ### Open points
 
-None of these fails a check, except the latency runs named below.
+None of these fails a check, except `+test=short_lines`, named below.
 
 - The plan's size of 31,000 cells was missed by a factor of two at every
   legal `DESKEW_DEPTH`. The specification's Size section gives the counts
   and the cause.
-- The latency bound of 8 cycles is not met for every legal stream. The
-  FIFO takes one word a cycle, and a stream whose lines end with two words
-  completing in one cycle, back to back with the shortest blanking (9-byte
-  lines, for example), builds a backlog. This is finding R14 of the design
-  review. The interface note states the exact condition. Both latency runs
-  send such lines in bursts of six, measure 9 cycles and fail, and longer
-  bursts overrun the packer's queue. A single line end of that kind (R19) is tested
-  and stays within 8.
+- The latency bound of 8 cycles is not met for every legal stream. Short
+  lines at the shortest blanking (design review R14) now measure 7 cycles at
+  most in both latency runs, since each FIFO memory has its own write port.
+  In the mark-entry phase of `+test=short_lines`, 1-byte lines on slots 1 to
+  16 that fill the mark queue, a frame start that ends a discard is written
+  at 9 cycles, three times in the run, with the latest lane in the later
+  symbol position. Every other word of the bench runs is written within 8.
 - Global routing ends with 30 tracks over the adjusted capacity on 24 gcell
   edges at the north-west corner of the SRAM column, where stream 1's write
   bus runs from a packer placed north of the column. The gate lets detailed
