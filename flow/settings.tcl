@@ -137,7 +137,9 @@ set hold_margin 0.1
 
 # GLOBAL ROUTE
 set route_setup_margin 0.05
-set route_overflow_tracks 0         ;# tracks over the adjusted capacity that detailed routing starts from
+# Single tracks stay over the adjusted capacity on a few edges of the lane and extractor logic in the west,
+# each with free tracks on its layer, and the router clears them (runs r17 and r18)
+set route_overflow_tracks 8         ;# tracks over the adjusted capacity that detailed routing starts from
 set route_slack_share 0.02           ;# largest setup miss, as a share of the period, that detailed routing starts from
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 20
