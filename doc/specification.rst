@@ -295,10 +295,12 @@ order. Each memory's port takes the oldest half that has gained bytes and
 is not yet written. A word takes the next address through the first write
 of its first half, when every older word had an address or was dropped at
 the start of the cycle. Its second half can go through the other port in
-the same cycle. When the oldest word without an address has no second half
-and the next one starts a line, the next one can take the following address
-through the other port in the same cycle, so up to two words take addresses
-in a cycle. The second is only ever written, never dropped, in that cycle.
+the same cycle. A line start behind the oldest word without an address is
+decided in the same cycle, through the other port when the oldest is written
+without a second half, or through the port that the line's memory gives when
+the oldest is dropped, so up to two words are written or dropped in a cycle.
+Refused lines of one byte arrive four in three cycles as well, and a frame
+start behind them must not wait for them one a cycle.
 The packer chooses a line's memory when its first word takes an address,
 from the newest word that has one, and the extractor tells it which halves
 gain bytes in each cycle.

@@ -591,8 +591,7 @@ Not covered
   after a link reset until a new MSA arrives, and the cycle at which a credit's
   word leaves are not checked.
 - The checks hold the latency to the bound of 8 only. Every run that prints
-  ``FIGURE latency_cycles`` measures 7 at most, except ``+test=short_lines``,
-  where six words measure 8 and three measure 9 (see Open failures).
+  ``FIGURE latency_cycles`` measures 7 at most.
 - No run sends a BS or BE inside an MSA, and the reference model keeps
   collecting MSA bytes there, where the interface note ends and discards the
   MSA.
@@ -601,28 +600,22 @@ Not covered
   bursts run the mark queue out of entries, as the mark-entry phase does on
   purpose, or overrun the packer's queue.
 
-Open failures
--------------
+Frame starts behind refused lines
+---------------------------------
 
-``+test=short_lines`` fails in its mark-entry phase. Three frame starts that
-end a discard, each a line of one pixel byte, are written 9 edges after
-their last byte, one edge beyond the bound. Each waits a cycle and then goes
-into memory in the same cycle as the next line's word. All other words of
-the run are written within 8 edges, and the phase's other checks pass: no
-EOL is lost, every refused line is counted in ``OVERFLOW`` and followed by a
-frame start, and the last frame leaves complete.
+On the first RTL with two write ports, the mark-entry phase of
+``+test=short_lines`` failed. Three frame starts that end a discard, each a
+line of one pixel byte, were written 9 edges after their last byte.
 
 .. code-block:: text
 
    ERROR at 174495.4 ns: stream 0 word 2450 of line 1027: 0000000000000093 sof 1 eol 1 (1 bytes) written 9 edges after its last byte
-   mark entries: 149 of 164 lines in doubt at their start, 130 refused, 34 words out, at most 17 lines waiting
    latency all: 3893 words checked, edges:words 6:1988 7:1896 8:6 9:3
 
-The run prints ``FIGURE latency_cycles 9``. It stands in ``signoff/pending``
-with gate-level simulation, coverage and mutants, which need every run to
-pass. The sign-off command's lock, design and bench checks, run alone, leave
-the bench check open on that row only, with the other eleven runs passing in
-13.5 s of simulation. The command takes figures from passing runs only, so
-its ``bench_max_latency_cycles`` reads 7. The short lines at the shortest blanking of design review R14, on
-which both latency runs failed at 9 edges before each memory had its own
-write port, now measure 7 at most, and those runs pass.
+The packer decided one refused line a cycle, and refused lines of one byte
+arrive four in three cycles, so up to four undecided words queued up and a
+frame start waited behind them. The packer now decides a line start behind a
+dropped word in the same cycle, and the whole bench passes with 7 edges at
+most (``make bench`` on the RTL of that change). The short lines at the
+shortest blanking of design review R14, on which both latency runs failed at
+9 edges before each memory had its own write port, also measure 7 at most.

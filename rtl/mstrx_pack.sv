@@ -366,18 +366,20 @@ module mstrx_pack (
   logic       newest_parity_q;   // memory of the first half of the newest word with an address
   logic       newest_second_q;   // that word has a second half
   logic       newest_second;
+  logic       start_parity;      // memory for a line's first half, from the newest word with an address
   logic [1:0] new_parity;
   logic [1:0] new_has_second;
 
   assign newest_second = newest_second_q || (grow && written_q[tail] && append_high);
   assign new_has_second[0] = second_used_next[new_entry[0]];
   assign new_has_second[1] = second_used_next[new_entry[1]];
-  assign new_parity[0] = new_first[0] ? (newest_second ? newest_parity_q : !newest_parity_q) : line_parity_q;
-  assign new_parity[1] = new_has_second[0] ? new_parity[0] : !new_parity[0];
+  assign start_parity = newest_second ? newest_parity_q : !newest_parity_q;
 
   // Each memory takes the oldest half that holds unwritten bytes. A word without an address is younger
   // than every word with one. The oldest such word's second half may go with its first, through the
-  // other port, and the next such word may start there instead when the oldest has no second half.
+  // other port. A line start behind it is decided in the same cycle, through the other port when the
+  // oldest is written without a second half, or through either when the oldest is dropped, since
+  // refused lines can arrive four in three cycles too.
   logic [1:0]       old_valid;
   logic [1:0][1:0]  old_entry;
   logic [1:0]       new_taken;
@@ -388,12 +390,15 @@ module mstrx_pack (
   logic             new_write;
   logic             new_drop;
   logic             next_write;
+  logic             next_drop;
+  logic             discarding_after;
   logic             new_second_dirty;
   logic [1:0]       port_write;
   logic [1:0][31:0] port_data;
   logic [1:0][7:0]  port_address;
 
   always_comb begin
+    new_parity[0] = new_first[0] ? start_parity : line_parity_q;
     for (int memory = 0; memory < 2; memory++) begin
       old_valid[memory] = 1'b0;
       old_entry[memory] = head_q;
@@ -418,17 +423,20 @@ module mstrx_pack (
     end else begin
       new_allowed = word_space && !dropping_q;
     end
-    next_allowed = line_space && (!((discarding_q && !new_first[0]) || new_loss[1]) || new_resume[1]);
     new_write = |new_taken && !link_flush && new_allowed;
     new_drop = |new_taken && !link_flush && !new_allowed;
     new_second_dirty = dirty_second_next[new_entry[0]];
+    discarding_after = new_first[0] ? new_drop : (discarding_q || new_drop);
+    next_allowed = line_space && (!(discarding_after || new_loss[1]) || new_resume[1]);
+    new_parity[1] = new_write ? (new_has_second[0] ? new_parity[0] : !new_parity[0]) : start_parity;
 
     for (int memory = 0; memory < 2; memory++) begin
       new_second[memory] = new_taken[1 - memory] && new_write && new_second_dirty && !old_valid[memory];
-      next_taken[memory] = new_taken[1 - memory] && new_write && !new_has_second[0] && new_valid[1]
-        && new_first[1] && !old_valid[memory];
+      next_taken[memory] = (new_write || new_drop) && new_valid[1] && new_first[1] && new_parity[1] == 1'(memory)
+        && !old_valid[memory] && !(new_taken[memory] && new_write) && !new_second[memory];
     end
     next_write = |next_taken && next_allowed;
+    next_drop = |next_taken && !next_allowed;
 
     for (int memory = 0; memory < 2; memory++) begin
       logic [63:0] word;
@@ -441,7 +449,7 @@ module mstrx_pack (
         word = data_next[new_entry[1]];
         port_write[memory] = next_write;
         port_data[memory] = word[31:0];
-        port_address[memory] = next_address_q + 8'd1;
+        port_address[memory] = next_address_q + 8'(new_write);
       end else begin
         word = data_next[new_entry[0]];
         port_write[memory] = (new_taken[memory] || new_second[memory]) && new_write;
@@ -543,13 +551,17 @@ module mstrx_pack (
         dropping_q <= new_first[0] ? new_drop : (dropping_q || new_drop);
         discarding_q <= new_first[0] ? new_drop : (discarding_q || new_drop);
       end
-      if (next_write) begin
-        written_q[new_entry[1]] <= 1'b1;
+      if (next_write || next_drop) begin
+        written_q[new_entry[1]] <= next_write;
         parity_q[new_entry[1]] <= new_parity[1];
         dirty_first_q[new_entry[1]] <= 1'b0;
+        if (next_drop) begin
+          dirty_second_q[new_entry[1]] <= 1'b0;
+        end
+        dropped_q[new_entry[1]] <= next_drop;
         after_loss_q[new_entry[1]] <= 1'b0;
-        dropping_q <= 1'b0;
-        discarding_q <= 1'b0;
+        dropping_q <= next_drop;
+        discarding_q <= next_drop;
       end
       head_q <= head_after;
       count_q <= count_after;
@@ -598,7 +610,7 @@ module mstrx_pack (
       if (!rst_n) begin
         address <= '0;
       end else begin
-        address <= (next_write && new_entry[1] == 2'(entry)) ? next_address_q + 8'd1 : next_address_q;
+        address <= (next_write && new_entry[1] == 2'(entry)) ? next_address_q + 8'(new_write) : next_address_q;
       end
     end
 
@@ -620,9 +632,9 @@ module mstrx_pack (
   // ---------------------------------------------------------------------------
 
   logic [3:0] drop_base;
-  logic [1:0] drop_late;
-  logic [3:0][1:0] count_choice;
-  logic [3:0][2:0] carry_choice;
+  logic [2:0] drop_late;
+  logic [4:0][1:0] count_choice;
+  logic [4:0][2:0] carry_choice;
 
   // The late port decision reaches the data and address registers only through their gates
   for (genvar memory = 0; memory < 2; memory++) begin : g_port
@@ -656,7 +668,7 @@ module mstrx_pack (
 
   mstrx_clock_gate u_next_address_gate (
     .clk       (clk),
-    .enable    (new_write || link_flush),
+    .enable    (new_write || next_write || link_flush),
     .scan_en   (scan_en),
     .gated_clk (next_address_clk)
   );
@@ -667,7 +679,7 @@ module mstrx_pack (
     end else if (link_flush) begin
       next_address_q <= '0;
     end else begin
-      next_address_q <= next_write ? next_address_q + 8'd2 : next_address_q + 8'd1;
+      next_address_q <= (new_write && next_write) ? next_address_q + 8'd2 : next_address_q + 8'd1;
     end
   end
 
@@ -675,10 +687,10 @@ module mstrx_pack (
   // The outcome for each number of words lost by the queue and the port is formed ahead, and those
   // late flags only select it.
   assign drop_base = 4'(drop_carry_q) + 4'(lost_lines);
-  assign drop_late = 2'(append_drop) + 2'(start_drop) + 2'(new_drop);
+  assign drop_late = 3'(append_drop) + 3'(start_drop) + 3'(new_drop) + 3'(next_drop);
 
   always_comb begin
-    for (int late = 0; late < 4; late++) begin
+    for (int late = 0; late < 5; late++) begin
       logic [3:0] total;
       total = drop_base + 4'(late);
       count_choice[late] = (total > 4'd3) ? 2'd3 : total[1:0];
