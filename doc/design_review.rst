@@ -177,12 +177,12 @@ it, given only the requirements and the specification, found R30 to R36.
      - Marks are pushed when words settle, but a line start counted only the marks already queued. With 12 marks unread and three words in the packer still owing marks, a new line could take the queue to 17 entries.
      - medium
      - A line starts only with six free mark entries, which covers the marks owed by the packer's other words and the line's own two.
-     - bench run ``+test=short_lines`` (one-word lines with a slow read side, no EOL lost)
+     - bench run ``+test=short_lines``, mark-entry phase (164 one-byte lines with a frame start every eighth, read one word in 32 output cycles, no EOL lost)
    * - R32
      - A stream of lines of six words or fewer with ``START_LEVEL`` at its reset value of 64 never started, because the mark queue refused lines before the fill reached the start level.
      - medium
      - A stream also starts when a line's last word is readable.
-     - bench run ``+test=short_lines`` (lines of six words with ``START_LEVEL`` at 64)
+     - bench run ``+test=short_lines``, start phase (eight lines of 1 to 48 bytes with ``START_LEVEL`` at 64, every line out)
    * - R33
      - The interface note and the specification disagreed on when a half is written.
      - low
@@ -197,7 +197,7 @@ it, given only the requirements and the specification, found R30 to R36.
      - The documents did not say whether an ACT restart changes which memory takes the next line's first half.
      - low
      - The choice follows the halves written, and a restart does not change it.
-     - bench run ``+test=act`` (the open line's last half in the low memory at the boundary)
+     - bench run ``+test=act``, last phase (two swaps with the open line's last half in ``u_sram_lo``, the next line in ``u_sram_hi``)
    * - R36
      - The latency bound is stated for lines with at least the shortest legal blanking, a condition that the requirements' target does not have.
      - low
