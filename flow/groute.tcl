@@ -42,10 +42,10 @@ global_connect
 estimate_parasitics -global_routing
 report_stage_timing $stage_dir/groute.rpt $stage_dir/paths.rpt
 report_design_area
-lassign [route_overflow $stage_dir/congestion.rpt] overflow_gcells overflow_tracks
+lassign [route_overflow $stage_dir/congestion.rpt] overflow_gcells overflow_tracks overflow_worst
 set report [open $stage_dir/groute.rpt a]
 puts $report "antenna_violations $antenna_count"
-puts $report "overflow_gcells $overflow_gcells overflow_tracks $overflow_tracks"
+puts $report "overflow_gcells $overflow_gcells overflow_tracks $overflow_tracks overflow_worst_edge $overflow_worst"
 close $report
 
 write_guides $stage_dir/$design.guide
@@ -56,8 +56,8 @@ write_def $stage_dir/$design.def
 # Detailed routing starts only from a route whose setup slack is within a small share of each period and whose overflow
 # stays within the settings' bound
 set shortfall {}
-if {$overflow_tracks > $route_overflow_tracks} {
-  lappend shortfall "overflow of $overflow_tracks tracks on $overflow_gcells gcells"
+if {$overflow_worst > $route_overflow_edge_tracks} {
+  lappend shortfall "overflow of $overflow_tracks tracks on $overflow_gcells gcells, $overflow_worst on one edge"
 }
 foreach clock [all_clocks] {
   set period [get_property $clock period]

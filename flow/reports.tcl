@@ -51,16 +51,18 @@ proc report_stage_timing {summary_file detail_file} {
 proc route_overflow {congestion_file} {
   set gcells 0
   set tracks 0
+  set worst 0
   if {![file exists $congestion_file]} {
-    return [list 0 0]
+    return [list 0 0 0]
   }
   set congestion [open $congestion_file]
   foreach line [split [read $congestion] \n] {
     if {[regexp {congestion:(\d+)} $line -> excess]} {
       incr gcells
       incr tracks $excess
+      set worst [expr {max($worst, $excess)}]
     }
   }
   close $congestion
-  return [list $gcells $tracks]
+  return [list $gcells $tracks $worst]
 }

@@ -137,9 +137,10 @@ set hold_margin 0.1
 
 # GLOBAL ROUTE
 set route_setup_margin 0.05
-# Single tracks stay over the adjusted capacity on a few edges of the lane and extractor logic in the west,
-# each with free tracks on its layer, and the router clears them (runs r17 and r18)
-set route_overflow_tracks 8         ;# tracks over the adjusted capacity that detailed routing starts from
+# The adjusted capacities keep part of each layer's tracks back, so an edge one track over still has free
+# tracks. Single tracks stay over on 2 to 9 edges that small placement changes move about, and the router
+# cleared every one (runs r17 and r18), so only an edge further over stops the flow.
+set route_overflow_edge_tracks 1    ;# tracks over one edge's adjusted capacity that detailed routing starts from
 set route_slack_share 0.02           ;# largest setup miss, as a share of the period, that detailed routing starts from
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 20
