@@ -154,11 +154,11 @@ def main():
         lines = {}
         reason = error
 
-    goal = f"{UTILIZATION_PCT:g}% (floorplan check)"
+    goal = f"{UTILIZATION_PCT:g}% at RTL freeze, then the frozen outline (floorplan check)"
     if "utilization at floorplan" in lines:
         passed, text = lines["utilization at floorplan"]
         figure = re.match(r"([\d.]+)%", text)
-        passed = passed and figure is not None and f"against {UTILIZATION_PCT:g}%" in text
+        passed = passed and figure is not None and f"({UTILIZATION_PCT:g}% at RTL freeze)" in text
         table.add("utilization at floorplan", goal, f"{figure.group(1)}%" if figure else text, passed)
     else:
         table.cannot("utilization at floorplan", goal, reason)
