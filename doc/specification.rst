@@ -462,7 +462,9 @@ the plan, so the planned size is corrected here and nothing is padded or
 cut. ``DESKEW_DEPTH`` stays at 16, which gives the 32 symbol times of skew
 that the requirements plan for. The rows for depths 8 and 32 were counted
 before the stream-ID banks, the discard state and the line hold were added,
-which put 971 cells on the count at depth 16.
+which put 971 cells on the count at depth 16, and before the FIFO's two
+write ports, which put 7,785 more on it (62,465 to 70,250 cells, both
+synthesized on sign-off's views for run r18).
 
 .. list-table:: Whole design, synthesized with the project's script
    :header-rows: 1
@@ -476,9 +478,9 @@ which put 971 cells on the count at depth 16.
      - 10,705
      - 1,765,148
    * - 16
-     - 62,795
-     - 11,598
-     - 1,832,836
+     - 70,250
+     - 11,954
+     - 1,913,149
    * - 32
      - 66,708
      - 13,017
@@ -515,3 +517,5 @@ parallel from the last event before each byte, keeps 24 MSA shadow bytes and
 queue, which comes to about 7,300 cells a stream. The counts in the second
 table come from unit synthesis runs with the same library and settings, and
 add up to within 5% of the whole design's count before buffers and ties.
+They were taken before the two write ports, which grow each stream's packer
+by about 1,900 cells (the whole design's count above).
