@@ -203,7 +203,7 @@ netlist.
 Results
 -------
 
-These figures are from the frozen database of run r14 and the sign-off
+These figures are from the frozen database of run r18 and the sign-off
 rows of both databases that follow it in ``runs/signoff.csv``. The first column is the frozen
 database's own sign-off on the kit as shipped. The stage's figures are on
 its own extraction with sign-off's spread, and its setup figures are raw
@@ -218,25 +218,25 @@ slack, before the stage's margin of 0.1 ns.
      - ECO, stage
      - ECO, updated kit, sign-off
    * - banned instances
-     - 4
-     - 4
+     - 0
+     - 0
      - 0
      - 0
    * - setup WNS, slow, link_clk / out_clk (ns)
-     - +0.422 (worst)
-     - -0.014 / +1.042
-     - +0.114 / +1.042
-     - +0.148 (worst)
+     - +0.058 (worst)
+     - -0.334 / +0.915
+     - +0.103 / +0.915
+     - +0.101 (worst)
    * - setup TNS, slow (ns)
      - 0
-     - -0.022
+     - -0.727
      - 0
      - 0
    * - hold WNS, fast, link_clk / out_clk (ns)
-     - +0.093 (worst)
-     - +0.097 / +0.109
-     - +0.107 / +0.109
-     - +0.100 (worst)
+     - +0.066 (worst)
+     - +0.069 / +0.101
+     - +0.099 / +0.101
+     - +0.098 (worst)
    * - router violations, antenna violations
      - 0, 0
      - 0, 0
@@ -244,26 +244,28 @@ slack, before the stage's margin of 0.1 ns.
      - 0, 0
 
 On the stage's extraction, the 15% of extra wire capacitance puts the worst
-link path 14 ps past the limit on the updated kit. The ECO replaced the four
-banned instances (delay cells from setup repair at placement) by
-``sg13g2_buf_1``, added 7 cells, resized 28 and moved 5 of them, removed
-none, and routed with no violation. The stage takes about a minute on eight
-threads.
+link path 0.334 ns past the limit on the updated kit, because the frozen
+database of r18 keeps less setup slack than that of r14. The ECO found no
+banned instance to replace, added 86 cells, resized 48 and moved 10 of
+them, removed none, and routed with no violation. The stage takes about a
+minute on eight threads.
 
 The whole sign-off of the ECO database on the updated kit passed, recorded
 with ``--record``::
 
-   PASS  frozen       6 of 6 items passed
-   PASS  slack        42 of 42 items passed
-   PASS  crossings    11 of 11 items passed
-   PASS  lvs          10 of 10 items passed
-   PASS  drc          3 of 3 items passed
+   PASS  frozen       6 of 6 items passed, 349 s
+   PASS  slack        42 of 42 items passed, 1908 s
+   PASS  crossings    11 of 11 items passed, 1106 s
+   PASS  lvs          10 of 10 items passed, 1434 s
    SIGNOFF PASS mstrx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-   figures: power_mw=65.571 period_ns=7.407 setup_slack_ns=0.14829 hold_slack_ns=0.10041
 
-Every ``[frozen]`` item is unchanged, and sign-off counts 7 cells added, 28
-resized, 5 moved, none removed and 84 nets rerouted. Static drop is 0.21% on
-VDD and 0.16% on VSS, and power 65.6 mW against 63.8 mW before the update.
+Every ``[frozen]`` item is unchanged, and sign-off counts 86 cells added, 48
+resized, 10 moved, none removed and 325 nets rerouted. Static drop is 0.13%
+on VDD and 0.16% on VSS, and power 64.0 mW against 62.5 mW before the
+update.
+
+On the database of r14, the first one closed by this ECO, it replaced four
+banned delay cells, added 7 cells, resized 28 and signed off at +0.148 ns.
 The first whole run of this configuration failed on ``crossings``, because
 the discard-state crossing added to the frozen configuration had not been
 copied here. The two files have since taken their shared part from one
@@ -272,6 +274,6 @@ configuration as before.
 
 The project's own checks passed on the ECO database: no banned instance and
 the eight SRAMs unchanged, equivalence of its netlist with the RTL, the scan
-shift simulation (8 chains, 2,900 shifts) and current density (worst 0.37
-of the limit, on a Metal1 rail of VSS). The DRC ran without the kit's extra
+shift simulation (8 chains, 2,990 shifts) and current density (worst 0.32
+of the limit, on a Metal1 rail of VSS), all on run r18. The DRC ran without the kit's extra
 rules and density rules, as for the frozen database.

@@ -36,8 +36,8 @@ them as follows.
   output-domain flops, and exactly one chain passes from one domain to the
   other.
 
-Lengths differ by one flop at most. With the netlist of run r14 the stage
-reports the following for its 11,598 scan flops.
+Lengths differ by one flop at most. With the netlist of run r18 the stage
+reports the following for its 11,954 scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -46,16 +46,20 @@ reports the following for its 11,598 scan flops.
      - flops
      - domains
      - lockup latches
-   * - 0 to 4
-     - 1450
+   * - 0, 1
+     - 1495
      - link
      - 0
-   * - 5
-     - 1450
+   * - 2 to 5
+     - 1494
+     - link
+     - 0
+   * - 6
+     - 1494
      - link, then output
      - 1
-   * - 6, 7
-     - 1449
+   * - 7
+     - 1494
      - output
      - 0
 
