@@ -183,3 +183,21 @@ frozen outline.
      - 2 / 2
      - 0 (routed outside make)
      - 2,150,447
+   * - r18
+     - two FIFO write ports in the RTL (design review R14); rebuilt from synthesis at the frozen outline (70,250 cells, 56.39%), routing gate judged per edge
+     - final, GDS, whole sign-off
+     - +0.037 / +0.981
+     - 0
+     - +0.062
+     - 9 / 9
+     - 0
+     - 2,228,909
+   * - r18 ECO
+     - kit update on the routed database of r18: no banned cell left to replace, 15% more Metal1 to Metal5 capacitance repaired
+     - ECO, GDS, whole sign-off on the updated kit
+     - +0.103 / +0.915
+     - 0
+     - +0.099
+     - not run (incremental)
+     - 0
+     - 2,229,635
