@@ -13,6 +13,21 @@ second search for the oldest unwritten half, an address per queued word,
 and two 32-bit data and address registers in place of one 64-bit pair. The
 write registers held at each channel mouth went from 73 to 82 a stream.
 
+Attempts
+--------
+
+The latency fix took three forms. In the first, one word took an address
+a cycle and a second half was written only from the cycle after its word's
+address. The write-port model found lines of one byte and of 9 bytes at the
+shortest blanking still written 9 cycles late, as with the single port, and
+the design review of the change found the same (R30). In the second, two
+words could start in a cycle, but only behind a word that was written. The
+bench's mark-entry phase then found three frame starts that end a discard
+written 9 edges late, behind refused one-byte lines that the packer dropped
+one a cycle. In the third, which r18 builds, a line start behind a dropped
+word is decided in the same cycle too, and every bench run measures 7 at
+most.
+
 Global route
 ------------
 

@@ -18,8 +18,9 @@ the west and the output logic in the east strip. The picture is drawn by
 ## Targets and results
 
 All figures come from the sign-off runs of run r18 (`runs/r18_two_write_ports.rst`),
-recorded in `runs/signoff.csv`, which `make signoff` rebuilds from this
-commit. The ECO database on the updated kit is covered below the table.
+recorded in `runs/signoff.csv`. Run r18 was built and signed off from
+commit 1b8dd83, and later commits change only documents and the targets
+table, so `make signoff` rebuilds it from this commit. The ECO database on the updated kit is covered below the table.
 
 | target | specification | measured | where |
 |---|---|---|---|
