@@ -497,6 +497,25 @@ The last two change no output.
   because a new MSA abandons it, so the register already holds the right
   carry when the next cycle reads it, and that cycle overwrites it.
 
+The sign-off run of the two-port design left six mutants. Three of them
+change no output.
+
+- With ``link_flush`` taken as 0 in stream 1's ``word_space``, the space
+  stays asserted in the first cycle of a flush. The packer reads it only
+  for a line's further words, and it takes no write or drop decision while
+  ``link_flush`` is asserted.
+- Stream 2's ``modulus_carry`` written outside ``resolve_low`` instead of in
+  it is the survivor explained above, which the two-port design left as it
+  was.
+- With stream 2's ``append_high`` never reset, the flag holds its old value
+  only until the first link edge after the reset ends. The packer uses it
+  only together with ``append_valid``, which is reset, and that edge
+  reloads it.
+
+The other three (stream 1's placement of a first run past the eighth byte,
+stream 1's search for the oldest unwritten half, and stream 3's frame-start
+flag of queue entry 3) are not yet caught.
+
 The checks added for the review findings R15, R16 and R28 were each seen to
 fail on a copy of the RTL with one fault put in.
 
