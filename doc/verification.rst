@@ -512,9 +512,21 @@ change no output.
   only together with ``append_valid``, which is reset, and that edge
   reloads it.
 
-The other three (stream 1's placement of a first run past the eighth byte,
-stream 1's search for the oldest unwritten half, and stream 3's frame-start
-flag of queue entry 3) are not yet caught.
+The run ``short_lines`` now catches stream 1's placement of byte 4 of a
+first run into byte 3 of a word that already holds seven bytes. Its burst of
+packed lines ends, on stream 1, with lines of 17 and 5 bytes in which a line
+start waits a cycle for its address behind the word before it, so that the
+next cycle grows a word that has no address yet past its eighth byte. The
+mutant ORs the wrong byte into that word's first half before the half is
+written, and the output check stops at the first such word with the line
+
+.. code-block:: text
+
+   ERROR at 167974.0 ns: stream 1 word ca359481fe02bd57 sof 0 eol 0, expected word 1458 of line 943: ca3594813002bd57 sof 0 eol 0 (8 bytes)
+
+The other two (stream 1's search for the oldest unwritten half, and stream
+3's frame-start flag of queue entry 3) are not yet caught. Neither has been
+shown to change no output.
 
 The checks added for the review findings R15, R16 and R28 were each seen to
 fail on a copy of the RTL with one fault put in.
