@@ -497,6 +497,37 @@ The last two change no output.
   because a new MSA abandons it, so the register already holds the right
   carry when the next cycle reads it, and that cycle overwrites it.
 
+The sign-off run of the two-port design left six mutants. Three of them
+change no output.
+
+- With ``link_flush`` taken as 0 in stream 1's ``word_space``, the space
+  stays asserted in the first cycle of a flush. The packer reads it only
+  for a line's further words, and it takes no write or drop decision while
+  ``link_flush`` is asserted.
+- Stream 2's ``modulus_carry`` written outside ``resolve_low`` instead of in
+  it is the survivor explained above, which the two-port design left as it
+  was.
+- With stream 2's ``append_high`` never reset, the flag holds its old value
+  only until the first link edge after the reset ends. The packer uses it
+  only together with ``append_valid``, which is reset, and that edge
+  reloads it.
+
+The run ``short_lines`` now catches stream 1's placement of byte 4 of a
+first run into byte 3 of a word that already holds seven bytes. Its burst of
+packed lines ends, on stream 1, with lines of 17 and 5 bytes in which a line
+start waits a cycle for its address behind the word before it, so that the
+next cycle grows a word that has no address yet past its eighth byte. The
+mutant ORs the wrong byte into that word's first half before the half is
+written, and the output check stops at the first such word with the line
+
+.. code-block:: text
+
+   ERROR at 167974.0 ns: stream 1 word ca359481fe02bd57 sof 0 eol 0, expected word 1458 of line 943: ca3594813002bd57 sof 0 eol 0 (8 bytes)
+
+The other two (stream 1's search for the oldest unwritten half, and stream
+3's frame-start flag of queue entry 3) are not yet caught. Neither has been
+shown to change no output.
+
 The checks added for the review findings R15, R16 and R28 were each seen to
 fail on a copy of the RTL with one fault put in.
 
