@@ -524,9 +524,20 @@ written, and the output check stops at the first such word with the line
 
    ERROR at 167974.0 ns: stream 1 word ca359481fe02bd57 sof 0 eol 0, expected word 1458 of line 943: ca3594813002bd57 sof 0 eol 0 (8 bytes)
 
-The other two (stream 1's search for the oldest unwritten half, and stream
-3's frame-start flag of queue entry 3) are not yet caught. Neither has been
-shown to change no output.
+The other two are not caught, and neither has been shown to change no
+output.
+
+- Stream 1's search for the oldest unwritten half reads entry ``head_q`` + 3
+  for position 2 when the head is even. A written third word that grows
+  while two older words wait to close then misses one cycle, and is found at
+  position 1 in the next, so its latency rises from 7 to 8 at most and stays
+  within the bound. Catching it needs that case in two cycles in a row,
+  which no run gives.
+- Stream 3's frame-start flag of queue entry 3 is overwritten a cycle after
+  any word begun by a cycle's first run. It changes a decision only when a
+  line start waits two cycles undecided in entry 3 while the stream
+  discards. The packer decides up to two line starts a cycle, and no run
+  makes one wait that long.
 
 The checks added for the review findings R15, R16 and R28 were each seen to
 fail on a copy of the RTL with one fault put in.
