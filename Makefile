@@ -110,8 +110,11 @@ $(EARLY_DIR)/passed: $(EARLY_DIR)/inputs.sha
 # The bench with its mutants and coverage, and the flow through global placement, proved equal to the RTL and held to the floorplan
 CI_DIR := $(BUILD)/ci
 
+# CI has its machine to itself, so the mutant runs take more cores than a local sign-off beside other work
+CI_JOBS := 12
+
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 	$(MAKE) place stitch check_floorplan equiv-place early
 
 # SIGN-OFF
