@@ -260,7 +260,7 @@ with ``--record``::
    SIGNOFF PASS mstrx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Every ``[frozen]`` item is unchanged, and sign-off counts 86 cells added, 48
-resized, 10 moved, none removed and 325 nets rerouted. Static drop is 0.13%
+resized, 10 moved, none removed and 325 nets rerouted. Static drop is 0.14%
 on VDD and 0.16% on VSS, and power 64.0 mW against 62.5 mW before the
 update.
 

@@ -3,7 +3,12 @@ Integration notes
 
 ``mstrx`` is handed to the hub top as a hard block. These notes give what the
 top needs beyond the interface note: views, clocks, resets, timing budgets,
-supplies and layers.
+supplies and layers. Figures are from run r18 and its sign-off runs.
+
+The hub top integrates the ECO database, which is closed on the updated kit
+(``make handoff-eco``, views in ``build/mstrx/eco/handoff/``). The frozen
+database's views (``make handoff``) stand beside it for comparison, with the
+same ports, pins, outline and macros.
 
 Views
 -----
@@ -117,9 +122,16 @@ Supplies and layers
   south across the block. The top joins them from TopMetal2.
 - Signals use Metal1 to Metal5. TopMetal2 is left to the top, with no
   obstruction from the block.
-- The requirements allow 3% of static drop on each rail for the whole chip.
-  The block's own share is reported by its sign-off run, and the top must
-  keep the sum of both levels within 3%.
+- The straps are 2.2 um wide at a pitch of 75.6 um, the first 13.6 um from
+  the core's west edge, so the top's TopMetal2 grid lands on them by vias
+  wherever it crosses.
+- The requirements allow 3% of static drop on each rail for the whole chip,
+  and the two levels' drops add. The block's own drop, with every TopMetal1
+  strap pin held at the supply, is 0.14% on VDD and 0.16% on VSS for the ECO
+  database on the updated kit (0.12% and 0.16% for the frozen database), so
+  the top may spend up to 2.86% on VDD and 2.84% on VSS up to the straps.
+- The block has no metal fill and its sign-off ran without the density
+  rules. Fill and the density check are done at the top.
 
 Configuration
 -------------
@@ -136,3 +148,21 @@ Configuration
   frame to wait for.
 - An access cut by an output reset may or may not have been performed, so
   read the register back after an output reset.
+
+Scan
+----
+
+``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]`` sit on the
+south edge, west of the column. The eight chains hold 11,954 flops, 1,494 or
+1,495 each, with one lockup latch where chain 6 passes from the link domain
+to the output domain (``doc/scan.rst``). In shift mode both clock pins take
+the tester's 25 MHz clock, and ``scan_en`` and ``test_mode`` are 1.
+
+Timing models and constraints
+-----------------------------
+
+The Liberty models are for mode ``func`` only and go with
+``mstrx_func.sdc`` (which reads ``mstrx_common.sdc``). The slow model goes
+with the slow corner (1.08 V, 125 C), the typical with 1.2 V, 25 C, and the
+fast with 1.32 V, -40 C. Mode ``shift`` has no model, so the top times scan
+shift from ``mstrx.v`` with the SPEF of each corner and ``mstrx_shift.sdc``.
