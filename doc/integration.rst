@@ -122,9 +122,10 @@ Supplies and layers
   south across the block. The top joins them from TopMetal2.
 - Signals use Metal1 to Metal5. TopMetal2 is left to the top, with no
   obstruction from the block.
-- The straps are 2.2 um wide at a pitch of 75.6 um, the first 13.6 um from
-  the core's west edge, so the top's TopMetal2 grid lands on them by vias
-  wherever it crosses.
+- The straps are 2.2 um wide and run the die's full height. Each net's
+  straps repeat every 75.6 um, VDD's first centred 23.68 um from the die's
+  west edge, and the abstract gives every one. The top's TopMetal2 grid lands
+  on them by vias wherever it crosses.
 - The requirements allow 3% of static drop on each rail for the whole chip,
   and the two levels' drops add. The block's own drop, with every TopMetal1
   strap pin held at the supply, is 0.14% on VDD and 0.16% on VSS for the ECO
