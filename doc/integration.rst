@@ -28,7 +28,8 @@ or cannot run.
      - the only top cell is ``mstrx``
    * - abstract
      - ``mstrx.lef``
-     - reads with the kit's technology LEF, has every RTL port bit with its
+     - reads with the technology LEF that sign-off reads (the kit update's
+       copy for the ECO database), has every RTL port bit with its
        direction and no other signal pin, VDD and VSS on TopMetal1 only,
        obstructions on Metal1 to Metal5 and nothing on TopMetal2
    * - gate-level netlist
