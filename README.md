@@ -36,7 +36,7 @@ table, so `make signoff` rebuilds it from this commit. The ECO database on the u
 | utilization at RTL freeze | 54% | 54.02% at freeze (run r14); 56.39% at the floorplan with the two-port RTL on the frozen outline, 65.7% routed | floorplan check, sign-off placement |
 | pins | lanes west, streams east, configuration south | all on their sides | floorplan check |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | no wire on TopMetal1 or TopMetal2, grid on TopMetal1 | sign-off routing, `make targets` |
-| static IR drop | within 3% per rail | 0.13% on VDD, 0.16% on VSS, fed at every TopMetal1 strap pin | sign-off, ir |
+| static IR drop | within 3% per rail | 0.12% on VDD, 0.16% on VSS, fed at every TopMetal1 strap pin | sign-off, ir |
 | current density | the kit's DC limits | at most 0.32 of the limit (a Metal1 rail) | `make current-density` |
 | DRC and LVS | no marker, every pin on its net | 0 markers, LVS clean | sign-off, drc and lvs |
 | mutants | 85% of the general draw, 70% of the control draw | 27 of 30, 17 of 20 | sign-off, mutants |
