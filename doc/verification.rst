@@ -84,7 +84,18 @@ one. Once the bound exceeds four, a word has surely been lost, and the
 stream discards from the next cycle. The loss can come earlier, so every
 word begun while the bound is above 0 is in doubt. The scoreboard takes any
 leading part of the words in doubt, across lines, and the words that it
-skips are added to the expected ``OVERFLOW``.
+skips are added to the expected ``OVERFLOW``. It stops passing over them at
+a frame start, which ends the discard if it found room in the queue. A frame
+start that was lost as well is passed over in the same way when the next
+word differs from it.
+
+The bound assumes that the queue gives up a word in every cycle. Lines of
+five bytes separated by BE alone hold their words longer, because each
+word takes both write ports, so the queue can be fuller than the bound
+says. One run of 12 to 18 such lines before each frame start left whole
+lines that the model held for certain unwritten on the unchanged RTL. The
+phase that sends them keeps to 14 to 16 lines, where every word lost lies
+among the words in doubt.
 
 Every expected word goes to two checkers. The memory-port checker follows the
 writes of both SRAM models of every stream and finds a word by its halves.
@@ -154,6 +165,15 @@ the latest lane to the later of the two that write its halves. The checker
 fails any word that is not in memory 8 edges after its last byte, and
 each run that measures latency prints ``FIGURE latency_cycles`` with the
 largest value seen.
+
+The interface note also has every half written in the cycle in which it
+gains bytes or in the next. A slot pair reaches the write ports six edges
+after the edge at which it is complete on all four lanes, so the checker
+fails a word written more than 7 edges after the pair of its last byte was
+complete. With the latest lane at pair phase 0 this is 7 edges from the last
+byte. At pair phase 1 it is 7 for a last byte in the later slot of its pair
+and 8 for one in the earlier slot, whose pair is complete an edge after the
+byte is sampled. The check holds wherever the bound of 8 does.
 
 A line's last cycle can complete two words, one filled and the line's short
 last word. The latency runs send a stream on all 63 slots whose 2,700-byte
@@ -267,11 +287,11 @@ Runs
    * - ``+test=deskew``
      - lane 0 leading lane 3 by 29, 30, 31 and 32 symbol times, with the latest SR in each symbol position; ``DESKEW``, error counters at 0, lock, traffic and latency after each. Then two realignments with code errors placed on the symbols that they repeat and skip (see Realignment): ``CODE_ERRORS[0]`` one above the errors sent, ``CODE_ERRORS[1]`` one below, and ``DESKEW`` after each
    * - ``+test=latency +phase=0``, ``+test=latency +phase=1``
-     - latency with the latest lane's SR in the earlier and in the later symbol position, four streams on 1, 2, 7 and 20 slots; then one stream on all 63 slots whose lines end with two words completed in their last cycle (three 2,700-byte and three 2,698-byte lines, described above), every line counted as such and every word within 8 edges. Then short lines at the shortest blanking (lines of 1 to 4, 8k + 1 and 8k + 2 bytes up to 89, in bursts of six lines or 40 words, described above), on slots 1 to 63 and on slots 1 to 16: every word within 8 edges and byte for byte at both ports, every line out, ``OVERFLOW``, ``UNDERRUNS`` and ``DISCARDING`` at 0, and the worst latency of each length printed
+     - latency with the latest lane's SR in the earlier and in the later symbol position, four streams on 1, 2, 7 and 20 slots; then one stream on all 63 slots whose lines end with two words completed in their last cycle (three 2,700-byte and three 2,698-byte lines, described above), every line counted as such and every word within 8 edges. Then short lines at the shortest blanking (lines of 1 to 4, 8k + 1 and 8k + 2 bytes up to 89, in bursts of six lines or 40 words, described above), on slots 1 to 63 and on slots 1 to 16: every word within 8 edges and byte for byte at both ports, every line out, ``OVERFLOW``, ``UNDERRUNS`` and ``DISCARDING`` at 0, and the worst latency of each length printed. Last, stream 1 on slots 1 to 63 sends lines of 9 or 17 bytes in turn with lines of 33 or 41 bytes at the shortest blanking, six lines to a frame, each pair of lengths from every byte of a slot pair: a short line from an odd byte leaves three words in the packer while the long line behind it fills a word every cycle. Every word within 7 edges of its slot pair, every line out, ``OVERFLOW[1]``, ``UNDERRUNS[1]`` and ``DISCARDING`` at 0, and the worst time from the slot pair printed for each pair of lengths
    * - ``+test=short_lines``
      - a stream on slots 1 to 7 with 1,372-pixel lines at 24 bpp, each ending with a 4-byte word in slot 7, and a stream on one slot; latency at most 8 and every EOL on the right word. Then four streams on 16, 16, 16 and 15 slots with lines of 1 to 24 bytes that read whenever a word is readable, so that every mark entry and pointer value of each stream is used: every word, ``MSA_ERRORS``, ``OVERFLOW`` and the MSA registers, a 400-symbol gap inside a line of each stream counted in ``UNDERRUNS``, and a 1,800-cycle output reset after which every stream must resume at a frame start, with ``OVERFLOW`` grown by the words dropped and discarded up to it within 8. Then four streams, each on every fourth slot pair, send BE-separated lines of one to six pixel bytes in every arrangement of BEs and pixel bytes that a cycle can hold (86 patterns, twice in two orders), so that two and three lines share a cycle and lines end at every byte position: every word, SOF and EOL, and ``OVERFLOW`` equal to the lines dropped inside cycles (74 a stream), after which the stream must not discard. Then each stream sends random patterns of that set on three adjacent slot pairs, which fills the packer's queue of four words, with every word and ``OVERFLOW`` checked but latency not bound. Then 164 lines of one pixel byte at the shortest blanking on slots 1 to 16, with a frame start every eighth line, to a stream that reads one word in 32 output cycles, so that the packer still owes marks when lines start and the mark queue fills: every line must leave whole with its EOL or be refused whole and counted in ``OVERFLOW``, only a frame start may leave after a refused line, at least 10 lines must wait in the FIFO at once, every word is bound to 8 edges, and a last frame sent after the drain must leave complete. Then a frame of eight lines of 1 to 48 bytes with ``START_LEVEL`` at its reset value of 64: every line must leave, each only after its own last word was written and within 64 link cycles of it. Last, a restart with ``test_mode`` high, where both reset pins act directly, with traffic and stream status checked
    * - ``+test=frames``
-     - short frames with blanking that empties the FIFO, the output clock moved by 7/16 of its period at every frame of a stream that reads whenever it can; SOF and EOL on every word; a second stream paced at half its slot rate, with no underrun and each EOL word leaving within one line time of its write. Then three frames of 256-byte lines on 16 slots, each line followed by 150 data bytes and 150 fill symbols after VB-ID, Mvid and Maud, and each frame by two blanking lines with the same bytes, the MSA and 200 fill symbols: every line's last word must leave before the next line's BE reaches the lane pins (8 line ends), no byte of blanking may appear in a word, all 9 lines and 3 frames must arrive, and ``UNDERRUNS`` and ``OVERFLOW`` stay 0. Last, stream 3 holds an MSA after a link reset and discards, and two cycles of two short lines leave words waiting in the packer's queue when a frame start follows with its VB-ID, Mvid, Maud, BE and first four pixel bytes in one cycle and a full word in the next. It is run with none to three one-word lines ahead, so that the waiting words take every queue entry: no line before the frame start may leave, the frame must arrive whole with one SOF, ``OVERFLOW[3]`` exact and ``DISCARDING`` clear
+     - short frames with blanking that empties the FIFO, the output clock moved by 7/16 of its period at every frame of a stream that reads whenever it can; SOF and EOL on every word; a second stream paced at half its slot rate, with no underrun and each EOL word leaving within one line time of its write. Then three frames of 256-byte lines on 16 slots, each line followed by 150 data bytes and 150 fill symbols after VB-ID, Mvid and Maud, and each frame by two blanking lines with the same bytes, the MSA and 200 fill symbols: every line's last word must leave before the next line's BE reaches the lane pins (8 line ends), no byte of blanking may appear in a word, all 9 lines and 3 frames must arrive, and ``UNDERRUNS`` and ``OVERFLOW`` stay 0. Last, stream 3 holds an MSA after a link reset and discards, and two cycles of two short lines leave words waiting in the packer's queue when a frame start follows with its VB-ID, Mvid, Maud, BE and first four pixel bytes in one cycle and a full word in the next. It is run with none to three one-word lines ahead, so that the waiting words take every queue entry: no line before the frame start may leave, the frame must arrive whole with one SOF, ``OVERFLOW[3]`` exact and ``DISCARDING`` clear. Then stream 3 on slots 1 to 63 sends 14, 15 and 16 lines of five pixel bytes separated by BE alone, which overrun its packer's queue, each group followed at the shortest blanking by a frame start of 24 bytes and two lines, from every byte of a slot pair (24 groups). The frame start waits in the queue while its own line begins its next word. Every word is checked in order, with the words in doubt described above, latency is not bound, at least one word must be lost, and ``OVERFLOW[3]`` must be exact and ``DISCARDING`` clear at the end
    * - ``+test=underrun``
      - frames with blanking and no underrun, then a 900-symbol gap inside a line that must be counted. A stream on 32 slots with no bits per pixel, whose FIFO overflows in the sixth line of the first frame: the cut line's words stay without EOL, the rest of the frame and the second frame (which finds no space) are discarded, and a valid MSA in the horizontal blanking of the second frame lets the FIFO drain while the lines after it are still discarded; ``OVERFLOW`` equal to the model's 344 words and those of the three words in doubt before the FIFO filled that were not written (a further word needs four free words as the write side sees them, so 253 to 256 words are stored), ``DISCARDING`` set and then clear, the stored words and the third frame complete (11 line ends, 2 frame starts), and ``UNDERRUNS`` 0. Then a stream on all 63 slots reads at about a third of its write rate (Mvid 372, Nvid 768, 24 bpp, ``FILL_TARGET`` and ``TRIM_SHIFT`` 0, ``START_LEVEL`` 32), so that its FIFO fills inside a 3,600-byte line, which is cut while credits flow. The cut line's words leave up to the cut, with the words in doubt described above, and credits then find the FIFO empty for at least 200 link cycles while the stream discards: ``FILL`` 0, ``DISCARDING`` set, ``UNDERRUNS`` 0 then and after the next frame, whose first word must carry SOF and leave only after ``START_LEVEL`` words (or its line's EOL word) have been written, ``OVERFLOW`` equal to the words cut, and ``DISCARDING`` clear at the end. Last, a stream on slots 1 to 16 gets eight words in every MTP in bursts, with ``START_LEVEL`` 24, over four frames whose vertical blanking empties the FIFO and whose last line has 5 words: ``UNDERRUNS`` 0, no gap inside a line beyond the credit interval, and each frame's short last line leaving before the next frame's first BE. Then stream 0, on slots 2 to 17, begins two words in each of eight adjacent cycles, twice, with lines of three pixel bytes begun by a BE in byte 0 or 4 (in the second burst, every other cycle from the fourth continues the last line with six bytes, so that a line whose first word was lost goes on to a second word). After each burst ``DISCARDING`` must show stream 0 set, the four lines that follow make no memory write, the next frame's first word carries SOF, at least one word of each burst is lost, and ``OVERFLOW[0]`` equals the words discarded and lost. Stream 3, on slots 24 to 39, holds an MSA but no frame start after the link reset, and sends cycles of two lines and of one line in turn, so that a line begun in byte 0 waits in the packer's queue at every entry: no memory write until its frame start, 12 words discarded, and ``OVERFLOW[3]`` exact. Last, every stream's line stops for 16,800 fill symbols after 20 pixel bytes, with ``FILL_TARGET`` and ``TRIM_SHIFT`` 0, so that the trim is 0 while the FIFO is empty and every credit between the line's second and third word is an underrun: ``UNDERRUNS[N]`` within 2 of the credits that step and modulus give over those output cycles (about 9,300). Stream 3 takes a credit in every cycle, passes 8192 and is read six times while it counts. Stream 1 runs at 16 bpp (YCbCr 4:2:2 at 8 bits) with Mvid and Nvid 1, a step of 432 against a modulus of 896
    * - ``+test=link_reset``
@@ -299,7 +319,8 @@ The phases added to sign-off runs can also be run alone, as ``+test=blanking``,
 ``+test=link_discard``, ``+test=queue_loss``, ``+test=realign_counts``,
 ``+test=frame_after_pairs``, ``+test=long_gap``, ``+test=test_mode_pulses``,
 ``+test=overflow_saturation``, ``+test=restart_halves``, ``+test=mark_entries``,
-``+test=short_start`` and ``+test=pair_words +phase=N``. A run prints its
+``+test=short_start``, ``+test=frame_after_loss``, ``+test=pair_words +phase=N``
+and ``+test=line_pairs +phase=N``. A run prints its
 first 30 errors, and ``+error_limit=N`` prints more.
 
 ``make bench`` builds the bench with the two-state simulator and runs every
@@ -524,20 +545,60 @@ written, and the output check stops at the first such word with the line
 
    ERROR at 167974.0 ns: stream 1 word ca359481fe02bd57 sof 0 eol 0, expected word 1458 of line 943: ca3594813002bd57 sof 0 eol 0 (8 bytes)
 
-The other two are not caught, and neither has been shown to change no
-output.
+The other two are now caught. We put each into a scratch copy of the RTL
+on its own instance, and also ran the bench on sign-off's own mutated
+netlist with the mutant selected. The unchanged RTL passes every run.
 
-- Stream 1's search for the oldest unwritten half reads entry ``head_q`` + 3
-  for position 2 when the head is even. A written third word that grows
-  while two older words wait to close then misses one cycle, and is found at
-  position 1 in the next, so its latency rises from 7 to 8 at most and stays
-  within the bound. Catching it needs that case in two cycles in a row,
-  which no run gives.
-- Stream 3's frame-start flag of queue entry 3 is overwritten a cycle after
-  any word begun by a cycle's first run. It changes a decision only when a
-  line start waits two cycles undecided in entry 3 while the stream
-  discards. The packer decides up to two line starts a cycle, and no run
-  makes one wait that long.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - survivor
+     - what it does
+     - caught by
+   * - stream 1's packer, ``mstrx_pack.sv`` line 408, bit 0 of ``head_q`` +
+       position stuck at 1 in the search for the oldest unwritten half
+     - the search reads entry ``head_q`` + 3 for position 2 when the head
+       is even. In the mutated netlist this adder serves only the port of
+       ``u_sram_lo``
+     - both latency runs, short and long lines in turn: 9 words written 8
+       edges after their slot pair, in each run
+   * - stream 3's packer, ``mstrx_pack.sv`` line 264, bit 3 of the place
+       select of the frame-start flag stuck at 1 as the condition
+     - every word begun by a cycle's first run also writes its flag into
+       queue entry 3, over the flag of the word waiting there
+     - ``+test=frames``, frame starts behind losses: 44 errors, 19 frame
+       starts for 25 sent
+
+Stream 1's mutant skips the second half of the word at position 2 when a
+line's first halves are in ``u_sram_hi``, and the port takes a newer half
+instead. A line that fills a word every cycle leaves the port no spare
+cycle, so every later second half of that line waits a cycle. A second skip
+at the next line start then puts a half two cycles after its bytes arrived.
+The word measures 8 edges from its last byte at pair phase 0, which the
+bound of 8 allows, so only the check from the slot pair sees it. The first
+failing line of ``+test=latency +phase=0`` is
+
+.. code-block:: text
+
+   ERROR at 169561.7 ns: stream 1 word 131 of line 20: c171b94f572a813d sof 0 eol 0 (8 bytes) written 8 edges after its slot pair was complete, which is more than one cycle late
+
+Stream 3's flag is used only for a line start that is decided after a cycle
+in the queue while the stream discards or after a loss. After a reset or
+flush the queue starts empty and no word is written until a frame start, so
+both words begun in a cycle are decided at once and none waits. Lines of
+five bytes separated by BE alone each need both write ports for their word,
+so line starts queue up behind them and the queue overruns. A frame start
+that then waits in entry 3 while its line begins its next word takes that
+word's flag of 0 and is dropped, and the stream discards its frame. A short
+line waiting there when the frame start is begun takes the frame start's
+flag instead and is written, although a word was lost before it. The run
+shows both:
+
+.. code-block:: text
+
+   ERROR at 144841.1 ns: stream 3 word 82 of line 47: df20df7e5374051e sof 1 eol 0 (8 bytes) and the 22 words after it never left
+   ERROR at 146140.9 ns: stream 3 word 000000cc61384e65 sof 0 eol 1, expected word 174 of line 115: f910ef4ad1fc42bf sof 1 eol 0 (8 bytes)
 
 The checks added for the review findings R15, R16 and R28 were each seen to
 fail on a copy of the RTL with one fault put in.
@@ -632,8 +693,10 @@ Not covered
 - An ACT whose boundary falls after a loss of lock, the absence of credits
   after a link reset until a new MSA arrives, and the cycle at which a credit's
   word leaves are not checked.
-- The checks hold the latency to the bound of 8 only. Every run that prints
-  ``FIGURE latency_cycles`` measures 7 at most.
+- A half's write is held to the cycle after it gains bytes only through its
+  word, from the slot pair of the word's last byte. A first half written
+  late goes unnoticed while the word's second half is written later still.
+  Every run that prints ``FIGURE latency_cycles`` measures 7 at most.
 - No run sends a BS or BE inside an MSA, and the reference model keeps
   collecting MSA bytes there, where the interface note ends and discards the
   MSA.
