@@ -2,13 +2,14 @@ Integration notes
 =================
 
 ``mstrx`` is handed to the hub top as a hard block. These notes give what the
-top needs beyond the interface note: views, clocks, resets, timing budgets,
-supplies and layers. Figures are from run r18 and its sign-off runs.
+top needs beyond the interface note: views, pins, clocks, resets, the
+configuration handshake, timing budgets, supplies and layers. Figures are
+from run r19, the release run of Release 1.0, and its sign-off runs.
 
 The hub top integrates the ECO database, which is closed on the updated kit
 (``make handoff-eco``, views in ``build/mstrx/eco/handoff/``). The frozen
-database's views (``make handoff``) stand beside it for comparison, with the
-same ports, pins, outline and macros.
+database's views (``make handoff``, in ``build/mstrx/handoff/``) stand beside
+it for comparison, with the same ports, pins, outline and macros.
 
 Views
 -----
@@ -52,13 +53,14 @@ TopMetal1 apart from the supply straps) over the whole die, so the top reaches
 only the edge pins and the straps.
 
 Parasitics are extracted once with the kit's reference rules
-(``IHP_rcx_patterns.rules``), which are nominal and give the typical file. The
-kit's minimum, nominal and maximum rule sets are not used directly, because
-on this layout the nominal set gave 2.6 times the reference's total
-capacitance. They serve only for the spread. The maximum set gave 11.5% more
-than the nominal set and the minimum set 11.9% less. The slow file is
-therefore the typical one with a capacitance unit of 1.12 pF, and the fast
-file with 0.88 pF. Wire resistance is the same in all three.
+(``IHP_rcx_patterns.rules``), which are nominal and give the typical file.
+The slow file is the typical one with a capacitance unit of 1.12 pF and the
+fast file with 0.88 pF, the spread that sign-off puts on its own extraction.
+Wire resistance is the same in all three. In run r19 sign-off read 863.8,
+771.3 and 678.7 pF of wire capacitance on the frozen database at the slow,
+typical and fast corners. The ECO database is extracted with the updated
+kit's rules, whose Metal1 to Metal5 capacitance is 15% higher
+(*Laoag-MSTRX kit update ECO*, The release), and spread in the same way.
 
 The timing models are written from ``constraints/mstrx_views.sdc``, which reads
 the functional constraints without the port drivers, because a model that
@@ -71,50 +73,162 @@ The 256 read data outputs of the SRAMs' write ports drive no load and have no
 wire, so they are the only nets without parasitics.
 
 
-Clocks and resets
------------------
+Pins
+----
 
-- ``link_clk`` comes from the PHY at 135 MHz and ``out_clk`` from the hub at
-  140 MHz. The two are asynchronous. The exchange of reset states assumes that
-  ``link_clk`` never gives two edges between two ``out_clk`` edges.
-- Both clocks must run while either reset is released, because each domain
-  waits for the other to echo its reset state.
-- ``link_rst_n`` and ``out_rst_n`` may be asserted at any time for any length.
-  Release is synchronized inside, except in test mode, where the tester owns
-  both resets.
-- In scan shift the tester drives both clock pins from one 25 MHz clock, with
-  ``scan_en`` and ``test_mode`` at 1.
-
-Port timing
------------
-
-Budgets count from the mean clock arrival at the block's registers, so the
-top's clock tree must deliver ``link_clk`` and ``out_clk`` to the block pins
-balanced to its own registers at that arrival.
+Every signal pin is a 0.2 um wide rectangle at the die's edge, on Metal3 on
+the west and east edges and on Metal2 on the south edge. No pin is on the
+north edge. Positions are measured from the die's south-west corner on the
+ECO database's abstract, and the frozen database has the same pins.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - edge
+     - layer
+     - span along the edge (um)
      - clock
-     - budget
-   * - ``lane*_sym``
+     - budget in mode ``func``
+   * - ``lane0_sym``
+     - west
+     - Metal3
+     - y 1901.3 to 2018.9
      - ``link_clk``
      - input valid 2.6 ns after the edge
-   * - ``cfg_in_*``, ``cfg_out_ready``
-     - ``out_clk``
-     - input valid 3.2 ns after the edge
-   * - ``cfg_in_ready``, ``cfg_out_*``
-     - ``out_clk``
-     - output needed 3.2 ns before the edge
-   * - ``str*``
+   * - ``lane1_sym``
+     - west
+     - Metal3
+     - y 1471.3 to 1487.2
+     - ``link_clk``
+     - input valid 2.6 ns after the edge
+   * - ``link_clk``, ``link_rst_n``
+     - west
+     - Metal3
+     - y 1072.3 and 1052.9
+     -
+     - reset asynchronous
+   * - ``lane2_sym``
+     - west
+     - Metal3
+     - y 940.4 to 956.3
+     - ``link_clk``
+     - input valid 2.6 ns after the edge
+   * - ``lane3_sym``
+     - west
+     - Metal3
+     - y 237.3 to 419.6
+     - ``link_clk``
+     - input valid 2.6 ns after the edge
+   * - ``str0_*`` (67 pins)
+     - east
+     - Metal3
+     - y 1487.2 to 1663.6
      - ``out_clk``
      - output needed 3.6 ns before the edge
-   * - every port, mode ``shift``
-     - tester clock
-     - 25% of 40 ns
+   * - ``str1_*``
+     - east
+     - Metal3
+     - y 1221.8 to 1320.9
+     - ``out_clk``
+     - output needed 3.6 ns before the edge
+   * - ``out_clk``, ``out_rst_n``
+     - east
+     - Metal3
+     - y 1051.3 and 1050.4
+     -
+     - reset asynchronous
+   * - ``str2_*``
+     - east
+     - Metal3
+     - y 741.3 to 796.7
+     - ``out_clk``
+     - output needed 3.6 ns before the edge
+   * - ``str3_*``
+     - east
+     - Metal3
+     - y 386.0 to 495.2
+     - ``out_clk``
+     - output needed 3.6 ns before the edge
+   * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``
+     - south
+     - Metal2
+     - x 623.5 to 642.7
+     - ``out_clk``
+     - input valid 3.2 ns after the edge
+   * - ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``
+     - south
+     - Metal2
+     - x 626.4 to 749.3
+     - ``out_clk``
+     - output needed 3.2 ns before the edge
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - south
+     - Metal2
+     - x 31.2 to 611.0
+     - tester clock in mode ``shift``
+     - 25% of the period in both modes
 
-Drivers are taken as ``sg13g2_buf_4`` and loads as 20 fF.
+Budgets count from the mean clock arrival at the block's registers, so the
+top's clock tree must deliver ``link_clk`` and ``out_clk`` to the block pins
+balanced to its own registers at that arrival. In the release run the
+port registers' clock arrivals lie within 0.14 ns of each other. Drivers are
+taken as ``sg13g2_buf_4`` and loads as 20 fF. In mode ``shift`` every port
+gets 25% of the 40 ns period.
+
+Clocks
+------
+
+- ``link_clk`` comes from the PHY at 135 MHz, half the symbol rate, and
+  ``out_clk`` from the hub's stream clock at 140 MHz. The two are
+  asynchronous, and every path between them crosses in a synchronizer or is
+  qualified by one (the specification's Crossings section).
+- The exchange of reset states assumes that ``link_clk`` never gives two
+  edges between two ``out_clk`` edges, which holds at these frequencies.
+- Both clocks must run while either reset is released, because each domain
+  waits for the other to echo its reset state.
+- In scan shift the tester drives both clock pins from one 25 MHz clock,
+  with ``scan_en`` and ``test_mode`` at 1.
+
+Resets
+------
+
+``link_rst_n`` and ``out_rst_n`` may be asserted at any time for any length,
+and each may be asserted alone. Assertion acts at once and release is
+synchronized inside, except in test mode, where the tester owns both resets.
+The interface note's Resets section gives the full behaviour. In short:
+
+- ``link_rst_n`` alone clears the lanes, alignment, lock, both slot tables,
+  both stream-ID banks, the MSAs and the link counters. The output domain
+  flushes the FIFOs and keeps the stream outputs idle until the link domain
+  is out of reset, and issues no credit until a new MSA arrives. The
+  configuration port stays up. Accesses to link-domain registers report
+  status 011 and are not performed, while output-domain registers stay
+  accessible.
+- ``out_rst_n`` alone clears the configuration port, the regenerators and
+  the FIFO read sides, and holds ``cfg_in_ready`` low. The link domain
+  keeps its alignment, lock and tables, drops FIFO writes (counted in
+  ``OVERFLOW``) until the read side is back, and then lets each stream
+  discard until its next frame start. An access in flight gets no response,
+  so the hub reads the register back afterwards.
+- No port accepts a transfer while the logic behind it is in reset, and the
+  first access after either reset ends is served normally.
+
+Configuration handshake
+-----------------------
+
+``cfg_in`` and ``cfg_out`` are 16-bit valid/ready ports on ``out_clk``. A
+word moves at a rising edge at which valid and ready are both high, and the
+block holds ``cfg_out_data`` and ``cfg_out_valid`` until ``cfg_out_ready``
+takes the word. A packet is a header word (opcode, first register address,
+count less one), followed for a write by one data word for each register.
+The block answers every packet with the header, the read data and a status
+word, and takes the next header only after the last response word has
+left. ``cfg_in_ready`` is low while ``out_rst_n`` is asserted, while a
+register access is in flight and while a response is being sent. Link-domain
+registers are reached through one request and acknowledge handshake, one
+access at a time, so an access to them takes a few cycles of each clock
+(the interface note's Configuration port section).
 
 Supplies and layers
 -------------------
@@ -129,14 +243,16 @@ Supplies and layers
   on them by vias wherever it crosses.
 - The requirements allow 3% of static drop on each rail for the whole chip,
   and the two levels' drops add. The block's own drop, with every TopMetal1
-  strap pin held at the supply, is 0.14% on VDD and 0.16% on VSS for the ECO
-  database on the updated kit (0.12% and 0.16% for the frozen database), so
-  the top may spend up to 2.86% on VDD and 2.84% on VSS up to the straps.
+  strap pin held at the supply, is 0.138% on VDD and 0.162% on VSS for the
+  ECO database on the updated kit (0.125% and 0.158% for the frozen
+  database), so the top may spend up to 2.86% on VDD and 2.83% on VSS up to
+  the straps. The worst current density in the block is 0.32 of the
+  technology LEF's DC limit, on a Metal1 rail.
 - The block has no metal fill and its sign-off ran without the density
   rules. Fill and the density check are done at the top.
 
-Configuration
--------------
+Start-up
+--------
 
 - After either reset, read ``LINK_STATUS`` until the lanes are aligned and
   the framer is locked, then load ``STREAM_ID``, the pending table and each
@@ -148,16 +264,17 @@ Configuration
   reads 0, because the lines discarded while it waits for its first frame are
   counted. A stream whose ID is 0 never leaves discarding, since it has no
   frame to wait for.
-- An access cut by an output reset may or may not have been performed, so
-  read the register back after an output reset.
 
 Scan
 ----
 
 ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]`` sit on the
 south edge, west of the column. The eight chains hold 11,954 flops, 1,494 or
-1,495 each, with one lockup latch where chain 6 passes from the link domain
-to the output domain (``doc/scan.rst``). In shift mode both clock pins take
+1,495 each in the release run, with one lockup latch where chain 6 passes
+from the link domain to the output domain (*Laoag-MSTRX scan chains*,
+Chains). The scan
+shift simulation shifts a pattern through every chain of both databases'
+netlists. In shift mode both clock pins take
 the tester's 25 MHz clock, and ``scan_en`` and ``test_mode`` are 1.
 
 Timing models and constraints

@@ -600,6 +600,11 @@ shows both:
    ERROR at 144841.1 ns: stream 3 word 82 of line 47: df20df7e5374051e sof 1 eol 0 (8 bytes) and the 22 words after it never left
    ERROR at 146140.9 ns: stream 3 word 000000cc61384e65 sof 0 eol 1, expected word 174 of line 115: f910ef4ad1fc42bf sof 1 eol 0 (8 bytes)
 
+A sign-off run of the lock, design, bench, mutant and coverage checks on
+this bench, with the released RTL (run r19, after the release), caught 29
+of the 30 general mutants and 18 of the 20 control mutants. Its survivors
+are the three above that change no output.
+
 The checks added for the review findings R15, R16 and R28 were each seen to
 fail on a copy of the RTL with one fault put in.
 

@@ -201,3 +201,12 @@ frozen outline.
      - not run (incremental)
      - 0
      - 2,229,635
+   * - r19
+     - Release 1.0: commit 6e1f068 rebuilt from a clean clone by ``make signoff``, then both release runs; databases identical to r18
+     - final, ECO, hand-off views, whole sign-off and release runs of both databases
+     - +0.037 / +0.981 (sign-off +0.058, ECO +0.101)
+     - 0
+     - +0.062 (sign-off +0.066, ECO +0.098)
+     - 9 / 9
+     - 0
+     - 2,228,909
