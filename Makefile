@@ -127,6 +127,15 @@ signoff: all
 		$(MAKE) signoff-eco || status=1; \
 		$(MAKE) -k own-checks SIGNOFF_RUN=$(SIGNOFF_DIR) || status=1; exit $$status
 
+# WHOLE DECK
+# DRC with the kit's extra rules on both databases, each in a run of its own beside the sign-off runs
+.PHONY: drc-extra
+drc-extra:
+	signoff run signoff/$(TOP)_drc.toml -j $(SIGNOFF_CORES) --only drc --out build/signoff/$(TOP)_drc \
+		> $(BUILD)/drc_extra.log 2>&1; status=$$?; tail -5 $(BUILD)/drc_extra.log; \
+		signoff run signoff/$(TOP)_eco_drc.toml -j $(SIGNOFF_CORES) --only drc --out build/signoff/$(TOP)_eco_drc \
+		> $(BUILD)/drc_extra_eco.log 2>&1 || status=1; tail -5 $(BUILD)/drc_extra_eco.log; exit $$status
+
 # EVERYTHING
 # The includes add their own results to ALL_TARGETS.
 all: synth equiv early $(ALL_TARGETS)

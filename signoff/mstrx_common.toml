@@ -71,7 +71,3 @@ reason = "the link side holds read data while the synchronized acknowledge is up
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the link domain to the output domain; each opens while its launching clock is low, so the next domain's edge never races the launch"
-
-# DECKS
-[decks]
-extra_rules = false
