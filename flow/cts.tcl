@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
 # TREES
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
   -buf_list $cts_buffers -root_buf $cts_root_buffer
+log_area clock_tree
 
 # SRAM TAPS
 # Each clock gets a trunk buffer beside the column, fed from the tree's root net, and one buffer per pair in its channel
@@ -104,6 +105,7 @@ foreach port [dict keys $sram_clock_pins] {
 }
 detailed_placement
 global_connect
+log_area sram_taps
 
 # TREE BALANCE
 # In shift mode the tester drives both clock pins from one clock, so the earlier tree gets buffers at its root
@@ -151,6 +153,7 @@ if {$gap > $tree_balance_tolerance} {
   error [format "trees still %.3f ns apart after %d buffers" $gap $balance_buffers]
 }
 detailed_placement
+log_area tree_balance
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the built tree's mean arrival, in both modes
@@ -162,8 +165,11 @@ report_stage_timing $stage_dir/before_repair.rpt $stage_dir/before_repair_paths.
 
 # REPAIR
 repair_design
+log_area repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+log_area repair_setup
 repair_timing -hold -hold_margin $hold_margin
+log_area repair_hold
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -52,6 +52,7 @@ foreach inst [$block getInsts] {
   dict set start_location [$inst getName] "[$inst getLocation] [$inst getOrient]"
 }
 
+log_area frozen
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
@@ -97,6 +98,7 @@ foreach inst [$block getInsts] {
   puts "replaced [$inst getName]: $master by $best"
   incr replaced
 }
+log_area banned_cells
 
 # REPAIR
 # Limits first, then setup and hold at both corners and in both modes. Start cells are neither removed nor restructured.
@@ -105,8 +107,11 @@ foreach inst [$block getInsts] {
 set eco_setup_margin 0.1
 set eco_hold_margin 0.03
 repair_design
+log_area repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+log_area repair_setup
 repair_timing -hold -hold_margin $eco_hold_margin
+log_area repair_hold
 
 # LEGALIZE
 # Unchanged cells are locked, so only new and resized cells move
@@ -138,6 +143,8 @@ foreach line [split [read $check] \n] {
 }
 close $check
 set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
+
+log_area routed
 
 # FILL
 filler_placement $fill_cells

@@ -5,6 +5,8 @@ set ::clock_tree_built 1
 read_sdc -mode func $func_sdc
 source $rc_script
 
+log_area routed
+
 # FILL
 # Plain fill only, because the decap cells break the Metal1 spacing rule next to some cells
 filler_placement $fill_cells

@@ -1,4 +1,5 @@
 source flow/stage.tcl
+source flow/reports.tcl
 open_stage floorplan "" slow
 
 # DESIGN
@@ -185,6 +186,7 @@ puts $report [format "east_strip_um     %.3f" [expr {$core_ux - $halo_ux}]]
 close $report
 puts [format "utilization %.2f%% of the frozen core" $utilization]
 report_design_area
+log_area floorplan
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def

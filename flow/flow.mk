@@ -26,13 +26,13 @@ place: $(LAYOUT_DIR)/place/mstrx.odb
 
 # Each stage reruns when the hash of its script, settings and input database changes
 $(LAYOUT_DIR)/floorplan/inputs.sha: $(NETLIST) FORCE
-	$(call stamp,$@,flow/floorplan.tcl $(FLOW_SETTINGS) $(NETLIST),$(PNR_VERSION) $(PNR_THREADS))
+	$(call stamp,$@,flow/floorplan.tcl flow/reports.tcl $(FLOW_SETTINGS) $(NETLIST),$(PNR_VERSION) $(PNR_THREADS))
 
 $(LAYOUT_DIR)/floorplan/mstrx.odb: $(LAYOUT_DIR)/floorplan/inputs.sha
 	$(call run_stage,floorplan,flow/floorplan.tcl)
 
 $(LAYOUT_DIR)/scan/inputs.sha: $(LAYOUT_DIR)/floorplan/mstrx.odb FORCE
-	$(call stamp,$@,flow/scan_swap.tcl $(FLOW_SETTINGS) $(LAYOUT_DIR)/floorplan/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
+	$(call stamp,$@,flow/scan_swap.tcl flow/reports.tcl $(FLOW_SETTINGS) $(LAYOUT_DIR)/floorplan/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
 
 $(LAYOUT_DIR)/scan/mstrx.odb: $(LAYOUT_DIR)/scan/inputs.sha
 	$(call run_stage,scan,flow/scan_swap.tcl)
@@ -44,7 +44,7 @@ $(LAYOUT_DIR)/pdn/mstrx.odb: $(LAYOUT_DIR)/pdn/inputs.sha
 	$(call run_stage,pdn,flow/pdn.tcl)
 
 $(LAYOUT_DIR)/place/inputs.sha: $(LAYOUT_DIR)/pdn/mstrx.odb FORCE
-	$(call stamp,$@,flow/place.tcl $(FLOW_SETTINGS) $(FUNC_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/pdn/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
+	$(call stamp,$@,flow/place.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/pdn/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
 
 $(LAYOUT_DIR)/place/mstrx.odb: $(LAYOUT_DIR)/place/inputs.sha
 	$(call run_stage,place,flow/place.tcl)
@@ -63,7 +63,7 @@ droute: $(LAYOUT_DIR)/droute/mstrx.odb
 final: $(LAYOUT_DIR)/final/mstrx.def
 
 $(LAYOUT_DIR)/stitch/inputs.sha: $(LAYOUT_DIR)/place/mstrx.odb FORCE
-	$(call stamp,$@,flow/scan_stitch.tcl $(FLOW_SETTINGS) $(FUNC_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/place/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
+	$(call stamp,$@,flow/scan_stitch.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/place/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
 
 $(LAYOUT_DIR)/stitch/mstrx.odb: $(LAYOUT_DIR)/stitch/inputs.sha
 	$(call run_stage,stitch,flow/scan_stitch.tcl)

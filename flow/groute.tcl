@@ -20,8 +20,11 @@ report_stage_timing $stage_dir/before_repair.rpt $stage_dir/before_repair_paths.
 # REPAIR ON ROUTES
 global_route -start_incremental
 repair_design
+log_area repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+log_area repair_setup
 repair_timing -hold -hold_margin $hold_margin
+log_area repair_hold
 detailed_placement
 global_route -end_incremental
 
@@ -34,6 +37,7 @@ estimate_parasitics -global_routing
 
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+log_area antennas
 check_placement -verbose
 set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
 global_connect

@@ -1,4 +1,5 @@
 source flow/stage.tcl
+source flow/reports.tcl
 open_stage place pdn slow
 read_sdc $func_sdc
 source $rc_script
@@ -153,12 +154,15 @@ dict for {stream members} $write_registers {
     [lindex $member 2] setPlacementStatus PLACED
   }
 }
+log_area global_placement
 
 # REPAIR
 # Slew, load and setup are repaired on the placed cells, so placed timing is judged after sizing and buffering
 estimate_parasitics -placement
 repair_design
+log_area repair_design
 repair_timing -setup -setup_margin 0
+log_area repair_setup
 
 # LEGALIZE
 # The legalizer treats a partial blockage as a full one and would empty the channels, so they are lifted first
@@ -170,6 +174,7 @@ foreach blockage [$block getBlockages] {
 detailed_placement
 improve_placement
 check_placement -verbose
+log_area legalize
 
 # SUPPLY
 # Buffers from timing-driven placement join the supply nets by the rules saved with the grid

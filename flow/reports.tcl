@@ -66,3 +66,53 @@ proc route_overflow {congestion_file} {
   close $congestion
   return [list $gcells $tracks $worst]
 }
+
+# Standard cells without the SRAMs and fill after one step, a line a call in the stage's area.rpt, which the
+# stage's first call starts afresh
+proc log_area {step} {
+  global stage_dir area_log_started
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set area 0
+  set cells 0
+  set registers 0
+  set clock_gates 0
+  set gate_masters [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    incr cells
+    if {![$master isSequential]} {
+      continue
+    }
+    set name [$master getName]
+    if {![dict exists $gate_masters $name]} {
+      set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+      dict set gate_masters $name [expr {$lib_cell ne "" && [get_property $lib_cell is_clock_gate]}]
+    }
+    if {[dict get $gate_masters $name]} {
+      incr clock_gates
+    } else {
+      incr registers
+    }
+  }
+  set clock_buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+        incr clock_buffers
+      }
+    }
+  }
+  set log [open $stage_dir/area.rpt [expr {[info exists area_log_started] ? "a" : "w"}]]
+  set area_log_started 1
+  puts $log [format "%-18s area_um2 %12.3f cells %6d registers %6d clock_gates %4d clock_buffers %5d" \
+    $step [expr {$area / double($dbu * $dbu)}] $cells $registers $clock_gates $clock_buffers]
+  close $log
+}

@@ -1,4 +1,5 @@
 source flow/stage.tcl
+source flow/reports.tcl
 open_stage stitch place slow
 read_sdc $func_sdc
 source $rc_script
@@ -292,6 +293,7 @@ set report [open $stage_dir/scan.rpt a]
 puts $report "test_port_tree_worst_fanout $worst_fanout"
 close $report
 report_design_area
+log_area stitch
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def

@@ -1,4 +1,5 @@
 source flow/stage.tcl
+source flow/reports.tcl
 open_stage scan floorplan slow
 
 set db [ord::get_db]
@@ -46,6 +47,7 @@ puts $report "scan_flops_swapped $swapped"
 close $report
 puts "scan flops swapped: $swapped"
 report_design_area
+log_area scan_swap
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
