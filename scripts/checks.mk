@@ -3,7 +3,7 @@ include tools/scan.mk
 CHECK_DIR ?= $(BUILD)/checks
 SIGNOFF_RUN ?= build/signoff/$(TOP)
 
-.PHONY: scan-shift current-density targets own-checks
+.PHONY: scan-shift current-density targets account own-checks
 
 # SCAN SHIFT
 SCAN_DIR := $(CHECK_DIR)/scan
@@ -30,6 +30,17 @@ current-density:
 targets:
 	python3 scripts/targets.py --layout $(LAYOUT_DIR) --synth $(SYNTH_DIR)/results.rpt \
 		--report $(SIGNOFF_RUN)/report.json --lef $(TECH_LEF)
+
+# ACCOUNT
+# Area by unit and by layout step, and the power split, of the routed database that the sign-off run was made on
+ACCOUNT_REPORT := $(CHECK_DIR)/account.rpt
+
+account:
+	@mkdir -p $(CHECK_DIR)
+	rm -f $(ACCOUNT_REPORT)
+	python3 scripts/area_account.py --layout $(LAYOUT_DIR) --synth $(SYNTH_DIR) --lef $(LEF_FILES) \
+		--liberty $(SLOW_LIBS) --power $(SIGNOFF_RUN)/power/instances.tsv --report $(SIGNOFF_RUN)/report.json \
+		--out $(ACCOUNT_REPORT)
 
 own-checks: xcheck scan-shift current-density targets
 
