@@ -29,7 +29,9 @@ read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
-synthesize -stages $out_dir/stages
+# High effort builds smaller and faster netlists here: 18,700 um2 less at synthesis and a better worst slack after
+# placement than the default effort (run r20)
+synthesize -effort high -stages $out_dir/stages
 
 # REPORTS
 report_results > $out_dir/results.rpt
