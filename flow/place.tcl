@@ -160,6 +160,68 @@ log_area global_placement
 # Slew, load and setup are repaired on the placed cells, so placed timing is judged after sizing and buffering
 estimate_parasitics -placement
 repair_design
+
+# SRAM TIE CELLS
+# Repair gives every tied SRAM pin a tie cell of its own, about 250 to a macro in its channel. Neighbouring pins of
+# one value share a tie cell instead, up to the fanout limit, and the spare tie cells go. The shared nets are kept
+# from later repairs, which would split them again.
+set shared_ties 0
+set spare_ties [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_cell} {
+    continue
+  }
+  set tied [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach candidate [$net getITerms] {
+      set master [[$candidate getInst] getMaster]
+      if {[$candidate isOutputSignal] && [regexp {^sg13g2_tie(lo|hi)$} [$master getName] -> value]} {
+        set box [$iterm getBBox]
+        dict lappend tied $value [list [expr {[$box xMin] + [$box yMin]}] $iterm [$candidate getInst]]
+      }
+    }
+  }
+  dict for {value pins} $tied {
+    set pins [lsort -integer -index 0 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first $sram_tie_fanout} {
+      set group [lrange $pins $first [expr {$first + $sram_tie_fanout - 1}]]
+      set kept [lindex $group [expr {[llength $group] / 2}] 2]
+      foreach output [$kept getITerms] {
+        if {[$output isOutputSignal]} {
+          set kept_net [$output getNet]
+        }
+      }
+      foreach pin $group {
+        lassign $pin position iterm tie
+        if {$tie eq $kept} {
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $kept_net
+        dict set spare_ties [$tie getName] 1
+      }
+      $kept_net setDoNotTouch 1
+    }
+  }
+}
+foreach name [dict keys $spare_ties] {
+  set tie [$block findInst $name]
+  foreach output [$tie getITerms] {
+    if {[$output isOutputSignal]} {
+      set net [$output getNet]
+    }
+  }
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr shared_ties
+  }
+}
+puts "SRAM tie cells removed: $shared_ties"
 log_area repair_design
 repair_timing -setup -setup_margin 0
 log_area repair_setup

@@ -116,6 +116,7 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set write_port_pins {A_DIN* A_ADDR* A_MEN A_WEN}
 set write_register_density 0.5       ;# at the channel mouths, through global placement
 set band_density_limit 0.65
+set sram_tie_fanout 8               ;# tied SRAM pins that share one tie cell, the fanout limit
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too
