@@ -37,7 +37,7 @@ eco: $(ECO_DIR)/mstrx.def
 eco-gds: $(ECO_DIR)/mstrx.gds
 
 $(ECO_DIR)/inputs.sha: $(FROZEN_DEF) $(KIT_DIR)/kit_update.rpt FORCE
-	$(call stamp,$@,flow/eco.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/final/mstrx.odb $(KIT_FILES),$(PNR_VERSION) $(PNR_THREADS))
+	$(call stamp,$@,flow/eco.tcl flow/routed_edit.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/final/mstrx.odb $(KIT_FILES),$(PNR_VERSION) $(PNR_THREADS))
 
 $(ECO_DIR)/mstrx.def: $(ECO_DIR)/inputs.sha
 	$(call run_stage,eco,flow/eco.tcl)

@@ -1,5 +1,6 @@
 source flow/stage.tcl
 source flow/reports.tcl
+source flow/routed_edit.tcl
 
 # UPDATED KIT
 # The kit update's Liberty copies mark the banned cells dont_use, and its LEF, layer RC and extraction rules carry
@@ -32,25 +33,13 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # Repair sees the wires that sign-off will, extracted with the updated rules and spread to the corners as sign-off does
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $stage_dir/frozen.spef
-read_scaled_spef $stage_dir/frozen.spef {slow fast}
-source flow/modes.tcl
-read_scaled_spef $stage_dir/frozen.spef {shift_slow shift_fast}
+read_routed_parasitics $stage_dir/frozen.spef
 file delete $stage_dir/frozen.spef
 report_stage_timing $stage_dir/before.rpt $stage_dir/before_paths.rpt
 
 # START STATE
-# Masters and placement status of every instance, so that unchanged cells can be held in place and the changes counted
-set start_master [dict create]
-set start_status [dict create]
-set start_location [dict create]
-foreach inst [$block getInsts] {
-  dict set start_master [$inst getName] [[$inst getMaster] getName]
-  dict set start_status [$inst getName] [$inst getPlacementStatus]
-  dict set start_location [$inst getName] "[$inst getLocation] [$inst getOrient]"
-}
+# Masters, placement status and places of every instance, so that unchanged cells can be held in place and the changes counted
+set snapshot [snapshot_instances $block]
 
 log_area frozen
 remove_fillers
@@ -113,35 +102,10 @@ log_area repair_setup
 repair_timing -hold -hold_margin $eco_hold_margin
 log_area repair_hold
 
-# LEGALIZE
+# LEGALIZE AND ROUTE
 # Unchanged cells are locked, so only new and resized cells move
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_status $name]} {
-    $inst setPlacementStatus [dict get $start_status $name]
-  }
-}
-check_placement -verbose
-
-# ROUTE
-global_route -end_incremental
-detailed_route -output_drc $stage_dir/drc.rpt \
-  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
-set violations 0
-set check [open $stage_dir/drc.rpt]
-foreach line [split [read $check] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $check
+place_changed_cells $block $snapshot
+set violations [route_changes $stage_dir/drc.rpt]
 set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
 
 log_area routed
@@ -163,41 +127,16 @@ read_scaled_spef $stage_dir/$design.spef {slow fast shift_slow shift_fast}
 report_stage_timing $stage_dir/eco.rpt $stage_dir/paths.rpt
 
 # CHANGES
-set added 0
-set resized 0
-set moved 0
+set changes [count_changes $block $snapshot]
 set left_banned 0
-set present [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isFiller]} {
-    continue
-  }
-  dict set present $name 1
-  if {![dict exists $start_master $name]} {
-    incr added
-  } else {
-    if {[dict get $start_master $name] ne $master} {
-      incr resized
-    }
-    if {[dict get $start_location $name] ne "[$inst getLocation] [$inst getOrient]"} {
-      incr moved
-    }
-  }
-  if {$master in $banned_cells} {
+  if {[[$inst getMaster] getName] in $banned_cells} {
     incr left_banned
-  }
-}
-set removed 0
-dict for {name master} $start_master {
-  if {![dict exists $present $name] && $master ni $fill_cells} {
-    incr removed
   }
 }
 set report [open $stage_dir/eco.rpt a]
 puts $report "banned_replaced $replaced banned_left $left_banned"
-puts $report "cells_added $added cells_removed $removed cells_resized $resized cells_moved $moved"
+puts $report "cells_added [dict get $changes added] cells_removed [dict get $changes removed] cells_resized [dict get $changes resized] cells_moved [dict get $changes moved]"
 puts $report "router_violations $violations antenna_violations $antenna_count"
 close $report
 report_design_area

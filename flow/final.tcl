@@ -1,6 +1,7 @@
 source flow/stage.tcl
 source flow/reports.tcl
-open_stage final droute {slow fast}
+source flow/routed_edit.tcl
+open_stage final recover {slow fast}
 set ::clock_tree_built 1
 read_sdc -mode func $func_sdc
 source $rc_script
@@ -20,11 +21,6 @@ write_def $stage_dir/$design.def
 write_verilog -remove_cells $fill_cells $stage_dir/$design.v
 
 # TIMING ON EXTRACTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $stage_dir/$design.spef
-read_scaled_spef $stage_dir/$design.spef {slow fast}
-source flow/modes.tcl
-read_scaled_spef $stage_dir/$design.spef {shift_slow shift_fast}
+read_routed_parasitics $stage_dir/$design.spef
 report_stage_timing $stage_dir/final.rpt $stage_dir/paths.rpt
 report_design_area

@@ -16,7 +16,7 @@ define run_stage
 		{ tail -n 30 $(LAYOUT_DIR)/$(1)/$(1).log; exit 1; }
 endef
 
-.PHONY: floorplan scan pdn place stitch cts groute droute final gds picture picture_routed check_floorplan
+.PHONY: floorplan scan pdn place stitch cts groute droute recover final gds picture picture_routed check_floorplan
 
 # STAGES
 floorplan: $(LAYOUT_DIR)/floorplan/mstrx.odb
@@ -60,6 +60,7 @@ stitch: $(LAYOUT_DIR)/stitch/mstrx.odb
 cts: $(LAYOUT_DIR)/cts/mstrx.odb
 groute: $(LAYOUT_DIR)/groute/mstrx.odb
 droute: $(LAYOUT_DIR)/droute/mstrx.odb
+recover: $(LAYOUT_DIR)/recover/mstrx.odb
 final: $(LAYOUT_DIR)/final/mstrx.def
 
 $(LAYOUT_DIR)/stitch/inputs.sha: $(LAYOUT_DIR)/place/mstrx.odb FORCE
@@ -90,8 +91,15 @@ $(LAYOUT_DIR)/droute/mstrx.odb: $(LAYOUT_DIR)/droute/inputs.sha
 	$(call run_stage,droute,flow/droute.tcl)
 	cat $(LAYOUT_DIR)/droute/droute.rpt
 
-$(LAYOUT_DIR)/final/inputs.sha: $(LAYOUT_DIR)/droute/mstrx.odb FORCE
-	$(call stamp,$@,flow/final.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/droute/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
+$(LAYOUT_DIR)/recover/inputs.sha: $(LAYOUT_DIR)/droute/mstrx.odb FORCE
+	$(call stamp,$@,flow/recover.tcl flow/routed_edit.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/droute/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
+
+$(LAYOUT_DIR)/recover/mstrx.odb: $(LAYOUT_DIR)/recover/inputs.sha
+	$(call run_stage,recover,flow/recover.tcl)
+	cat $(LAYOUT_DIR)/recover/recover.rpt
+
+$(LAYOUT_DIR)/final/inputs.sha: $(LAYOUT_DIR)/recover/mstrx.odb FORCE
+	$(call stamp,$@,flow/final.tcl flow/routed_edit.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/recover/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
 
 $(LAYOUT_DIR)/final/mstrx.def: $(LAYOUT_DIR)/final/inputs.sha
 	$(call run_stage,final,flow/final.tcl)

@@ -146,6 +146,10 @@ set route_slack_share 0.02           ;# largest setup miss, as a share of the pe
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 20
 
+# RECOVERY AFTER ROUTING
+set recover_paths_percent 100        ;# share of the paths with slack that are sized for area and power
+set recover_setup_margin 0.2         ;# ns of setup slack that every sized path keeps
+
 # DETAILED ROUTE AND FILL
 set route_bottom_layer Metal1
 set route_top_layer Metal5

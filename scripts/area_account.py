@@ -51,7 +51,9 @@ STEPS = [
     ("global route, setup repair", "groute", "repair_setup"),
     ("global route, hold repair", "groute", "repair_hold"),
     ("global route, antenna diodes", "groute", "antennas"),
-    ("detailed route", "final", "routed"),
+    ("detailed route", "recover", "routed"),
+    ("recovery after routing", "recover", "recovered"),
+    ("final database", "final", "routed"),
 ]
 ECO_STEPS = [
     ("frozen database", "eco", "frozen"),
