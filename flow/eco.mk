@@ -14,7 +14,7 @@ KIT_FILES := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/setRC.tcl $(KIT_DIR)/bann
 	$(KIT_DIR)/rcx/IHP_rcx_patterns.rules
 ECO_MACRO_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM_CELL).lef
 
-.PHONY: kit eco eco-gds eco-check handoff-eco equiv-eco signoff-eco eco-current-density eco-scan-shift
+.PHONY: kit eco eco-gds eco-check handoff-eco equiv-eco signoff-eco eco-current-density eco-scan-shift eco-targets
 
 # KIT UPDATE
 # Updated copies of the kit's views, written at build time and never committed
@@ -83,6 +83,12 @@ signoff-eco: eco eco-gds
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR) > $(BUILD)/signoff_eco.log 2>&1; \
 		status=$$?; tail -60 $(BUILD)/signoff_eco.log; exit $$status
 
-own-checks: eco-check equiv-eco eco-current-density eco-scan-shift
+# The targets table of the ECO database, against release 1.0's ECO figures and the frozen database's area
+eco-targets:
+	python3 scripts/targets.py --database eco --layout $(LAYOUT_DIR) --def $(ECO_DIR)/mstrx.def \
+		--synth $(SYNTH_DIR)/results.rpt --report $(ECO_SIGNOFF_DIR)/report.json \
+		--frozen-report $(SIGNOFF_DIR)/report.json --lef $(TECH_LEF)
+
+own-checks: eco-check equiv-eco eco-current-density eco-scan-shift eco-targets
 
 ALL_TARGETS += eco eco-gds handoff-eco

@@ -11,6 +11,21 @@ ASPECT = 1.3                 # west and east edges over north and south edges
 UTILIZATION_PCT = 54.0
 CELL_COUNT_SHARE = 0.05      # synthesized cells may differ from the planned count by this share
 
+# Release 1.0 (run r19) figures that area and power recovery may not give away, by database. Cell area and power
+# must fall by 8% and 5% on the frozen database; the ECO database may grow only by what its repairs add.
+RELEASE_1_0 = {
+    "frozen": {"setup_slack_ns": 0.058, "hold_slack_ns": 0.066, "ir_drop": {"VDD": 0.125, "VSS": 0.158},
+               "current_density": 0.317},
+    "eco": {"setup_slack_ns": 0.101, "hold_slack_ns": 0.098, "ir_drop": {"VDD": 0.138, "VSS": 0.162},
+            "current_density": 0.323},
+}
+CELL_AREA_MAX_UM2 = 1342000.0    # 8% below r19's 1,458,776 um2
+POWER_MAX_MW = {"frozen": 59.4, "eco": 64.0}
+ECO_GROWTH_SHARE = 0.002         # ECO cell area over the frozen database's
+BENCH_FLOORS = {"bench_payload_bytes_per_kcycle": (7869, "min"), "bench_max_latency_cycles": (7, "max"),
+                "mutants_percent": (93.33, "min"), "control_mutants_percent": (85.0, "min"),
+                "lines_percent": (99.19, "min"), "branches_percent": (98.24, "min")}
+
 
 class Table:
     def __init__(self):
@@ -131,8 +146,11 @@ def main():
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--spec", default="doc/specification.rst")
     parser.add_argument("--rtl", default="rtl/mstrx.sv")
+    parser.add_argument("--database", choices=sorted(RELEASE_1_0), default="frozen")
+    parser.add_argument("--frozen-report", help="report.json of the frozen database's run, for the ECO's growth")
+    parser.add_argument("--def", dest="def_file", help="routed DEF that the sign-off run read (default final/)")
     args = parser.parse_args()
-    final_def = os.path.join(args.layout, "final", "mstrx.def")
+    final_def = args.def_file or os.path.join(args.layout, "final", "mstrx.def")
     table = Table()
 
     # OUTLINE
@@ -154,11 +172,11 @@ def main():
         lines = {}
         reason = error
 
-    goal = f"{UTILIZATION_PCT:g}% at RTL freeze, then the frozen outline (floorplan check)"
+    goal = f"at most {UTILIZATION_PCT:g}% on the frozen outline (floorplan check)"
     if "utilization at floorplan" in lines:
         passed, text = lines["utilization at floorplan"]
         figure = re.match(r"([\d.]+)%", text)
-        passed = passed and figure is not None and f"({UTILIZATION_PCT:g}% at RTL freeze)" in text
+        passed = passed and figure is not None and float(figure.group(1)) <= UTILIZATION_PCT
         table.add("utilization at floorplan", goal, f"{figure.group(1)}%" if figure else text, passed)
     else:
         table.cannot("utilization at floorplan", goal, reason)
@@ -232,7 +250,96 @@ def main():
         passed = value >= goal.get("min", value) and value <= goal.get("max", value)
         table.add(name, bound, f"{value:g}", passed)
 
+    recovery_targets(table, args, report, drops, final_def)
     return table.show()
+
+
+def recovery_targets(table, args, report, drops, final_def):
+    """Area and power against release 1.0, and what the recovery may not give away."""
+    release = RELEASE_1_0[args.database]
+    figures = report.get("figures", {})
+
+    def figure(name):
+        value = figures.get(name)
+        return value if isinstance(value, (int, float)) else None
+
+    area = figure("cell_area_um2")
+    if args.database == "frozen":
+        goal = f"at most {CELL_AREA_MAX_UM2:,.0f} um2, 8% below release 1.0"
+        if area is None:
+            table.cannot("routed cell area", goal, "no cell_area_um2 in report.json")
+        else:
+            table.add("routed cell area", goal, f"{area:,.0f} um2", area <= CELL_AREA_MAX_UM2)
+    else:
+        goal = f"at most {100 * ECO_GROWTH_SHARE:g}% over the frozen database"
+        try:
+            frozen = json.load(open(args.frozen_report)).get("figures", {}).get("cell_area_um2")
+            if area is None or not isinstance(frozen, (int, float)):
+                raise ValueError("no cell_area_um2 in one of the reports")
+            table.add("ECO cell area growth", goal, f"{area - frozen:+,.0f} um2 ({100 * (area / frozen - 1):+.3f}%)",
+                      area <= frozen * (1 + ECO_GROWTH_SHARE))
+        except (OSError, TypeError, ValueError) as error:
+            table.cannot("ECO cell area growth", goal, error)
+
+    power = figure("power_mw")
+    limit = POWER_MAX_MW[args.database]
+    goal = f"{'at most' if args.database == 'frozen' else 'below'} {limit} mW"
+    if power is None:
+        table.cannot("power at the sustained workload", goal, "no power_mw in report.json")
+    else:
+        table.add("power at the sustained workload", goal, f"{power:.2f} mW",
+                  power <= limit if args.database == "frozen" else power < limit)
+
+    for name in ("setup_slack_ns", "hold_slack_ns"):
+        value = figure(name)
+        goal = f"at least +{release[name]:.3f} ns (release 1.0)"
+        if value is None:
+            table.cannot(name.replace("_ns", ""), goal, f"no {name} in report.json")
+        else:
+            table.add(name.replace("_ns", ""), goal, f"{value:+.3f} ns", value >= release[name])
+
+    for name, (bound, kind) in BENCH_FLOORS.items():
+        value = figure(name)
+        goal = f"{'at least' if kind == 'min' else 'at most'} {bound:g} (release 1.0)"
+        if value is None:
+            table.cannot(f"{name}, no worse", goal, "not in report.json")
+        else:
+            table.add(f"{name}, no worse", goal, f"{value:g}",
+                      value >= bound if kind == "min" else value <= bound)
+
+    for item in drops:
+        rail = item["name"].split("/", 1)[1]
+        value = re.match(r"([\d.eE+-]+) %", item.get("text", ""))
+        goal = f"at most {release['ir_drop'].get(rail, 0.0):g}% (release 1.0)"
+        if value is None or rail not in release["ir_drop"]:
+            table.cannot(f"IR drop {rail}, no worse", goal, item.get("text", "no text"))
+        else:
+            table.add(f"IR drop {rail}, no worse", goal, f"{float(value.group(1)):.3g}%",
+                      float(value.group(1)) <= release["ir_drop"][rail] + 0.0005)
+
+    # Chains as stitched, and the largest share of a DC limit on the grid
+    goal = "lengths within one flop of each other"
+    try:
+        lengths = [int(length) for length in re.findall(r"^chain \d+ length (\d+)",
+                                                         open(os.path.join(args.layout, "stitch", "scan.rpt")).read(),
+                                                         re.M)]
+        if not lengths:
+            raise ValueError("no chain lengths in stitch/scan.rpt")
+        table.add("scan chain balance, no worse", goal, f"{len(lengths)} chains of {min(lengths)} to {max(lengths)}",
+                  max(lengths) - min(lengths) <= 1)
+    except (OSError, ValueError) as error:
+        table.cannot("scan chain balance, no worse", goal, error)
+
+    goal = f"at most {release['current_density']:g} of the DC limit (release 1.0)"
+    run_dir = os.path.dirname(args.report)
+    result = subprocess.run([sys.executable, "scripts/current_density.py", "--lef", args.lef, "--def", final_def,
+                             "--ir", os.path.join(run_dir, "ir"), "--report", args.report],
+                            capture_output=True, text=True)
+    ratios = [float(ratio) for ratio in re.findall(r"^\S+\s+\S+\s+(\d+\.\d+)\s+\S+\s+\S+\s", result.stdout, re.M)]
+    if result.returncode != 0 or not ratios:
+        table.cannot("current density, no worse", goal, "the current density check did not pass or printed no ratio")
+    else:
+        table.add("current density, no worse", goal, f"{max(ratios):.3f}", max(ratios) <= release["current_density"])
 
 
 if __name__ == "__main__":
