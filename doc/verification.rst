@@ -605,6 +605,71 @@ this bench, with the released RTL (run r19, after the release), caught 29
 of the 30 general mutants and 18 of the 20 control mutants. Its survivors
 are the three above that change no output.
 
+Mutant 22 and the random ready
+------------------------------
+
+Mutant 22 of the sign-off draw holds bit a at 0 in lane 0's later decoder
+(``g_lane[0].u_lane.u_decode_late``), in the compare for K28.6 at negative
+disparity. The group 1BDh, K28.6 at negative disparity with bit a set, then
+decodes as K28.6 instead of a code error. No other group is affected, and
+only in the later symbol position of lane 0. Sign-off caught it in
+``+test=errors`` at its fixed seed of 1:
+
+.. code-block:: text
+
+   ERROR at 37432.5 ns: near-valid groups and every code in both columns: CODE_ERRORS[0] reads 126, expected 127
+
+The same mutated netlist passed ``+test=errors`` in the project's four-state
+simulator at seed 1. We rebuilt sign-off's mutant bench from its own command
+line (its mutated netlist, its renamed copy of the top and
+``+signoff_mutant=22``) and got its log line for line. The plusarg selects
+the mutant in both simulators, and the start state of the registers plays
+no part: the two-state build fails from all zeros, all ones and random
+values, and the four-state run passes from X, 0, 1 and random values.
+
+The cause is the bench's random ready on the configuration response port,
+drawn with ``$urandom`` at every falling edge of ``out_clk`` and low one time
+in four. The two simulators draw different sequences from one seed. The
+first response word at 411.965 ns sees ready low in one and high in the
+other, so register accesses end at different times, and lane 0's injected
+code error goes out one MTP apart (17,123.592 ns against 16,886.536 ns).
+From there on lane 0 carries different groups. The near-valid sweep sends
+each variant as a group and its complement, one from each column, so each
+10-bit group goes out once per lane, in the symbol position that the lane's
+running disparity gives it. At 32,191.464 ns the two-state run sent 242h
+early and 1BDh late on lane 0, which reaches the mutant. The four-state run
+sent 1BDh early and 242h late, where the unchanged early decoder counts it.
+
+.. list-table:: ``+test=errors`` with mutant 22, bench of commit 944ec51
+   :header-rows: 1
+
+   * - seed
+     - two-state (sign-off's build)
+     - four-state
+   * - 1
+     - caught at 37,432.5 ns
+     - passes
+   * - 2
+     - passes
+     - caught at 37,425.4 ns
+   * - 3, 4, 5
+     - caught
+     - passes
+   * - 6, 7, 8
+     - caught
+     - caught
+
+Without a mutant ``+test=errors`` passes in both simulators at seeds 1 and 2.
+Sign-off therefore catches mutant 22 because of its seed, not because the
+sweep reaches the later decoder with 1BDh. This is a weakness of the bench:
+the description of ``+test=errors`` says every near-valid group goes out in
+both symbol positions, which holds for each variant and not for each group.
+A change that moves register timing in an earlier phase can turn this mutant
+into a survivor. The bench is locked for the area and power recovery, so the
+weakness stays listed here and under Not covered. Only the bench of commit
+944ec51, which the mutant run of r19 built, was rebuilt against this mutant,
+and only ``+test=errors`` was run.
+
 The checks added for the review findings R15, R16 and R28 were each seen to
 fail on a copy of the RTL with one fault put in.
 
@@ -705,6 +770,9 @@ Not covered
 - No run sends a BS or BE inside an MSA, and the reference model keeps
   collecting MSA bytes there, where the interface note ends and discards the
   MSA.
+- Each near-valid group of ``+test=errors`` goes out once per lane, in the
+  symbol position that the lane's running disparity gives it, so whether a
+  group reaches a lane's later decoder depends on the seed (mutant 22 above).
 - Short lines at the shortest blanking are sent in bursts of six lines at
   most. Endless streams of them cannot be served by any FIFO, and longer
   bursts run the mark queue out of entries, as the mark-entry phase does on
