@@ -24,6 +24,9 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
+# The libraries' slew limit made trees of mostly 8x buffers, whose switching was a fifth of the block's power, so
+# the trees aim at a slew of their own at the register clock pins
+set_max_transition $cts_max_slew -clock_path [all_clocks]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
   -buf_list $cts_buffers -root_buf $cts_root_buffer
 log_area clock_tree

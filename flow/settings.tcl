@@ -122,6 +122,7 @@ set sram_tie_fanout 8               ;# tied SRAM pins that share one tie cell, t
 # The kit's fanout limit of 8 holds on clock nets too
 set cts_cluster_size 8
 set cts_max_skew 0.15
+set cts_max_slew 0.2                ;# ns at register clock pins
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 set sram_clock_pin_names {A_CLK B_CLK}
