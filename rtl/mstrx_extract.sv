@@ -281,14 +281,13 @@ module mstrx_extract (
 
   logic [63:0] byte_data_q;
   logic [7:0]  first_run_q;
-  logic [7:0]  last_run_q;
+  logic [7:2]  last_run_q;      // a last run begins after a pixel byte and a BE
   logic [7:0]  blank_end_q;
   logic [7:0]  vbid_frame_q;
   logic        first_continues_q;
   logic        first_ends_q;
   logic        last_ends_q;
   logic        open_end_q;
-  logic        line_open_q;
   logic [1:0]  lost_lines_q;
   logic        restart_q;
 
@@ -303,20 +302,18 @@ module mstrx_extract (
       first_ends_q <= 1'b0;
       last_ends_q <= 1'b0;
       open_end_q <= 1'b0;
-      line_open_q <= 1'b0;
       lost_lines_q <= '0;
       restart_q <= 1'b0;
     end else begin
       byte_data_q <= slot_data;
       first_run_q <= first_run;
-      last_run_q <= last_run;
+      last_run_q <= last_run[7:2];
       blank_end_q <= blank_end;
       vbid_frame_q <= vbid_frame;
       first_continues_q <= first_continues;
       first_ends_q <= first_ends;
       last_ends_q <= last_ends;
       open_end_q <= in_line_q & (slot_restart | (|line_event));
-      line_open_q <= in_line_before[8];
       lost_lines_q <= (run_count > 3'd2) ? 2'(run_count - 3'd2) : 2'd0;
       restart_q <= slot_restart;
     end
@@ -501,10 +498,10 @@ module mstrx_extract (
   logic [2:0]      base;
   logic [3:0]      fill;
   logic [119:0]    append_next;
-  logic [55:0]     start_next;
+  logic [47:0]     start_next;
 
   assign first_rank = prefix_count(first_run_q);
-  assign last_rank = prefix_count(last_run_q);
+  assign last_rank = prefix_count({last_run_q, 2'b00});
   assign base = first_continues_q ? residue_q : 3'd0;
   assign fill = 4'(base) + first_rank[8];
 
@@ -519,9 +516,9 @@ module mstrx_extract (
         append_next[8*slot +: 8] |= {8{first_run_q[k] && place[k] == 4'(slot)}} & byte_data_q[8*k +: 8];
       end
     end
-    for (int slot = 0; slot < 7; slot++) begin
+    for (int slot = 0; slot < 6; slot++) begin
       start_next[8*slot +: 8] = '0;
-      for (int k = slot + 1; k < 8; k++) begin
+      for (int k = slot + 2; k < 8; k++) begin
         start_next[8*slot +: 8] |= {8{last_run_q[k] && last_rank[k] == 4'(slot)}} & byte_data_q[8*k +: 8];
       end
     end
@@ -548,6 +545,8 @@ module mstrx_extract (
       if (first_run_q[k]) begin
         first_sof = sof_at[k];
       end
+    end
+    for (int k = 7; k >= 2; k--) begin
       if (last_run_q[k]) begin
         last_sof = sof_at[k];
       end
@@ -557,7 +556,7 @@ module mstrx_extract (
   always_comb begin
     residue_next = 3'd0;
     line_words_next = 1'b0;
-    if (line_open_q) begin
+    if (in_line_q) begin
       if (last_valid && !last_ends_q) begin
         residue_next = last_rank[8][2:0];
         line_words_next = 1'b1;
@@ -592,6 +591,11 @@ module mstrx_extract (
   // L5 REGISTERS TO THE PACKER
   // ---------------------------------------------------------------------------
 
+  // A second line holds at most the six bytes after a pixel byte and its BE
+  logic [47:0] start_data_q;
+
+  assign start_data = {8'h00, start_data_q};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       append_data <= '0;
@@ -606,7 +610,7 @@ module mstrx_extract (
       append_low <= 1'b0;
       append_high <= 1'b0;
       spill_high <= 1'b0;
-      start_data <= '0;
+      start_data_q <= '0;
       start_valid <= 1'b0;
       start_sof <= 1'b0;
       start_end <= 1'b0;
@@ -626,7 +630,7 @@ module mstrx_extract (
       append_low <= first_valid & (base < 3'd4);
       append_high <= first_valid & (fill > 4'd4);
       spill_high <= first_valid & (fill > 4'd12);
-      start_data <= start_next;
+      start_data_q <= start_next;
       start_valid <= last_valid;
       start_sof <= last_valid & last_sof;
       start_end <= last_valid & last_ends_q;
