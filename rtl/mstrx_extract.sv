@@ -291,9 +291,32 @@ module mstrx_extract (
   logic [1:0]  lost_lines_q;
   logic        restart_q;
 
+  // Only bytes of the stream are read at L5, so each half of the pair is taken only when it belongs to it
+  for (genvar half = 0; half < 2; half++) begin : g_byte_half
+    logic half_clk;
+
+    mstrx_clock_gate u_half_gate (
+      .clk       (clk),
+      .enable    (slot_select[half]),
+      .scan_en   (scan_en),
+      .gated_clk (half_clk)
+    );
+
+    logic [31:0] data_q;
+
+    always_ff @(posedge half_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_q <= '0;
+      end else begin
+        data_q <= slot_data[32*half +: 32];
+      end
+    end
+
+    assign byte_data_q[32*half +: 32] = data_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_data_q <= '0;
       first_run_q <= '0;
       last_run_q <= '0;
       blank_end_q <= '0;
@@ -305,7 +328,6 @@ module mstrx_extract (
       lost_lines_q <= '0;
       restart_q <= 1'b0;
     end else begin
-      byte_data_q <= slot_data;
       first_run_q <= first_run;
       last_run_q <= last_run[7:2];
       blank_end_q <= blank_end;
@@ -591,14 +613,69 @@ module mstrx_extract (
   // L5 REGISTERS TO THE PACKER
   // ---------------------------------------------------------------------------
 
-  // A second line holds at most the six bytes after a pixel byte and its BE
-  logic [47:0] start_data_q;
+  // The packer reads the bytes only with their valid flag, and the spilled bytes only with append_spill
+  logic        append_enable;
+  logic        spill_enable;
+  logic        append_clk;
+  logic        spill_clk;
+  logic        start_clk;
+  logic [63:0] append_head_q;   // bytes for the word at the residue
+  logic [55:0] append_tail_q;   // bytes spilled into the next word
+  logic [47:0] start_data_q;    // a second line holds at most the six bytes after a pixel byte and its BE
 
+  assign append_enable = first_valid;
+  assign spill_enable = first_valid & fill[3] & (fill[2:0] != 3'd0);
+
+  mstrx_clock_gate u_append_gate (
+    .clk       (clk),
+    .enable    (append_enable),
+    .scan_en   (scan_en),
+    .gated_clk (append_clk)
+  );
+
+  mstrx_clock_gate u_spill_gate (
+    .clk       (clk),
+    .enable    (spill_enable),
+    .scan_en   (scan_en),
+    .gated_clk (spill_clk)
+  );
+
+  mstrx_clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (last_valid),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge append_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      append_head_q <= '0;
+    end else begin
+      append_head_q <= append_next[63:0];
+    end
+  end
+
+  always_ff @(posedge spill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      append_tail_q <= '0;
+    end else begin
+      append_tail_q <= append_next[119:64];
+    end
+  end
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_data_q <= '0;
+    end else begin
+      start_data_q <= start_next;
+    end
+  end
+
+  assign append_data = {append_tail_q, append_head_q};
   assign start_data = {8'h00, start_data_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      append_data <= '0;
       append_valid <= 1'b0;
       append_continues <= 1'b0;
       append_new_word <= 1'b0;
@@ -610,7 +687,6 @@ module mstrx_extract (
       append_low <= 1'b0;
       append_high <= 1'b0;
       spill_high <= 1'b0;
-      start_data_q <= '0;
       start_valid <= 1'b0;
       start_sof <= 1'b0;
       start_end <= 1'b0;
@@ -618,7 +694,6 @@ module mstrx_extract (
       open_end <= 1'b0;
       lost_lines <= '0;
     end else begin
-      append_data <= append_next;
       append_valid <= first_valid;
       append_continues <= first_valid & first_continues_q;
       append_new_word <= first_valid & (base == 3'd0);
@@ -630,7 +705,6 @@ module mstrx_extract (
       append_low <= first_valid & (base < 3'd4);
       append_high <= first_valid & (fill > 4'd4);
       spill_high <= first_valid & (fill > 4'd12);
-      start_data_q <= start_next;
       start_valid <= last_valid;
       start_sof <= last_valid & last_sof;
       start_end <= last_valid & last_ends_q;
