@@ -75,10 +75,10 @@ whose ``scan_en`` input comes from the port of that name.
      - slot count, lock, ACT, payload IDs fetched at L2, per-stream slot select
    * - L4
      - ``mstrx_extract`` x4
-     - classify the eight bytes, MSA and VB-ID capture
+     - classify the eight bytes, MSA places, VB-ID capture
    * - L5
      - ``mstrx_extract``
-     - compact the kept bytes
+     - compact the kept bytes, MSA capture
    * - L6
      - ``mstrx_pack`` x4
      - append to the residue, write the word being filled
@@ -252,6 +252,27 @@ their author chooses. ``mstrx_extract`` takes ``slot_data``,
 
 The held values only change when ``msa_toggle`` flips, at the same edge, and
 stay stable for at least four link cycles after it.
+
+We take the MSA at L5, one cycle after its bytes are classified, so that no
+path runs from the slot pair into the held values or the toggle.
+
+- At L4 we register, for each byte of the pair, whether it is an MSA byte
+  for a place below 24 and its place, and whether an MSA of 24 bytes ended in
+  the pair.
+- At L5 the 24 shadow bytes are written from the registered pair. They are
+  kept as three rows of eight lanes (place = 8 x row + lane), so each lane
+  picks one byte of the pair and the row only selects the register. The bytes
+  of one MSA have consecutive places, so two bytes of a pair share a lane only
+  when an SS restarts the MSA inside the pair, and the later byte is kept.
+  The earlier MSA is then either discarded or accepted. If it is accepted,
+  its bytes in the pair end at place 23 and those of the new MSA begin at
+  place 0, and with SE and SS they fit in eight bytes, so no lane is shared.
+- The accept, the resend after ``out_in_reset`` falls and the four-cycle
+  spacing between flips are decided at L5 as well. Two whole MSAs that end
+  three cycles apart still leave the second one untaken. ``msa_held`` rises
+  at the edge of the first flip. A line after the SE has its first pixel
+  byte in the pair of the SE or later, so its first word reaches the packer
+  after ``msa_held`` has risen.
 
 .. list-table:: ``mstrx_pack`` to ``mstrx_stream_fifo``, link domain
    :header-rows: 1

@@ -342,40 +342,134 @@ module mstrx_extract (
   end
 
   // ---------------------------------------------------------------------------
-  // L4 MSA CAPTURE
+  // L4 MSA PLACES
   // ---------------------------------------------------------------------------
 
-  // A later byte for the same place wins, which matters only when SS restarts an MSA inside the cycle
+  // MSA bytes are written into the shadow at L5 from the registered pair, and the MSA is taken there, so
+  // the pair's bytes never reach the held values or the toggle in the cycle in which they arrive
+  logic [7:0]      msa_take;
+  logic [7:0]      msa_take_q;
+  logic [7:0][4:0] msa_place_q;
+  logic            msa_complete_q;  // an MSA of 24 bytes ended in the pair
+  logic            resend_safe;
+  logic            resend_safe_q;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      msa_take[k] = msa_byte[k] && msa_index[k] < 6'(MSA_BYTES);
+    end
+  end
+
+  // No MSA can be accepted within four cycles of a pair that leaves none partly received
+  assign resend_safe = !in_msa_before[8] || msa_index[8] == 6'd0 || msa_index[8] > 6'(MSA_BYTES);
+
+  logic place_clk;
+
+  mstrx_clock_gate u_place_gate (
+    .clk       (clk),
+    .enable    (|msa_take),
+    .scan_en   (scan_en),
+    .gated_clk (place_clk)
+  );
+
+  always_ff @(posedge place_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      msa_place_q <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        msa_place_q[k] <= msa_index[k][4:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      msa_take_q <= '0;
+      msa_complete_q <= 1'b0;
+      resend_safe_q <= 1'b1;
+      msa_error_event <= 1'b0;
+    end else begin
+      msa_take_q <= msa_take;
+      msa_complete_q <= |msa_accept;
+      resend_safe_q <= resend_safe;
+      msa_error_event <= |msa_discard;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // L5 MSA TOGGLE
+  // ---------------------------------------------------------------------------
+
+  // Two whole MSAs can end three cycles apart, and the second is then not taken, so that the held values
+  // stay still for four cycles after every flip. The resend flip also waits until no MSA can be accepted
+  // within the next four cycles.
+  logic       accept;
+  logic       out_in_reset_q;
+  logic       resend_pending_q;
+  logic       resend;
+  logic       flip;
+  logic [2:0] since_flip_q;    // saturates at 4
+
+  assign accept = msa_complete_q & since_flip_q[2];
+  assign resend = (resend_pending_q || (out_in_reset_q && !out_in_reset)) && !accept && since_flip_q[2] && resend_safe_q;
+  assign flip = accept || resend;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_in_reset_q <= 1'b0;
+      resend_pending_q <= 1'b0;
+      since_flip_q <= 3'd4;
+      msa_toggle <= 1'b0;
+      msa_held <= 1'b0;
+    end else begin
+      out_in_reset_q <= out_in_reset;
+      resend_pending_q <= (resend_pending_q || (out_in_reset_q && !out_in_reset)) && !flip;
+      since_flip_q <= flip ? 3'd1 : (since_flip_q[2] ? since_flip_q : since_flip_q + 3'd1);
+      msa_toggle <= msa_toggle ^ flip;
+      msa_held <= msa_held || accept;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // L5 MSA CAPTURE
+  // ---------------------------------------------------------------------------
+
+  // The shadow is kept as three rows of eight lanes, place 8 x row + lane. The bytes of one MSA run have
+  // consecutive places, so two bytes of a cycle share a lane only when an SS restarts the MSA inside the
+  // cycle, and the later byte wins. The earlier MSA then ended in the cycle and is discarded, or it was
+  // accepted with its bytes ending at place 23 while the new one starts at place 0. With SE and SS both
+  // fit in eight bytes, so they never share a lane.
+  logic [7:0][7:0]           lane_value;
+  logic [7:0][1:0]           lane_row;
+  logic [7:0]                lane_write;
   logic [MSA_BYTES-1:0]      shadow_write;
-  logic [MSA_BYTES-1:0][7:0] shadow_value;
-  logic [MSA_BYTES-1:0][7:0] shadow_next;
   logic [7:0]                shadow_q [MSA_BYTES];
   logic [MSA_BYTES-1:0][7:0] held_next;
   logic [MSA_BYTES-1:0][7:0] held_q;
-  logic                      accept;
-  logic [2:0]                since_flip_q;    // saturates at 4
 
-  // The last byte for each place is picked by a parallel priority, not a chain of eight choices.
-  // A shadow register is clocked only when its place is written, so it takes the new byte without a
-  // hold choice.
   always_comb begin
-    for (int place = 0; place < MSA_BYTES; place++) begin
+    for (int lane = 0; lane < 8; lane++) begin
       logic [7:0] hit;
       logic [7:0] later_hit;
-      logic [7:0] value;
       for (int k = 0; k < 8; k++) begin
-        hit[k] = msa_byte[k] && msa_index[k] == 6'(place);
+        hit[k] = msa_take_q[k] && msa_place_q[k][2:0] == 3'(lane);
       end
       for (int k = 0; k < 8; k++) begin
         later_hit[k] = |(hit >> (k + 1));
       end
-      value = '0;
+      lane_value[lane] = '0;
+      lane_row[lane] = '0;
       for (int k = 0; k < 8; k++) begin
-        value |= {8{hit[k] && !later_hit[k]}} & slot_data[8*k +: 8];
+        lane_value[lane] |= {8{hit[k] && !later_hit[k]}} & byte_data_q[8*k +: 8];
+        lane_row[lane] |= {2{hit[k] && !later_hit[k]}} & msa_place_q[k][4:3];
       end
-      shadow_write[place] = |hit;
-      shadow_value[place] = value;
-      shadow_next[place] = shadow_write[place] ? value : shadow_q[place];
+      lane_write[lane] = |hit;
+    end
+  end
+
+  always_comb begin
+    for (int place = 0; place < MSA_BYTES; place++) begin
+      shadow_write[place] = lane_write[place % 8] && lane_row[place % 8] == 2'(place / 8);
     end
   end
 
@@ -383,13 +477,13 @@ module mstrx_extract (
   // MSA restarted after its SE cannot reach those places in the same cycle
   always_comb begin
     for (int place = 0; place < MSA_BYTES; place++) begin
-      held_next[place] = (place >= MSA_BYTES - 7) ? shadow_next[place] : shadow_q[place];
+      if (place >= MSA_BYTES - 7 && shadow_write[place]) begin
+        held_next[place] = lane_value[place % 8];
+      end else begin
+        held_next[place] = shadow_q[place];
+      end
     end
   end
-
-  // Two whole MSAs can end three cycles apart, and the second is then not taken, so that the held values
-  // stay still for four cycles after every flip
-  assign accept = |msa_accept & since_flip_q[2];
 
   for (genvar place = 0; place < MSA_BYTES; place++) begin : g_shadow
     logic shadow_clk;
@@ -407,7 +501,7 @@ module mstrx_extract (
       if (!rst_n) begin
         value_q <= '0;
       end else begin
-        value_q <= shadow_value[place];
+        value_q <= lane_value[place % 8];
       end
     end
 
@@ -428,39 +522,6 @@ module mstrx_extract (
       held_q <= '0;
     end else begin
       held_q <= held_next;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // L4 MSA TOGGLE
-  // ---------------------------------------------------------------------------
-
-  // The resend flip also waits until no MSA can be accepted within the next four cycles
-  logic       out_in_reset_q;
-  logic       resend_pending_q;
-  logic       resend_safe;
-  logic       resend;
-  logic       flip;
-
-  assign resend_safe = !in_msa_before[8] || msa_index[8] == 6'd0 || msa_index[8] > 6'(MSA_BYTES);
-  assign resend = (resend_pending_q || (out_in_reset_q && !out_in_reset)) && !accept && since_flip_q[2] && resend_safe;
-  assign flip = accept || resend;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_in_reset_q <= 1'b0;
-      resend_pending_q <= 1'b0;
-      since_flip_q <= 3'd4;
-      msa_toggle <= 1'b0;
-      msa_error_event <= 1'b0;
-      msa_held <= 1'b0;
-    end else begin
-      out_in_reset_q <= out_in_reset;
-      resend_pending_q <= (resend_pending_q || (out_in_reset_q && !out_in_reset)) && !flip;
-      since_flip_q <= flip ? 3'd1 : (since_flip_q[2] ? since_flip_q : since_flip_q + 3'd1);
-      msa_toggle <= msa_toggle ^ flip;
-      msa_error_event <= |msa_discard;
-      msa_held <= msa_held || accept;
     end
   end
 
