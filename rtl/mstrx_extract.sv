@@ -79,6 +79,32 @@ module mstrx_extract (
     prefix_count[8] = quad03 + quad47;
   endfunction
 
+  // Kept bytes moved down over the gaps below them, in three steps of 1, 2 and 4 places. A byte's gap
+  // never shrinks from one kept byte to the next, so no two bytes meet in a step.
+  function automatic logic [7:0][7:0] compress(input logic [7:0] keep, input logic [63:0] bytes);
+    logic [8:0][3:0] rank;
+    logic [7:0][2:0] gap;
+    logic [7:0]      kept;
+    rank = prefix_count(keep);
+    for (int k = 0; k < 8; k++) begin
+      compress[k] = keep[k] ? bytes[8*k +: 8] : 8'h00;
+      gap[k] = 3'(4'(k) - rank[k]);
+      kept[k] = keep[k];
+    end
+    for (int step = 0; step < 3; step++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (k + (1 << step) < 8 && kept[k + (1 << step)] && gap[k + (1 << step)][step]) begin
+          compress[k] = compress[k + (1 << step)];
+          gap[k] = gap[k + (1 << step)];
+          kept[k] = 1'b1;
+        end else if (gap[k][step]) begin
+          compress[k] = 8'h00;
+          kept[k] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // L4 BYTE DECODE
   // ---------------------------------------------------------------------------
@@ -588,24 +614,13 @@ module mstrx_extract (
   assign base = first_continues_q ? residue_q : 3'd0;
   assign fill = 4'(base) + first_rank[8];
 
-  always_comb begin
-    logic [7:0][3:0] place;
-    for (int k = 0; k < 8; k++) begin
-      place[k] = 4'(base) + first_rank[k];
-    end
-    for (int slot = 0; slot < 15; slot++) begin
-      append_next[8*slot +: 8] = '0;
-      for (int k = 0; k < 8; k++) begin
-        append_next[8*slot +: 8] |= {8{first_run_q[k] && place[k] == 4'(slot)}} & byte_data_q[8*k +: 8];
-      end
-    end
-    for (int slot = 0; slot < 6; slot++) begin
-      start_next[8*slot +: 8] = '0;
-      for (int k = slot + 2; k < 8; k++) begin
-        start_next[8*slot +: 8] |= {8{last_run_q[k] && last_rank[k] == 4'(slot)}} & byte_data_q[8*k +: 8];
-      end
-    end
-  end
+  logic [7:0][7:0] first_bytes;
+  logic [7:0][7:0] last_bytes;
+
+  assign first_bytes = compress(first_run_q, byte_data_q);
+  assign last_bytes = compress({last_run_q, 2'b00}, byte_data_q);
+  assign append_next = 120'(first_bytes) << (8 * base);
+  assign start_next = last_bytes[5:0];
 
   // ---------------------------------------------------------------------------
   // L5 RUN FLAGS
