@@ -273,6 +273,13 @@ path runs from the slot pair into the held values or the toggle.
   at the edge of the first flip. A line after the SE has its first pixel
   byte in the pair of the SE or later, so its first word reaches the packer
   after ``msa_held`` has risen.
+- The carried MSA count is bounded where it is read rather than before its
+  register, and the resend is judged from the carried state at L5, so
+  neither lengthens the path from the pair.
+
+At L5 each run of pixel bytes is compressed over its gaps in steps of 1, 2
+and 4 bytes, driven by each byte's count of gaps below it, and the first run
+is then shifted by the residue.
 
 .. list-table:: ``mstrx_pack`` to ``mstrx_stream_fifo``, link domain
    :header-rows: 1

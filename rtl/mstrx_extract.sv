@@ -82,13 +82,13 @@ module mstrx_extract (
   // Kept bytes moved down over the gaps below them, in three steps of 1, 2 and 4 places. A byte's gap
   // never shrinks from one kept byte to the next, so no two bytes meet in a step.
   function automatic logic [7:0][7:0] compress(input logic [7:0] keep, input logic [63:0] bytes);
-    logic [8:0][3:0] rank;
+    logic [8:0][3:0] gap_count;
     logic [7:0][2:0] gap;
     logic [7:0]      kept;
-    rank = prefix_count(keep);
+    gap_count = prefix_count(~keep);
     for (int k = 0; k < 8; k++) begin
       compress[k] = keep[k] ? bytes[8*k +: 8] : 8'h00;
-      gap[k] = 3'(4'(k) - rank[k]);
+      gap[k] = gap_count[k][2:0];
       kept[k] = keep[k];
     end
     for (int step = 0; step < 3; step++) begin
@@ -136,7 +136,7 @@ module mstrx_extract (
   // Carried from the previous cycle
   logic       in_line_q;
   logic       in_msa_q;
-  logic [4:0] msa_count_q;   // saturates at 25, one past a full MSA
+  logic [5:0] msa_count_q;   // data bytes since SS, read as 25 once past a full MSA
   logic       vbid_wait_q;   // BS seen, VB-ID not yet
 
   // A restart closes the line, the MSA and the VB-ID wait of the old payload before the pair's first byte
@@ -156,12 +156,16 @@ module mstrx_extract (
 
   assign data_before = prefix_count(data_byte);
 
-  // Index of a continued MSA for every count of data bytes, formed from the register alone
+  // Index of a continued MSA for every count of data bytes, formed from the register alone. The count is
+  // bounded here rather than before the register, where it would lengthen the pair's path.
+  logic [5:0]      msa_count;
   logic [8:0][5:0] continued_index;
+
+  assign msa_count = (msa_count_q > 6'(MSA_BYTES)) ? 6'(MSA_BYTES + 1) : msa_count_q;
 
   always_comb begin
     for (int count = 0; count <= 8; count++) begin
-      continued_index[count] = 6'(msa_count_q) + 6'(count);
+      continued_index[count] = msa_count + 6'(count);
     end
   end
 
@@ -296,7 +300,7 @@ module mstrx_extract (
     end else begin
       in_line_q <= in_line_before[8];
       in_msa_q <= in_msa_before[8];
-      msa_count_q <= (msa_index[8] > 6'(MSA_BYTES)) ? 5'(MSA_BYTES + 1) : msa_index[8][4:0];
+      msa_count_q <= msa_index[8];
       vbid_wait_q <= vbid_wait_before[8];
     end
   end
@@ -377,17 +381,12 @@ module mstrx_extract (
   logic [7:0]      msa_take_q;
   logic [7:0][4:0] msa_place_q;
   logic            msa_complete_q;  // an MSA of 24 bytes ended in the pair
-  logic            resend_safe;
-  logic            resend_safe_q;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       msa_take[k] = msa_byte[k] && msa_index[k] < 6'(MSA_BYTES);
     end
   end
-
-  // No MSA can be accepted within four cycles of a pair that leaves none partly received
-  assign resend_safe = !in_msa_before[8] || msa_index[8] == 6'd0 || msa_index[8] > 6'(MSA_BYTES);
 
   logic place_clk;
 
@@ -412,12 +411,10 @@ module mstrx_extract (
     if (!rst_n) begin
       msa_take_q <= '0;
       msa_complete_q <= 1'b0;
-      resend_safe_q <= 1'b1;
       msa_error_event <= 1'b0;
     end else begin
       msa_take_q <= msa_take;
       msa_complete_q <= |msa_accept;
-      resend_safe_q <= resend_safe;
       msa_error_event <= |msa_discard;
     end
   end
@@ -432,12 +429,15 @@ module mstrx_extract (
   logic       accept;
   logic       out_in_reset_q;
   logic       resend_pending_q;
+  logic       resend_safe;
   logic       resend;
   logic       flip;
   logic [2:0] since_flip_q;    // saturates at 4
 
+  // No MSA can be accepted within four cycles of a pair that leaves none partly received
+  assign resend_safe = !in_msa_q || msa_count_q == 6'd0 || msa_count_q > 6'(MSA_BYTES);
   assign accept = msa_complete_q & since_flip_q[2];
-  assign resend = (resend_pending_q || (out_in_reset_q && !out_in_reset)) && !accept && since_flip_q[2] && resend_safe_q;
+  assign resend = (resend_pending_q || (out_in_reset_q && !out_in_reset)) && !accept && since_flip_q[2] && resend_safe;
   assign flip = accept || resend;
 
   always_ff @(posedge clk or negedge rst_n) begin
