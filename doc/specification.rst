@@ -276,6 +276,11 @@ path runs from the slot pair into the held values or the toggle.
 - The carried MSA count is bounded where it is read rather than before its
   register, and the resend is judged from the carried state at L5, so
   neither lengthens the path from the pair.
+- An SS in the pair leaves room for at most seven MSA bytes after it, so an
+  MSA can only be complete at an SE with no other event before it in the
+  pair. We test for 24 bytes on the carried count and the data bytes before
+  the SE alone, and any byte after an SS in the pair is always below place
+  24.
 
 At L5 each run of pixel bytes is compressed over its gaps in steps of 1, 2
 and 4 bytes, driven by each byte's count of gaps below it, and the first run

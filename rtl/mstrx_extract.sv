@@ -149,6 +149,7 @@ module mstrx_extract (
   assign vbid_wait_carried = vbid_wait_q && !slot_restart;
 
   logic [8:0][3:0] data_before;
+  logic [8:0]      event_before;
   logic [8:0]      in_line_before;
   logic [8:0]      in_msa_before;
   logic [8:0]      vbid_wait_before;
@@ -160,12 +161,16 @@ module mstrx_extract (
   // bounded here rather than before the register, where it would lengthen the pair's path.
   logic [5:0]      msa_count;
   logic [8:0][5:0] continued_index;
+  logic [8:0]      continued_full;
+  logic [8:0]      continued_open;
 
   assign msa_count = (msa_count_q > 6'(MSA_BYTES)) ? 6'(MSA_BYTES + 1) : msa_count_q;
 
   always_comb begin
     for (int count = 0; count <= 8; count++) begin
       continued_index[count] = msa_count + 6'(count);
+      continued_full[count] = continued_index[count] == 6'(MSA_BYTES);
+      continued_open[count] = continued_index[count] < 6'(MSA_BYTES);
     end
   end
 
@@ -193,6 +198,7 @@ module mstrx_extract (
         end
       end
       since = data_before[k] - since_base;
+      event_before[k] = found;
       in_line_before[k] = line_mode;
       in_msa_before[k] = msa_mode;
       msa_index[k] = found ? 6'(since) : continued_index[data_before[k]];
@@ -215,8 +221,8 @@ module mstrx_extract (
       pixel[k] = data_byte[k] & in_line_before[k];
       msa_byte[k] = data_byte[k] & in_msa_before[k];
       vbid_frame[k] = data_byte[k] & vbid_wait_before[k] & slot_data[8*k];
-      msa_accept[k] = secondary_end[k] & in_msa_before[k] & (msa_index[k] == 6'(MSA_BYTES));
-      msa_discard[k] = in_msa_before[k] & ((secondary_end[k] & (msa_index[k] != 6'(MSA_BYTES))) | blank_start[k] | blank_end[k]);
+      msa_accept[k] = secondary_end[k] & in_msa_carried & !event_before[k] & continued_full[data_before[k]];
+      msa_discard[k] = in_msa_before[k] & (secondary_end[k] | blank_start[k] | blank_end[k]) & !msa_accept[k];
     end
   end
 
@@ -384,7 +390,7 @@ module mstrx_extract (
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      msa_take[k] = msa_byte[k] && msa_index[k] < 6'(MSA_BYTES);
+      msa_take[k] = msa_byte[k] && (event_before[k] || continued_open[data_before[k]]);
     end
   end
 
