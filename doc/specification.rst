@@ -284,7 +284,7 @@ path runs from the slot pair into the held values or the toggle.
 
 At L5 each run of pixel bytes is compressed over its gaps in steps of 1, 2
 and 4 bytes, driven by each byte's count of gaps below it, and the first run
-is then shifted by the residue.
+is then placed at the residue by a one-hot select on the residue.
 
 .. list-table:: ``mstrx_pack`` to ``mstrx_stream_fifo``, link domain
    :header-rows: 1

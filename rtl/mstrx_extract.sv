@@ -625,7 +625,16 @@ module mstrx_extract (
 
   assign first_bytes = compress(first_run_q, byte_data_q);
   assign last_bytes = compress({last_run_q, 2'b00}, byte_data_q);
-  assign append_next = 120'(first_bytes) << (8 * base);
+  always_comb begin
+    for (int slot = 0; slot < 15; slot++) begin
+      append_next[8*slot +: 8] = '0;
+      for (int shift = 0; shift < 8; shift++) begin
+        if (slot - shift >= 0 && slot - shift < 8) begin
+          append_next[8*slot +: 8] |= {8{base == 3'(shift)}} & first_bytes[slot - shift];
+        end
+      end
+    end
+  end
   assign start_next = last_bytes[5:0];
 
   // ---------------------------------------------------------------------------
