@@ -283,8 +283,9 @@ path runs from the slot pair into the held values or the toggle.
   24.
 
 At L5 each run of pixel bytes is compressed over its gaps in steps of 1, 2
-and 4 bytes, driven by each byte's count of gaps below it, and the first run
-is then placed at the residue by a one-hot select on the residue.
+and 4 bytes, driven by each byte's count of gaps below it. Each byte of
+``append_data`` then takes its byte of the first run through a select on
+the decoded residue, which comes from registers.
 
 .. list-table:: ``mstrx_pack`` to ``mstrx_stream_fifo``, link domain
    :header-rows: 1
