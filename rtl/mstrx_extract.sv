@@ -79,6 +79,32 @@ module mstrx_extract (
     prefix_count[8] = quad03 + quad47;
   endfunction
 
+  // Kept bytes moved down over the gaps below them, in three steps of 1, 2 and 4 places. A byte's gap
+  // never shrinks from one kept byte to the next, so no two bytes meet in a step.
+  function automatic logic [7:0][7:0] compress(input logic [7:0] keep, input logic [63:0] bytes);
+    logic [8:0][3:0] gap_count;
+    logic [7:0][2:0] gap;
+    logic [7:0]      kept;
+    gap_count = prefix_count(~keep);
+    for (int k = 0; k < 8; k++) begin
+      compress[k] = keep[k] ? bytes[8*k +: 8] : 8'h00;
+      gap[k] = gap_count[k][2:0];
+      kept[k] = keep[k];
+    end
+    for (int step = 0; step < 3; step++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (k + (1 << step) < 8 && kept[k + (1 << step)] && gap[k + (1 << step)][step]) begin
+          compress[k] = compress[k + (1 << step)];
+          gap[k] = gap[k + (1 << step)];
+          kept[k] = 1'b1;
+        end else if (gap[k][step]) begin
+          compress[k] = 8'h00;
+          kept[k] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // L4 BYTE DECODE
   // ---------------------------------------------------------------------------
@@ -110,7 +136,7 @@ module mstrx_extract (
   // Carried from the previous cycle
   logic       in_line_q;
   logic       in_msa_q;
-  logic [4:0] msa_count_q;   // saturates at 25, one past a full MSA
+  logic [5:0] msa_count_q;   // data bytes since SS, read as 25 once past a full MSA
   logic       vbid_wait_q;   // BS seen, VB-ID not yet
 
   // A restart closes the line, the MSA and the VB-ID wait of the old payload before the pair's first byte
@@ -123,6 +149,7 @@ module mstrx_extract (
   assign vbid_wait_carried = vbid_wait_q && !slot_restart;
 
   logic [8:0][3:0] data_before;
+  logic [8:0]      event_before;
   logic [8:0]      in_line_before;
   logic [8:0]      in_msa_before;
   logic [8:0]      vbid_wait_before;
@@ -130,12 +157,20 @@ module mstrx_extract (
 
   assign data_before = prefix_count(data_byte);
 
-  // Index of a continued MSA for every count of data bytes, formed from the register alone
+  // Index of a continued MSA for every count of data bytes, formed from the register alone. The count is
+  // bounded here rather than before the register, where it would lengthen the pair's path.
+  logic [5:0]      msa_count;
   logic [8:0][5:0] continued_index;
+  logic [8:0]      continued_full;
+  logic [8:0]      continued_open;
+
+  assign msa_count = (msa_count_q > 6'(MSA_BYTES)) ? 6'(MSA_BYTES + 1) : msa_count_q;
 
   always_comb begin
     for (int count = 0; count <= 8; count++) begin
-      continued_index[count] = 6'(msa_count_q) + 6'(count);
+      continued_index[count] = msa_count + 6'(count);
+      continued_full[count] = continued_index[count] == 6'(MSA_BYTES);
+      continued_open[count] = continued_index[count] < 6'(MSA_BYTES);
     end
   end
 
@@ -163,6 +198,7 @@ module mstrx_extract (
         end
       end
       since = data_before[k] - since_base;
+      event_before[k] = found;
       in_line_before[k] = line_mode;
       in_msa_before[k] = msa_mode;
       msa_index[k] = found ? 6'(since) : continued_index[data_before[k]];
@@ -185,8 +221,8 @@ module mstrx_extract (
       pixel[k] = data_byte[k] & in_line_before[k];
       msa_byte[k] = data_byte[k] & in_msa_before[k];
       vbid_frame[k] = data_byte[k] & vbid_wait_before[k] & slot_data[8*k];
-      msa_accept[k] = secondary_end[k] & in_msa_before[k] & (msa_index[k] == 6'(MSA_BYTES));
-      msa_discard[k] = in_msa_before[k] & ((secondary_end[k] & (msa_index[k] != 6'(MSA_BYTES))) | blank_start[k] | blank_end[k]);
+      msa_accept[k] = secondary_end[k] & in_msa_carried & !event_before[k] & continued_full[data_before[k]];
+      msa_discard[k] = in_msa_before[k] & (secondary_end[k] | blank_start[k] | blank_end[k]) & !msa_accept[k];
     end
   end
 
@@ -270,7 +306,7 @@ module mstrx_extract (
     end else begin
       in_line_q <= in_line_before[8];
       in_msa_q <= in_msa_before[8];
-      msa_count_q <= (msa_index[8] > 6'(MSA_BYTES)) ? 5'(MSA_BYTES + 1) : msa_index[8][4:0];
+      msa_count_q <= msa_index[8];
       vbid_wait_q <= vbid_wait_before[8];
     end
   end
@@ -281,20 +317,42 @@ module mstrx_extract (
 
   logic [63:0] byte_data_q;
   logic [7:0]  first_run_q;
-  logic [7:0]  last_run_q;
+  logic [7:2]  last_run_q;      // a last run begins after a pixel byte and a BE
   logic [7:0]  blank_end_q;
   logic [7:0]  vbid_frame_q;
   logic        first_continues_q;
   logic        first_ends_q;
   logic        last_ends_q;
   logic        open_end_q;
-  logic        line_open_q;
   logic [1:0]  lost_lines_q;
   logic        restart_q;
 
+  // Only bytes of the stream are read at L5, so each half of the pair is taken only when it belongs to it
+  for (genvar half = 0; half < 2; half++) begin : g_byte_half
+    logic half_clk;
+
+    mstrx_clock_gate u_half_gate (
+      .clk       (clk),
+      .enable    (slot_select[half]),
+      .scan_en   (scan_en),
+      .gated_clk (half_clk)
+    );
+
+    logic [31:0] data_q;
+
+    always_ff @(posedge half_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_q <= '0;
+      end else begin
+        data_q <= slot_data[32*half +: 32];
+      end
+    end
+
+    assign byte_data_q[32*half +: 32] = data_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_data_q <= '0;
       first_run_q <= '0;
       last_run_q <= '0;
       blank_end_q <= '0;
@@ -303,60 +361,147 @@ module mstrx_extract (
       first_ends_q <= 1'b0;
       last_ends_q <= 1'b0;
       open_end_q <= 1'b0;
-      line_open_q <= 1'b0;
       lost_lines_q <= '0;
       restart_q <= 1'b0;
     end else begin
-      byte_data_q <= slot_data;
       first_run_q <= first_run;
-      last_run_q <= last_run;
+      last_run_q <= last_run[7:2];
       blank_end_q <= blank_end;
       vbid_frame_q <= vbid_frame;
       first_continues_q <= first_continues;
       first_ends_q <= first_ends;
       last_ends_q <= last_ends;
       open_end_q <= in_line_q & (slot_restart | (|line_event));
-      line_open_q <= in_line_before[8];
       lost_lines_q <= (run_count > 3'd2) ? 2'(run_count - 3'd2) : 2'd0;
       restart_q <= slot_restart;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // L4 MSA CAPTURE
+  // L4 MSA PLACES
   // ---------------------------------------------------------------------------
 
-  // A later byte for the same place wins, which matters only when SS restarts an MSA inside the cycle
+  // MSA bytes are written into the shadow at L5 from the registered pair, and the MSA is taken there, so
+  // the pair's bytes never reach the held values or the toggle in the cycle in which they arrive
+  logic [7:0]      msa_take;
+  logic [7:0]      msa_take_q;
+  logic [7:0][4:0] msa_place_q;
+  logic            msa_complete_q;  // an MSA of 24 bytes ended in the pair
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      msa_take[k] = msa_byte[k] && (event_before[k] || continued_open[data_before[k]]);
+    end
+  end
+
+  logic place_clk;
+
+  mstrx_clock_gate u_place_gate (
+    .clk       (clk),
+    .enable    (|msa_take),
+    .scan_en   (scan_en),
+    .gated_clk (place_clk)
+  );
+
+  always_ff @(posedge place_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      msa_place_q <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        msa_place_q[k] <= msa_index[k][4:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      msa_take_q <= '0;
+      msa_complete_q <= 1'b0;
+      msa_error_event <= 1'b0;
+    end else begin
+      msa_take_q <= msa_take;
+      msa_complete_q <= |msa_accept;
+      msa_error_event <= |msa_discard;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // L5 MSA TOGGLE
+  // ---------------------------------------------------------------------------
+
+  // Two whole MSAs can end three cycles apart, and the second is then not taken, so that the held values
+  // stay still for four cycles after every flip. The resend flip also waits until no MSA can be accepted
+  // within the next four cycles.
+  logic       accept;
+  logic       out_in_reset_q;
+  logic       resend_pending_q;
+  logic       resend_safe;
+  logic       resend;
+  logic       flip;
+  logic [2:0] since_flip_q;    // saturates at 4
+
+  // No MSA can be accepted within four cycles of a pair that leaves none partly received
+  assign resend_safe = !in_msa_q || msa_count_q == 6'd0 || msa_count_q > 6'(MSA_BYTES);
+  assign accept = msa_complete_q & since_flip_q[2];
+  assign resend = (resend_pending_q || (out_in_reset_q && !out_in_reset)) && !accept && since_flip_q[2] && resend_safe;
+  assign flip = accept || resend;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_in_reset_q <= 1'b0;
+      resend_pending_q <= 1'b0;
+      since_flip_q <= 3'd4;
+      msa_toggle <= 1'b0;
+      msa_held <= 1'b0;
+    end else begin
+      out_in_reset_q <= out_in_reset;
+      resend_pending_q <= (resend_pending_q || (out_in_reset_q && !out_in_reset)) && !flip;
+      since_flip_q <= flip ? 3'd1 : (since_flip_q[2] ? since_flip_q : since_flip_q + 3'd1);
+      msa_toggle <= msa_toggle ^ flip;
+      msa_held <= msa_held || accept;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // L5 MSA CAPTURE
+  // ---------------------------------------------------------------------------
+
+  // The shadow is kept as three rows of eight lanes, place 8 x row + lane. The bytes of one MSA run have
+  // consecutive places, so two bytes of a cycle share a lane only when an SS restarts the MSA inside the
+  // cycle, and the later byte wins. The earlier MSA then ended in the cycle and is discarded, or it was
+  // accepted with its bytes ending at place 23 while the new one starts at place 0. With SE and SS both
+  // fit in eight bytes, so they never share a lane.
+  logic [7:0][7:0]           lane_value;
+  logic [7:0][1:0]           lane_row;
+  logic [7:0]                lane_write;
   logic [MSA_BYTES-1:0]      shadow_write;
-  logic [MSA_BYTES-1:0][7:0] shadow_value;
-  logic [MSA_BYTES-1:0][7:0] shadow_next;
   logic [7:0]                shadow_q [MSA_BYTES];
   logic [MSA_BYTES-1:0][7:0] held_next;
   logic [MSA_BYTES-1:0][7:0] held_q;
-  logic                      accept;
-  logic [2:0]                since_flip_q;    // saturates at 4
 
-  // The last byte for each place is picked by a parallel priority, not a chain of eight choices.
-  // A shadow register is clocked only when its place is written, so it takes the new byte without a
-  // hold choice.
   always_comb begin
-    for (int place = 0; place < MSA_BYTES; place++) begin
+    for (int lane = 0; lane < 8; lane++) begin
       logic [7:0] hit;
       logic [7:0] later_hit;
-      logic [7:0] value;
       for (int k = 0; k < 8; k++) begin
-        hit[k] = msa_byte[k] && msa_index[k] == 6'(place);
+        hit[k] = msa_take_q[k] && msa_place_q[k][2:0] == 3'(lane);
       end
       for (int k = 0; k < 8; k++) begin
         later_hit[k] = |(hit >> (k + 1));
       end
-      value = '0;
+      lane_value[lane] = '0;
+      lane_row[lane] = '0;
       for (int k = 0; k < 8; k++) begin
-        value |= {8{hit[k] && !later_hit[k]}} & slot_data[8*k +: 8];
+        lane_value[lane] |= {8{hit[k] && !later_hit[k]}} & byte_data_q[8*k +: 8];
+        lane_row[lane] |= {2{hit[k] && !later_hit[k]}} & msa_place_q[k][4:3];
       end
-      shadow_write[place] = |hit;
-      shadow_value[place] = value;
-      shadow_next[place] = shadow_write[place] ? value : shadow_q[place];
+      lane_write[lane] = |hit;
+    end
+  end
+
+  always_comb begin
+    for (int place = 0; place < MSA_BYTES; place++) begin
+      shadow_write[place] = lane_write[place % 8] && lane_row[place % 8] == 2'(place / 8);
     end
   end
 
@@ -364,13 +509,13 @@ module mstrx_extract (
   // MSA restarted after its SE cannot reach those places in the same cycle
   always_comb begin
     for (int place = 0; place < MSA_BYTES; place++) begin
-      held_next[place] = (place >= MSA_BYTES - 7) ? shadow_next[place] : shadow_q[place];
+      if (place >= MSA_BYTES - 7 && shadow_write[place]) begin
+        held_next[place] = lane_value[place % 8];
+      end else begin
+        held_next[place] = shadow_q[place];
+      end
     end
   end
-
-  // Two whole MSAs can end three cycles apart, and the second is then not taken, so that the held values
-  // stay still for four cycles after every flip
-  assign accept = |msa_accept & since_flip_q[2];
 
   for (genvar place = 0; place < MSA_BYTES; place++) begin : g_shadow
     logic shadow_clk;
@@ -388,7 +533,7 @@ module mstrx_extract (
       if (!rst_n) begin
         value_q <= '0;
       end else begin
-        value_q <= shadow_value[place];
+        value_q <= lane_value[place % 8];
       end
     end
 
@@ -409,39 +554,6 @@ module mstrx_extract (
       held_q <= '0;
     end else begin
       held_q <= held_next;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // L4 MSA TOGGLE
-  // ---------------------------------------------------------------------------
-
-  // The resend flip also waits until no MSA can be accepted within the next four cycles
-  logic       out_in_reset_q;
-  logic       resend_pending_q;
-  logic       resend_safe;
-  logic       resend;
-  logic       flip;
-
-  assign resend_safe = !in_msa_before[8] || msa_index[8] == 6'd0 || msa_index[8] > 6'(MSA_BYTES);
-  assign resend = (resend_pending_q || (out_in_reset_q && !out_in_reset)) && !accept && since_flip_q[2] && resend_safe;
-  assign flip = accept || resend;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_in_reset_q <= 1'b0;
-      resend_pending_q <= 1'b0;
-      since_flip_q <= 3'd4;
-      msa_toggle <= 1'b0;
-      msa_error_event <= 1'b0;
-      msa_held <= 1'b0;
-    end else begin
-      out_in_reset_q <= out_in_reset;
-      resend_pending_q <= (resend_pending_q || (out_in_reset_q && !out_in_reset)) && !flip;
-      since_flip_q <= flip ? 3'd1 : (since_flip_q[2] ? since_flip_q : since_flip_q + 3'd1);
-      msa_toggle <= msa_toggle ^ flip;
-      msa_error_event <= |msa_discard;
-      msa_held <= msa_held || accept;
     end
   end
 
@@ -501,31 +613,29 @@ module mstrx_extract (
   logic [2:0]      base;
   logic [3:0]      fill;
   logic [119:0]    append_next;
-  logic [55:0]     start_next;
+  logic [47:0]     start_next;
 
   assign first_rank = prefix_count(first_run_q);
-  assign last_rank = prefix_count(last_run_q);
+  assign last_rank = prefix_count({last_run_q, 2'b00});
   assign base = first_continues_q ? residue_q : 3'd0;
   assign fill = 4'(base) + first_rank[8];
 
+  logic [7:0][7:0] first_bytes;
+  logic [7:0][7:0] last_bytes;
+
+  assign first_bytes = compress(first_run_q, byte_data_q);
+  assign last_bytes = compress({last_run_q, 2'b00}, byte_data_q);
   always_comb begin
-    logic [7:0][3:0] place;
-    for (int k = 0; k < 8; k++) begin
-      place[k] = 4'(base) + first_rank[k];
-    end
     for (int slot = 0; slot < 15; slot++) begin
       append_next[8*slot +: 8] = '0;
-      for (int k = 0; k < 8; k++) begin
-        append_next[8*slot +: 8] |= {8{first_run_q[k] && place[k] == 4'(slot)}} & byte_data_q[8*k +: 8];
-      end
-    end
-    for (int slot = 0; slot < 7; slot++) begin
-      start_next[8*slot +: 8] = '0;
-      for (int k = slot + 1; k < 8; k++) begin
-        start_next[8*slot +: 8] |= {8{last_run_q[k] && last_rank[k] == 4'(slot)}} & byte_data_q[8*k +: 8];
+      for (int shift = 0; shift < 8; shift++) begin
+        if (slot - shift >= 0 && slot - shift < 8) begin
+          append_next[8*slot +: 8] |= {8{base == 3'(shift)}} & first_bytes[slot - shift];
+        end
       end
     end
   end
+  assign start_next = last_bytes[5:0];
 
   // ---------------------------------------------------------------------------
   // L5 RUN FLAGS
@@ -548,6 +658,8 @@ module mstrx_extract (
       if (first_run_q[k]) begin
         first_sof = sof_at[k];
       end
+    end
+    for (int k = 7; k >= 2; k--) begin
       if (last_run_q[k]) begin
         last_sof = sof_at[k];
       end
@@ -557,7 +669,7 @@ module mstrx_extract (
   always_comb begin
     residue_next = 3'd0;
     line_words_next = 1'b0;
-    if (line_open_q) begin
+    if (in_line_q) begin
       if (last_valid && !last_ends_q) begin
         residue_next = last_rank[8][2:0];
         line_words_next = 1'b1;
@@ -592,9 +704,69 @@ module mstrx_extract (
   // L5 REGISTERS TO THE PACKER
   // ---------------------------------------------------------------------------
 
+  // The packer reads the bytes only with their valid flag, and the spilled bytes only with append_spill
+  logic        append_enable;
+  logic        spill_enable;
+  logic        append_clk;
+  logic        spill_clk;
+  logic        start_clk;
+  logic [63:0] append_head_q;   // bytes for the word at the residue
+  logic [55:0] append_tail_q;   // bytes spilled into the next word
+  logic [47:0] start_data_q;    // a second line holds at most the six bytes after a pixel byte and its BE
+
+  assign append_enable = first_valid;
+  assign spill_enable = first_valid & fill[3] & (fill[2:0] != 3'd0);
+
+  mstrx_clock_gate u_append_gate (
+    .clk       (clk),
+    .enable    (append_enable),
+    .scan_en   (scan_en),
+    .gated_clk (append_clk)
+  );
+
+  mstrx_clock_gate u_spill_gate (
+    .clk       (clk),
+    .enable    (spill_enable),
+    .scan_en   (scan_en),
+    .gated_clk (spill_clk)
+  );
+
+  mstrx_clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (last_valid),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge append_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      append_head_q <= '0;
+    end else begin
+      append_head_q <= append_next[63:0];
+    end
+  end
+
+  always_ff @(posedge spill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      append_tail_q <= '0;
+    end else begin
+      append_tail_q <= append_next[119:64];
+    end
+  end
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_data_q <= '0;
+    end else begin
+      start_data_q <= start_next;
+    end
+  end
+
+  assign append_data = {append_tail_q, append_head_q};
+  assign start_data = {8'h00, start_data_q};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      append_data <= '0;
       append_valid <= 1'b0;
       append_continues <= 1'b0;
       append_new_word <= 1'b0;
@@ -606,7 +778,6 @@ module mstrx_extract (
       append_low <= 1'b0;
       append_high <= 1'b0;
       spill_high <= 1'b0;
-      start_data <= '0;
       start_valid <= 1'b0;
       start_sof <= 1'b0;
       start_end <= 1'b0;
@@ -614,7 +785,6 @@ module mstrx_extract (
       open_end <= 1'b0;
       lost_lines <= '0;
     end else begin
-      append_data <= append_next;
       append_valid <= first_valid;
       append_continues <= first_valid & first_continues_q;
       append_new_word <= first_valid & (base == 3'd0);
@@ -626,7 +796,6 @@ module mstrx_extract (
       append_low <= first_valid & (base < 3'd4);
       append_high <= first_valid & (fill > 4'd4);
       spill_high <= first_valid & (fill > 4'd12);
-      start_data <= start_next;
       start_valid <= last_valid;
       start_sof <= last_valid & last_sof;
       start_end <= last_valid & last_ends_q;
