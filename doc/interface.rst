@@ -244,9 +244,13 @@ read as below, in any state.
   blanking) is 1, the next line starts a new frame.
 - SS starts the main stream attributes (MSA), which are the 24 data bytes up
   to SE, in the order of the table below. An MSA with any other length is
-  discarded and counted in ``MSA_ERRORS``. An SS inside an MSA starts it
-  again, and a BS or BE inside an MSA ends it, and the MSA is then discarded
-  and counted in the same way. Bytes between SS and SE are never pixel bytes, and SS or SE inside a
+  discarded and counted in ``MSA_ERRORS``, at most one in a link cycle. An
+  MSA that ends fewer than four link cycles after the held MSA was last taken
+  or sent again to the output domain is not taken and not counted. A source
+  sends one MSA a frame, in vertical blanking, so neither limit arises in
+  DisplayPort traffic. An SS inside an MSA starts it again, and a BS or BE
+  inside an MSA ends it, and the MSA is then discarded and counted in the
+  same way. Bytes between SS and SE are never pixel bytes, and SS or SE inside a
   line end the line.
 - All other data bytes outside a line are dropped.
 

@@ -267,14 +267,22 @@ path runs from the slot pair into the held values or the toggle.
   The earlier MSA is then either discarded or accepted. If it is accepted,
   its bytes in the pair end at place 23 and those of the new MSA begin at
   place 0, and with SE and SS they fit in eight bytes, so no lane is shared.
+- In the cycle of an accept the held values take places 17 to 23 from the
+  pair where the pair writes them, and every other place from the shadow as
+  it stood before the edge. An accepted MSA has at most its last seven bytes
+  in the pair, and the bytes of an MSA that an SS starts after the SE in the
+  same pair fall in places 0 to 5, which the held copy never takes from the
+  pair.
 - The accept, the resend after ``out_in_reset`` falls and the four-cycle
   spacing between flips are decided at L5 as well. Two whole MSAs that end
-  three cycles apart still leave the second one untaken. ``msa_held`` rises
-  at the edge of the first flip. A line after the SE has its first pixel
+  three cycles apart still leave the second one untaken, as the interface
+  note states. ``msa_held`` rises at the edge of the first accept. A resend
+  flip does not raise it, so a frame start before any MSA still leaves the
+  stream discarding. A line after the SE has its first pixel
   byte in the pair of the SE or later, so its first word reaches the packer
   after ``msa_held`` has risen.
-- The carried MSA count is bounded where it is read rather than before its
-  register, and the resend is judged from the carried state at L5, so
+- The carried MSA count reads as 25 once it is past 24, and this bound is
+  taken where the count is read rather than before its register. The resend is judged from the carried state at L5, so
   neither lengthens the path from the pair.
 - An SS in the pair leaves room for at most seven MSA bytes after it, so an
   MSA can only be complete at an SE with no other event before it in the
