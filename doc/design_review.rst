@@ -13,6 +13,11 @@ found R14 to R17. A third review of the plan worked six cases through it
 three rules, given only the requirements and the specification, found R24 to
 R29. The write side that fixes R14 changes the architecture, and a review of
 it, given only the requirements and the specification, found R30 to R36.
+Area and power recovery moved the extractor's MSA capture to L5 and rebuilt
+its compaction and the packer's queue data path. A review of those changes,
+given only the requirements and the specification, found R37 to R40; its
+exhaustive checks of every slot pair against every carried MSA state and of
+every compaction mask found no other fault.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +208,23 @@ it, given only the requirements and the specification, found R30 to R36.
      - low
      - Lines separated by BE alone are outside the DisplayPort format, which always begins blanking with BS. The interface note states the condition and the README lists it with the latency target.
      - write-port model (lines separated by BE alone reach 11 cycles)
+   * - R37
+     - A stream on 63 slots sends MSA A ending with SE, then SS and MSA B, whose SE comes three link cycles later. B is whole but is not taken or counted, and the interface note did not allow that.
+     - medium
+     - The behaviour is the design's since the first RTL: the held values stay still for four cycles after every change. The interface note now states that such an MSA is not taken, and why it does not arise in DisplayPort traffic.
+     - documents; ``make unit``, two MSAs three cycles apart
+   * - R38
+     - A pair holding A's last bytes, SE, SS and B's first bytes writes B's bytes into shadow places 0 to 5 at the edge that takes A. The change did not say where the held copy takes those places, and taken from the pair A would be held with B's first bytes.
+     - medium
+     - The held copy takes places 17 to 23 from the pair and all others from the shadow before the edge, as the RTL does; the specification now says so.
+     - ``make unit``, accept and restart in one pair
+   * - R39
+     - The change said ``msa_held`` rises at the first flip. After ``out_rst_n`` alone with no MSA yet, the resend flip would raise it, and a frame start would end the discard with no MSA held.
+     - high, as written
+     - The RTL raises ``msa_held`` at the first accept only; the specification now says so.
+     - ``make unit``, resend before any MSA
+   * - R40
+     - One pair can discard several MSAs (an MSA in progress and SS repeated), and the single error pulse counts one.
+     - low
+     - The behaviour is the design's since the first RTL. The interface note now states at most one count a link cycle.
+     - documents; ``make unit``, several discards in one pair
