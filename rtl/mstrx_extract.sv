@@ -222,7 +222,7 @@ module mstrx_extract (
       msa_byte[k] = data_byte[k] & in_msa_before[k];
       vbid_frame[k] = data_byte[k] & vbid_wait_before[k] & slot_data[8*k];
       msa_accept[k] = secondary_end[k] & in_msa_carried & !event_before[k] & continued_full[data_before[k]];
-      msa_discard[k] = in_msa_before[k] & (secondary_end[k] | blank_start[k] | blank_end[k]) & !msa_accept[k];
+      msa_discard[k] = in_msa_before[k] & (secondary_start[k] | secondary_end[k] | blank_start[k] | blank_end[k]) & !msa_accept[k];
     end
   end
 
