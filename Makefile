@@ -90,6 +90,7 @@ $(eval $(call equiv_rules,$(BUILD)/equiv_place,$(BUILD)/stitch/$(TOP).v,$(SCAN_O
 -include tb/tb.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include tests/tests.mk
 
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 EARLY_DIR := $(BUILD)/early

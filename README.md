@@ -173,6 +173,7 @@ the placed DEF.
 | `make bench` | the twelve testbench runs in the simulator |
 | `make bench-deep` | the deskew run at `DESKEW_DEPTH` 32, outside sign-off |
 | `make xcheck` | the four-state run: no control output unknown after reset |
+| `make unit` | the extractor's MSA unit test in the four-state simulator (`tests/cases/extract_msa_tb.sv`) |
 | `make model` | the two protocol models (outside CI, needs Debian's rumur) and the write-port model |
 | `make all` | synthesis, equivalence, layout to GDS, the routed picture, the kit update ECO and both databases' hand-off views |
 | `make signoff` | `make all`, then the whole sign-off run of the frozen and of the ECO database, and the project's own checks |
