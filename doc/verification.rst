@@ -700,6 +700,173 @@ lane 3's own value, capped at 63, then lock, traffic and latency. At 64
 symbol times the link must align, which is the skew that the interface note
 gives for this depth. The run takes about a second once built.
 
+Extractor MSA unit test
+-----------------------
+
+The extractor takes the MSA at L5, from the pair registered at L4. We test
+``mstrx_extract`` on its own as well, so that each case can put SS, SE and
+the MSA bytes at chosen bytes of a pair and in chosen cycles. ``make unit``
+builds ``tests/cases/extract_msa_tb.sv`` with the extractor,
+``mstrx_clock_gate`` and the clock-gate cell model, runs it in the
+simulator's four-state mode and writes ``build/tests/extract_msa.log``. The
+target fails unless the simulator exits cleanly and the last line of the log
+is ``UNIT PASS``. The run takes under a second. Like the bench, it was
+written from the interface note and the specification without the
+extractor's RTL.
+
+The testbench stands in for the framer. In every link cycle it drives one
+pair on ``slot_data``, ``slot_control``, ``slot_select`` and
+``slot_restart`` as L3 registers. The stream's symbols go in the selected
+positions, and the other positions carry random bytes and control symbols,
+SS, SE, BS and BE among them. ``out_in_reset`` and the link reset are
+driven directly, and ``scan_en`` is held low. Every case begins with a link
+reset and checks that the held values read 0 and ``msa_held`` is low.
+
+A monitor reads the outputs between edges. Outside a reset it fails a
+change of the held values without a flip of ``msa_toggle``, two flips less
+than four cycles apart, a fall of ``msa_held`` and any unknown MSA output.
+At the end of each case a reference applies the MSA rules of the interface
+note (Streams) to every pair sent, with the four-cycle rule counted from
+the last take or resend. From this it expects:
+
+- a flip at the L5 edge of each MSA that it takes, two edges after the SE
+  pair, with all 24 places equal to that MSA,
+- no other flip, except the first one within 8 edges of ``out_in_reset``
+  falling, which is the resend and must leave the held values as they were.
+  With an MSA held, that flip must come,
+- ``msa_held`` rising at the first take and at no other edge,
+- one ``msa_error_event`` pulse for each link cycle whose pair discards one
+  MSA or more.
+
+The cases also check the held values and the pulse count after each step,
+so a failure names the step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - case
+     - traffic
+     - expected
+   * - ``basic``
+     - one MSA of 24 bytes
+     - taken at L5, ``msa_held`` rises at the same edge
+   * - ``length``
+     - MSAs of 23, 25 and 24 bytes with 0 to 7 of their bytes in the SE
+       pair, then of 0, 1, 26, 40, 56 and 280 bytes
+     - only the 24-byte ones taken, every other one counted
+   * - ``three_cycles_apart``
+     - two whole MSAs back to back, the first SE at each byte of its pair,
+       so the second ends three (bytes 0 to 5) or four (6, 7) cycles later
+     - second not taken and not counted at three cycles, taken at four
+       (design review R37)
+   * - ``split_pair``
+     - a pair holding A's last 1 to 6 bytes, SE, SS and B's first 5 to 0
+       bytes, then B's rest after four empty cycles
+     - A held exactly, then B (R38)
+   * - ``resend``
+     - ``out_in_reset`` falling before any MSA, also across the end of a
+       link reset, then an MSA, a resend with it held, MSAs ending three and
+       four cycles after a resend flip, and a resend while an MSA is open
+     - ``msa_held`` stays low until the first take (R39), the resend flips
+       once with the values unchanged, an MSA three cycles after it is not
+       taken
+   * - ``one_pulse_a_cycle``
+     - an SS that restarts an open MSA, a pair of SS SS SS d SS SS d d after
+       an open MSA, the same with an SE, SS and BE in one pair, discards in
+       two successive pairs, a take and a discard in one pair
+     - one pulse for each cycle with a discard (R40)
+   * - ``bs_be_inside``
+     - BS after 12 and 24 MSA bytes, BE after 20 and 24, each followed by
+       blanking or a line
+     - each MSA discarded and counted, also at 24 bytes
+   * - ``one_slot``
+     - MSAs of 24, 24, 25 and 23 bytes on one slot (5, 8 or 63), four bytes
+       every 32 cycles
+     - the 24-byte ones taken at L5 of their last slot
+   * - ``restart``
+     - ``slot_restart`` on a pair that starts a new MSA while one is open,
+       and on an empty pair
+     - the open MSA dropped without a pulse
+   * - ``burst``
+     - 40 MSAs, one in five of 25 bytes, with 0 to 12 SF between them
+     - taken or left as the four-cycle rule gives
+
+The resend delay is measured from the first resend with an MSA held (one
+edge on this RTL), and the MSAs of the spacing steps are placed from it.
+The interface note gives no bound for the resend, so the window of 8 edges
+is the testbench's own.
+
+Results on the RTL
+~~~~~~~~~~~~~~~~~~
+
+``make unit`` fails on the extractor as it stands, with 8 errors in two
+groups. All other checks pass.
+
+- A discard caused by an SS inside an MSA is never counted, while discards
+  ended by SE, BS or BE are. The interface note counts an MSA that an SS
+  starts again in the same way. The pair of R40 therefore counts nothing
+  unless an SE, BS or BE in it also discards an MSA.
+- The resend waits while an MSA is partly received, until that MSA ends.
+  When it is taken, its take is the only flip. The specification has the
+  toggle flip again when ``out_in_reset`` falls. On a stream with one slot
+  an MSA stays open for about 220 cycles, and the resend can wait as long.
+
+.. code-block:: text
+
+   ERROR at 5239.3 ns: resend: MSA ending 3 cycles after a resend: place 0 reads a3, expected 17 (24 of 24 places differ)
+   ERROR at 5604.2 ns: resend: out_in_reset fell at edge 748 with an MSA open since edge 745, and the toggle did not flip by edge 756
+   ERROR at 6091.2 ns: one_pulse_a_cycle: an SS restarts an open MSA: msa_error_event pulsed 0 times, expected 1
+   ERROR at 6172.7 ns: one_pulse_a_cycle: five MSAs discarded by SS in one pair: msa_error_event pulsed 0 times, expected 1
+   ERROR at 6439.4 ns: one_pulse_a_cycle: MSAs restarted by SS in two successive pairs: msa_error_event pulsed 1 times, expected 2
+
+The other three lines are the end-of-case checks of the same steps. An MSA
+that ends three cycles after a resend must have its SS at L5 by the
+resend's edge, so on this RTL it always holds the resend back and is taken.
+R37, R38, the count bound, BS and BE inside an MSA, the one-slot stream,
+``slot_restart`` and the four-cycle spacing pass. The RTL is left as it is
+until the documents or the extractor are changed.
+
+Faults
+~~~~~~
+
+We put each fault below into a copy of ``rtl/mstrx_extract.sv`` outside the
+repository and ran ``make unit UNIT_EXTRACT=copy UNIT_NAME=name``. Each
+run fails. The table gives the first lines that each fault adds to the eight
+of the unchanged RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - fault
+     - errors
+     - first added lines
+   * - held places 0 to 16 also taken from the pair in the cycle of a take
+     - 34
+     - ``three_cycles_apart: second MSA 3 cycles later, first SE at byte 0:
+       place 0 reads b8, expected fc (6 of 24 places differ)``, and
+       ``split_pair: A with 1 bytes in the pair of SE, SS and 5 bytes of B:
+       place 0 reads fc, expected d4 (5 of 24 places differ)``
+   * - ``msa_held`` raised by every flip, the resend included
+     - 11
+     - ``resend: out_in_reset fell before any MSA: msa_held reads 1,
+       expected 0``, and ``resend: msa_held rose at edge 639, expected at
+       the first take, edge 655``
+   * - the 24-byte test also true at 25
+     - 36
+     - ``length: 23 and 25 bytes with 0 in the SE pair: msa_error_event
+       pulsed 1 times, expected 2`` (for each of 0 to 7 bytes in the SE
+       pair), and ``length: toggle flipped at edge 52 with no MSA to take``
+
+The first fault fails only where B's first bytes share A's SE pair, which is
+the case of R38. With A's SE last in its pair it passes, as the ``length``
+case shows.
+
+Not checked by the unit test: the edge of each ``msa_error_event`` pulse
+(only the count of pulses), the reset value of ``msa_toggle``, the pixel
+outputs, a resend in the same cycle as a take, and any seed but 1.
+
 Reset and start-up
 ------------------
 
@@ -767,9 +934,9 @@ Not covered
   word, from the slot pair of the word's last byte. A first half written
   late goes unnoticed while the word's second half is written later still.
   Every run that prints ``FIGURE latency_cycles`` measures 7 at most.
-- No run sends a BS or BE inside an MSA, and the reference model keeps
-  collecting MSA bytes there, where the interface note ends and discards the
-  MSA.
+- No run of the bench sends a BS or BE inside an MSA, and the reference
+  model keeps collecting MSA bytes there, where the interface note ends and
+  discards the MSA. The extractor's unit test sends both.
 - Each near-valid group of ``+test=errors`` goes out once per lane, in the
   symbol position that the lane's running disparity gives it, so whether a
   group reaches a lane's later decoder depends on the seed (mutant 22 above).
