@@ -242,7 +242,7 @@ their author chooses. ``mstrx_extract`` takes ``slot_data``,
      - held MSA values
    * - ``msa_toggle``
      - 1
-     - flips after the held values change, and again when ``out_in_reset`` falls
+     - flips after the held values change, and again after ``out_in_reset`` falls, once no MSA is partly received
    * - ``msa_error_event``
      - 1
      - pulse for each discarded MSA
@@ -282,8 +282,15 @@ path runs from the slot pair into the held values or the toggle.
   byte in the pair of the SE or later, so its first word reaches the packer
   after ``msa_held`` has risen.
 - The carried MSA count reads as 25 once it is past 24, and this bound is
-  taken where the count is read rather than before its register. The resend is judged from the carried state at L5, so
-  neither lengthens the path from the pair.
+  taken where the count is read rather than before its register. The resend
+  is judged from the carried state at L5, so neither lengthens the path from
+  the pair.
+- The resend after ``out_in_reset`` falls waits while an MSA is partly
+  received and for four cycles after the last flip, because a flip would
+  keep that MSA from being taken if it ended within four cycles. An MSA
+  taken while the resend waits sends the new values and serves as the
+  resend. On a stream of one slot the wait can last one MSA, about 220 link
+  cycles.
 - An SS in the pair leaves room for at most seven MSA bytes after it, so an
   MSA can only be complete at an SE with no other event before it in the
   pair. We test for 24 bytes on the carried count and the data bytes before
