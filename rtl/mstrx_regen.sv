@@ -63,7 +63,7 @@ module mstrx_regen (
   logic [26:0]        shadow_modulus; // Nvid x 7
   logic               live_clk;
   logic [34:0]        live_step;
-  logic [33:0]        live_modulus;
+  logic [26:0]        live_modulus;  // Nvid x 7, the modulus over 128
   logic signed [9:0]  fill_error;
   logic signed [23:0] trim_shifted;
   logic               trim_high;
@@ -231,7 +231,7 @@ module mstrx_regen (
 
   always_ff @(posedge live_clk) begin
     live_step <= {partial_sum, product_low};
-    live_modulus <= {shadow_modulus, 7'd0};
+    live_modulus <= shadow_modulus;
   end
 
   always_ff @(posedge out_clk or negedge out_reset_n) begin
@@ -309,7 +309,7 @@ module mstrx_regen (
   assign running = started && rate_loaded && !out_flush;
   assign acc_wide = {1'b0, acc};
   assign step_wide = {2'b00, live_step};
-  assign modulus_wide = ~{3'b000, live_modulus};
+  assign modulus_wide = ~{3'b000, live_modulus, 7'd0};
   assign trim_wide = 37'(trim);
 
   assign sum_bits = acc_wide ^ step_wide ^ trim_wide;
@@ -356,9 +356,9 @@ module mstrx_regen (
   endfunction
 
   step_from_msa : assert property (@(posedge out_clk) disable iff (out_flush)
-    load |=> live_step == 35'(mvid) * 35'(factor) && live_modulus == 34'(nvid) * 34'd896);
+    load |=> live_step == 35'(mvid) * 35'(factor) && live_modulus == 27'(nvid) * 27'd7);
 
   accumulator_every_cycle : assert property (@(posedge out_clk) disable iff (out_flush)
-    running |=> {credit, acc} == $past(rate_update(acc, live_step, live_modulus, trim)));
+    running |=> {credit, acc} == $past(rate_update(acc, live_step, {live_modulus, 7'd0}, trim)));
 
 endmodule
