@@ -80,6 +80,7 @@ module mstrx #(
   logic [7:0]  lane_read_error;
   logic        read_load;
   logic        read_position;
+  logic        read_loaded;
   logic [1:0]  descrambler_reset;
 
   assign lane_sym[0] = lane0_sym;
@@ -108,6 +109,7 @@ module mstrx #(
       .sr_found          (sr_found),
       .read_load         (read_load),
       .read_position     (read_position),
+      .read_loaded       (read_loaded),
       .read_sr           (read_sr),
       .read_error        (read_error),
       .descrambler_reset (descrambler_reset),
@@ -163,6 +165,7 @@ module mstrx #(
     .lane_read_error       (lane_read_error),
     .read_load             (read_load),
     .read_position         (read_position),
+    .read_loaded           (read_loaded),
     .descrambler_reset     (descrambler_reset),
     .lanes_data            (lanes_data),
     .lanes_control         (lanes_control),

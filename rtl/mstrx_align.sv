@@ -18,6 +18,7 @@ module mstrx_align #(
   input  logic [7:0]  lane_read_error,      // L2 combinational
   output logic        read_load,
   output logic        read_position,
+  output logic        read_loaded,
   output logic [1:0]  descrambler_reset,
   // aligned lanes
   output logic [63:0] lanes_data,
@@ -97,6 +98,7 @@ module mstrx_align #(
 
   assign acquire = !aligned && !acquire_later && (|sr_now) && (&in_window);
   assign read_load = acquire;
+  assign read_loaded = acquire_later;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -9,6 +9,7 @@ module mstrx_lane #(
   output logic [1:0]  sr_found,          // L1, per position
   input  logic        read_load,         // take the read offset from the SR entries
   input  logic        read_position,     // position of the latest lane's SR
+  input  logic        read_loaded,       // the SR pair of a later-position load is read now
   output logic [1:0]  read_sr,           // L2 combinational
   output logic [1:0]  read_error,        // L2 combinational
   input  logic [1:0]  descrambler_reset, // L2 combinational, from the SR check across lanes
@@ -125,7 +126,6 @@ module mstrx_lane #(
   logic [ENTRIES-1:0] load_select;
   logic               load_now;
   logic               load_next;
-  logic               loaded;      // the SR pair of a later-position load is read now
   logic [ENTRIES-1:0] read_select; // one-hot entry read in this cycle, unless loaded
   logic               read_odd;    // pair starts at the later symbol of the entry before
   logic [ENTRIES-1:0] read_entry;
@@ -156,11 +156,9 @@ module mstrx_lane #(
     if (!rst_n) begin
       read_select <= ENTRIES'(1) << (ENTRIES - 1);
       read_odd <= 1'b0;
-      loaded <= 1'b0;
     end else begin
       read_select <= {next_select[ENTRIES-2:0], next_select[ENTRIES-1]};
       read_odd <= load_next ? base_position : read_entry_odd;
-      loaded <= load_next;
     end
   end
 
@@ -215,7 +213,7 @@ module mstrx_lane #(
   logic [1:0] code_error_next;
   logic [1:0] disparity_error_next;
 
-  assign disparity_early = ((load_now || loaded) && early_sr) ? early_group[0] : disparity;
+  assign disparity_early = ((load_now || read_loaded) && early_sr) ? early_group[0] : disparity;
 
   mstrx_dec8b10b u_decode_early (
     .code_group      (early_group),
