@@ -27,9 +27,11 @@ module mstrx_fifo_read (
 
   logic [8:0]  read_pointer;   // words whose SRAM read has been issued
   logic [8:0]  leave_pointer;  // words that have left on the stream port
+  logic [7:0]  leave_low;
   logic [8:0]  read_next;
   logic [8:0]  leave_next;
   logic [4:0]  mark_read;      // next queue entry to take into the head register
+  logic [3:0]  mark_read_low;
   logic [4:0]  mark_next;
   logic        head_load;
   logic        head_clk;
@@ -89,19 +91,22 @@ module mstrx_fifo_read (
 
   always_ff @(posedge out_clk or negedge out_reset_n) begin
     if (!out_reset_n) begin
-      mark_read <= '0;
+      mark_read_low <= '0;
       mark_read_gray <= '0;
       head_valid <= 1'b0;
     end else if (out_flush) begin
-      mark_read <= '0;
+      mark_read_low <= '0;
       mark_read_gray <= '0;
       head_valid <= 1'b0;
     end else begin
-      mark_read <= mark_next;
+      mark_read_low <= mark_next[3:0];
       mark_read_gray <= mark_next ^ (mark_next >> 1);
       head_valid <= head_load || (head_valid && !(read_enable && head_hit));
     end
   end
+
+  // The top bits of a binary count and its Gray code are equal
+  assign mark_read = {mark_read_gray[4], mark_read_low};
 
   mstrx_clock_gate u_head_gate (
     .clk       (out_clk),
@@ -286,21 +291,22 @@ module mstrx_fifo_read (
   // first, so a whole readable line also starts the stream.
   // A word's SRAM address is handed back to the link side only once the word has left, so the
   // prefetch slots stay inside the 256 words and the fill never exceeds 256.
+  assign leave_pointer = {leave_gray[8], leave_low};
   assign leave_next = leave_pointer + 9'(pop);
 
   always_ff @(posedge out_clk or negedge out_reset_n) begin
     if (!out_reset_n) begin
-      leave_pointer <= '0;
+      leave_low <= '0;
       leave_gray <= '0;
       fill <= '0;
       started <= 1'b0;
     end else if (out_flush) begin
-      leave_pointer <= '0;
+      leave_low <= '0;
       leave_gray <= '0;
       fill <= '0;
       started <= 1'b0;
     end else begin
-      leave_pointer <= leave_next;
+      leave_low <= leave_next[7:0];
       leave_gray <= leave_next ^ (leave_next >> 1);
       fill <= write_pointer - leave_next;
       started <= started || line_ready;

@@ -22,6 +22,7 @@ module mstrx_fifo_write (
   logic [8:0] start_pointer;   // words started
   logic [8:0] close_pointer;   // words settled
   logic [8:0] publish_pointer [2];
+  logic [3:0] mark_low;
   logic [4:0] mark_pointer;
   logic [8:0] start_next;
   logic [8:0] close_next;
@@ -46,17 +47,20 @@ module mstrx_fifo_write (
     if (!link_reset_n) begin
       start_pointer <= '0;
       close_pointer <= '0;
-      mark_pointer <= '0;
+      mark_low <= '0;
     end else if (link_flush) begin
       start_pointer <= '0;
       close_pointer <= '0;
-      mark_pointer <= '0;
+      mark_low <= '0;
     end else begin
       start_pointer <= start_next;
       close_pointer <= close_next;
-      mark_pointer <= mark_next;
+      mark_low <= mark_next[3:0];
     end
   end
+
+  // The top bits of a binary count and its Gray code are equal
+  assign mark_pointer = {mark_gray[4], mark_low};
 
   // PUBLICATION
   // A mark is published at the edge that writes it and its word three link cycles later. The output
