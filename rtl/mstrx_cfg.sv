@@ -78,10 +78,10 @@ module mstrx_cfg (
   // PACKET CODES
   localparam logic [2:0] OPCODE_WRITE  = 3'b001;
   localparam logic [2:0] OPCODE_READ   = 3'b010;
-  localparam logic [2:0] SUCCESS       = 3'b000;
-  localparam logic [2:0] ILLEGAL       = 3'b001;
-  localparam logic [2:0] ADDRESS_ERROR = 3'b010;
-  localparam logic [2:0] LINK_RESET    = 3'b011;
+  localparam logic [1:0] SUCCESS       = 2'b00;
+  localparam logic [1:0] ILLEGAL       = 2'b01;
+  localparam logic [1:0] ADDRESS_ERROR = 2'b10;
+  localparam logic [1:0] LINK_RESET    = 2'b11;
 
   // STREAM REGISTER OFFSETS
   localparam logic [3:0] START_LEVEL   = 4'd0;
@@ -97,7 +97,7 @@ module mstrx_cfg (
   logic [9:0]  address;                       // runs past 1FFh at the end of a long packet
   logic [3:0]  remaining;                     // registers after this one
   logic [11:0] write_word;
-  logic [2:0]  status;
+  logic [1:0]  status;
   logic        cut;                           // link reset cut the packet
   logic        acknowledge_seen;
   logic        awaiting_release;              // acknowledge must be seen low before the next issue
@@ -120,7 +120,7 @@ module mstrx_cfg (
   logic [15:0] result;
   logic        output_load;
   logic [15:0] output_value;
-  logic [2:0]  error;
+  logic [1:0]  error;
   logic        issue;
   logic        local_write;
 
@@ -287,7 +287,7 @@ module mstrx_cfg (
           if (read_packet) begin
             state_next = ACCESS;
           end else begin
-            output_value = {13'd0, status};
+            output_value = {14'd0, status};
             state_next = SEND_STATUS;
           end
         end
@@ -297,7 +297,7 @@ module mstrx_cfg (
         if (out_transfer) begin
           output_load = 1'b1;
           if (remaining == 4'd0) begin
-            output_value = {13'd0, status};
+            output_value = {14'd0, status};
             state_next = SEND_STATUS;
           end else begin
             advance = 1'b1;
