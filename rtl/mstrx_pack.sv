@@ -84,7 +84,6 @@ module mstrx_pack (
   logic             tail_unsettled;
   logic             grow;
 
-  logic [63:0]      data_grown;
   logic [DEPTH-1:0] open_grown;
   logic [DEPTH-1:0] settled_grown;
   logic [DEPTH-1:0] eol_grown;
@@ -94,6 +93,10 @@ module mstrx_pack (
 
   logic [63:0]      data_next [DEPTH];
   logic [DEPTH-1:0] load;
+  logic [DEPTH-1:0] takes_append;   // grows by the cycle's low word, or begins with it
+  logic [DEPTH-1:0] takes_spill;
+  logic [DEPTH-1:0] takes_start;
+  logic [DEPTH-1:0] fresh;          // begun in this cycle
   logic [DEPTH-1:0] first_next;
   logic [DEPTH-1:0] sof_next;
   logic [DEPTH-1:0] open_next;
@@ -114,7 +117,6 @@ module mstrx_pack (
 
   // Newest word grows, or learns its EOL
   always_comb begin
-    data_grown = word_data_q[tail] | append_data[63:0];
     open_grown = open_q;
     settled_grown = settled_q;
     eol_grown = eol_q;
@@ -223,11 +225,22 @@ module mstrx_pack (
   // QUEUE UPDATE
   // ---------------------------------------------------------------------------
 
+  // Each entry loads its stored bytes with those of the cycle ORed in, or a fresh word's bytes alone
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      data_next[entry] = word_data_q[entry];
-      load[entry] = 1'b0;
+      takes_append[entry] = (grow && tail == 2'(entry)) || (append_create && append_new_word && append_place == 2'(entry));
+      takes_spill[entry] = append_create && !append_new_word && append_place == 2'(entry);
+      takes_start[entry] = start_create && start_place == 2'(entry);
+      fresh[entry] = (append_create && append_place == 2'(entry)) || takes_start[entry];
+      load[entry] = takes_append[entry] || takes_spill[entry] || takes_start[entry];
+      data_next[entry] = ({64{!fresh[entry]}} & word_data_q[entry])
+        | ({64{takes_append[entry]}} & append_data[63:0])
+        | ({64{takes_spill[entry]}} & {8'h00, append_data[119:64]})
+        | ({64{takes_start[entry]}} & {8'h00, start_data});
     end
+  end
+
+  always_comb begin
     first_next = first_q;
     sof_next = sof_q;
     open_next = open_grown;
@@ -241,15 +254,8 @@ module mstrx_pack (
     after_loss_next = after_loss_q;
     resume_next = resume_q;
 
-    if (grow) begin
-      data_next[tail] = data_grown;
-      load[tail] = 1'b1;
-    end
-
     // Word begun by the first run of the cycle, or its spill
     if (append_create) begin
-      data_next[append_place] = append_new_word ? append_data[63:0] : {8'h00, append_data[119:64]};
-      load[append_place] = 1'b1;
       first_next[append_place] = append_word_first;
       sof_next[append_place] = append_word_first && append_sof;
       open_next[append_place] = !append_end && !(append_new_word && append_full);
@@ -266,8 +272,6 @@ module mstrx_pack (
 
     // Word begun by a second line
     if (start_create) begin
-      data_next[start_place] = {8'h00, start_data};
-      load[start_place] = 1'b1;
       first_next[start_place] = 1'b1;
       sof_next[start_place] = start_sof;
       open_next[start_place] = !start_end;
@@ -396,6 +400,8 @@ module mstrx_pack (
   logic [1:0]       port_write;
   logic [1:0][31:0] port_data;
   logic [1:0][7:0]  port_address;
+  logic [1:0][1:0]  port_entry;
+  logic [1:0]       port_high;
 
   always_comb begin
     new_parity[0] = new_first[0] ? start_parity : line_parity_q;
@@ -439,23 +445,43 @@ module mstrx_pack (
     next_drop = |next_taken && !next_allowed;
 
     for (int memory = 0; memory < 2; memory++) begin
-      logic [63:0] word;
       if (old_valid[memory]) begin
-        word = data_next[old_entry[memory]];
+        port_entry[memory] = old_entry[memory];
+        port_high[memory] = parity_q[old_entry[memory]] != 1'(memory);
         port_write[memory] = !link_flush;
-        port_data[memory] = (parity_q[old_entry[memory]] == 1'(memory)) ? word[31:0] : word[63:32];
         port_address[memory] = address_q[old_entry[memory]];
       end else if (next_taken[memory]) begin
-        word = data_next[new_entry[1]];
+        port_entry[memory] = new_entry[1];
+        port_high[memory] = 1'b0;
         port_write[memory] = next_write;
-        port_data[memory] = word[31:0];
         port_address[memory] = next_address_q + 8'(new_write);
       end else begin
-        word = data_next[new_entry[0]];
+        port_entry[memory] = new_entry[0];
+        port_high[memory] = !new_taken[memory];
         port_write[memory] = (new_taken[memory] || new_second[memory]) && new_write;
-        port_data[memory] = new_taken[memory] ? word[31:0] : word[63:32];
         port_address[memory] = next_address_q;
       end
+    end
+  end
+
+  // The port takes one half of the word's stored bytes and ORs in the bytes that reach it in this cycle,
+  // so a single select by entry and half stands where three words of the next queue state were chosen
+  always_comb begin
+    for (int memory = 0; memory < 2; memory++) begin
+      logic [63:0] stored;
+      logic [31:0] stored_half;
+      logic [31:0] append_half;
+      logic [31:0] spill_half;
+      logic [31:0] start_half;
+      stored = word_data_q[port_entry[memory]];
+      stored_half = port_high[memory] ? stored[63:32] : stored[31:0];
+      append_half = port_high[memory] ? append_data[63:32] : append_data[31:0];
+      spill_half = port_high[memory] ? {8'h00, append_data[119:96]} : append_data[95:64];
+      start_half = port_high[memory] ? {8'h00, start_data[55:32]} : start_data[31:0];
+      port_data[memory] = ({32{!fresh[port_entry[memory]]}} & stored_half)
+        | ({32{takes_append[port_entry[memory]]}} & append_half)
+        | ({32{takes_spill[port_entry[memory]]}} & spill_half)
+        | ({32{takes_start[port_entry[memory]]}} & start_half);
     end
   end
 
