@@ -61,7 +61,6 @@ module mstrx_pack (
   logic [DEPTH-1:0] dirty_second_q;
   logic [DEPTH-1:0] parity_q;   // memory of the first half
   logic [DEPTH-1:0] second_used_q;
-  logic [7:0]       address_q [DEPTH];
   logic [DEPTH-1:0] dropped_q;
   logic [DEPTH-1:0] after_loss_q; // words were lost just before this line start
   logic [DEPTH-1:0] resume_q;   // frame start begun with an MSA held
@@ -386,6 +385,7 @@ module mstrx_pack (
   // refused lines can arrive four in three cycles too.
   logic [1:0]       old_valid;
   logic [1:0][1:0]  old_entry;
+  logic [1:0][2:0]  old_rank;      // words with an address from the old entry to the newest
   logic [1:0]       new_taken;
   logic [1:0]       new_second;
   logic [1:0]       next_taken;
@@ -403,19 +403,28 @@ module mstrx_pack (
   logic [1:0][1:0]  port_entry;
   logic [1:0]       port_high;
 
+  // Words with an address hold consecutive addresses in queue order, the newest the one below the next
+  // address, so a rewrite counts back from the next address instead of keeping an address in each entry
   always_comb begin
     new_parity[0] = new_first[0] ? start_parity : line_parity_q;
     for (int memory = 0; memory < 2; memory++) begin
+      logic [2:0] newer_written;
       old_valid[memory] = 1'b0;
       old_entry[memory] = head_q;
+      old_rank[memory] = '0;
+      newer_written = '0;
       for (int position = DEPTH - 1; position >= 0; position--) begin
         logic [1:0] entry;
         logic       half_dirty;
         entry = head_q + 2'(position);
         half_dirty = (parity_q[entry] == 1'(memory)) ? dirty_first_grown[entry] : dirty_second_grown[entry];
+        if (3'(position) < count_q && written_q[entry]) begin
+          newer_written = newer_written + 3'd1;
+        end
         if (3'(position) < count_q && written_q[entry] && half_dirty) begin
           old_valid[memory] = 1'b1;
           old_entry[memory] = entry;
+          old_rank[memory] = newer_written;
         end
       end
       new_taken[memory] = new_valid[0] && !old_valid[memory] && new_parity[0] == 1'(memory);
@@ -449,7 +458,7 @@ module mstrx_pack (
         port_entry[memory] = old_entry[memory];
         port_high[memory] = parity_q[old_entry[memory]] != 1'(memory);
         port_write[memory] = !link_flush;
-        port_address[memory] = address_q[old_entry[memory]];
+        port_address[memory] = next_address_q - 8'(old_rank[memory]);
       end else if (next_taken[memory]) begin
         port_entry[memory] = new_entry[1];
         port_high[memory] = 1'b0;
@@ -617,30 +626,6 @@ module mstrx_pack (
     end else begin
       newest_second_q <= newest_second;
     end
-  end
-
-  // A word keeps the address it took for the rewrites of its halves
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_address
-    logic entry_clk;
-
-    mstrx_clock_gate u_address_gate (
-      .clk       (clk),
-      .enable    ((new_write && new_entry[0] == 2'(entry)) || (next_write && new_entry[1] == 2'(entry))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    logic [7:0] address;
-
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        address <= '0;
-      end else begin
-        address <= (next_write && new_entry[1] == 2'(entry)) ? next_address_q + 8'(new_write) : next_address_q;
-      end
-    end
-
-    assign address_q[entry] = address;
   end
 
   // A loss still on its way to the port already counts as discarding. The level is registered
