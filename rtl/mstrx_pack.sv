@@ -473,24 +473,12 @@ module mstrx_pack (
     end
   end
 
-  // The port takes one half of the word's stored bytes and ORs in the bytes that reach it in this cycle,
-  // so a single select by entry and half stands where three words of the next queue state were chosen
+  // Port data from the next state of the chosen entry
   always_comb begin
     for (int memory = 0; memory < 2; memory++) begin
-      logic [63:0] stored;
-      logic [31:0] stored_half;
-      logic [31:0] append_half;
-      logic [31:0] spill_half;
-      logic [31:0] start_half;
-      stored = word_data_q[port_entry[memory]];
-      stored_half = port_high[memory] ? stored[63:32] : stored[31:0];
-      append_half = port_high[memory] ? append_data[63:32] : append_data[31:0];
-      spill_half = port_high[memory] ? {8'h00, append_data[119:96]} : append_data[95:64];
-      start_half = port_high[memory] ? {8'h00, start_data[55:32]} : start_data[31:0];
-      port_data[memory] = ({32{!fresh[port_entry[memory]]}} & stored_half)
-        | ({32{takes_append[port_entry[memory]]}} & append_half)
-        | ({32{takes_spill[port_entry[memory]]}} & spill_half)
-        | ({32{takes_start[port_entry[memory]]}} & start_half);
+      logic [63:0] word;
+      word = data_next[port_entry[memory]];
+      port_data[memory] = port_high[memory] ? word[63:32] : word[31:0];
     end
   end
 
