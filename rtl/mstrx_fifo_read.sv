@@ -223,14 +223,30 @@ module mstrx_fifo_read (
   always_ff @(posedge out_clk or negedge out_reset_n) begin
     if (!out_reset_n) begin
       str_valid <= 1'b0;
-      str_data <= '0;
       str_sof <= 1'b0;
       str_eol <= 1'b0;
     end else begin
       str_valid <= pop;
-      str_data <= pop ? head_word : 64'd0;
       str_sof <= pop && |(slot_sof & head_slot);
       str_eol <= pop && |(slot_eol & head_slot);
+    end
+  end
+
+  // The data is 0 whenever the valid flag is low, so it is clocked only to take a word or to clear one
+  logic str_data_clk;
+
+  mstrx_clock_gate u_str_data_gate (
+    .clk       (out_clk),
+    .enable    (pop || str_valid),
+    .scan_en   (scan_en),
+    .gated_clk (str_data_clk)
+  );
+
+  always_ff @(posedge str_data_clk or negedge out_reset_n) begin
+    if (!out_reset_n) begin
+      str_data <= '0;
+    end else begin
+      str_data <= pop ? head_word : 64'd0;
     end
   end
 
