@@ -305,6 +305,19 @@ The packer chooses a line's memory when its first word takes an address,
 from the newest word that has one, and the extractor tells it which halves
 gain bytes in each cycle.
 
+The packer holds its words in a queue of four entries, each with 64 data
+bits and its flags. We keep the data path narrow in two ways.
+
+- Each entry's next word is its stored word, cleared when a word begins in
+  the entry, with the bytes that reach it in the cycle ORed in. A write port
+  settles its entry and half first and then takes that half of the entry's
+  next word, so the bytes are merged once per entry and not again per port.
+- Words with an address hold consecutive addresses in queue order, and the
+  newest of them holds the one below the next address. The entries keep no
+  address. A rewrite of a half takes the next address less the number of
+  words with an address from the rewritten word to the newest, which the
+  port's search for the oldest half still to be written counts as it goes.
+
 On ``slot_restart`` the extractor ends an open line with EOL before the pair's
 bytes and clears the rest of its parsing state as at reset, keeping only the
 held MSA. It drops an MSA in progress without an error pulse, and waits for a
