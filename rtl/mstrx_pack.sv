@@ -61,7 +61,6 @@ module mstrx_pack (
   logic [DEPTH-1:0] dirty_second_q;
   logic [DEPTH-1:0] parity_q;   // memory of the first half
   logic [DEPTH-1:0] second_used_q;
-  logic [7:0]       address_q [DEPTH];
   logic [DEPTH-1:0] dropped_q;
   logic [DEPTH-1:0] after_loss_q; // words were lost just before this line start
   logic [DEPTH-1:0] resume_q;   // frame start begun with an MSA held
@@ -84,7 +83,6 @@ module mstrx_pack (
   logic             tail_unsettled;
   logic             grow;
 
-  logic [63:0]      data_grown;
   logic [DEPTH-1:0] open_grown;
   logic [DEPTH-1:0] settled_grown;
   logic [DEPTH-1:0] eol_grown;
@@ -94,6 +92,10 @@ module mstrx_pack (
 
   logic [63:0]      data_next [DEPTH];
   logic [DEPTH-1:0] load;
+  logic [DEPTH-1:0] takes_append;   // grows by the cycle's low word, or begins with it
+  logic [DEPTH-1:0] takes_spill;
+  logic [DEPTH-1:0] takes_start;
+  logic [DEPTH-1:0] fresh;          // begun in this cycle
   logic [DEPTH-1:0] first_next;
   logic [DEPTH-1:0] sof_next;
   logic [DEPTH-1:0] open_next;
@@ -114,7 +116,6 @@ module mstrx_pack (
 
   // Newest word grows, or learns its EOL
   always_comb begin
-    data_grown = word_data_q[tail] | append_data[63:0];
     open_grown = open_q;
     settled_grown = settled_q;
     eol_grown = eol_q;
@@ -223,11 +224,22 @@ module mstrx_pack (
   // QUEUE UPDATE
   // ---------------------------------------------------------------------------
 
+  // Each entry loads its stored bytes with those of the cycle ORed in, or a fresh word's bytes alone
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      data_next[entry] = word_data_q[entry];
-      load[entry] = 1'b0;
+      takes_append[entry] = (grow && tail == 2'(entry)) || (append_create && append_new_word && append_place == 2'(entry));
+      takes_spill[entry] = append_create && !append_new_word && append_place == 2'(entry);
+      takes_start[entry] = start_create && start_place == 2'(entry);
+      fresh[entry] = (append_create && append_place == 2'(entry)) || takes_start[entry];
+      load[entry] = takes_append[entry] || takes_spill[entry] || takes_start[entry];
+      data_next[entry] = ({64{!fresh[entry]}} & word_data_q[entry])
+        | ({64{takes_append[entry]}} & append_data[63:0])
+        | ({64{takes_spill[entry]}} & {8'h00, append_data[119:64]})
+        | ({64{takes_start[entry]}} & {8'h00, start_data});
     end
+  end
+
+  always_comb begin
     first_next = first_q;
     sof_next = sof_q;
     open_next = open_grown;
@@ -241,15 +253,8 @@ module mstrx_pack (
     after_loss_next = after_loss_q;
     resume_next = resume_q;
 
-    if (grow) begin
-      data_next[tail] = data_grown;
-      load[tail] = 1'b1;
-    end
-
     // Word begun by the first run of the cycle, or its spill
     if (append_create) begin
-      data_next[append_place] = append_new_word ? append_data[63:0] : {8'h00, append_data[119:64]};
-      load[append_place] = 1'b1;
       first_next[append_place] = append_word_first;
       sof_next[append_place] = append_word_first && append_sof;
       open_next[append_place] = !append_end && !(append_new_word && append_full);
@@ -266,8 +271,6 @@ module mstrx_pack (
 
     // Word begun by a second line
     if (start_create) begin
-      data_next[start_place] = {8'h00, start_data};
-      load[start_place] = 1'b1;
       first_next[start_place] = 1'b1;
       sof_next[start_place] = start_sof;
       open_next[start_place] = !start_end;
@@ -382,6 +385,7 @@ module mstrx_pack (
   // refused lines can arrive four in three cycles too.
   logic [1:0]       old_valid;
   logic [1:0][1:0]  old_entry;
+  logic [1:0][2:0]  old_rank;      // words with an address from the old entry to the newest
   logic [1:0]       new_taken;
   logic [1:0]       new_second;
   logic [1:0]       next_taken;
@@ -396,20 +400,31 @@ module mstrx_pack (
   logic [1:0]       port_write;
   logic [1:0][31:0] port_data;
   logic [1:0][7:0]  port_address;
+  logic [1:0][1:0]  port_entry;
+  logic [1:0]       port_high;
 
+  // Words with an address hold consecutive addresses in queue order, the newest the one below the next
+  // address, so a rewrite counts back from the next address instead of keeping an address in each entry
   always_comb begin
     new_parity[0] = new_first[0] ? start_parity : line_parity_q;
     for (int memory = 0; memory < 2; memory++) begin
+      logic [2:0] newer_written;
       old_valid[memory] = 1'b0;
       old_entry[memory] = head_q;
+      old_rank[memory] = '0;
+      newer_written = '0;
       for (int position = DEPTH - 1; position >= 0; position--) begin
         logic [1:0] entry;
         logic       half_dirty;
         entry = head_q + 2'(position);
         half_dirty = (parity_q[entry] == 1'(memory)) ? dirty_first_grown[entry] : dirty_second_grown[entry];
+        if (3'(position) < count_q && written_q[entry]) begin
+          newer_written = newer_written + 3'd1;
+        end
         if (3'(position) < count_q && written_q[entry] && half_dirty) begin
           old_valid[memory] = 1'b1;
           old_entry[memory] = entry;
+          old_rank[memory] = newer_written;
         end
       end
       new_taken[memory] = new_valid[0] && !old_valid[memory] && new_parity[0] == 1'(memory);
@@ -439,23 +454,31 @@ module mstrx_pack (
     next_drop = |next_taken && !next_allowed;
 
     for (int memory = 0; memory < 2; memory++) begin
-      logic [63:0] word;
       if (old_valid[memory]) begin
-        word = data_next[old_entry[memory]];
+        port_entry[memory] = old_entry[memory];
+        port_high[memory] = parity_q[old_entry[memory]] != 1'(memory);
         port_write[memory] = !link_flush;
-        port_data[memory] = (parity_q[old_entry[memory]] == 1'(memory)) ? word[31:0] : word[63:32];
-        port_address[memory] = address_q[old_entry[memory]];
+        port_address[memory] = next_address_q - 8'(old_rank[memory]);
       end else if (next_taken[memory]) begin
-        word = data_next[new_entry[1]];
+        port_entry[memory] = new_entry[1];
+        port_high[memory] = 1'b0;
         port_write[memory] = next_write;
-        port_data[memory] = word[31:0];
         port_address[memory] = next_address_q + 8'(new_write);
       end else begin
-        word = data_next[new_entry[0]];
+        port_entry[memory] = new_entry[0];
+        port_high[memory] = !new_taken[memory];
         port_write[memory] = (new_taken[memory] || new_second[memory]) && new_write;
-        port_data[memory] = new_taken[memory] ? word[31:0] : word[63:32];
         port_address[memory] = next_address_q;
       end
+    end
+  end
+
+  // Port data from the next state of the chosen entry
+  always_comb begin
+    for (int memory = 0; memory < 2; memory++) begin
+      logic [63:0] word;
+      word = data_next[port_entry[memory]];
+      port_data[memory] = port_high[memory] ? word[63:32] : word[31:0];
     end
   end
 
@@ -591,30 +614,6 @@ module mstrx_pack (
     end else begin
       newest_second_q <= newest_second;
     end
-  end
-
-  // A word keeps the address it took for the rewrites of its halves
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_address
-    logic entry_clk;
-
-    mstrx_clock_gate u_address_gate (
-      .clk       (clk),
-      .enable    ((new_write && new_entry[0] == 2'(entry)) || (next_write && new_entry[1] == 2'(entry))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    logic [7:0] address;
-
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        address <= '0;
-      end else begin
-        address <= (next_write && new_entry[1] == 2'(entry)) ? next_address_q + 8'(new_write) : next_address_q;
-      end
-    end
-
-    assign address_q[entry] = address;
   end
 
   // A loss still on its way to the port already counts as discarding. The level is registered
