@@ -12,7 +12,7 @@ module extract_msa_tb;
   localparam realtime PERIOD = 7.407ns;
   localparam int CAPTURE_DELAY = 2;   // pair at L3, held values and toggle from the L5 edge
   localparam int FLIP_SPACING = 4;
-  localparam int RESEND_WINDOW = 8;
+  localparam int RESEND_DELAY = 1;    // first edge that reads out_in_reset low
   localparam int ERROR_LIMIT = 60;
 
   typedef struct packed {
@@ -26,6 +26,8 @@ module extract_msa_tb;
   class PairRecord;
     int edge_number;
     bit restart;
+    bit link_reset;       // rst_n driven low at this edge
+    bit out_reset;        // out_in_reset driven at this edge
     symbol_t symbols[$];
   endclass
 
@@ -206,6 +208,8 @@ module extract_msa_tb;
     out_in_reset <= out_in_reset_next;
     record.edge_number = edge_number;
     record.restart = restart;
+    record.link_reset = !rst_n_next;
+    record.out_reset = out_in_reset_next;
     sent.push_back(record);
     repeat (taken) symbol_edge.push_back(edge_number);
   endtask
@@ -362,6 +366,23 @@ module extract_msa_tb;
                       what, error_edges.size() - mark, expected));
   endtask
 
+  function automatic string edge_list(int edges[$]);
+    string text = "";
+    foreach (edges[index]) text = {text, index > 0 ? " " : "", $sformatf("%0d", edges[index])};
+    return edges.size() > 0 ? text : "none";
+  endfunction
+
+  // Flips seen from edge first up to the last edge driven, against the edges expected
+  task automatic expect_flips(int first, int expected[$], string what);
+    int seen[$];
+    settle();
+    checks++;
+    seen = flip_edges.find with (item >= first);
+    if (edge_list(seen) != edge_list(expected))
+      error($sformatf("%s: toggle flipped at edges %s from edge %0d on, expected %s",
+                      what, edge_list(seen), first, edge_list(expected)));
+  endtask
+
   // CASES
   task automatic begin_case(string name);
     case_name = name;
@@ -385,12 +406,17 @@ module extract_msa_tb;
   endtask
 
   // Reference for the case: runs the interface note's MSA rules over every pair sent, and compares the
-  // taken MSAs, flips, msa_held and pulses with what the monitor saw. The first flip within RESEND_WINDOW
-  // edges of out_in_reset falling is taken as its resend.
+  // taken MSAs, flips, msa_held and pulses with what the monitor saw. A resend falls due at the first edge
+  // that reads out_in_reset low after reading it high, and flips at the first L5 edge from then on with no
+  // MSA open after that edge's pair and four cycles since the last flip. A take before then serves as the
+  // resend.
   task automatic end_case();
     int expected_flips[$];
     msa_t expected_values[$];
     int resend_flips[$];
+    msa_t resend_values[$];
+    int resend_falls[$];
+    bit out_driven[int];
     int expected_pulses = 0;
     msa_t shadow = '0;
     msa_t held = '0;
@@ -398,28 +424,37 @@ module extract_msa_tb;
     int count = 0;
     int last_flip = -1000;
     int first_take = -1;
+    bit resend_due = 0;
+    int due_fall = -1;
 
     idle(10);
     settle();
 
-    foreach (fall_edges[fall]) begin
-      foreach (flip_edges[index]) begin
-        if (flip_edges[index] >= fall_edges[fall] && flip_edges[index] <= fall_edges[fall] + RESEND_WINDOW) begin
-          resend_flips.push_back(flip_edges[index]);
-          break;
-        end
-      end
-    end
+    foreach (sent[index]) out_driven[sent[index].edge_number] = sent[index].out_reset;
 
     foreach (sent[index]) begin
       PairRecord record = sent[index];
       int capture_edge = record.edge_number + CAPTURE_DELAY;
+      bit reads_low = out_driven.exists(capture_edge - 1) && !out_driven[capture_edge - 1];
+      bit read_high = out_driven.exists(capture_edge - 2) && out_driven[capture_edge - 2];
       bit discarded = 0;
       bit complete = 0;
       msa_t complete_values;
 
-      foreach (resend_flips[flip]) if (resend_flips[flip] < capture_edge && resend_flips[flip] > last_flip)
-        last_flip = resend_flips[flip];
+      // Link reset
+      if (record.link_reset) begin
+        in_msa = 0;
+        count = 0;
+        held = '0;
+        resend_due = 0;
+        last_flip = -1000;
+        continue;
+      end
+
+      if (read_high && reads_low && !resend_due) begin
+        resend_due = 1;
+        due_fall = capture_edge - 1;
+      end
       if (record.restart) in_msa = 0;
 
       foreach (record.symbols[position]) begin
@@ -457,10 +492,21 @@ module extract_msa_tb;
         expected_values.push_back(complete_values);
         held = complete_values;
         last_flip = capture_edge;
+        resend_due = 0;
         if (first_take < 0) first_take = capture_edge;
+      end else if (resend_due && reads_low && !in_msa && capture_edge - last_flip >= FLIP_SPACING) begin
+        resend_flips.push_back(capture_edge);
+        resend_values.push_back(held);
+        resend_falls.push_back(due_fall);
+        last_flip = capture_edge;
+        resend_due = 0;
       end
       if (discarded) expected_pulses++;
     end
+
+    checks++;
+    if (resend_due)
+      error($sformatf("case layout: out_in_reset fell at edge %0d, and the case ended before its resend", due_fall));
 
     // Taken MSAs
     foreach (expected_flips[index]) begin
@@ -477,7 +523,22 @@ module extract_msa_tb;
       end
     end
 
-    // Flips with no MSA to take
+    // Resends
+    foreach (resend_flips[index]) begin
+      int found[$];
+      checks++;
+      found = flip_edges.find_first_index with (item == resend_flips[index]);
+      if (found.size() == 0) begin
+        error($sformatf("out_in_reset fell at edge %0d, and the toggle did not flip for the resend at edge %0d",
+                        resend_falls[index], resend_flips[index]));
+      end else begin
+        string difference = msa_difference(flip_values[found[0]], resend_values[index]);
+        if (difference != "") error($sformatf("held values changed at the resend flip of edge %0d: %s",
+                                              resend_flips[index], difference));
+      end
+    end
+
+    // Flips with no MSA to take and no resend
     foreach (flip_edges[index]) begin
       int expected[$];
       int resend[$];
@@ -485,27 +546,7 @@ module extract_msa_tb;
       resend = resend_flips.find_first_index with (item == flip_edges[index]);
       checks++;
       if (expected.size() == 0 && resend.size() == 0)
-        error($sformatf("toggle flipped at edge %0d with no MSA to take", flip_edges[index]));
-    end
-
-    // Resends
-    foreach (fall_edges[fall]) begin
-      int seen[$];
-      bit was_held = first_take >= 0 && first_take <= fall_edges[fall];
-      seen = flip_edges.find_first_index with (item >= fall_edges[fall] && item <= fall_edges[fall] + RESEND_WINDOW);
-      checks++;
-      if (seen.size() > 0) begin
-        int index = seen[0];
-        string difference;
-        msa_t held_before = '0;
-        foreach (expected_flips[take]) if (expected_flips[take] < flip_edges[index]) held_before = expected_values[take];
-        difference = msa_difference(flip_values[index], held_before);
-        if (difference != "") error($sformatf("held values changed at the resend flip of edge %0d: %s",
-                                              flip_edges[index], difference));
-      end else if (was_held) begin
-        error($sformatf("out_in_reset fell at edge %0d with an MSA held, and the toggle did not flip",
-                        fall_edges[fall]));
-      end
+        error($sformatf("toggle flipped at edge %0d with no MSA to take and no resend due", flip_edges[index]));
     end
 
     // msa_held
@@ -626,7 +667,7 @@ module extract_msa_tb;
   task automatic case_resend();
     bytes_t first = random_bytes(24);
     bytes_t second = random_bytes(24);
-    int resend[$];
+    int fall;
     begin_case("resend");
     out_in_reset_next = 1;
     idle(6);
@@ -658,42 +699,43 @@ module extract_msa_tb;
     idle(12);
     expect_msa_held(1, "resend with an MSA held");
     expect_held(first, "resend with an MSA held");
+    expect_flips(fall_edges[$], {fall_edges[$] + RESEND_DELAY}, "resend with an MSA held");
 
     void'(push_msa(second, 2));
     send();
     idle(6);
     expect_held(second, "MSA after the resend");
 
-    // MSAs whose L5 edge is three and four cycles after a resend flip
-    resend = flip_edges.find_first with (item >= fall_edges[$] && item <= fall_edges[$] + RESEND_WINDOW);
-    checks++;
-    if (resend.size() == 0) begin
-      error("no resend flip to measure its delay from");
-    end else begin
-      int resend_delay = resend[0] - fall_edges[$];
-      for (int gap = 3; gap <= 4; gap++) begin
-        bytes_t late = random_bytes(24);
-        int first_pair;
-        out_in_reset_next = 1;
-        idle(4);
-        fall_plan = edge_number + 8;
-        first_pair = fall_plan + resend_delay + gap - CAPTURE_DELAY - 3;
-        idle(first_pair - 1 - edge_number);
-        void'(push_msa(late, 7));
-        send();
-        idle(6);
-        if (gap < FLIP_SPACING) expect_held(second, $sformatf("MSA ending %0d cycles after a resend", gap));
-        else expect_held(late, $sformatf("MSA ending %0d cycles after a resend", gap));
-        second = gap < FLIP_SPACING ? second : late;
-        idle(6);
-      end
+    // MSAs whose L5 edge is three and four cycles after the first edge that reads out_in_reset low. At three
+    // cycles the SS is at L5 by that edge, so the resend waits and the take stands in for it.
+    for (int gap = 3; gap <= 4; gap++) begin
+      bytes_t late = random_bytes(24);
+      int resend_edge;
+      int first_pair;
+      int expected[$];
+      out_in_reset_next = 1;
+      idle(4);
+      fall_plan = edge_number + 8;
+      resend_edge = fall_plan + RESEND_DELAY;
+      first_pair = resend_edge + gap - CAPTURE_DELAY - 3;
+      idle(first_pair - 1 - edge_number);
+      void'(push_msa(late, 7));
+      send();
+      idle(6);
+      if (gap >= FLIP_SPACING) expected.push_back(resend_edge);
+      expected.push_back(resend_edge + gap);
+      expect_held(late, $sformatf("MSA ending %0d cycles after out_in_reset is read low", gap));
+      expect_flips(fall_plan, expected, $sformatf("MSA ending %0d cycles after out_in_reset is read low", gap));
+      second = late;
+      idle(6);
     end
 
-    // Resend while an MSA is open, which completes 40 cycles later
+    // Resend while an MSA is open, which completes 40 cycles later and is sent instead
     begin
       bytes_t open_msa = random_bytes(24);
       bytes_t head;
       bytes_t rest;
+      int end_index;
       foreach (open_msa[index]) if (index < 7) head.push_back(open_msa[index]); else rest.push_back(open_msa[index]);
       out_in_reset_next = 1;
       idle(4);
@@ -702,18 +744,86 @@ module extract_msa_tb;
       push_data(head);
       send();
       idle(12);
-      resend = flip_edges.find_first with (item >= fall_plan && item <= fall_plan + RESEND_WINDOW);
-      checks++;
-      if (resend.size() == 0)
-        error($sformatf("out_in_reset fell at edge %0d with an MSA open since edge %0d, and the toggle did not flip by edge %0d",
-                        fall_plan, fall_plan - 3, fall_plan + RESEND_WINDOW));
+      expect_flips(fall_plan, {}, "resend while an MSA is open");
       expect_held(second, "resend while an MSA is open");
       idle(28);
       push_data(rest);
-      void'(push(1, SE));
+      end_index = push(1, SE);
       send();
       idle(6);
       expect_held(open_msa, "MSA open across the resend");
+      expect_flips(fall_plan, {symbol_edge[end_index] + CAPTURE_DELAY}, "MSA open across the resend");
+      second = open_msa;
+    end
+
+    // The same with 25 bytes: the resend flips at the SE that discards them
+    begin
+      bytes_t long_msa = random_bytes(25);
+      bytes_t head;
+      bytes_t rest;
+      int mark = error_edges.size();
+      int end_index;
+      foreach (long_msa[index]) if (index < 7) head.push_back(long_msa[index]); else rest.push_back(long_msa[index]);
+      out_in_reset_next = 1;
+      idle(4);
+      fall_plan = edge_number + 4;
+      void'(push(1, SS));
+      push_data(head);
+      send();
+      idle(12);
+      expect_flips(fall_plan, {}, "resend while a 25-byte MSA is open");
+      push_data(rest);
+      end_index = push(1, SE);
+      send();
+      idle(6);
+      expect_held(second, "resend after a 25-byte MSA");
+      expect_pulses(mark, 1, "25-byte MSA open across the resend");
+      expect_flips(fall_plan, {symbol_edge[end_index] + CAPTURE_DELAY}, "resend at the SE of a 25-byte MSA");
+    end
+
+    // out_in_reset read low one cycle after a take
+    begin
+      bytes_t taken = random_bytes(24);
+      int end_index;
+      out_in_reset_next = 1;
+      idle(4);
+      end_index = push_msa(taken, 7);
+      fall_plan = edge_number + stream.size() / 8 + CAPTURE_DELAY;
+      send();
+      idle(10);
+      checks++;
+      if (symbol_edge[end_index] + CAPTURE_DELAY != fall_plan)
+        error("stream layout: the take is not at the edge that drives out_in_reset low");
+      expect_held(taken, "resend one cycle after a take");
+      expect_flips(fall_plan, {fall_plan, fall_plan + FLIP_SPACING}, "resend one cycle after a take");
+      second = taken;
+    end
+
+    // Two output resets: out_in_reset falls, rises for two cycles and falls again
+    out_in_reset_next = 1;
+    idle(4);
+    out_in_reset_next = 0;
+    idle(1);
+    fall = edge_number;
+    out_in_reset_next = 1;
+    idle(2);
+    out_in_reset_next = 0;
+    idle(12);
+    expect_held(second, "two output resets");
+    expect_flips(fall, {fall + RESEND_DELAY, fall + RESEND_DELAY + FLIP_SPACING}, "two output resets");
+
+    // Resend while an MSA is open on one slot: the wait lasts until the MSA is taken
+    begin
+      bytes_t slow = random_bytes(24);
+      int end_index;
+      out_in_reset_next = 1;
+      idle(4);
+      end_index = push_msa(slow);
+      fall_plan = edge_number + 40;
+      send_one_slot(9);
+      idle(3);
+      expect_held(slow, "MSA on one slot open across the resend");
+      expect_flips(fall_plan, {symbol_edge[end_index] + CAPTURE_DELAY}, "MSA on one slot open across the resend");
     end
     end_case();
   endtask
