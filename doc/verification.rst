@@ -731,15 +731,25 @@ the last take or resend. From this it expects:
 
 - a flip at the L5 edge of each MSA that it takes, two edges after the SE
   pair, with all 24 places equal to that MSA,
-- no other flip, except the first one within 8 edges of ``out_in_reset``
-  falling, which is the resend and must leave the held values as they were.
-  With an MSA held, that flip must come,
+- a resend flip for each fall of ``out_in_reset``, also before the first
+  take, with the held values unchanged (see below),
+- no other flip,
 - ``msa_held`` rising at the first take and at no other edge,
 - one ``msa_error_event`` pulse for each link cycle whose pair discards one
   MSA or more.
 
-The cases also check the held values and the pulse count after each step,
-so a failure names the step.
+The resend follows the rule of the specification (Stream extraction and
+packing) and the reset table of the interface note. It falls due at the
+first edge that reads ``out_in_reset`` low, one edge after the testbench
+drives it low. It flips at the first L5 edge from then on whose pair leaves
+no MSA partly received and that is at least four cycles after the last take
+or resend. An MSA taken while the resend is due is sent instead, and no
+second flip follows. The documents give no delay from the fall to that
+first edge, so the one edge is the testbench's reading of "after
+``out_in_reset`` falls".
+
+The cases also check the held values, the pulse count and the flip edges
+after each step, so a failure names the step.
 
 .. list-table::
    :header-rows: 1
@@ -766,11 +776,14 @@ so a failure names the step.
      - A held exactly, then B (R38)
    * - ``resend``
      - ``out_in_reset`` falling before any MSA, also across the end of a
-       link reset, then an MSA, a resend with it held, MSAs ending three and
-       four cycles after a resend flip, and a resend while an MSA is open
+       link reset, then an MSA, a resend with it held, MSAs whose L5 edge
+       is three and four cycles after the first edge that reads
+       ``out_in_reset`` low, a resend while an MSA is open that is then
+       taken or discarded at its SE, a fall right after a take, two falls
+       three cycles apart, and a resend while an MSA is open on one slot
      - ``msa_held`` stays low until the first take (R39), the resend flips
-       once with the values unchanged, an MSA three cycles after it is not
-       taken
+       once with the values unchanged, waits for an open MSA and is
+       replaced by its take, and keeps four cycles from the last flip
    * - ``one_pulse_a_cycle``
      - an SS that restarts an open MSA, a pair of SS SS SS d SS SS d d after
        an open MSA, the same with an SE, SS and BE in one pair, discards in
@@ -792,25 +805,21 @@ so a failure names the step.
      - 40 MSAs, one in five of 25 bytes, with 0 to 12 SF between them
      - taken or left as the four-cycle rule gives
 
-The resend delay is measured from the first resend with an MSA held (one
-edge on this RTL), and the MSAs of the spacing steps are placed from it.
-The interface note gives no bound for the resend, so the window of 8 edges
-is the testbench's own.
-
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
 
-``make unit`` fails on the extractor as it stands, with 8 errors in two
-groups. All other checks pass.
+The first version of the test failed on the extractor of that time with 8
+errors in two groups. All other checks passed.
 
-- A discard caused by an SS inside an MSA is never counted, while discards
-  ended by SE, BS or BE are. The interface note counts an MSA that an SS
-  starts again in the same way. The pair of R40 therefore counts nothing
-  unless an SE, BS or BE in it also discards an MSA.
-- The resend waits while an MSA is partly received, until that MSA ends.
-  When it is taken, its take is the only flip. The specification has the
-  toggle flip again when ``out_in_reset`` falls. On a stream with one slot
-  an MSA stays open for about 220 cycles, and the resend can wait as long.
+- A discard caused by an SS inside an MSA was never counted, while discards
+  ended by SE, BS or BE were. The interface note counts an MSA that an SS
+  starts again in the same way. The pair of R40 therefore counted nothing
+  unless an SE, BS or BE in it also discarded an MSA.
+- The resend waited while an MSA was partly received, until that MSA ended.
+  When it was taken, its take was the only flip. The specification then had
+  the toggle flip again when ``out_in_reset`` falls, and the test allowed 8
+  edges of its own for it. On a stream with one slot an MSA stays open for
+  about 220 cycles, and the resend can wait as long.
 
 .. code-block:: text
 
@@ -820,20 +829,35 @@ groups. All other checks pass.
    ERROR at 6172.7 ns: one_pulse_a_cycle: five MSAs discarded by SS in one pair: msa_error_event pulsed 0 times, expected 1
    ERROR at 6439.4 ns: one_pulse_a_cycle: MSAs restarted by SS in two successive pairs: msa_error_event pulsed 1 times, expected 2
 
-The other three lines are the end-of-case checks of the same steps. An MSA
+The other three lines were the end-of-case checks of the same steps. An MSA
 that ends three cycles after a resend must have its SS at L5 by the
-resend's edge, so on this RTL it always holds the resend back and is taken.
-R37, R38, the count bound, BS and BE inside an MSA, the one-slot stream,
-``slot_restart`` and the four-cycle spacing pass. The RTL is left as it is
-until the documents or the extractor are changed.
+resend's edge, so on that RTL it always held the resend back and was taken.
+
+The first group was a fault of the RTL. The extractor now counts an MSA
+that an SS starts again, and those errors are gone. The second was a gap in
+the documents, which gave no timing for the resend. The specification and
+the interface note now state the wait that the extractor has always had,
+and the resend case was brought to that rule. It now checks the wait for an
+open MSA, the take that replaces the resend and the four cycles from the
+last flip, and it has four more steps (see the table above).
+
+The test now passes on the RTL:
+
+.. code-block:: text
+
+   case resend: 7 MSAs taken, 1 discarding cycles, 8 resend flips, 487 cycles
+   case one_slot: 2 MSAs taken, 2 discarding cycles, 0 resend flips, 915 cycles
+   case burst: 31 MSAs taken, 4 discarding cycles, 0 resend flips, 177 cycles
+   10 cases, 363 checks, 0 errors
+   UNIT PASS
 
 Faults
 ~~~~~~
 
 We put each fault below into a copy of ``rtl/mstrx_extract.sv`` outside the
-repository and ran ``make unit UNIT_EXTRACT=copy UNIT_NAME=name``. Each
-run fails. The table gives the first lines that each fault adds to the eight
-of the unchanged RTL.
+repository and ran ``make unit UNIT_EXTRACT=copy UNIT_NAME=name``. Every
+run fails, against none on the unchanged RTL. The last fault is the RTL as
+it was before the SS count was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -841,31 +865,59 @@ of the unchanged RTL.
 
    * - fault
      - errors
-     - first added lines
+     - first lines
    * - held places 0 to 16 also taken from the pair in the cycle of a take
-     - 34
+     - 28
      - ``three_cycles_apart: second MSA 3 cycles later, first SE at byte 0:
        place 0 reads b8, expected fc (6 of 24 places differ)``, and
        ``split_pair: A with 1 bytes in the pair of SE, SS and 5 bytes of B:
        place 0 reads fc, expected d4 (5 of 24 places differ)``
    * - ``msa_held`` raised by every flip, the resend included
-     - 11
+     - 3
      - ``resend: out_in_reset fell before any MSA: msa_held reads 1,
        expected 0``, and ``resend: msa_held rose at edge 639, expected at
        the first take, edge 655``
    * - the 24-byte test also true at 25
-     - 36
+     - 30
      - ``length: 23 and 25 bytes with 0 in the SE pair: msa_error_event
        pulsed 1 times, expected 2`` (for each of 0 to 7 bytes in the SE
-       pair), and ``length: toggle flipped at edge 52 with no MSA to take``
+       pair), and ``length: toggle flipped at edge 52 with no MSA to take
+       and no resend due``
+   * - the resend issued as soon as ``out_in_reset`` falls, also while an
+       MSA is partly received
+     - 14
+     - ``resend: MSA ending 3 cycles after out_in_reset is read low: toggle
+       flipped at edges 700 from edge 699 on, expected 703``, ``resend:
+       resend while an MSA is open: toggle flipped at edges 749 from edge
+       748 on, expected none``, and ``resend: MSA on one slot open across
+       the resend: toggle flipped at edges 902 1060 from edge 901 on,
+       expected 1060``
+   * - an MSA that an SS starts again not counted (SS left out of the
+       discard)
+     - 4
+     - ``one_pulse_a_cycle: an SS restarts an open MSA: msa_error_event
+       pulsed 0 times, expected 1``
 
 The first fault fails only where B's first bytes share A's SE pair, which is
 the case of R38. With A's SE last in its pair it passes, as the ``length``
 case shows.
 
-Not checked by the unit test: the edge of each ``msa_error_event`` pulse
-(only the count of pulses), the reset value of ``msa_toggle``, the pixel
-outputs, a resend in the same cycle as a take, and any seed but 1.
+Not checked by the unit test:
+
+- the edge of each ``msa_error_event`` pulse (only the count of pulses)
+- the reset value of ``msa_toggle`` and the pixel outputs
+- a resend that falls due in the same cycle as a take, a take while
+  ``out_in_reset`` is high, and ``out_in_reset`` rising again while a
+  resend is due
+- a fall of ``out_in_reset`` while the open MSA has only its SS, or more
+  than 24 bytes
+- any seed but 1
+
+The documents do not say whether an MSA with only its SS, or with more than
+24 bytes, is partly received. Neither can be taken fewer than four cycles
+later, so a resend then would not keep it from being taken. A run outside
+the test shows that the extractor resends at once in both cases, where the
+test's reading of the rule would wait.
 
 Reset and start-up
 ------------------
