@@ -652,7 +652,7 @@ at once, and release is synchronized inside.
      - lanes, alignment, lock, both tables, both stream-ID banks, MSAs and counters clear; every stream discards until its next MSA and frame start
      - the FIFOs flush, outputs stay idle until the link domain is out of reset, and streams wait for ``START_LEVEL`` again; no credit is issued until a new MSA arrives; link-domain accesses report 011
    * - ``out_rst_n`` alone
-     - FIFO writes stop and dropped words count in ``OVERFLOW`` until the read side is back, then every stream discards until its next frame start; the held MSAs are sent to the output domain again, each once its stream has no MSA partly received and four link cycles have passed since its held MSA was last taken or sent (an MSA taken meanwhile is sent instead)
+     - FIFO writes stop and dropped words count in ``OVERFLOW`` until the read side is back, then every stream discards until its next frame start; the held MSAs are sent to the output domain again, each once its stream has no MSA partly received (1 to 24 data bytes since its SS) and four link cycles have passed since its held MSA was last taken or sent (an MSA taken meanwhile is sent instead)
      - configuration, regenerators and read sides clear; ``cfg_in_ready`` is low
 
 The exchange of reset states below relies on the link clock never giving two

@@ -286,7 +286,8 @@ path runs from the slot pair into the held values or the toggle.
   is judged from the carried state at L5, so neither lengthens the path from
   the pair.
 - The resend after ``out_in_reset`` falls waits while an MSA is partly
-  received and for four cycles after the last flip, because a flip would
+  received, that is while 1 to 24 data bytes have come since its SS, and for
+  four cycles after the last flip, because a flip would
   keep that MSA from being taken if it ended within four cycles. An MSA
   taken while the resend waits sends the new values and serves as the
   resend. On a stream of one slot the wait can last one MSA, about 220 link
