@@ -139,6 +139,51 @@ for {set stream 0} {$stream < 4} {incr stream} {
   puts "stream $stream: [dict get $anchored $stream] write registers at the channel's west mouth"
 }
 
+# REGENERATORS
+# Each regenerator's accumulator stands in the east strip at the height of its stream's channel through global
+# placement, as the floorplan plans. Left free, the regenerators settled south of the column beside the
+# configuration unit, and the extractors followed their MSA values a band south of their channels, where the
+# vertical tracks overflowed.
+set column_ux 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_cell} {
+    set column_ux [expr {max($column_ux, [[$inst getBBox] xMax])}]
+  }
+}
+set strip_x [expr {$column_ux + round(($macro_halo + $east_strip_width / 2.0) * $dbu)}]
+set regen_anchors [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_stream([0-3])\.u_regen\.acc\W} [$inst getName] -> stream] &&
+      [[$inst getMaster] getName] in $registers} {
+    dict lappend regen_anchors $stream $inst
+  }
+}
+dict for {stream members} $regen_anchors {
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [dict get $channels $stream channel_ly] && [$box yMax] <= [dict get $channels $stream channel_uy] &&
+        [$box xMin] < $strip_x && [$box xMax] > $strip_x} {
+      lappend rows [list [$box yMin] [$row getOrient] [[$row getSite] getWidth] [$box xMin]]
+    }
+  }
+  if {[llength $rows] == 0} {
+    error "no rows in the east strip at the height of stream $stream's channel"
+  }
+  set per_row [expr {int(ceil([llength $members] / double([llength $rows])))}]
+  set index 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+    lassign [lindex $rows [expr {$index / $per_row}]] row_y orient site_width row_lx
+    set x [expr {$strip_x + round(($index % $per_row) * [[$inst getMaster] getWidth] / $write_register_density)}]
+    set x [expr {$x - ($x - $row_lx) % $site_width}]
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts "stream $stream: $index accumulator registers in the east strip at the channel's height"
+}
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
@@ -152,6 +197,11 @@ if {$place_timing_driven} {
 dict for {stream members} $write_registers {
   dict for {name member} $members {
     [lindex $member 2] setPlacementStatus PLACED
+  }
+}
+dict for {stream members} $regen_anchors {
+  foreach inst $members {
+    $inst setPlacementStatus PLACED
   }
 }
 log_area global_placement
