@@ -743,10 +743,11 @@ packing) and the reset table of the interface note. It falls due at the
 first edge that reads ``out_in_reset`` low, one edge after the testbench
 drives it low. It flips at the first L5 edge from then on whose pair leaves
 no MSA partly received and that is at least four cycles after the last take
-or resend. An MSA taken while the resend is due is sent instead, and no
-second flip follows. The documents give no delay from the fall to that
-first edge, so the one edge is the testbench's reading of "after
-``out_in_reset`` falls".
+or resend. The reference counts the data bytes since each SS, so an MSA
+with only its SS or with more than 24 bytes does not hold the resend back.
+An MSA taken while the resend is due is sent instead, and no second flip
+follows. The documents give no delay from the fall to that first edge, so
+the one edge is the testbench's reading of "after ``out_in_reset`` falls".
 
 The cases also check the held values, the pulse count and the flip edges
 after each step, so a failure names the step.
@@ -779,11 +780,16 @@ after each step, so a failure names the step.
        link reset, then an MSA, a resend with it held, MSAs whose L5 edge
        is three and four cycles after the first edge that reads
        ``out_in_reset`` low, a resend while an MSA is open that is then
-       taken or discarded at its SE, a fall right after a take, two falls
-       three cycles apart, and a resend while an MSA is open on one slot
+       taken or discarded at its SE, a fall read low with an SS alone at
+       the end of the pair at L5, the same with 31 bytes of an MSA open, a
+       fall right after a take, two falls three cycles apart, and a resend
+       while an MSA is open on one slot
      - ``msa_held`` stays low until the first take (R39), the resend flips
-       once with the values unchanged, waits for an open MSA and is
-       replaced by its take, and keeps four cycles from the last flip
+       once with the values unchanged, waits for an MSA partly received and
+       is replaced by its take, and keeps four cycles from the last flip.
+       With only the SS or 31 bytes it flips at once, then the MSA behind
+       the SS is taken four cycles later and the long one is discarded
+       without a flip
    * - ``one_pulse_a_cycle``
      - an SS that restarts an open MSA, a pair of SS SS SS d SS SS d d after
        an open MSA, the same with an SE, SS and BE in one pair, discards in
@@ -845,19 +851,25 @@ The test now passes on the RTL:
 
 .. code-block:: text
 
-   case resend: 7 MSAs taken, 1 discarding cycles, 8 resend flips, 487 cycles
+   case resend: 8 MSAs taken, 2 discarding cycles, 10 resend flips, 524 cycles
    case one_slot: 2 MSAs taken, 2 discarding cycles, 0 resend flips, 915 cycles
-   case burst: 31 MSAs taken, 4 discarding cycles, 0 resend flips, 177 cycles
-   10 cases, 363 checks, 0 errors
+   case burst: 30 MSAs taken, 7 discarding cycles, 0 resend flips, 173 cycles
+   10 cases, 377 checks, 0 errors
    UNIT PASS
+
+The resend case gained two steps once the specification defined an MSA
+partly received, one with an SS alone and one with 31 bytes open when
+``out_in_reset`` is read low. The extractor already resent at once in both,
+so they pass with the RTL unchanged. They also shift the random bytes of the
+later cases, which is why ``burst`` differs from the earlier run.
 
 Faults
 ~~~~~~
 
 We put each fault below into a copy of ``rtl/mstrx_extract.sv`` outside the
-repository and ran ``make unit UNIT_EXTRACT=copy UNIT_NAME=name``. Every
-run fails, against none on the unchanged RTL. The last fault is the RTL as
-it was before the SS count was fixed.
+repository and ran ``make unit UNIT_EXTRACT=copy UNIT_NAME=name`` with the
+test as it stands now. Every run fails, against none on the unchanged RTL.
+The last fault is the RTL as it was before the SS count was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -867,7 +879,7 @@ it was before the SS count was fixed.
      - errors
      - first lines
    * - held places 0 to 16 also taken from the pair in the cycle of a take
-     - 28
+     - 26
      - ``three_cycles_apart: second MSA 3 cycles later, first SE at byte 0:
        place 0 reads b8, expected fc (6 of 24 places differ)``, and
        ``split_pair: A with 1 bytes in the pair of SE, SS and 5 bytes of B:
@@ -878,7 +890,7 @@ it was before the SS count was fixed.
        expected 0``, and ``resend: msa_held rose at edge 639, expected at
        the first take, edge 655``
    * - the 24-byte test also true at 25
-     - 30
+     - 37
      - ``length: 23 and 25 bytes with 0 in the SE pair: msa_error_event
        pulsed 1 times, expected 2`` (for each of 0 to 7 bytes in the SE
        pair), and ``length: toggle flipped at edge 52 with no MSA to take
@@ -890,8 +902,15 @@ it was before the SS count was fixed.
        flipped at edges 700 from edge 699 on, expected 703``, ``resend:
        resend while an MSA is open: toggle flipped at edges 749 from edge
        748 on, expected none``, and ``resend: MSA on one slot open across
-       the resend: toggle flipped at edges 902 1060 from edge 901 on,
-       expected 1060``
+       the resend: toggle flipped at edges 939 1097 from edge 938 on,
+       expected 1097``
+   * - the resend waiting for any open MSA (``resend_safe = !in_msa_q``),
+       also one with only its SS or more than 24 bytes
+     - 7
+     - ``resend: resend with an SS alone at the end of its pair: toggle
+       flipped at edges 831 from edge 826 on, expected 827 831``, and
+       ``resend: resend with 31 bytes open: toggle flipped at edges none
+       from edge 844 on, expected 845``
    * - an MSA that an SS starts again not counted (SS left out of the
        discard)
      - 4
@@ -909,15 +928,7 @@ Not checked by the unit test:
 - a resend that falls due in the same cycle as a take, a take while
   ``out_in_reset`` is high, and ``out_in_reset`` rising again while a
   resend is due
-- a fall of ``out_in_reset`` while the open MSA has only its SS, or more
-  than 24 bytes
 - any seed but 1
-
-The documents do not say whether an MSA with only its SS, or with more than
-24 bytes, is partly received. Neither can be taken fewer than four cycles
-later, so a resend then would not keep it from being taken. A run outside
-the test shows that the extractor resends at once in both cases, where the
-test's reading of the rule would wait.
 
 Reset and start-up
 ------------------

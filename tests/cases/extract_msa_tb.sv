@@ -383,6 +383,19 @@ module extract_msa_tb;
                       what, edge_list(seen), first, edge_list(expected)));
   endtask
 
+  // Held values as the monitor read them after the flip at the given edge
+  task automatic expect_flip_values(int flip_edge, bytes_t values, string what);
+    int found[$];
+    settle();
+    checks++;
+    found = flip_edges.find_first_index with (item == flip_edge);
+    if (found.size() == 0)
+      error($sformatf("%s: no flip at edge %0d to read the held values from", what, flip_edge));
+    else if (flip_values[found[0]] !== to_msa(values))
+      error($sformatf("%s: at the flip of edge %0d, %s", what, flip_edge,
+                      msa_difference(flip_values[found[0]], to_msa(values))));
+  endtask
+
   // CASES
   task automatic begin_case(string name);
     case_name = name;
@@ -408,8 +421,8 @@ module extract_msa_tb;
   // Reference for the case: runs the interface note's MSA rules over every pair sent, and compares the
   // taken MSAs, flips, msa_held and pulses with what the monitor saw. A resend falls due at the first edge
   // that reads out_in_reset low after reading it high, and flips at the first L5 edge from then on with no
-  // MSA open after that edge's pair and four cycles since the last flip. A take before then serves as the
-  // resend.
+  // MSA partly received after that edge's pair and four cycles since the last flip. An MSA with only its SS,
+  // or with more than 24 data bytes, does not hold the resend back. A take before then serves as the resend.
   task automatic end_case();
     int expected_flips[$];
     msa_t expected_values[$];
@@ -439,6 +452,7 @@ module extract_msa_tb;
       bit read_high = out_driven.exists(capture_edge - 2) && out_driven[capture_edge - 2];
       bit discarded = 0;
       bit complete = 0;
+      bit partly_received;
       msa_t complete_values;
 
       // Link reset
@@ -486,6 +500,7 @@ module extract_msa_tb;
           if (count < 25) count++;
         end
       end
+      partly_received = in_msa && count > 0 && count <= 24;
 
       if (complete && capture_edge - last_flip >= FLIP_SPACING) begin
         expected_flips.push_back(capture_edge);
@@ -494,7 +509,7 @@ module extract_msa_tb;
         last_flip = capture_edge;
         resend_due = 0;
         if (first_take < 0) first_take = capture_edge;
-      end else if (resend_due && reads_low && !in_msa && capture_edge - last_flip >= FLIP_SPACING) begin
+      end else if (resend_due && reads_low && !partly_received && capture_edge - last_flip >= FLIP_SPACING) begin
         resend_flips.push_back(capture_edge);
         resend_values.push_back(held);
         resend_falls.push_back(due_fall);
@@ -779,6 +794,62 @@ module extract_msa_tb;
       expect_held(second, "resend after a 25-byte MSA");
       expect_pulses(mark, 1, "25-byte MSA open across the resend");
       expect_flips(fall_plan, {symbol_edge[end_index] + CAPTURE_DELAY}, "resend at the SE of a 25-byte MSA");
+    end
+
+    // SS alone at the end of the pair that is at L5 on the first edge that reads out_in_reset low. The resend
+    // does not wait for it, and the MSA still ends four cycles later and is taken.
+    begin
+      bytes_t fresh = random_bytes(24);
+      int start_index;
+      int end_index;
+      int resend_edge;
+      out_in_reset_next = 1;
+      idle(4);
+      pad_to(7);
+      start_index = push(1, SS);
+      push_data(fresh);
+      end_index = push(1, SE);
+      fall_plan = edge_number + 1 + CAPTURE_DELAY - RESEND_DELAY;
+      resend_edge = fall_plan + RESEND_DELAY;
+      send();
+      idle(6);
+      checks++;
+      if (symbol_edge[start_index] + CAPTURE_DELAY != resend_edge)
+        error("stream layout: the SS pair is not at L5 on the first edge that reads out_in_reset low");
+      expect_flips(fall_plan, {resend_edge, symbol_edge[end_index] + CAPTURE_DELAY},
+                   "resend with an SS alone at the end of its pair");
+      expect_flip_values(resend_edge, second, "resend with an SS alone at the end of its pair");
+      expect_held(fresh, "MSA whose SS was alone at the resend");
+      second = fresh;
+    end
+
+    // 31 bytes open when out_in_reset is first read low. The resend does not wait, and the SE later discards
+    // the MSA without a flip.
+    begin
+      int mark = error_edges.size();
+      int last_index;
+      int resend_edge;
+      out_in_reset_next = 1;
+      idle(4);
+      void'(push(1, SS));
+      push_data(random_bytes(30));
+      last_index = push(0, 8'($urandom));
+      fall_plan = edge_number + stream.size() / 8 + CAPTURE_DELAY - RESEND_DELAY;
+      resend_edge = fall_plan + RESEND_DELAY;
+      send();
+      idle(8);
+      checks++;
+      if (symbol_edge[last_index] + CAPTURE_DELAY != resend_edge)
+        error("stream layout: the 31st byte is not at L5 on the first edge that reads out_in_reset low");
+      expect_flips(fall_plan, {resend_edge}, "resend with 31 bytes open");
+      expect_held(second, "resend with 31 bytes open");
+      push_data(random_bytes(3));
+      void'(push(1, SE));
+      send();
+      idle(5);
+      expect_pulses(mark, 1, "MSA of 34 bytes open across the resend");
+      expect_flips(fall_plan, {resend_edge}, "SE of an MSA of 34 bytes after the resend");
+      expect_held(second, "SE of an MSA of 34 bytes after the resend");
     end
 
     // out_in_reset read low one cycle after a take
