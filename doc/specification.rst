@@ -523,13 +523,9 @@ The plan put the block at about 31,000 cells. The first synthesis of the
 whole design counted twice that, and no legal ``DESKEW_DEPTH`` comes near
 the plan, so the planned size is corrected here and nothing is padded or
 cut. ``DESKEW_DEPTH`` stays at 16, which gives the 32 symbol times of skew
-that the requirements plan for. The rows for depths 8 and 32 were counted
-before the stream-ID banks, the discard state and the line hold were added,
-which put 971 cells on the count at depth 16, and before the FIFO's two
-write ports, which put 7,785 more on it (62,465 to 70,250 cells, both
-synthesized on sign-off's views for run r18).
+that the requirements plan for.
 
-.. list-table:: Whole design, synthesized with the project's script
+.. list-table:: Whole design, synthesized with the project's script (``make size``, RTL frozen for release 1.1)
    :header-rows: 1
 
    * - ``DESKEW_DEPTH``
@@ -537,48 +533,77 @@ synthesized on sign-off's views for run r18).
      - registers
      - area (um2, SRAMs included)
    * - 8
-     - 59,452
-     - 10,705
-     - 1,765,148
+     - 55,509
+     - 11,165
+     - 1,732,998
    * - 16
-     - 70,250
-     - 11,954
-     - 1,913,149
+     - 57,388
+     - 11,937
+     - 1,783,798
    * - 32
-     - 66,708
-     - 13,017
-     - 1,930,485
+     - 61,668
+     - 13,477
+     - 1,887,664
 
-.. list-table:: Units at ``DESKEW_DEPTH`` = 16, each synthesized alone
+Earlier counts of depths 8 and 32 were taken on older RTL and put depth 32
+below depth 16. Release 1.0's RTL gave 70,250 cells at depth 16 with the
+synthesis settings of that release (68,048 at 8 and 75,226 at 32).
+
+The table below accounts for the routed standard-cell area by unit
+(``make account`` on the routed database of each run). A combinational cell
+counts with the unit that most of its loads one stage nearer to a register
+belong to. Clock tree, clock gates, scan buffers and hold buffers have rows
+of their own.
+
+.. list-table:: Routed standard-cell area by unit
    :header-rows: 1
 
    * - unit
-     - plan
-     - cells
+     - plan (cells)
+     - release 1.0, run r19 (cells)
+     - release 1.0, run r19 (um2)
    * - lane front ends and alignment
      - 5,200
-     - 8,200
+     - 11,138
+     - 211,755
    * - framer and slot tables
      - 2,000
-     - 3,700
+     - 4,330
+     - 90,056
    * - extractors and packers (four)
      - 7,000
-     - 29,300
+     - 41,708
+     - 629,698
    * - stream FIFO control and mark queues (four)
      - 3,200
-     - 6,300
+     - 11,046
+     - 241,079
    * - rate regenerators (four)
      - 2,600
-     - 6,100
+     - 7,996
+     - 134,307
    * - configuration and status
      - 1,500
-     - 3,600
+     - 3,895
+     - 66,721
+   * - reset control
+     -
+     - 49
+     - 1,459
+   * - clock tree, clock gates, scan and hold buffers
+     - 3,000 to 9,000
+     - 6,447
+     - 83,701
+   * - total
+     - 31,000
+     - 86,609
+     - 1,458,776
 
-Most of the difference is in the extractors. Each classifies eight bytes in
-parallel from the last event before each byte, keeps 24 MSA shadow bytes and
-24 held bytes behind their own clock gates, and packs through a four-word
-queue, which comes to about 7,300 cells a stream. The counts in the second
-table come from unit synthesis runs with the same library and settings, and
-add up to within 5% of the whole design's count before buffers and ties.
-They were taken before the two write ports, which grow each stream's packer
-by about 1,900 cells (the whole design's count above).
+In release 1.0 the extractors and packers took 43% of the area. Each
+extractor classified eight bytes in parallel, decoded every MSA byte's place
+against all 24 places, and placed its runs by comparing every byte's place
+with every output slot, and each packer merged the cycle's bytes into its
+four-word queue once for each write port. The FIFO row held the 2,032 tie
+cells of the SRAMs' tied pins. The RTL frozen for release 1.1 keeps the
+function and takes the MSA by lane at L5, compacts each run over its gaps, merges bytes once per
+queue entry and counts the packer's addresses instead of storing them.

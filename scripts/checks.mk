@@ -3,7 +3,7 @@ include tools/scan.mk
 CHECK_DIR ?= $(BUILD)/checks
 SIGNOFF_RUN ?= build/signoff/$(TOP)
 
-.PHONY: scan-shift current-density targets account own-checks
+.PHONY: scan-shift current-density targets account size own-checks
 
 # SCAN SHIFT
 SCAN_DIR := $(CHECK_DIR)/scan
@@ -41,6 +41,22 @@ account:
 	python3 scripts/area_account.py --layout $(LAYOUT_DIR) --synth $(SYNTH_DIR) --lef $(LEF_FILES) \
 		--liberty $(SLOW_LIBS) --power $(SIGNOFF_RUN)/power/instances.tsv --report $(SIGNOFF_RUN)/report.json \
 		--out $(ACCOUNT_REPORT)
+
+# SIZE
+# The specification's Size section gives the whole design synthesized at each deskew depth that it allows
+SIZE_DEPTHS := 8 16 32
+
+size:
+	@for depth in $(SIZE_DEPTHS); do \
+		dir=build/size/depth$$depth; mkdir -p $$dir; \
+		sed "s/parameter int DESKEW_DEPTH = 16$$/parameter int DESKEW_DEPTH = $$depth/" rtl/mstrx.sv > $$dir/mstrx.sv; \
+		grep -q "parameter int DESKEW_DEPTH = $$depth$$" $$dir/mstrx.sv || \
+			{ echo "rtl/mstrx.sv has no DESKEW_DEPTH default of 16"; exit 1; }; \
+		$(MAKE) --no-print-directory synth BUILD=$$dir \
+			RTL_FILES="$(patsubst rtl/mstrx.sv,$$dir/mstrx.sv,$(RTL_FILES))" > $$dir/make.log 2>&1 || \
+			{ tail -5 $$dir/make.log; exit 1; }; \
+		echo "DESKEW_DEPTH $$depth: $$(grep -E '^(cells|registers|area) ' $$dir/synth/results.rpt | tr '\n' ' ')"; \
+	done
 
 own-checks: xcheck scan-shift current-density targets
 
