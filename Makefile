@@ -108,7 +108,8 @@ $(EARLY_DIR)/passed: $(EARLY_DIR)/inputs.sha
 	touch $@
 
 # CONTINUOUS INTEGRATION
-# The bench with its mutants and coverage, and the flow through global placement, proved equal to the RTL and held to the floorplan
+# The bench with its mutants and coverage, the extractor's unit test, and the flow through global placement, proved equal
+# to the RTL and held to the floorplan
 CI_DIR := $(BUILD)/ci
 
 # CI has its machine to itself, so the mutant runs take more cores than a local sign-off beside other work
@@ -116,7 +117,7 @@ CI_JOBS := 12
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
-	$(MAKE) place stitch check_floorplan equiv-place early
+	$(MAKE) unit place stitch check_floorplan equiv-place early
 
 # SIGN-OFF
 # The whole sign-off of the rebuilt layout, then the project's own checks on its reports

@@ -163,7 +163,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, the
+checks, the extractor's unit test, the
 flow from synthesis through global placement with the floorplan check, the
 equivalence of the placed netlist with the RTL, and the early sign-off on
 the placed DEF.
