@@ -229,6 +229,10 @@ module extract_msa_tb;
     foreach (values[index]) void'(push(0, values[index]));
   endfunction
 
+  function automatic void push_controls(logic [7:0] codes[$]);
+    foreach (codes[index]) void'(push(1, codes[index]));
+  endfunction
+
   // Fill with SF until the next symbol lands at the given byte of its pair.
   function automatic void pad_to(int position);
     while (stream.size() % 8 != position) void'(push(1, SF));
@@ -240,13 +244,39 @@ module extract_msa_tb;
     return values;
   endfunction
 
+  function automatic void split_bytes(bytes_t values, int count, output bytes_t head, output bytes_t rest);
+    foreach (values[index]) if (index < count) head.push_back(values[index]); else rest.push_back(values[index]);
+  endfunction
+
+  function automatic void push_msa_start(bytes_t values);
+    void'(push(1, SS));
+    push_data(values);
+  endfunction
+
+  function automatic void push_msa_start_to_pair_end(bytes_t values, string message = "open MSA does not end its pair");
+    push_msa_start(values);
+    check_layout(stream.size() % 8 == 0, message);
+  endfunction
+
+  // Returns the index of the SE symbol.
+  function automatic int push_msa_end(bytes_t values);
+    push_data(values);
+    return push(1, SE);
+  endfunction
+
   // SS, the bytes and SE, placed so that SE is byte se_position of its pair (-1: no padding).
   // Returns the index of the SE symbol.
   function automatic int push_msa(bytes_t values, int se_position = -1);
     if (se_position >= 0) pad_to(((se_position - 1 - values.size()) % 8 + 8) % 8);
     void'(push(1, SS));
-    push_data(values);
-    return push(1, SE);
+    return push_msa_end(values);
+  endfunction
+
+  // BE, a line of random bytes, BS
+  function automatic void push_line(int length);
+    void'(push(1, BE));
+    push_data(random_bytes(length));
+    void'(push(1, BS));
   endfunction
 
   // Send the stream on every slot, eight symbols a pair, the last pair filled with SF.
@@ -270,6 +300,30 @@ module extract_msa_tb;
       drive(part, slot % 2 ? 2'b10 : 2'b01, 0);
       idle(31 - slot / 2);
     end
+  endtask
+
+  task automatic send_msa(bytes_t values, int se_position = -1, int cycles = 5);
+    void'(push_msa(values, se_position));
+    send();
+    idle(cycles);
+  endtask
+
+  task automatic send_msa_on_slot(bytes_t values, int slot);
+    void'(push_msa(values));
+    send_one_slot(slot);
+    idle(3);
+  endtask
+
+  // OUTPUT RESETS
+  task automatic hold_output_reset(int cycles);
+    out_in_reset_next = 1;
+    idle(cycles);
+  endtask
+
+  task automatic pulse_output_reset(int cycles);
+    hold_output_reset(cycles);
+    out_in_reset_next = 0;
+    idle(12);
   endtask
 
   // MONITOR
@@ -366,6 +420,37 @@ module extract_msa_tb;
                       what, error_edges.size() - mark, expected));
   endtask
 
+  task automatic send_expecting_pulses(int expected, string what);
+    int mark = error_edges.size();
+    send();
+    idle(5);
+    expect_pulses(mark, expected, what);
+  endtask
+
+  function automatic void check_layout(bit correct, string message);
+    checks++;
+    if (!correct) error({"stream layout: ", message});
+  endfunction
+
+  // Edge at which the pair of a sent stream symbol is at L5
+  function automatic int capture_edge_of(int index);
+    return symbol_edge[index] + CAPTURE_DELAY;
+  endfunction
+
+  // The caller formats both messages, and the difference is appended to changed.
+  function automatic void check_flip(int flip_edge, msa_t expected, string missing, string changed);
+    int found[$];
+    string difference;
+    checks++;
+    found = flip_edges.find_first_index with (item == flip_edge);
+    if (found.size() == 0) begin
+      error(missing);
+    end else begin
+      difference = msa_difference(flip_values[found[0]], expected);
+      if (difference != "") error({changed, difference});
+    end
+  endfunction
+
   function automatic string edge_list(int edges[$]);
     string text = "";
     foreach (edges[index]) text = {text, index > 0 ? " " : "", $sformatf("%0d", edges[index])};
@@ -385,15 +470,10 @@ module extract_msa_tb;
 
   // Held values as the monitor read them after the flip at the given edge
   task automatic expect_flip_values(int flip_edge, bytes_t values, string what);
-    int found[$];
     settle();
-    checks++;
-    found = flip_edges.find_first_index with (item == flip_edge);
-    if (found.size() == 0)
-      error($sformatf("%s: no flip at edge %0d to read the held values from", what, flip_edge));
-    else if (flip_values[found[0]] !== to_msa(values))
-      error($sformatf("%s: at the flip of edge %0d, %s", what, flip_edge,
-                      msa_difference(flip_values[found[0]], to_msa(values))));
+    check_flip(flip_edge, to_msa(values),
+               $sformatf("%s: no flip at edge %0d to read the held values from", what, flip_edge),
+               $sformatf("%s: at the flip of edge %0d, ", what, flip_edge));
   endtask
 
   // CASES
@@ -524,34 +604,18 @@ module extract_msa_tb;
       error($sformatf("case layout: out_in_reset fell at edge %0d, and the case ended before its resend", due_fall));
 
     // Taken MSAs
-    foreach (expected_flips[index]) begin
-      int found[$];
-      checks++;
-      found = flip_edges.find_first_index with (item == expected_flips[index]);
-      if (found.size() == 0) begin
-        error($sformatf("the MSA complete in the pair of edge %0d was not taken (no toggle flip at edge %0d)",
-                        expected_flips[index] - CAPTURE_DELAY, expected_flips[index]));
-      end else begin
-        string difference = msa_difference(flip_values[found[0]], expected_values[index]);
-        if (difference != "") error($sformatf("held MSA after the flip at edge %0d: %s",
-                                              expected_flips[index], difference));
-      end
-    end
+    foreach (expected_flips[index])
+      check_flip(expected_flips[index], expected_values[index],
+                 $sformatf("the MSA complete in the pair of edge %0d was not taken (no toggle flip at edge %0d)",
+                           expected_flips[index] - CAPTURE_DELAY, expected_flips[index]),
+                 $sformatf("held MSA after the flip at edge %0d: ", expected_flips[index]));
 
     // Resends
-    foreach (resend_flips[index]) begin
-      int found[$];
-      checks++;
-      found = flip_edges.find_first_index with (item == resend_flips[index]);
-      if (found.size() == 0) begin
-        error($sformatf("out_in_reset fell at edge %0d, and the toggle did not flip for the resend at edge %0d",
-                        resend_falls[index], resend_flips[index]));
-      end else begin
-        string difference = msa_difference(flip_values[found[0]], resend_values[index]);
-        if (difference != "") error($sformatf("held values changed at the resend flip of edge %0d: %s",
-                                              resend_flips[index], difference));
-      end
-    end
+    foreach (resend_flips[index])
+      check_flip(resend_flips[index], resend_values[index],
+                 $sformatf("out_in_reset fell at edge %0d, and the toggle did not flip for the resend at edge %0d",
+                           resend_falls[index], resend_flips[index]),
+                 $sformatf("held values changed at the resend flip of edge %0d: ", resend_flips[index]));
 
     // Flips with no MSA to take and no resend
     foreach (flip_edges[index]) begin
@@ -589,9 +653,7 @@ module extract_msa_tb;
   task automatic case_basic();
     bytes_t first = random_bytes(24);
     begin_case("basic");
-    void'(push_msa(first, 7));
-    send();
-    idle(2);
+    send_msa(first, 7, 2);
     expect_held(first, "24-byte MSA");
     expect_msa_held(1, "after the first MSA");
     idle(4);
@@ -606,23 +668,15 @@ module extract_msa_tb;
     for (int position = 0; position < 8; position++) begin
       int mark = error_edges.size();
       taken = random_bytes(24);
-      void'(push_msa(random_bytes(23), position));
-      send();
-      idle(5);
-      void'(push_msa(random_bytes(25), position));
-      send();
-      idle(5);
-      void'(push_msa(taken, position));
-      send();
-      idle(5);
+      send_msa(random_bytes(23), position);
+      send_msa(random_bytes(25), position);
+      send_msa(taken, position);
       expect_held(taken, $sformatf("24 bytes with %0d in the SE pair", position));
       expect_pulses(mark, 2, $sformatf("23 and 25 bytes with %0d in the SE pair", position));
     end
     foreach (lengths[index]) begin
       int mark = error_edges.size();
-      void'(push_msa(random_bytes(lengths[index]), 3));
-      send();
-      idle(5);
+      send_msa(random_bytes(lengths[index]), 3);
       expect_held(taken, $sformatf("after an MSA of %0d bytes", lengths[index]));
       expect_pulses(mark, 1, $sformatf("MSA of %0d bytes", lengths[index]));
     end
@@ -638,12 +692,12 @@ module extract_msa_tb;
       int mark = error_edges.size();
       int first_end = push_msa(first, position);
       int second_end = push_msa(second);
+      int spacing;
       send();
       idle(6);
-      checks++;
-      if (symbol_edge[second_end] - symbol_edge[first_end] != (position < 6 ? 3 : 4))
-        error($sformatf("stream layout: second MSA ends %0d cycles after the first",
-                        symbol_edge[second_end] - symbol_edge[first_end]));
+      spacing = symbol_edge[second_end] - symbol_edge[first_end];
+      check_layout(spacing == (position < 6 ? 3 : 4),
+                   $sformatf("second MSA ends %0d cycles after the first", spacing));
       if (position < 6) expect_held(first, $sformatf("second MSA 3 cycles later, first SE at byte %0d", position));
       else expect_held(second, $sformatf("second MSA 4 cycles later, first SE at byte %0d", position));
       expect_pulses(mark, 0, "two whole MSAs");
@@ -659,23 +713,30 @@ module extract_msa_tb;
       bytes_t second = random_bytes(24);
       bytes_t head;
       bytes_t rest;
-      foreach (second[index]) if (index < 6 - tail) head.push_back(second[index]); else rest.push_back(second[index]);
+      split_bytes(second, 6 - tail, head, rest);
       void'(push_msa(first, tail));
-      void'(push(1, SS));
-      push_data(head);
-      checks++;
-      if (stream.size() % 8 != 0) error("stream layout: B's first bytes do not end the pair");
+      push_msa_start_to_pair_end(head, "B's first bytes do not end the pair");
       send();
       idle(2);
       expect_held(first, $sformatf("A with %0d bytes in the pair of SE, SS and %0d bytes of B", tail, 6 - tail));
       idle(4);
-      push_data(rest);
-      void'(push(1, SE));
+
+      void'(push_msa_end(rest));
       send();
       idle(5);
       expect_held(second, $sformatf("B after %0d of its bytes shared A's SE pair", 6 - tail));
     end
     end_case();
+  endtask
+
+  // out_in_reset falls four edges on, with the MSA open after its head
+  task automatic open_msa_across_resend(bytes_t head, string what);
+    hold_output_reset(4);
+    fall_plan = edge_number + 4;
+    push_msa_start(head);
+    send();
+    idle(12);
+    expect_flips(fall_plan, {}, what);
   endtask
 
   // Resend before any MSA: msa_held stays 0. Then the first MSA raises it, and a resend keeps it.
@@ -684,63 +745,48 @@ module extract_msa_tb;
     bytes_t second = random_bytes(24);
     int fall;
     begin_case("resend");
-    out_in_reset_next = 1;
-    idle(6);
-    out_in_reset_next = 0;
-    idle(12);
+    pulse_output_reset(6);
     expect_msa_held(0, "out_in_reset fell before any MSA");
     expect_held({}, "out_in_reset fell before any MSA");
 
     // out_in_reset high across the end of a link reset
-    out_in_reset_next = 1;
     rst_n_next = 0;
-    idle(3);
+    hold_output_reset(3);
     rst_n_next = 1;
-    idle(5);
-    out_in_reset_next = 0;
-    idle(12);
+    pulse_output_reset(5);
     expect_msa_held(0, "out_in_reset fell after a link reset, before any MSA");
 
-    void'(push_msa(first, 5));
-    send();
-    idle(2);
+    send_msa(first, 5, 2);
     expect_msa_held(1, "first MSA after the resend");
     expect_held(first, "first MSA after the resend");
     idle(6);
 
-    out_in_reset_next = 1;
-    idle(4);
-    out_in_reset_next = 0;
-    idle(12);
+    pulse_output_reset(4);
     expect_msa_held(1, "resend with an MSA held");
     expect_held(first, "resend with an MSA held");
     expect_flips(fall_edges[$], {fall_edges[$] + RESEND_DELAY}, "resend with an MSA held");
 
-    void'(push_msa(second, 2));
-    send();
-    idle(6);
+    send_msa(second, 2, 6);
     expect_held(second, "MSA after the resend");
 
     // MSAs whose L5 edge is three and four cycles after the first edge that reads out_in_reset low. At three
     // cycles the SS is at L5 by that edge, so the resend waits and the take stands in for it.
     for (int gap = 3; gap <= 4; gap++) begin
       bytes_t late = random_bytes(24);
+      string what = $sformatf("MSA ending %0d cycles after out_in_reset is read low", gap);
       int resend_edge;
       int first_pair;
       int expected[$];
-      out_in_reset_next = 1;
-      idle(4);
+      hold_output_reset(4);
       fall_plan = edge_number + 8;
       resend_edge = fall_plan + RESEND_DELAY;
       first_pair = resend_edge + gap - CAPTURE_DELAY - 3;
       idle(first_pair - 1 - edge_number);
-      void'(push_msa(late, 7));
-      send();
-      idle(6);
+      send_msa(late, 7, 6);
       if (gap >= FLIP_SPACING) expected.push_back(resend_edge);
       expected.push_back(resend_edge + gap);
-      expect_held(late, $sformatf("MSA ending %0d cycles after out_in_reset is read low", gap));
-      expect_flips(fall_plan, expected, $sformatf("MSA ending %0d cycles after out_in_reset is read low", gap));
+      expect_held(late, what);
+      expect_flips(fall_plan, expected, what);
       second = late;
       idle(6);
     end
@@ -751,23 +797,15 @@ module extract_msa_tb;
       bytes_t head;
       bytes_t rest;
       int end_index;
-      foreach (open_msa[index]) if (index < 7) head.push_back(open_msa[index]); else rest.push_back(open_msa[index]);
-      out_in_reset_next = 1;
-      idle(4);
-      fall_plan = edge_number + 4;
-      void'(push(1, SS));
-      push_data(head);
-      send();
-      idle(12);
-      expect_flips(fall_plan, {}, "resend while an MSA is open");
+      split_bytes(open_msa, 7, head, rest);
+      open_msa_across_resend(head, "resend while an MSA is open");
       expect_held(second, "resend while an MSA is open");
       idle(28);
-      push_data(rest);
-      end_index = push(1, SE);
+      end_index = push_msa_end(rest);
       send();
       idle(6);
       expect_held(open_msa, "MSA open across the resend");
-      expect_flips(fall_plan, {symbol_edge[end_index] + CAPTURE_DELAY}, "MSA open across the resend");
+      expect_flips(fall_plan, {capture_edge_of(end_index)}, "MSA open across the resend");
       second = open_msa;
     end
 
@@ -778,22 +816,14 @@ module extract_msa_tb;
       bytes_t rest;
       int mark = error_edges.size();
       int end_index;
-      foreach (long_msa[index]) if (index < 7) head.push_back(long_msa[index]); else rest.push_back(long_msa[index]);
-      out_in_reset_next = 1;
-      idle(4);
-      fall_plan = edge_number + 4;
-      void'(push(1, SS));
-      push_data(head);
-      send();
-      idle(12);
-      expect_flips(fall_plan, {}, "resend while a 25-byte MSA is open");
-      push_data(rest);
-      end_index = push(1, SE);
+      split_bytes(long_msa, 7, head, rest);
+      open_msa_across_resend(head, "resend while a 25-byte MSA is open");
+      end_index = push_msa_end(rest);
       send();
       idle(6);
       expect_held(second, "resend after a 25-byte MSA");
       expect_pulses(mark, 1, "25-byte MSA open across the resend");
-      expect_flips(fall_plan, {symbol_edge[end_index] + CAPTURE_DELAY}, "resend at the SE of a 25-byte MSA");
+      expect_flips(fall_plan, {capture_edge_of(end_index)}, "resend at the SE of a 25-byte MSA");
     end
 
     // SS alone at the end of the pair that is at L5 on the first edge that reads out_in_reset low. The resend
@@ -803,20 +833,17 @@ module extract_msa_tb;
       int start_index;
       int end_index;
       int resend_edge;
-      out_in_reset_next = 1;
-      idle(4);
+      hold_output_reset(4);
       pad_to(7);
       start_index = push(1, SS);
-      push_data(fresh);
-      end_index = push(1, SE);
+      end_index = push_msa_end(fresh);
       fall_plan = edge_number + 1 + CAPTURE_DELAY - RESEND_DELAY;
       resend_edge = fall_plan + RESEND_DELAY;
       send();
       idle(6);
-      checks++;
-      if (symbol_edge[start_index] + CAPTURE_DELAY != resend_edge)
-        error("stream layout: the SS pair is not at L5 on the first edge that reads out_in_reset low");
-      expect_flips(fall_plan, {resend_edge, symbol_edge[end_index] + CAPTURE_DELAY},
+      check_layout(capture_edge_of(start_index) == resend_edge,
+                   "the SS pair is not at L5 on the first edge that reads out_in_reset low");
+      expect_flips(fall_plan, {resend_edge, capture_edge_of(end_index)},
                    "resend with an SS alone at the end of its pair");
       expect_flip_values(resend_edge, second, "resend with an SS alone at the end of its pair");
       expect_held(fresh, "MSA whose SS was alone at the resend");
@@ -829,22 +856,19 @@ module extract_msa_tb;
       int mark = error_edges.size();
       int last_index;
       int resend_edge;
-      out_in_reset_next = 1;
-      idle(4);
-      void'(push(1, SS));
-      push_data(random_bytes(30));
+      hold_output_reset(4);
+      push_msa_start(random_bytes(30));
       last_index = push(0, 8'($urandom));
       fall_plan = edge_number + stream.size() / 8 + CAPTURE_DELAY - RESEND_DELAY;
       resend_edge = fall_plan + RESEND_DELAY;
       send();
       idle(8);
-      checks++;
-      if (symbol_edge[last_index] + CAPTURE_DELAY != resend_edge)
-        error("stream layout: the 31st byte is not at L5 on the first edge that reads out_in_reset low");
+      check_layout(capture_edge_of(last_index) == resend_edge,
+                   "the 31st byte is not at L5 on the first edge that reads out_in_reset low");
       expect_flips(fall_plan, {resend_edge}, "resend with 31 bytes open");
       expect_held(second, "resend with 31 bytes open");
-      push_data(random_bytes(3));
-      void'(push(1, SE));
+
+      void'(push_msa_end(random_bytes(3)));
       send();
       idle(5);
       expect_pulses(mark, 1, "MSA of 34 bytes open across the resend");
@@ -856,30 +880,24 @@ module extract_msa_tb;
     begin
       bytes_t taken = random_bytes(24);
       int end_index;
-      out_in_reset_next = 1;
-      idle(4);
+      hold_output_reset(4);
       end_index = push_msa(taken, 7);
       fall_plan = edge_number + stream.size() / 8 + CAPTURE_DELAY;
       send();
       idle(10);
-      checks++;
-      if (symbol_edge[end_index] + CAPTURE_DELAY != fall_plan)
-        error("stream layout: the take is not at the edge that drives out_in_reset low");
+      check_layout(capture_edge_of(end_index) == fall_plan,
+                   "the take is not at the edge that drives out_in_reset low");
       expect_held(taken, "resend one cycle after a take");
       expect_flips(fall_plan, {fall_plan, fall_plan + FLIP_SPACING}, "resend one cycle after a take");
       second = taken;
     end
 
     // Two output resets: out_in_reset falls, rises for two cycles and falls again
-    out_in_reset_next = 1;
-    idle(4);
+    hold_output_reset(4);
     out_in_reset_next = 0;
     idle(1);
     fall = edge_number;
-    out_in_reset_next = 1;
-    idle(2);
-    out_in_reset_next = 0;
-    idle(12);
+    pulse_output_reset(2);
     expect_held(second, "two output resets");
     expect_flips(fall, {fall + RESEND_DELAY, fall + RESEND_DELAY + FLIP_SPACING}, "two output resets");
 
@@ -887,128 +905,71 @@ module extract_msa_tb;
     begin
       bytes_t slow = random_bytes(24);
       int end_index;
-      out_in_reset_next = 1;
-      idle(4);
+      hold_output_reset(4);
       end_index = push_msa(slow);
       fall_plan = edge_number + 40;
       send_one_slot(9);
       idle(3);
       expect_held(slow, "MSA on one slot open across the resend");
-      expect_flips(fall_plan, {symbol_edge[end_index] + CAPTURE_DELAY}, "MSA on one slot open across the resend");
+      expect_flips(fall_plan, {capture_edge_of(end_index)}, "MSA on one slot open across the resend");
     end
     end_case();
   endtask
 
+  // Pair after an open MSA: SS SS SS, a data byte, the codes given and the SS of a whole MSA
+  task automatic discard_many_in_pair(logic [7:0] codes[$], string what);
+    bytes_t taken = random_bytes(24);
+    push_msa_start_to_pair_end(random_bytes(15));
+    push_controls({SS, SS, SS});
+    void'(push(0, 8'h11));
+    push_controls(codes);
+    void'(push_msa(taken));
+    send_expecting_pulses(1, what);
+    expect_held(taken, "MSA begun by the last SS of that pair");
+  endtask
+
   // Several MSAs discarded in one pair: one pulse
   task automatic case_one_pulse();
-    int mark;
     bytes_t taken = random_bytes(24);
     begin_case("one_pulse_a_cycle");
 
     // SS restarts an open MSA
-    mark = error_edges.size();
-    void'(push(1, SS));
-    push_data(random_bytes(10));
+    push_msa_start(random_bytes(10));
     void'(push_msa(taken));
-    send();
-    idle(5);
-    expect_pulses(mark, 1, "an SS restarts an open MSA");
+    send_expecting_pulses(1, "an SS restarts an open MSA");
     expect_held(taken, "MSA begun by the restarting SS");
 
     // open MSA, then SS SS SS d SS SS d d, the last MSA completed later
-    mark = error_edges.size();
-    taken = random_bytes(24);
-    void'(push(1, SS));
-    push_data(random_bytes(15));
-    checks++;
-    if (stream.size() % 8 != 0) error("stream layout: open MSA does not end its pair");
-    void'(push(1, SS));
-    void'(push(1, SS));
-    void'(push(1, SS));
-    void'(push(0, 8'h11));
-    void'(push(1, SS));
-    void'(push(1, SS));
-    push_data(taken);
-    void'(push(1, SE));
-    send();
-    idle(5);
-    expect_pulses(mark, 1, "five MSAs discarded by SS in one pair");
-    expect_held(taken, "MSA begun by the last SS of that pair");
+    discard_many_in_pair({SS}, "five MSAs discarded by SS in one pair");
 
     // open MSA, then SS SS SS d SS SE SS SS, then a whole MSA from the last SS
-    mark = error_edges.size();
-    taken = random_bytes(24);
-    void'(push(1, SS));
-    push_data(random_bytes(15));
-    checks++;
-    if (stream.size() % 8 != 0) error("stream layout: open MSA does not end its pair");
-    void'(push(1, SS));
-    void'(push(1, SS));
-    void'(push(1, SS));
-    void'(push(0, 8'h11));
-    void'(push(1, SS));
-    void'(push(1, SE));
-    void'(push(1, SS));
-    void'(push(1, SS));
-    push_data(taken);
-    void'(push(1, SE));
-    send();
-    idle(5);
-    expect_pulses(mark, 1, "six MSAs discarded by SS and SE in one pair");
-    expect_held(taken, "MSA begun by the last SS of that pair");
+    discard_many_in_pair({SS, SE, SS}, "six MSAs discarded by SS and SE in one pair");
 
     // SS and BE in one pair, the line after it ended by BS
-    mark = error_edges.size();
     pad_to(5);
-    void'(push(1, SS));
-    push_data(random_bytes(10));
-    checks++;
-    if (stream.size() % 8 != 0) error("stream layout: open MSA does not end its pair");
-    void'(push(1, SS));
-    push_data(random_bytes(2));
-    void'(push(1, BE));
-    push_data(random_bytes(12));
-    void'(push(1, BS));
+    push_msa_start_to_pair_end(random_bytes(10));
+    push_msa_start(random_bytes(2));
+    push_line(12);
     push_data(random_bytes(3));
-    send();
-    idle(5);
-    expect_pulses(mark, 1, "MSAs ended by SS and by BE in one pair");
+    send_expecting_pulses(1, "MSAs ended by SS and by BE in one pair");
 
     // discards in two successive pairs, by SE, then by SS and SE
-    mark = error_edges.size();
-    void'(push(1, SS));
-    push_data(random_bytes(4));
-    void'(push(1, SE));
-    void'(push(1, SS));
-    void'(push(0, 8'h22));
-    void'(push(0, 8'h33));
-    push_data(random_bytes(3));
-    void'(push(1, SE));
-    send();
-    idle(5);
-    expect_pulses(mark, 2, "MSAs ended short by SE in two successive pairs");
+    void'(push_msa(random_bytes(4)));
+    push_msa_start({8'h22, 8'h33});
+    void'(push_msa_end(random_bytes(3)));
+    send_expecting_pulses(2, "MSAs ended short by SE in two successive pairs");
 
-    mark = error_edges.size();
-    void'(push(1, SS));
-    push_data(random_bytes(6));
-    void'(push(1, SS));
+    push_msa_start(random_bytes(6));
+    push_msa_start(random_bytes(3));
+    push_controls({SS, SE});
     push_data(random_bytes(3));
-    void'(push(1, SS));
-    void'(push(1, SE));
-    push_data(random_bytes(3));
-    send();
-    idle(5);
-    expect_pulses(mark, 2, "MSAs restarted by SS in two successive pairs");
+    send_expecting_pulses(2, "MSAs restarted by SS in two successive pairs");
 
     // a take and a discard in one pair
-    mark = error_edges.size();
     taken = random_bytes(24);
     void'(push_msa(taken, 2));
-    void'(push(1, SS));
-    void'(push(1, SE));
-    send();
-    idle(5);
-    expect_pulses(mark, 1, "an empty MSA after a taken one in its pair");
+    push_controls({SS, SE});
+    send_expecting_pulses(1, "an empty MSA after a taken one in its pair");
     expect_held(taken, "MSA taken in a pair that also discards one");
     end_case();
   endtask
@@ -1020,28 +981,18 @@ module extract_msa_tb;
     int ends[4] = '{12, 20, 24, 24};
     logic [7:0] codes[4] = '{BS, BE, BS, BE};
     begin_case("bs_be_inside");
-    void'(push_msa(first, 4));
-    send();
-    idle(5);
+    send_msa(first, 4);
     foreach (ends[index]) begin
-      int mark = error_edges.size();
+      string code = codes[index] == BS ? "BS" : "BE";
       pad_to(index * 2);
-      void'(push(1, SS));
-      push_data(random_bytes(ends[index]));
-      void'(push(1, codes[index]));
-      if (codes[index] == BE) begin
-        push_data(random_bytes(16));
-        void'(push(1, BS));
-      end
+      push_msa_start(random_bytes(ends[index]));
+      if (codes[index] == BE) push_line(16);
+      else void'(push(1, BS));
       push_data(random_bytes(3));
-      send();
-      idle(5);
-      expect_pulses(mark, 1, $sformatf("%s after %0d MSA bytes", codes[index] == BS ? "BS" : "BE", ends[index]));
-      expect_held(first, $sformatf("held MSA after %s inside an MSA", codes[index] == BS ? "BS" : "BE"));
+      send_expecting_pulses(1, $sformatf("%s after %0d MSA bytes", code, ends[index]));
+      expect_held(first, $sformatf("held MSA after %s inside an MSA", code));
     end
-    void'(push_msa(last, 6));
-    send();
-    idle(5);
+    send_msa(last, 6);
     expect_held(last, "MSA after the discarded ones");
     end_case();
   endtask
@@ -1051,19 +1002,13 @@ module extract_msa_tb;
     bytes_t first = random_bytes(24);
     bytes_t second = random_bytes(24);
     begin_case("one_slot");
-    void'(push_msa(first));
-    send_one_slot(5);
-    idle(3);
+    send_msa_on_slot(first, 5);
     expect_held(first, "MSA on slot 5");
-    void'(push_msa(second));
-    send_one_slot(8);
-    idle(3);
+    send_msa_on_slot(second, 8);
     expect_held(second, "MSA on slot 8");
     void'(push_msa(random_bytes(25)));
     send_one_slot(8);
-    void'(push_msa(random_bytes(23)));
-    send_one_slot(63);
-    idle(3);
+    send_msa_on_slot(random_bytes(23), 63);
     expect_held(second, "after 25 and 23 bytes on one slot");
     end_case();
   endtask
@@ -1074,24 +1019,21 @@ module extract_msa_tb;
     bytes_t second = random_bytes(24);
     int mark;
     begin_case("restart");
-    void'(push(1, SS));
-    push_data(random_bytes(15));
+    push_msa_start(random_bytes(15));
     send();
     mark = error_edges.size();
     void'(push_msa(first));
     send(1);
     idle(5);
     expect_held(first, "MSA that begins in the restart pair");
-    void'(push(1, SS));
-    push_data(random_bytes(7));
+
+    push_msa_start(random_bytes(7));
     send();
     idle(2);
     void'(push(1, SF));
     send(1);
     idle(3);
-    void'(push_msa(second, 0));
-    send();
-    idle(5);
+    send_msa(second, 0);
     expect_held(second, "MSA after a restart in an idle pair");
     expect_pulses(mark, 0, "MSAs dropped by a restart");
     end_case();
