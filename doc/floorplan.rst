@@ -282,9 +282,20 @@ Left free (run r14), stream 1's packer settled north of the column, its
 write bus ran down the column's west side, and global routing overflowed at
 the column's north-west corner.
 
+The 36 accumulator registers of each stream's regenerator stand in the
+middle of the east strip at the height of the stream's channel through
+global placement in the same way, so that each regenerator settles in its
+band as the east strip's plan gives it. Left free (run r21's first
+attempt), the regenerators settled south of the column beside the
+configuration unit, each extractor followed its MSA values a band south of
+its channel, and the vertical tracks over the extractors overflowed.
+
 Global placement is timing driven, at a target density of 0.6, and is
 followed by repair, legalization and the detailed placement optimizer
-(``improve_placement``). The stage reports the worst and total setup slack
+(``improve_placement``). Repair gives each tied SRAM pin a tie cell of its
+own, about 250 to a macro. Pins of one value along a macro's pin row then
+share a tie cell in groups of eight, the fanout limit, and these nets are
+kept from later repairs. The stage reports the worst and total setup slack
 per clock at the slow corner with the functional constraints (5% derates),
 the write registers placed for each stream, global-route overflow, and each
 stream band's cell density and overflow. The floorplan check holds the
@@ -301,8 +312,10 @@ Clock trees
 
 Each clock gets its own tree, built for the registers, clock gates and
 lockup latch alone, with at most 8 sinks per leaf buffer (the kit's fanout
-limit holds on clock nets too) and a skew bound of 0.15 ns. Buffers are
-``sg13g2_buf_2``, ``_4`` and ``_8``. The 16x buffers and inverters are kept
+limit holds on clock nets too), a skew bound of 0.15 ns and a slew of
+0.2 ns at the register clock pins. Buffers are ``sg13g2_buf_2``, ``_4``
+and ``_8``. Built for the libraries' own slew limit, the trees were mostly
+8x buffers and took 22% of the block's power (run r20). The 16x buffers and inverters are kept
 out of every stage, together with the delay cells and tri-states, because
 the kit update bans them.
 
@@ -351,13 +364,17 @@ any gcell edge is more than one track over that adjusted capacity, or while
 setup misses by more than 2% of a period. An edge one track over still has
 free tracks behind the adjustment. Antennas are repaired with ``sg13g2_antennanp``
 diodes at a ratio margin of 20% before timing is judged. Detailed routing
-uses Metal1 to Metal5, and the rows are then filled with the plain
+uses Metal1 to Metal5. The recovery stage then extracts the routed wires,
+sizes cells down and removes buffers on every path with more than 0.2 ns of
+setup slack, legalizes only the changed cells and routes them again
+(run r20). The rows are then filled with the plain
 ``sg13g2_fill`` cells, since the decap cells break the Metal1 spacing rule
 next to some cells.
 
 Single tracks stay over the adjusted capacity on a few edges, 2 on the RTL
-of run r17 and 6 and then 9 on the two-port RTL (run r18), each in the lane
-and extractor logic of the west or at the column's south-west corner. Small
+of run r17, 6 and then 9 on the two-port RTL (run r18) and 4 on the RTL
+frozen for release 1.1 (run r21), each in the lane and extractor logic of
+the west or at the column's south-west corner. Small
 changes of placement move them about, so they are judged edge by edge, and
 the router has cleared every one with no violation.
 
