@@ -91,9 +91,10 @@ log_area banned_cells
 
 # REPAIR
 # Limits first, then setup and hold at both corners and in both modes. Start cells are neither removed nor restructured.
-# Sign-off's own extraction read one long, weakly driven path 0.1 ns later than this one does, so setup keeps that much
-# in hand. Hold needs little, since its wires are already extracted.
-set eco_setup_margin 0.1
+# Sign-off's own extraction read one long, weakly driven path 0.1 ns later than this one does, and the repair stops
+# a little short of its margin, so setup keeps 0.13 ns in hand (run r21). Hold needs little, since its wires are
+# already extracted.
+set eco_setup_margin 0.13
 set eco_hold_margin 0.03
 repair_design
 log_area repair_design
