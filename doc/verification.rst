@@ -605,6 +605,27 @@ this bench, with the released RTL (run r19, after the release), caught 29
 of the 30 general mutants and 18 of the 20 control mutants. Its survivors
 are the three above that change no output.
 
+Mutants of the recovered RTL
+----------------------------
+
+Sign-off's draw on the RTL frozen for release 1.1 (run r21) caught 29 of its
+30 general mutants and 17 of its 20 control mutants, with the locked bench.
+Four survive.
+
+- 13 holds ``link_flush`` at 0 in a FIFO's free-space count, and 92 inverts
+  the regenerator's choice of which carry to resolve first. Both survived
+  release 1.0's draw too and change no output, for the reasons above.
+- 93 drops the test for an MSA of more than 24 bytes from the condition
+  under which the extractor sends its held MSA again after an output reset,
+  so the resend waits for such an MSA to end. No bench run pulses
+  ``out_rst_n`` while an over-long MSA is open. The extractor's unit test
+  does: on a copy of the RTL with this change ``make unit`` failed with
+  "resend: resend with 31 bytes open: toggle flipped at edges none from edge
+  844 on, expected 845". The sign-off draw runs the bench alone.
+- 106 leaves ``append_high`` without a reset. The register loads in every
+  cycle, and the packer reads it only with ``append_valid``, which is reset,
+  so the first value after reset is never read and no output changes.
+
 Mutant 22 and the random ready
 ------------------------------
 
