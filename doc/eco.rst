@@ -120,7 +120,7 @@ found by query, so the stage runs unchanged on a new frozen database.
    function and pins whose output drive resistance is nearest. A banned
    cell with no allowed equivalent (a tri-state buffer) stops the stage,
    because it needs a logic change.
-5. Repair slew, capacitance and fanout, then setup with a margin of 0.1 ns
+5. Repair slew, capacitance and fanout, then setup with a margin of 0.13 ns
    and hold with a margin of 0.03 ns, at both corners and in both modes.
    Setup repair removes no buffer and clones or restructures no gate, so
    the logic keeps its form.
@@ -144,7 +144,10 @@ up to 250 fF, into ``u_stream3.u_extract.held_q``) it read 0.1 ns more delay
 than the stage did (+0.068 ns against +0.165 ns), while the lane paths
 agreed within 0.03 ns. The setup margin holds that difference in hand. On
 the database of r14 the two agree more closely: the stage gives +0.114 ns
-and sign-off +0.148 ns.
+and sign-off +0.148 ns. On the recovered database of r21 the repair stopped
+at +0.099 ns, just short of a margin of 0.1 ns, and sign-off read +0.092 ns
+on a path from the configuration link into the framer, so the margin was
+raised to 0.13 ns.
 
 Running
 -------
