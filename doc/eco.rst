@@ -206,11 +206,12 @@ netlist.
 Results
 -------
 
-These figures are from the frozen database of run r18 and the sign-off
-rows of both databases that follow it in ``runs/signoff.csv``. The first column is the frozen
-database's own sign-off on the kit as shipped. The stage's figures are on
-its own extraction with sign-off's spread, and its setup figures are raw
-slack, before the stage's margin of 0.1 ns.
+These figures are from the frozen database of run r21, the recovered RTL,
+and the sign-off runs of both databases recorded in ``runs/signoff.csv``.
+The first column is the frozen database's own sign-off on the kit as
+shipped. The stage's figures are on its own extraction with sign-off's
+spread, and its setup figures are raw slack, before the stage's margin of
+0.13 ns.
 
 .. list-table::
    :header-rows: 1
@@ -226,20 +227,20 @@ slack, before the stage's margin of 0.1 ns.
      - 0
      - 0
    * - setup WNS, slow, link_clk / out_clk (ns)
-     - +0.058 (worst)
-     - -0.334 / +0.915
-     - +0.103 / +0.915
-     - +0.101 (worst)
+     - +0.222 (worst)
+     - -0.243 / +0.595
+     - +0.121 / +0.595
+     - +0.094 (worst)
    * - setup TNS, slow (ns)
      - 0
-     - -0.727
+     - -3.652
      - 0
      - 0
    * - hold WNS, fast, link_clk / out_clk (ns)
-     - +0.066 (worst)
-     - +0.069 / +0.101
-     - +0.099 / +0.101
-     - +0.098 (worst)
+     - +0.077 (worst)
+     - +0.073 / +0.102
+     - +0.093 / +0.102
+     - +0.085 (worst)
    * - router violations, antenna violations
      - 0, 0
      - 0, 0
@@ -247,25 +248,33 @@ slack, before the stage's margin of 0.1 ns.
      - 0, 0
 
 On the stage's extraction, the 15% of extra wire capacitance puts the worst
-link path 0.334 ns past the limit on the updated kit, because the frozen
-database of r18 keeps less setup slack than that of r14. The ECO found no
-banned instance to replace, added 86 cells, resized 48 and moved 10 of
-them, removed none, and routed with no violation. The stage takes about a
-minute on eight threads.
+link path 0.243 ns past the limit on the updated kit. The ECO found no
+banned instance to replace, added 59 cells, resized 266 and moved 6 of
+them, removed none, and routed with no violation; the standard-cell area
+grew by 1,221 um2 (0.09%). Sign-off's worst setup path on the ECO database
+is a configuration crossing bounded by ``set_max_delay``
+(``u_cfg.access_address`` to ``u_cfg_link.access_read_data``), which the
+stage reads with more slack, and its worst hold path runs from an
+extractor's MSA shadow register to its held register, each behind its own
+clock gate. Both stay below release 1.0's ECO figures (+0.101 and
++0.098 ns), and ``signoff/pending`` lists them. A hold margin of 0.11 ns in
+the stage met the hold figure, but added 1,885 cells (1.06% of the area),
+so it was not kept.
 
-The whole sign-off of the ECO database on the updated kit passed, recorded
-with ``--record``::
+The whole sign-off of the ECO database of r21 on the updated kit passed,
+recorded with ``--record``::
 
-   PASS  frozen       6 of 6 items passed, 349 s
-   PASS  slack        42 of 42 items passed, 1908 s
-   PASS  crossings    11 of 11 items passed, 1106 s
-   PASS  lvs          10 of 10 items passed, 1434 s
+   PASS  crossings    11 of 11 items passed, 154 s
+   PASS  frozen       6 of 6 items passed, 362 s
+   PASS  slack        42 of 42 items passed, 451 s
+   PASS  lvs          10 of 10 items passed, 1626 s
    SIGNOFF PASS mstrx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Every ``[frozen]`` item is unchanged, and sign-off counts 86 cells added, 48
-resized, 10 moved, none removed and 325 nets rerouted. Static drop is 0.14%
-on VDD and 0.16% on VSS, and power 64.0 mW against 62.5 mW before the
-update.
+Every ``[frozen]`` item is unchanged. Static drop is 0.116% on VDD and
+0.120% on VSS, and power 48.5 mW against 47.5 mW before the update.
+
+On the database of r18 this ECO added 86 cells, resized 48 and moved 10,
+and signed off at +0.101 ns of setup and +0.098 ns of hold.
 
 On the database of r14, the first one closed by this ECO, it replaced four
 banned delay cells, added 7 cells, resized 28 and signed off at +0.148 ns.

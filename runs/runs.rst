@@ -210,3 +210,39 @@ frozen outline.
      - 9 / 9
      - 0
      - 2,228,909
+   * - r20a
+     - release 1.0's RTL with synthesis at high effort, shared SRAM tie cells and recovery after routing
+     - final, ECO
+     - +0.202 / +0.574
+     - 0
+     - +0.089
+     - 10 / 10
+     - 0
+     - 2,192,153
+   * - r20b
+     - and clock trees built for a 0.2 ns slew
+     - final, ECO
+     - +0.204 / +0.623
+     - 0
+     - +0.077
+     - not kept
+     - 0
+     - 2,190,026
+   * - r21, first attempt
+     - recovered RTL (extractor, packer, clean-ups) on the r20b flow
+     - global route, stopped by its gate
+     - not judged
+     - not judged
+     - not judged
+     - 40 / 45, 2 on one edge
+     - not run
+     - not judged
+   * - r21
+     - each regenerator's accumulator held in its band through global placement; RTL frozen for release 1.1 (57,388 cells, 52.57%)
+     - final, ECO, hand-off views, whole sign-off of both databases, DRC with the kit's extra rules
+     - +0.181 / +0.761 (sign-off +0.222)
+     - 0
+     - +0.070 (sign-off +0.077)
+     - 4 / 4
+     - 0 (extra rules too)
+     - 2,070,432
