@@ -182,6 +182,15 @@ Power by kind
 By unit the extractors and packers fell from 20.5 to 10.3 mW, and the
 clock tree buffers from 12.9 to 9.6 mW.
 
+CI
+--
+
+A dry run of ``.ci/run`` in a fresh clone with an empty ``HOME`` passed in
+21.3 minutes: the function checks (design, bench, mutants and coverage) in
+17 minutes on 12 cores, then the extractor's unit test, the flow through
+global placement with the floorplan check, the equivalence of the placed
+netlist and the early sign-off.
+
 Not run
 -------
 
