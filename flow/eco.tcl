@@ -29,6 +29,39 @@ read_sdc -mode func $func_sdc
 source $rc_script
 set_dont_use $banned_cells
 
+# CUT RESISTANCE
+# The layer RC script leaves each via at a tenth of the technology LEF's resistance, and sign-off extracts with the
+# LEF's. With the LEF's values the stage's hold slacks agree with sign-off's within 3 ps, and without them up to
+# 50 ps apart (run r22).
+proc lef_cut_resistance {lef_file} {
+  set lef [open $lef_file]
+  set layer ""
+  set cut 0
+  set resistance {}
+  while {[gets $lef line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^LAYER (\S+)$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^TYPE\s+CUT\M} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
+      dict set resistance $layer $ohms
+    } elseif {$line eq "END $layer"} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $lef
+  return $resistance
+}
+
+set tech [[ord::get_db] getTech]
+dict for {layer ohms} [lef_cut_resistance $tech_lef] {
+  [$tech findLayer $layer] setResistance $ohms
+  puts "cut layer $layer resistance $ohms ohm"
+}
+
 set block [ord::get_db_block]
 
 # PARASITICS
@@ -91,17 +124,67 @@ log_area banned_cells
 
 # REPAIR
 # Limits first, then setup and hold at both corners and in both modes. Start cells are neither removed nor restructured.
-# Sign-off's own extraction read one long, weakly driven path 0.1 ns later than this one does, and the repair stops
-# a little short of its margin, so setup keeps 0.13 ns in hand (run r21). Hold needs little, since its wires are
-# already extracted.
+# Setup keeps 0.13 ns in hand, because the repair stops a little short of its margin and sign-off has read single
+# long paths up to 0.1 ns later than this stage (runs r14 and r21). Hold needs little here, since its wires are
+# already extracted, and the hold target below is met end by end.
 set eco_setup_margin 0.13
 set eco_hold_margin 0.03
 repair_design
 log_area repair_design
+
+# The stage reads the configuration crossing's data paths up to 0.11 ns faster than sign-off does, and register
+# paths slower (run r22), so the setup repair sees that crossing's bound shortened by as much
+set crossing_guard 0.11
+set link_period [get_property [get_clocks link_clk] period]
+set_max_delay [expr {$link_period - $crossing_guard}] -ignore_clock_latency -from [get_clocks out_clk] -to [get_clocks link_clk]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+set_max_delay $link_period -ignore_clock_latency -from [get_clocks out_clk] -to [get_clocks link_clk]
 log_area repair_setup
 repair_timing -hold -hold_margin $eco_hold_margin
 log_area repair_hold
+
+# HOLD TARGET
+# A hold margin as large as the target makes the repair buffer about 1,800 ends, against some 100 that sign-off
+# reads under it (run r22). Each register pin under the target instead gets one buffer of its own, placed at
+# the pin, where its setup slack can pay for the buffer.
+set hold_target 0.105
+set hold_buffer sg13g2_buf_1
+set hold_setup_floor 0.3
+set target_ends {}
+foreach scene {fast shift_fast} {
+  foreach path [find_timing_paths -path_delay min -corner $scene -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $hold_target] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set target_ends [get_full_name $pin] 1
+    }
+  }
+}
+set hold_added 0
+foreach pin_name [dict keys $target_ends] {
+  set pin [get_pins $pin_name]
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack < $hold_setup_floor} {
+    puts "hold target: $pin_name left, setup slack $setup_slack"
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set buffer_name eco_hold_$hold_added
+  set buffer_net eco_hold_net_$hold_added
+  make_net $buffer_net
+  make_instance $buffer_name [get_lib_cells */$hold_buffer]
+  disconnect_pin [get_full_name $net] $pin
+  connect_pin [get_full_name $net] $buffer_name/A
+  connect_pin $buffer_net $buffer_name/X
+  connect_pin $buffer_net $pin
+  set buffer [$block findInst $buffer_name]
+  $buffer setLocation {*}[$load getLocation]
+  $buffer setPlacementStatus PLACED
+  incr hold_added
+}
+puts "hold target: $hold_added of [dict size $target_ends] register pins buffered"
+log_area hold_target
 
 # LEGALIZE AND ROUTE
 # Unchanged cells are locked, so only new and resized cells move
