@@ -61,6 +61,7 @@ ECO_STEPS = [
     ("ECO, repair_design", "eco", "repair_design"),
     ("ECO, setup repair", "eco", "repair_setup"),
     ("ECO, hold repair", "eco", "repair_hold"),
+    ("ECO, hold target buffers", "eco", "hold_target"),
     ("ECO, routed", "eco", "routed"),
 ]
 AREA_LINE = re.compile(r"(\S+)\s+area_um2\s+([\d.]+)\s+cells\s+(\d+)\s+registers\s+(\d+)\s+"
@@ -560,6 +561,13 @@ def main():
     # B. AREA BY STEP
     logs = {stage: read_area_log(args.layout, stage)
             for stage in sorted({stage for _, stage, _ in STEPS + ECO_STEPS})}
+
+    # A step that no row names would go silently into the next row's figure
+    listed = {(stage, step) for _, stage, step in STEPS + ECO_STEPS}
+    for stage, steps in logs.items():
+        for step in steps:
+            if (stage, step) not in listed:
+                raise AccountError(f"step {step} in {stage}/area.rpt has no row in the step tables")
 
     def step_table(steps):
         lines = []
