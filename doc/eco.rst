@@ -109,10 +109,11 @@ The ECO stage
 corners, the updated layer RC, and both modes' constraints. Every object is
 found by query, so the stage runs unchanged on a new frozen database.
 
-1. Extract with the updated rules and read the result at the slow and fast
-   corners, in both modes, with the capacitance unit scaled by 1.12 and
-   0.88 as sign-off does. Repair therefore sees the wires that sign-off
-   will see. The final stage and the hand-off scale their extraction the
+1. Set each cut layer's resistance from the technology LEF, as sign-off
+   extracts with it, then extract with the updated rules and read the
+   result at the slow and fast corners, in both modes, with the capacitance
+   unit scaled by 1.12 and 0.88 as sign-off does. Repair therefore sees the
+   wires that sign-off will see. The final stage and the hand-off scale their extraction the
    same way, through the same procedure.
 2. Record every instance's master, place and status, and remove the fill.
 3. Open an incremental global route.
@@ -123,31 +124,35 @@ found by query, so the stage runs unchanged on a new frozen database.
 5. Repair slew, capacitance and fanout, then setup with a margin of 0.13 ns
    and hold with a margin of 0.03 ns, at both corners and in both modes.
    Setup repair removes no buffer and clones or restructures no gate, so
-   the logic keeps its form.
-6. Lock every cell that kept its master, legalize, and restore the status,
+   the logic keeps its form. During setup repair the configuration
+   crossing's bound is 0.11 ns shorter than its constraint.
+6. Give each register pin whose hold slack is still under 0.105 ns one
+   buffer of its own, placed at the pin, where its setup slack is at least
+   0.3 ns.
+7. Lock every cell that kept its master, legalize, and restore the status,
    so that only new and resized cells move.
-7. Close the incremental global route and route in detail. Only the nets
+8. Close the incremental global route and route in detail. Only the nets
    whose pins changed lose their wires.
-8. Fill, connect supplies, and write the ODB, DEF, netlist and SPEF to
+9. Fill, connect supplies, and write the ODB, DEF, netlist and SPEF to
    ``build/mstrx/eco``. ``make eco-gds`` merges the GDS from the DEF.
 
 The stage reports timing before and after, the instances replaced, added,
 resized and moved, and the router and antenna counts. It fails on a routing
 violation or a banned instance left.
 
-The hold margin is small because timing is already on extracted wires with
-sign-off's spread, and on the database of an earlier run the stage's hold
-figures agreed with sign-off's within 1 ps. Setup needs more. Sign-off
-extracts in its own session, and on that database's worst path (from
-``u_framer.slot_data`` through a chain of single-drive inverters with loads
-up to 250 fF, into ``u_stream3.u_extract.held_q``) it read 0.1 ns more delay
-than the stage did (+0.068 ns against +0.165 ns), while the lane paths
-agreed within 0.03 ns. The setup margin holds that difference in hand. On
-the database of r14 the two agree more closely: the stage gives +0.114 ns
-and sign-off +0.148 ns. On the recovered database of r21 the repair stopped
-at +0.099 ns, just short of a margin of 0.1 ns, and sign-off read +0.092 ns
-on a path from the configuration link into the framer, so the margin was
-raised to 0.13 ns.
+The margins come from comparing the stage's timing with sign-off's, end by
+end, on the ECO database of r21 (run r22). The database carries the layer RC
+script's via resistance, a tenth of the LEF's, and with it the stage read
+hold up to 0.053 ns higher than sign-off at single ends. With the LEF's
+values the two agree within 3 ps at the 5th and 95th percentiles, so the
+stage meets the hold target end by end instead of through a larger margin,
+which buffered about 1,800 pins to repair about 100 ends. On register paths
+the stage reads setup lower than sign-off (median 0.07 ns), and the repair
+stops a little short of its margin, so the setup margin of 0.13 ns is kept.
+The configuration crossing is the exception: sign-off's extraction gives its
+weakly driven gates up to 0.105 ns more delay than the stage's, hence the
+guard of 0.11 ns on that bound. Output ports are read lower by the stage
+than by sign-off, so the per-pin step leaves them out.
 
 Running
 -------
@@ -206,12 +211,12 @@ netlist.
 Results
 -------
 
-These figures are from the frozen database of run r21, the recovered RTL,
-and the sign-off runs of both databases recorded in ``runs/signoff.csv``.
-The first column is the frozen database's own sign-off on the kit as
-shipped. The stage's figures are on its own extraction with sign-off's
-spread, and its setup figures are raw slack, before the stage's margin of
-0.13 ns.
+These figures are from run r23, the release run of release 1.1: the frozen
+database built from the RTL frozen for it and the whole sign-off runs of
+both databases. The first column is the frozen database's own sign-off on
+the kit as shipped. The stage's figures are on its own extraction with
+sign-off's spread, and its setup figures are raw slack, before the stage's
+margin of 0.13 ns.
 
 .. list-table::
    :header-rows: 1
@@ -228,19 +233,19 @@ spread, and its setup figures are raw slack, before the stage's margin of
      - 0
    * - setup WNS, slow, link_clk / out_clk (ns)
      - +0.222 (worst)
-     - -0.243 / +0.595
-     - +0.121 / +0.595
-     - +0.094 (worst)
+     - -0.283 / +0.566
+     - +0.121 / +0.566
+     - +0.174 (worst)
    * - setup TNS, slow (ns)
      - 0
-     - -3.652
+     - -5.573
      - 0
      - 0
    * - hold WNS, fast, link_clk / out_clk (ns)
      - +0.077 (worst)
-     - +0.073 / +0.102
-     - +0.093 / +0.102
-     - +0.085 (worst)
+     - +0.077 / +0.095
+     - +0.105 / +0.108
+     - +0.103 (worst)
    * - router violations, antenna violations
      - 0, 0
      - 0, 0
@@ -248,30 +253,27 @@ spread, and its setup figures are raw slack, before the stage's margin of
      - 0, 0
 
 On the stage's extraction, the 15% of extra wire capacitance puts the worst
-link path 0.243 ns past the limit on the updated kit. The ECO found no
-banned instance to replace, added 59 cells, resized 266 and moved 6 of
-them, removed none, and routed with no violation; the standard-cell area
-grew by 1,221 um2 (0.09%). Sign-off's worst setup path on the ECO database
-is a configuration crossing bounded by ``set_max_delay``
-(``u_cfg.access_address`` to ``u_cfg_link.access_read_data``), which the
-stage reads with more slack, and its worst hold path runs from an
-extractor's MSA shadow register to its held register, each behind its own
-clock gate. Both stay below release 1.0's ECO figures (+0.101 and
-+0.098 ns), and ``signoff/pending`` lists them. A hold margin of 0.11 ns in
-the stage met the hold figure, but added 1,885 cells (1.06% of the area),
-so it was not kept.
+link path 0.283 ns past the limit on the updated kit. The ECO found no
+banned instance to replace, added 188 cells (161 by hold repair, 73 of them
+at output ports, and 27 at register pins under the hold target), resized
+293 and moved 10, removed none, and routed with no violation. The
+standard-cell area grew by 2,257 um2 (0.17%). Sign-off's worst setup path
+on the ECO database runs from the framer's slot register into stream 0's
+extractor (``u_framer.slot_data`` to ``u_stream0.u_extract.last_ends_q``),
+and its worst hold path from an MSA shadow register to its held register in
+stream 3's extractor. Both are above release 1.0's ECO figures (+0.101 and
++0.098 ns). In r21, before the ECO took the LEF's via resistance, it ended
+at +0.094 and +0.085 ns (run r22).
 
-The whole sign-off of the ECO database of r21 on the updated kit passed,
-recorded with ``--record``::
+The whole sign-off of the ECO database in the release run passed::
 
-   PASS  crossings    11 of 11 items passed, 154 s
-   PASS  frozen       6 of 6 items passed, 362 s
-   PASS  slack        42 of 42 items passed, 451 s
-   PASS  lvs          10 of 10 items passed, 1626 s
-   SIGNOFF PASS mstrx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       6 of 6 items passed, 294 s
+   PASS  slack        42 of 42 items passed, 1543 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mstrx_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Every ``[frozen]`` item is unchanged. Static drop is 0.116% on VDD and
-0.120% on VSS, and power 48.5 mW against 47.5 mW before the update.
+0.120% on VSS, and power 48.6 mW against 47.5 mW before the update.
 
 On the database of r18 this ECO added 86 cells, resized 48 and moved 10,
 and signed off at +0.101 ns of setup and +0.098 ns of hold.
@@ -284,8 +286,10 @@ copied here. The two files have since taken their shared part from one
 included file, and ``signoff validate`` reads both to the same merged
 configuration as before.
 
-The project's own checks passed on the ECO database: no banned instance and
-the eight SRAMs unchanged, equivalence of its netlist with the RTL, the scan
-shift simulation (8 chains, 2,990 shifts) and current density (worst 0.32
-of the limit, on a Metal1 rail of VSS), all on run r18. The DRC ran without the kit's extra
-rules and density rules, as for the frozen database.
+The project's own checks passed on the ECO database in run r23: no banned
+instance and the eight SRAMs unchanged, equivalence of its netlist with the
+RTL, the scan shift simulation (8 chains, 2,986 shifts), current density
+(worst 0.284 of the limit, on a Metal1 rail of VDD) and its targets table
+(24 of 24). The sign-off DRC ran without the kit's extra rules and density
+rules, as for the frozen database. ``make drc-extra`` ran the extra rules
+on this ECO database (862 rules, 0 markers, 1,829 s, run r23).

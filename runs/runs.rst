@@ -246,3 +246,21 @@ frozen outline.
      - 4 / 4
      - 0 (extra rules too)
      - 2,070,432
+   * - r22
+     - ECO on r21's frozen database, extracted with the LEF's via resistance, the configuration crossing guarded and each register pin short of the hold target buffered (four trials)
+     - ECO, sign-off's slack check
+     - +0.121 / +0.566 on the updated kit (sign-off +0.174)
+     - 0
+     - +0.105 (sign-off +0.103)
+     - 4 / 4 (frozen database)
+     - 0 (extra rules too)
+     - 2,072,689
+   * - r23
+     - release 1.1 from a clean clone of ba8207e
+     - final, ECO, hand-off views, whole and release sign-off of both databases
+     - +0.181 / +0.761 (sign-off +0.222; ECO +0.174)
+     - 0
+     - +0.070 (sign-off +0.077; ECO +0.103)
+     - 4 / 4
+     - 0 (extra rules too)
+     - 2,070,432

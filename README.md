@@ -10,10 +10,37 @@ output clock.
 
 ![Routed layout of mstrx](doc/mstrx_layout.png)
 
-The routed layout of run r21 (1635 x 2126 um): the SRAM column east of
+The routed layout of release 1.1's frozen database (runs r21 and r23, the
+same DEF; 1635 x 2126 um): the SRAM column east of
 centre, four facing pairs with stream 0 at the north, link-domain logic in
 the west and the output logic, regenerators included, in the east strip. The
 picture is drawn by `make picture_routed`.
+
+## Release 1.1
+
+Release 1.1 is commit ba8207e. It holds the same kinds of files as release
+1.0, with the RTL frozen again at commit 7bc22c7 for the area and power
+recovery below. Against release 1.0 it changes:
+
+- the RTL of the extractors, the packers and a few registers elsewhere,
+  which the locked testbench passes with the same figures, and an MSA that
+  an SS restarts is now counted in `MSA_ERRORS`, as the interface note
+  has always said;
+- the flow: synthesis at high effort, shared SRAM tie cells, clock trees for
+  a 0.2 ns slew, regenerators held in their bands through global placement,
+  and a recovery stage after routing;
+- the ECO: it extracts with the technology LEF's via resistance, as sign-off
+  does, guards the configuration crossing during setup repair and buffers
+  each register pin still short of the hold target (run r22);
+- `make account`, `make size`, `make unit` and `make drc-extra`.
+
+The release run (run r23, `runs/r23_release_1_1.rst`) followed release 1.0's
+procedure from a clean clone with an empty build folder: `make signoff`,
+then `signoff run signoff/mstrx.toml --release` and
+`signoff run signoff/mstrx_eco.toml --release`. Both levels gave SIGNOFF
+PASS with the release bars, and the project's own checks passed. The hub top
+integrates release 1.1's ECO database (`make handoff-eco`, views in
+`build/mstrx/eco/handoff/`), and `doc/integration.rst` gives its figures.
 
 ## Release 1.0
 
@@ -24,7 +51,7 @@ configurations and the documents. `make all` builds both databases from it
 and writes their hand-off views (GDS, LEF, netlist, SPEF and Liberty per
 corner, and the SDC by mode), each checked. The hub top integrates the ECO
 database on the updated kit (`make handoff-eco`, views in
-`build/mstrx/eco/handoff/`), and the frozen database's views
+`build/mstrx/eco/handoff/`) of that release, and the frozen database's views
 (`make handoff`) stand beside it. `doc/integration.rst` tells the top how to
 use them.
 
@@ -56,34 +83,35 @@ area and power went, and the changes follow it.
   sizes cells down on paths with more than 0.2 ns of slack
   (`doc/floorplan.rst`).
 
-| target of the recovery | release 1.0 (r19) | r21 | where |
+| target of the recovery | release 1.0 (r19) | release 1.1 (r23) | where |
 |---|---|---|---|
 | utilization at the floorplan, at most 54.0% | 56.39% | 52.57% | floorplan check, `make targets` |
 | routed cell area, at most 1,342,000 um2 | 1,458,776 um2 | 1,300,299 um2 (-10.9%) | sign-off `cell_area_um2` |
 | power at the sustained workload, at most 59.4 mW | 62.49 mW | 47.49 mW (-24.0%) | sign-off `power_mw` |
-| ECO database power, below 64.0 mW | 64.02 mW | 48.54 mW | sign-off on the updated kit |
-| ECO growth over the frozen database, at most 0.2% | +726 um2 (0.05%) | +1,221 um2 (0.09%) | `make eco-targets` |
-| setup slack, frozen / ECO, no less than release 1.0 | +0.058 / +0.101 ns | +0.222 / +0.094 ns, ECO missed | sign-off, slack |
-| hold slack, frozen / ECO, no less than release 1.0 | +0.066 / +0.098 ns | +0.077 / +0.085 ns, ECO missed | sign-off, slack |
+| ECO database power, below 64.0 mW | 64.02 mW | 48.56 mW | sign-off on the updated kit |
+| ECO growth over the frozen database, at most 0.2% | +726 um2 (0.05%) | +2,257 um2 (0.17%) | `make eco-targets` |
+| setup slack, frozen / ECO, no less than release 1.0 | +0.058 / +0.101 ns | +0.222 / +0.174 ns | sign-off, slack |
+| hold slack, frozen / ECO, no less than release 1.0 | +0.066 / +0.098 ns | +0.077 / +0.103 ns | sign-off, slack |
 | mutants and coverage, no less than release 1.0 | 28 of 30, 17 of 20; 99.2%, 98.2% | 29 of 30, 17 of 20; 99.2%, 98.4% | sign-off, mutants and coverage |
 
 Throughput (7,869), worst latency (7), chain balance, IR drop and current
-density are no worse (`make targets`, table below). Release 1.1, made by
-release 1.0's procedure from a clean clone, is still to come.
+density are no worse (`make targets` and `make eco-targets`, 24 of 24 each,
+table below). The ECO's setup and hold first missed release 1.0's figures
+(+0.094 and +0.085 ns in r21). The second attempt found the cause in the
+ECO's extraction and met both (run r22).
 
 ## Targets and results
 
-All figures come from run r21 (`runs/r21_recovered_rtl.rst`), the whole
-sign-off runs of both databases built from the RTL frozen for release 1.1,
-which were recorded. Release 1.0's figures are in `runs/r19_release.rst`.
+All figures come from run r23 (`runs/r23_release_1_1.rst`), the release
+run of release 1.1. Release 1.0's figures are in `runs/r19_release.rst`.
 The hub top integrates the ECO database; the frozen database is the one
 that the specification's targets were first signed off on.
 
 | target | specification | frozen database | ECO database, updated kit | where |
 |---|---|---|---|---|
-| link clock | 135 MHz (7.407 ns), 220 ps setup uncertainty | setup slack +0.222 ns at the slow corner | +0.094 ns | sign-off, slack |
+| link clock | 135 MHz (7.407 ns), 220 ps setup uncertainty | setup slack +0.222 ns at the slow corner | +0.174 ns | sign-off, slack |
 | output clock | 140 MHz (7.142 ns), 210 ps setup uncertainty | met, worst path on the link clock | met | sign-off, slack |
-| hold | 50 ps uncertainty, slow and fast corners | +0.077 ns (fast corner) | +0.085 ns | sign-off, slack |
+| hold | 50 ps uncertainty, slow and fast corners | +0.077 ns (fast corner) | +0.103 ns | sign-off, slack |
 | modes | `func` and scan `shift` at 25 MHz | both timed at three corners, all met | all met | sign-off, slack |
 | port budgets | lanes 2.6 ns, configuration 3.2 ns, streams 3.6 ns | met, port registers within 0.154 ns of each other | met, within 0.154 ns | sign-off, sdc and clocks |
 | throughput | at least 7,850 payload bytes per 1000 link cycles | 7,869 | same RTL | bench, `+test=workload` |
@@ -95,10 +123,10 @@ that the specification's targets were first signed off on.
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | no wire on TopMetal1 or TopMetal2, grid on TopMetal1 | the same | sign-off routing, `make targets` |
 | static IR drop | within 3% per rail | 0.113% on VDD, 0.116% on VSS, fed at every TopMetal1 strap pin | 0.116%, 0.120% | sign-off, ir |
 | current density | the kit's DC limits | at most 0.279 of the limit (a Metal1 rail) | 0.284 | `make current-density` |
-| DRC and LVS | no marker, every pin on its net | 0 markers, with the kit's extra rules too, LVS clean | 0 markers, LVS clean | sign-off, drc and lvs; `make drc-extra` |
+| DRC and LVS | no marker, every pin on its net | 0 markers, with the kit's extra rules too, LVS clean | 0 markers, with the kit's extra rules too, LVS clean | sign-off, drc and lvs; `make drc-extra` |
 | mutants | 85% of the general draw, 70% of the control draw | 29 of 30, 17 of 20 | same RTL and bench | sign-off, mutants |
 | coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | same RTL and bench | sign-off, coverage |
-| size | about 31,000 cells planned | 57,388 synthesized; the plan is corrected in the specification's Size section | 59 cells added, 266 resized, 6 moved by the ECO | sign-off, size; ECO report |
+| size | about 31,000 cells planned | 57,388 synthesized; the plan is corrected in the specification's Size section | 188 cells added, 293 resized, 10 moved by the ECO | sign-off, size; ECO report |
 
 The latency bound is held for lines separated by at least the shortest legal
 blanking (BS, VB-ID, Mvid, Maud, BE). Lines separated by BE alone are
@@ -107,13 +135,12 @@ cycles late (design review R36).
 
 ## Status
 
-Both databases of the recovered RTL give SIGNOFF PASS in run r21: the
-frozen design (`signoff/mstrx.toml`) and the ECO database on the updated kit
-(`signoff/mstrx_eco.toml`), each in a whole run, recorded. The project's own
-checks pass on both. `make targets` meets all 24 targets of the frozen
-database, and `make eco-targets` 22 of 24 on the ECO database: its setup and hold slack stay below release 1.0's ECO figures. The rows of `signoff/pending`
-list what is missed. Release 1.1 is not made yet, so the hub top still
-integrates release 1.0's views.
+Release 1.1 is signed off. Both of its databases give SIGNOFF PASS in the
+release run r23, with the release bars: the frozen design
+(`signoff/mstrx.toml`) and the ECO database on the updated kit
+(`signoff/mstrx_eco.toml`). The project's own checks pass on both, `make
+targets` and `make eco-targets` each meet all 24 targets, and
+`signoff/pending` holds no row.
 
 The RTL was frozen at commit d8d56b9, opened again for the stream-ID banks,
 the discard state and the line hold (design review R20 to R24), and frozen
@@ -142,40 +169,41 @@ absorbed by an ECO on the frozen routed database (`doc/eco.rst`). `make kit`
 writes the updated views from the installed kit at build time, `make eco`
 repairs timing on the routed database, and `make handoff-eco` writes the
 same hand-off views for it. The flow no longer places banned cells, so the
-ECO found none to replace. On the updated kit the frozen database of run
-r21 misses setup by 0.243 ns, and after the ECO it signs off (every
-`[frozen]` item unchanged) with setup slack +0.094 ns and hold slack
-+0.085 ns. It adds 59 cells, resizes 266 and moves 6, 1,221 um2 in all.
+ECO found none to replace. On the updated kit the frozen database of
+release 1.1 misses setup by 0.283 ns by the ECO's own timing, and after the
+ECO it signs off (every `[frozen]` item unchanged) with setup slack
++0.174 ns and hold slack +0.103 ns. It adds 188 cells, resizes 293 and moves
+10, 2,257 um2 in all (run r23).
 
 ### Open points
 
 None of these fails a sign-off check. Misses of the project's own targets
 stand in `signoff/pending`.
 
-- The ECO database's setup slack (+0.094 ns) and hold slack (+0.085 ns)
-  stay below release 1.0's ECO figures (+0.101 and +0.098 ns). The setup
-  path is a configuration crossing bounded by `set_max_delay` that the ECO
-  stage reads with more slack than sign-off, and the hold path runs between
-  an extractor's MSA shadow and held registers under two clock gates. A
-  larger hold margin in the ECO met the hold figure with 1.06% more area, so
-  it was not kept (`doc/eco.rst`).
+- The ECO times its repair on its own extraction, which differs from
+  sign-off's. With the technology LEF's via resistance the two agree on
+  hold within 3 ps, but the ECO reads the configuration crossing up to
+  0.105 ns faster, so its setup repair keeps a measured guard of 0.11 ns on
+  that bound (run r22). A new frozen database needs that comparison again.
+  The frozen flow's own stages still extract with the database's via
+  resistance, a tenth of the LEF's, and sign-off judges their result.
 - The plan's size of 31,000 cells was missed by a factor of nearly two at
   every legal `DESKEW_DEPTH`. The specification's Size section gives the
   counts and where the area goes.
 - Global routing does not end at zero overflow. Single tracks stay over the
-  adjusted capacity on a few edges, 4 in r21, in the lane and extractor
+  adjusted capacity on a few edges, 4 in release 1.1 (r21), in the lane and extractor
   logic of the west, and their number moves with small placement changes.
   Detailed routing starts when no edge is more than one track over, and
   ends with no violation. The extra-rule DRC found no marker.
 - The sign-off DRC runs without the density rules (no metal fill). The
-  kit's extra rules run in `make drc-extra`; the ECO database's run was made
-  before the ECO's last margin change (run r21).
+  kit's extra rules run in `make drc-extra`, with no marker on either
+  database of release 1.1 (run r23).
 - The grid has Metal5 straps only over the SRAM column. Elsewhere the
   Metal1 rails climb to the TopMetal1 straps in via stacks, which keeps
   Metal5 free for signals (the floorplan note derives it). The static drop
   was computed with every TopMetal1 strap pin as an ideal source, so the hub
   top's own drop comes on top.
-- Sign-off's mutant draw of r21 leaves 13 and 92, which change no output,
+- Sign-off's mutant draw of r21 and r23 leaves 13 and 92, which change no output,
   93, which the extractor's unit test catches but the bench does not reach,
   and 106, a missing reset of ``append_high`` in the extractor
   (`doc/verification.rst`). Mutant 22 of release 1.0's draw was caught only
