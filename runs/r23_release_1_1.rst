@@ -242,6 +242,15 @@ The frozen database's GDS, netlist and abstract begin
 abstracts have the same pins and differ only in the antenna figures of pins
 whose nets the ECO routed again.
 
+CI
+--
+
+A dry run of ``.ci/run`` in a fresh clone of commit 2576471 with an empty
+``HOME`` and an empty build folder passed in 20.9 minutes (1,254 s): the
+function checks, the extractor's unit test, the flow through global
+placement with the floorplan check, the equivalence of the placed netlist
+and the early sign-off.
+
 Not checked, and open
 ---------------------
 
