@@ -307,6 +307,115 @@ edges and order, supply layers, band density at most 0.65, scan flops, and
 in the stitched layout eight balanced chains that hold every scan flop once
 and neither start nor end on a synchronizer's first stage.
 
+Spare cells
+-----------
+
+A later logic change must be possible in metal alone, after the base layers
+are released, so the base carries clusters of spare cells. Every cluster
+holds the same mix, chosen for the logic of this design and for any small
+fix to it, not for one change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - reason
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, polarity fixes and a second stage of a buffer
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - repowering a net that a fix lengthens, or a hold delay
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - the most common two-input terms, and an enable or a clear added to
+       a signal
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - three-input decodes, as in the configuration address and the
+       framer's slot compares
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - the and-or forms that synthesis uses most in this design (the
+       a22oi alone is some 9,700 cells), for a changed select or a merged
+       condition
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - compares, parity and counter bits (disparity, Gray pointers, the
+       regenerator's compare)
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a changed data source or a bypass
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - a register of the kind that every register of the design is
+       (asynchronous reset, low active), where the fix needs no scan
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - the same register with scan, so that an added register can join a
+       chain in the same metal change
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - the clock gate that every gated register bank uses, for a fix that
+       adds an enable to a bank
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 6 and 1
+     - the cluster's own constants
+
+No spare is of a kind that the kit update bans (delay cells, tri-state
+buffers, 16x buffers and inverters), so every spare stays usable on the
+updated kit. Only one size of each gate is kept, because a metal fix that
+needs more drive can use the buffers.
+
+A cluster is two rows of 55.68 um, 19 spares and 7 tie cells, about 356 um2,
+with one site between neighbouring cells so that every pin can be reached
+from Metal2 without moving another cell. Every input is tied: reset pins to
+the high tie, so a spare register is never held in reset, and every other
+input, clock pins and scan enables included, to a low tie. A spare register
+is therefore on no clock tree and no scan chain, and a spare clock gate
+passes no clock. Each tie cell drives at most eight pins, the fanout limit,
+and stands just east of the pins it drives, so that a fix cuts one short
+Metal1 or Metal2 branch to free a pin. Outputs are left open.
+
+Clusters are placed after global placement, legalization and scan
+stitching, and before the clock tree, so that the tree and every repair see
+them. The stage samples the free spots of the rows on a 40 um grid and takes
+clusters one at a time, each time the spot that brings the most registers not
+yet served within 132 um of the cluster's outline, and then drops any
+cluster whose registers are all served by others. The target is 150 um from
+a register's cell centre to the centre of the nearest spare, and the
+difference is kept for cells that later stages move and for the cluster's
+own extent. The east strip and the channels are narrow, so clusters there
+serve less area than in the west. With the current placement this gives
+about 100 clusters and 36,000 um2, about 2.7% of the routed standard-cell
+area, inside the target of 1.5 to 3%.
+
+Clusters go anywhere in the rows except:
+
+- under the SRAMs and their halos, and in the hard blockages of the pair gaps,
+  where no cell can stand;
+- within 10 um of the two SRAM clock trunks, 30 um west and east of the
+  column, where the tap buffers stand and the trunks run;
+- in the regenerators' rows of the east strip at each channel's height, plus
+  10 um above and below, where the accumulators and their one-cycle compare
+  are placed;
+- within 20 um of a gcell that global routing at placement found over
+  capacity, so that each cluster has free tracks around it for the wires
+  of a later fix;
+- within 20 um of another cluster.
+
+Clusters do go into the channels, a few to each, because a read capture
+flop in the middle of a channel is some 350 um from the column's sides.
+
+Every spare is named ``spare_cNN_<cell>_<k>``, is placed firm so that no
+placer moves it, and is ``dont_touch``, as are its tie nets, so that no
+repair resizes, removes or buffers it. The stage writes the list of spares
+(name, cell, place, orientation), and the clock tree, global route,
+detailed route, recovery, final and kit update ECO stages each compare
+their spares with it and stop on any change, with the counts by cell in
+the stage's ``spares.rpt``.
+
 Clock trees
 -----------
 
