@@ -83,11 +83,11 @@ signoff-eco: eco eco-gds
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR) > $(BUILD)/signoff_eco.log 2>&1; \
 		status=$$?; tail -60 $(BUILD)/signoff_eco.log; exit $$status
 
-# The targets table of the ECO database, against release 1.0's ECO figures and the frozen database's area
+# The targets table of the ECO database, against release 1.1's ECO figures, with the spares of the frozen database
 eco-targets:
 	python3 scripts/targets.py --database eco --layout $(LAYOUT_DIR) --def $(ECO_DIR)/mstrx.def \
 		--synth $(SYNTH_DIR)/results.rpt --report $(ECO_SIGNOFF_DIR)/report.json \
-		--frozen-report $(SIGNOFF_DIR)/report.json --lef $(TECH_LEF)
+		--frozen-def $(FROZEN_DEF) --lef $(TECH_LEF) --cell-lef $(CELL_LEFS)
 
 own-checks: eco-check equiv-eco eco-current-density eco-scan-shift eco-targets
 

@@ -2,6 +2,7 @@ include tools/scan.mk
 
 CHECK_DIR ?= $(BUILD)/checks
 SIGNOFF_RUN ?= build/signoff/$(TOP)
+CELL_LEFS := $(filter-out $(TECH_LEF),$(LEF_FILES))
 
 .PHONY: scan-shift current-density targets account size own-checks
 
@@ -29,7 +30,7 @@ current-density:
 # TARGETS
 targets:
 	python3 scripts/targets.py --layout $(LAYOUT_DIR) --synth $(SYNTH_DIR)/results.rpt \
-		--report $(SIGNOFF_RUN)/report.json --lef $(TECH_LEF)
+		--report $(SIGNOFF_RUN)/report.json --lef $(TECH_LEF) --cell-lef $(CELL_LEFS)
 
 # ACCOUNT
 # Area by unit and by layout step, and the power split, of the routed database that the sign-off run was made on

@@ -11,20 +11,34 @@ ASPECT = 1.3                 # west and east edges over north and south edges
 UTILIZATION_PCT = 54.0
 CELL_COUNT_SHARE = 0.05      # synthesized cells may differ from the planned count by this share
 
-# Release 1.0 (run r19) figures that area and power recovery may not give away, by database. Cell area and power
-# must fall by 8% and 5% on the frozen database; the ECO database may grow only by what its repairs add.
-RELEASE_1_0 = {
-    "frozen": {"setup_slack_ns": 0.058, "hold_slack_ns": 0.066, "ir_drop": {"VDD": 0.125, "VSS": 0.158},
-               "current_density": 0.317},
-    "eco": {"setup_slack_ns": 0.101, "hold_slack_ns": 0.098, "ir_drop": {"VDD": 0.138, "VSS": 0.162},
-            "current_density": 0.323},
+# Release 1.1 figures by database, from its release run (run r23). The ECO keeps the frozen floorplan, so both
+# databases have its utilization. Coverage is recorded to 0.1% and IR drop and current density to 0.001, so each is
+# compared at that precision.
+RELEASE_1_1 = {
+    "frozen": {"utilization_pct": 52.57, "power_mw": 47.49, "ir_drop_pct": {"VDD": 0.113, "VSS": 0.116},
+               "current_density": 0.279},
+    "eco": {"utilization_pct": 52.57, "power_mw": 48.56, "ir_drop_pct": {"VDD": 0.116, "VSS": 0.120},
+            "current_density": 0.284},
 }
-CELL_AREA_MAX_UM2 = 1342000.0    # 8% below r19's 1,458,776 um2
-POWER_MAX_MW = {"frozen": 59.4, "eco": 64.0}
-ECO_GROWTH_SHARE = 0.002         # ECO cell area over the frozen database's
-BENCH_FLOORS = {"bench_payload_bytes_per_kcycle": (7869, "min"), "bench_max_latency_cycles": (7, "max"),
-                "mutants_percent": (93.33, "min"), "control_mutants_percent": (85.0, "min"),
-                "lines_percent": (99.19, "min"), "branches_percent": (98.24, "min")}
+NO_WORSE = [                     # figure, release 1.1 figure, min or max, tolerance
+    ("bench_payload_bytes_per_kcycle", 7869, "min", 0.0),
+    ("bench_max_latency_cycles", 7, "max", 0.0),
+    ("mutants_percent", 100 * 29 / 30, "min", 1e-9),
+    ("control_mutants_percent", 100 * 17 / 20, "min", 1e-9),
+    ("lines_percent", 99.2, "min", 0.05),
+    ("branches_percent", 98.4, "min", 0.05),
+]
+RECORDED_ROUNDING = 0.0005
+UTILIZATION_ROUNDING = 0.005     # the floorplan check prints two decimals
+POWER_SHARE = 0.02               # over release 1.1
+SETUP_MIN_NS = {"frozen": 0.202, "eco": 0.154}    # release 1.1 less 20 ps
+HOLD_MIN_NS = {"frozen": 0.066, "eco": 0.098}     # release 1.0
+
+# SPARE CELLS
+SPARE_AREA_PCT = (1.5, 3.0)      # of the routed standard-cell area
+SPARE_LIMIT_UM = 150
+SPARE_MIN_FLOPS = 1
+SPARE_MIN_GATES = 4
 
 
 class Table:
@@ -146,8 +160,9 @@ def main():
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--spec", default="doc/specification.rst")
     parser.add_argument("--rtl", default="rtl/mstrx.sv")
-    parser.add_argument("--database", choices=sorted(RELEASE_1_0), default="frozen")
-    parser.add_argument("--frozen-report", help="report.json of the frozen database's run, for the ECO's growth")
+    parser.add_argument("--cell-lef", nargs="+", help="LEF files of every master in the DEF (cells and SRAM)")
+    parser.add_argument("--database", choices=sorted(RELEASE_1_1), default="frozen")
+    parser.add_argument("--frozen-def", help="routed DEF of the frozen database, whose spares the ECO keeps")
     parser.add_argument("--def", dest="def_file", help="routed DEF that the sign-off run read (default final/)")
     args = parser.parse_args()
     final_def = args.def_file or os.path.join(args.layout, "final", "mstrx.def")
@@ -214,7 +229,7 @@ def main():
         report = json.load(open(args.report))
     except (OSError, ValueError) as error:
         table.cannot("sign-off figures", "report.json and limits", error)
-        return table.show()
+        limits, report = {}, {}
 
     limit = limits.get("limits", {}).get("ir_drop_pct")
     items = report.get("checks", {}).get("ir", {}).get("items", [])
@@ -250,72 +265,131 @@ def main():
         passed = value >= goal.get("min", value) and value <= goal.get("max", value)
         table.add(name, bound, f"{value:g}", passed)
 
-    recovery_targets(table, args, report, drops, final_def)
+    release_targets(table, args, report, drops, final_def, lines, reason)
     return table.show()
 
 
-def recovery_targets(table, args, report, drops, final_def):
-    """Area and power against release 1.0, and what the recovery may not give away."""
-    release = RELEASE_1_0[args.database]
+def run_spares(*arguments):
+    """Exit status, summary lines by their first word, and the verdict line of scripts/spares.py."""
+    result = subprocess.run([sys.executable, "scripts/spares.py", *arguments], capture_output=True, text=True)
+    summary = {}
+    verdict = None
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if words and words[0] in ("PASS", "FAIL"):
+            verdict = line
+        elif len(words) > 1:
+            summary.setdefault(words[0], words[1:])
+    if verdict is None:
+        verdict = f"no verdict: {result.stderr.strip()[-300:]}"
+    return result.returncode, summary, verdict
+
+
+def release_targets(table, args, report, drops, final_def, floorplan, floorplan_reason):
+    """Spare cells of release 1.2, and what they may cost against release 1.1."""
+    release = RELEASE_1_1[args.database]
     figures = report.get("figures", {})
 
     def figure(name):
         value = figures.get(name)
+        if isinstance(value, dict):
+            value = value.get("value")
         return value if isinstance(value, (int, float)) else None
 
-    area = figure("cell_area_um2")
+    # SPARE AREA AND REACH
+    goal = (f"every register within {SPARE_LIMIT_UM} um of a cluster of at least {SPARE_MIN_FLOPS} flip-flop "
+            f"and {SPARE_MIN_GATES} gates")
+    if not args.cell_lef:
+        status, summary, verdict = 1, {}, "no --cell-lef given"
+    else:
+        status, summary, verdict = run_spares("reach", "--def", final_def, "--lef", *args.cell_lef,
+                                              "--limit", str(SPARE_LIMIT_UM), "--min-flops", str(SPARE_MIN_FLOPS),
+                                              "--min-gates", str(SPARE_MIN_GATES))
+
     if args.database == "frozen":
-        goal = f"at most {CELL_AREA_MAX_UM2:,.0f} um2, 8% below release 1.0"
-        if area is None:
-            table.cannot("routed cell area", goal, "no cell_area_um2 in report.json")
-        else:
-            table.add("routed cell area", goal, f"{area:,.0f} um2", area <= CELL_AREA_MAX_UM2)
-    else:
-        goal = f"at most {100 * ECO_GROWTH_SHARE:g}% over the frozen database"
+        low, high = SPARE_AREA_PCT
+        area_goal = f"{low:g}% to {high:g}% of the routed cell area"
         try:
-            frozen = json.load(open(args.frozen_report)).get("figures", {}).get("cell_area_um2")
-            if area is None or not isinstance(frozen, (int, float)):
-                raise ValueError("no cell_area_um2 in one of the reports")
-            table.add("ECO cell area growth", goal, f"{area - frozen:+,.0f} um2 ({100 * (area / frozen - 1):+.3f}%)",
-                      area <= frozen * (1 + ECO_GROWTH_SHARE))
-        except (OSError, TypeError, ValueError) as error:
-            table.cannot("ECO cell area growth", goal, error)
+            area = float(summary["spare_area_um2"][0])
+            total, source = figure("cell_area_um2"), "sign-off"
+            if total is None:
+                total, source = float(summary["routed_cell_area_um2"][0]), "DEF"
+            share = 100 * area / total
+            table.add("spare cell area", area_goal, f"{area:,.0f} um2, {share:.2f}% of {total:,.0f} um2 ({source})",
+                      low <= share <= high)
+        except (KeyError, IndexError, ValueError, ZeroDivisionError):
+            table.cannot("spare cell area", area_goal, verdict)
 
-    power = figure("power_mw")
-    limit = POWER_MAX_MW[args.database]
-    goal = f"{'at most' if args.database == 'frozen' else 'below'} {limit} mW"
-    if power is None:
-        table.cannot("power at the sustained workload", goal, "no power_mw in report.json")
+    worst = summary.get("spare_reach_worst_um")
+    beyond = summary.get("spare_reach_beyond")
+    if worst and beyond:
+        table.add("spare reach", goal, f"worst {worst[0]} um ({worst[2] if len(worst) > 2 else '?'}), "
+                  f"{beyond[0]} beyond", status == 0 and verdict.startswith("PASS"))
+    elif verdict.startswith("FAIL"):
+        table.add("spare reach", goal, verdict.split(": ", 1)[-1], False)
     else:
-        table.add("power at the sustained workload", goal, f"{power:.2f} mW",
-                  power <= limit if args.database == "frozen" else power < limit)
+        table.cannot("spare reach", goal, verdict)
 
-    for name in ("setup_slack_ns", "hold_slack_ns"):
+    # SPARES THROUGH THE ECO
+    if args.database == "eco":
+        goal = "every spare of the frozen DEF unchanged, none added"
+        if not args.frozen_def:
+            table.cannot("spares unchanged by the ECO", goal, "no --frozen-def given")
+        else:
+            status, summary, verdict = run_spares("compare", "--start", args.frozen_def, "--final", final_def)
+            if "spares_start" in summary and "spares_changed" in summary and summary["spares_start"][0] != "0":
+                table.add("spares unchanged by the ECO", goal, f"{summary['spares_start'][0]} spares, "
+                          f"{summary['spares_changed'][0]} changed", status == 0 and verdict.startswith("PASS"))
+            elif verdict.startswith("FAIL"):
+                table.add("spares unchanged by the ECO", goal, verdict.split(": ", 1)[-1], False)
+            else:
+                table.cannot("spares unchanged by the ECO", goal, verdict)
+
+    # AGAINST RELEASE 1.1
+    goal = f"{release['utilization_pct']:.2f}% as release 1.1, within {UTILIZATION_ROUNDING}"
+    text = floorplan.get("utilization at floorplan", (False, ""))[1]
+    value = re.match(r"([\d.]+)%", text)
+    if value:
+        table.add("utilization at floorplan, unchanged", goal, f"{value.group(1)}%",
+                  abs(float(value.group(1)) - release["utilization_pct"]) <= UTILIZATION_ROUNDING + 1e-9)
+    else:
+        table.cannot("utilization at floorplan, unchanged", goal, text or floorplan_reason)
+
+    for name, floors in (("setup_slack_ns", SETUP_MIN_NS), ("hold_slack_ns", HOLD_MIN_NS)):
         value = figure(name)
-        goal = f"at least +{release[name]:.3f} ns (release 1.0)"
+        goal = f"at least +{floors[args.database]:.3f} ns"
         if value is None:
             table.cannot(name.replace("_ns", ""), goal, f"no {name} in report.json")
         else:
-            table.add(name.replace("_ns", ""), goal, f"{value:+.3f} ns", value >= release[name])
+            table.add(name.replace("_ns", ""), goal, f"{value:+.3f} ns", value >= floors[args.database])
 
-    for name, (bound, kind) in BENCH_FLOORS.items():
+    power = figure("power_mw")
+    limit = release["power_mw"] * (1 + POWER_SHARE)
+    goal = f"at most {limit:.2f} mW, {100 * POWER_SHARE:g}% over release 1.1's {release['power_mw']} mW"
+    if power is None:
+        table.cannot("power at the sustained workload", goal, "no power_mw in report.json")
+    else:
+        table.add("power at the sustained workload", goal, f"{power:.2f} mW", power <= limit)
+
+    for name, bound, kind, tolerance in NO_WORSE:
         value = figure(name)
-        goal = f"{'at least' if kind == 'min' else 'at most'} {bound:g} (release 1.0)"
+        goal = f"{'at least' if kind == 'min' else 'at most'} {bound:.4g} (release 1.1)"
         if value is None:
             table.cannot(f"{name}, no worse", goal, "not in report.json")
         else:
             table.add(f"{name}, no worse", goal, f"{value:g}",
-                      value >= bound if kind == "min" else value <= bound)
+                      value >= bound - tolerance if kind == "min" else value <= bound + tolerance)
 
     for item in drops:
         rail = item["name"].split("/", 1)[1]
         value = re.match(r"([\d.eE+-]+) %", item.get("text", ""))
-        goal = f"at most {release['ir_drop'].get(rail, 0.0):g}% (release 1.0)"
-        if value is None or rail not in release["ir_drop"]:
+        bound = release["ir_drop_pct"].get(rail)
+        goal = f"at most {bound:g}% (release 1.1)" if bound is not None else "a release 1.1 figure"
+        if value is None or bound is None:
             table.cannot(f"IR drop {rail}, no worse", goal, item.get("text", "no text"))
         else:
             table.add(f"IR drop {rail}, no worse", goal, f"{float(value.group(1)):.3g}%",
-                      float(value.group(1)) <= release["ir_drop"][rail] + 0.0005)
+                      float(value.group(1)) <= bound + RECORDED_ROUNDING)
 
     # Chains as stitched, and the largest share of a DC limit on the grid
     goal = "lengths within one flop of each other"
@@ -330,7 +404,7 @@ def recovery_targets(table, args, report, drops, final_def):
     except (OSError, ValueError) as error:
         table.cannot("scan chain balance, no worse", goal, error)
 
-    goal = f"at most {release['current_density']:g} of the DC limit (release 1.0)"
+    goal = f"at most {release['current_density']:g} of the DC limit (release 1.1)"
     run_dir = os.path.dirname(args.report)
     result = subprocess.run([sys.executable, "scripts/current_density.py", "--lef", args.lef, "--def", final_def,
                              "--ir", os.path.join(run_dir, "ir"), "--report", args.report],
@@ -339,7 +413,8 @@ def recovery_targets(table, args, report, drops, final_def):
     if result.returncode != 0 or not ratios:
         table.cannot("current density, no worse", goal, "the current density check did not pass or printed no ratio")
     else:
-        table.add("current density, no worse", goal, f"{max(ratios):.3f}", max(ratios) <= release["current_density"])
+        table.add("current density, no worse", goal, f"{max(ratios):.3f}",
+                  max(ratios) <= release["current_density"] + RECORDED_ROUNDING)
 
 
 if __name__ == "__main__":

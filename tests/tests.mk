@@ -19,3 +19,32 @@ unit:
 		status=$$?; grep -E '^(ERROR|case |UNIT |[0-9]+ cases)' $(UNIT_LOG); \
 		last=$$(tail -1 $(UNIT_LOG)); \
 		[ $$status -eq 0 ] && [ "$$last" = "UNIT PASS" ] || { echo "unit test failed (simulator exit $$status), log $(UNIT_LOG)"; exit 1; }
+
+# SPARE REACH FAULT
+# The reach check must fail on a copy of the routed DEF without one spare cluster, the busiest unless
+# SPARE_CLUSTER names another, and pass on the DEF itself.
+SPARE_FAULT_DEF ?= $(LAYOUT_DIR)/final/mstrx.def
+SPARE_FAULT_DIR := $(UNIT_DIR)/spare_fault
+SPARE_CLUSTER ?=
+
+.PHONY: spare-fault
+
+spare-fault:
+	@mkdir -p $(SPARE_FAULT_DIR)
+	@rm -f $(SPARE_FAULT_DIR)/*.def $(SPARE_FAULT_DIR)/*.rpt
+	@python3 scripts/spares.py reach --def $(SPARE_FAULT_DEF) --lef $(CELL_LEFS) > $(SPARE_FAULT_DIR)/original.rpt; \
+		original=$$?; \
+		echo "original DEF:    $$(tail -1 $(SPARE_FAULT_DIR)/original.rpt)"; \
+		python3 scripts/spares.py remove --def $(SPARE_FAULT_DEF) --lef $(CELL_LEFS) \
+			--out $(SPARE_FAULT_DIR)/removed.def $(if $(SPARE_CLUSTER),--cluster $(SPARE_CLUSTER)) || exit 1; \
+		python3 scripts/spares.py reach --def $(SPARE_FAULT_DIR)/removed.def --lef $(CELL_LEFS) \
+			> $(SPARE_FAULT_DIR)/removed.rpt; \
+		removed=$$?; \
+		echo "cluster removed: $$(tail -1 $(SPARE_FAULT_DIR)/removed.rpt)"; \
+		beyond=$$(awk '$$1 == "spare_reach_beyond" { print $$2 }' $(SPARE_FAULT_DIR)/removed.rpt); \
+		if [ $$original -eq 0 ] && [ $$removed -ne 0 ] && [ "$${beyond:-0}" -gt 0 ]; then \
+			echo "PASS spare-fault: reach passes on the DEF and fails without the cluster"; \
+		else \
+			echo "FAIL spare-fault: reach must pass on the DEF and fail on registers beyond the limit without the cluster"; \
+			exit 1; \
+		fi
