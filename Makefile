@@ -56,8 +56,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	grep -v '^#' $(SYNTH_DIR)/results.rpt
 
 # EQUIVALENCE
-# equiv proves the synthesized netlist against the RTL. equiv-place proves the stitched netlist, the last of the
-# placement flow, in functional mode; its scan outputs carry the chains, so they leave both sides.
+# equiv proves the synthesized netlist against the RTL. equiv-place proves the netlist with the spare cells, the last
+# of the placement flow, in functional mode; its scan outputs carry the chains, so they leave both sides.
 SCAN_OUTPUTS := scan_out
 
 # equiv_rules: folder, netlist, outputs taken off both sides
@@ -81,7 +81,8 @@ equiv: $(BUILD)/equiv/passed
 equiv-place: $(BUILD)/equiv_place/passed
 
 $(eval $(call equiv_rules,$(BUILD)/equiv,$(SYNTH_NETLIST),))
-$(eval $(call equiv_rules,$(BUILD)/equiv_place,$(BUILD)/stitch/$(TOP).v,$(SCAN_OUTPUTS)))
+PLACED_NETLIST ?= $(BUILD)/spares/$(TOP).v
+$(eval $(call equiv_rules,$(BUILD)/equiv_place,$(PLACED_NETLIST),$(SCAN_OUTPUTS)))
 
 # EARLY SIGN-OFF
 # The flow include may point EARLY_INPUT at its placed DEF; the synthesized netlist stands in until then.
@@ -117,7 +118,7 @@ CI_JOBS := 12
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
-	$(MAKE) unit place stitch check_floorplan equiv-place early
+	$(MAKE) unit place stitch spares check_floorplan equiv-place early
 
 # SIGN-OFF
 # The whole sign-off of the rebuilt layout, then the project's own checks on its reports

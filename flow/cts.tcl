@@ -1,8 +1,8 @@
 source flow/stage.tcl
 source flow/reports.tcl
-open_stage cts stitch {slow fast}
+open_stage cts spares {slow fast}
 read_sdc $func_sdc
-source $rc_script
+read_layer_rc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -184,6 +184,7 @@ report_stage_timing $stage_dir/cts.rpt $stage_dir/paths.rpt
 report_clock_skew > $stage_dir/skew.rpt
 report_clock_latency >> $stage_dir/skew.rpt
 report_design_area
+check_spares $layout_dir/spares/spares.list
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def

@@ -1,8 +1,9 @@
 source flow/stage.tcl
+source flow/reports.tcl
 open_stage droute groute {slow fast}
 set ::clock_tree_built 1
 read_sdc $func_sdc
-source $rc_script
+read_layer_rc
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -21,6 +22,7 @@ close $check
 set report [open $stage_dir/droute.rpt w]
 puts $report "router_violations $violations"
 close $report
+check_spares $layout_dir/spares/spares.list
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def

@@ -33,17 +33,23 @@ $(KIT_FILES): $(KIT_DIR)/kit_update.rpt ;
 # ECO
 # The routed database of the flow is the frozen start. The stage reruns when the hash of that database, the
 # updated kit or its own scripts changes.
-eco: $(ECO_DIR)/mstrx.def
+eco: $(ECO_DIR)/mstrx.def $(ECO_DIR)/timing.rpt
 eco-gds: $(ECO_DIR)/mstrx.gds
 
-$(ECO_DIR)/inputs.sha: $(FROZEN_DEF) $(KIT_DIR)/kit_update.rpt FORCE
-	$(call stamp,$@,flow/eco.tcl flow/routed_edit.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/final/mstrx.odb $(KIT_FILES),$(PNR_VERSION) $(PNR_THREADS))
+# The frozen database extracted with the updated rules is the stage's start
+$(eval $(call extract_rules,$(ECO_DIR),$(FROZEN_DEF),frozen,$(KIT_DIR)))
+
+$(ECO_DIR)/inputs.sha: $(FROZEN_DEF) $(ECO_DIR)/frozen.spef $(KIT_DIR)/kit_update.rpt FORCE
+	$(call stamp,$@,flow/eco.tcl flow/routed_edit.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/final/mstrx.odb $(ECO_DIR)/frozen.spef $(LAYOUT_DIR)/spares/spares.list $(KIT_FILES),$(PNR_VERSION) $(PNR_THREADS))
 
 $(ECO_DIR)/mstrx.def: $(ECO_DIR)/inputs.sha
 	$(call run_stage,eco,flow/eco.tcl)
 	cat $(ECO_DIR)/eco.rpt
 
-$(ECO_DIR)/mstrx.odb $(ECO_DIR)/mstrx.v $(ECO_DIR)/mstrx.spef: $(ECO_DIR)/mstrx.def ;
+$(ECO_DIR)/mstrx.odb $(ECO_DIR)/mstrx.v: $(ECO_DIR)/mstrx.def ;
+
+$(eval $(call extract_rules,$(ECO_DIR),$(ECO_DIR)/mstrx.def,mstrx,$(KIT_DIR)))
+$(eval $(call timing_rules,eco,$(KIT_DIR)))
 
 $(ECO_DIR)/mstrx.gds: flow/merge_gds.py $(ECO_DIR)/mstrx.def
 	$(PYTHON_EXE) flow/merge_gds.py mstrx $(ECO_DIR)/mstrx.def $@ > $(ECO_DIR)/gds.log 2>&1 || \
@@ -55,7 +61,7 @@ ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 
 handoff-eco: $(ECO_HANDOFF_DIR)/checked
 
-$(eval $(call handoff_rules,$(ECO_HANDOFF_DIR),$(ECO_DIR)/mstrx.odb,$(ECO_DIR)/mstrx.def,$(ECO_DIR)/mstrx.gds,$(KIT_DIR)))
+$(eval $(call handoff_rules,$(ECO_HANDOFF_DIR),$(ECO_DIR)/mstrx.odb,$(ECO_DIR)/mstrx.def,$(ECO_DIR)/mstrx.gds,$(KIT_DIR),$(ECO_DIR)/mstrx.spef))
 
 # CHECKS
 # Sign-off does not look for banned cells or compare macro places, so a script of our own does

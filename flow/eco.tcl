@@ -3,21 +3,8 @@ source flow/reports.tcl
 source flow/routed_edit.tcl
 
 # UPDATED KIT
-# The kit update's Liberty copies mark the banned cells dont_use, and its LEF, layer RC and extraction rules carry
-# the raised wire capacitance. Every other view is the one the frozen database was built with.
 set kit_dir [env_or KIT_DIR build/kit]
-proc kit_view {path} {
-  set updated $::kit_dir/lib/[file tail $path]
-  return [expr {[file exists $updated] ? $updated : $path}]
-}
-dict for {corner libs} $corner_libs {
-  dict set corner_libs $corner [lmap lib $libs {kit_view $lib}]
-}
-set slow_libs [dict get $corner_libs slow]
-set fast_libs [dict get $corner_libs fast]
-set tech_lef $kit_dir/lef/[file tail $tech_lef]
-set rc_script $kit_dir/setRC.tcl
-set rcx_rules $kit_dir/rcx/[file tail $rcx_rules]
+use_updated_kit $kit_dir
 set banned_file [open $kit_dir/banned.txt]
 set banned_cells [split [string trim [read $banned_file]]]
 close $banned_file
@@ -26,48 +13,15 @@ open_stage eco final {slow fast}
 set ::clock_tree_built 1
 read_sdc -mode func $func_sdc
 # The database keeps the technology it was routed with, so the raised capacitance enters it through the layer RC
-source $rc_script
+read_layer_rc
 set_dont_use $banned_cells
-
-# CUT RESISTANCE
-# The layer RC script leaves each via at a tenth of the technology LEF's resistance, and sign-off extracts with the
-# LEF's. With the LEF's values the stage's hold slacks agree with sign-off's within 3 ps, and without them up to
-# 50 ps apart (run r22).
-proc lef_cut_resistance {lef_file} {
-  set lef [open $lef_file]
-  set layer ""
-  set cut 0
-  set resistance {}
-  while {[gets $lef line] >= 0} {
-    set line [string trim $line]
-    if {[regexp {^LAYER (\S+)$} $line -> name]} {
-      set layer $name
-      set cut 0
-    } elseif {$layer ne "" && [regexp {^TYPE\s+CUT\M} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
-      dict set resistance $layer $ohms
-    } elseif {$line eq "END $layer"} {
-      set layer ""
-      set cut 0
-    }
-  }
-  close $lef
-  return $resistance
-}
-
-set tech [[ord::get_db] getTech]
-dict for {layer ohms} [lef_cut_resistance $tech_lef] {
-  [$tech findLayer $layer] setResistance $ohms
-  puts "cut layer $layer resistance $ohms ohm"
-}
 
 set block [ord::get_db_block]
 
 # PARASITICS
-# Repair sees the wires that sign-off will, extracted with the updated rules and spread to the corners as sign-off does
+# Repair sees the wires that sign-off will: the frozen database extracted with the updated rules as sign-off extracts
+# (flow/extract.tcl), and spread to the corners as sign-off spreads them
 read_routed_parasitics $stage_dir/frozen.spef
-file delete $stage_dir/frozen.spef
 report_stage_timing $stage_dir/before.rpt $stage_dir/before_paths.rpt
 
 # START STATE
@@ -124,21 +78,13 @@ log_area banned_cells
 
 # REPAIR
 # Limits first, then setup and hold at both corners and in both modes. Start cells are neither removed nor restructured.
-# Setup keeps 0.13 ns in hand, because the repair stops a little short of its margin and sign-off has read single
-# long paths up to 0.1 ns later than this stage (runs r14 and r21). Hold needs little here, since its wires are
-# already extracted, and the hold target below is met end by end.
-set eco_setup_margin 0.13
+# The stage times on sign-off's extraction, so the setup margin is the slack that sign-off will read, with room for the
+# rerouted nets. Hold needs little here, and the hold target below is met end by end.
+set eco_setup_margin 0.18
 set eco_hold_margin 0.03
 repair_design
 log_area repair_design
-
-# The stage reads the configuration crossing's data paths up to 0.11 ns faster than sign-off does, and register
-# paths slower (run r22), so the setup repair sees that crossing's bound shortened by as much
-set crossing_guard 0.11
-set link_period [get_property [get_clocks link_clk] period]
-set_max_delay [expr {$link_period - $crossing_guard}] -ignore_clock_latency -from [get_clocks out_clk] -to [get_clocks link_clk]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-set_max_delay $link_period -ignore_clock_latency -from [get_clocks out_clk] -to [get_clocks link_clk]
 log_area repair_setup
 repair_timing -hold -hold_margin $eco_hold_margin
 log_area repair_hold
@@ -193,6 +139,7 @@ set violations [route_changes $stage_dir/drc.rpt]
 set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
 
 log_area routed
+check_spares $layout_dir/spares/spares.list
 
 # FILL
 filler_placement $fill_cells
@@ -200,15 +147,10 @@ global_connect
 check_placement -verbose
 
 # OUTPUTS
+# The extraction and timing steps follow, as after the frozen flow's last stage
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 write_verilog -remove_cells $fill_cells $stage_dir/$design.v
-
-# TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $stage_dir/$design.spef
-read_scaled_spef $stage_dir/$design.spef {slow fast shift_slow shift_fast}
-report_stage_timing $stage_dir/eco.rpt $stage_dir/paths.rpt
 
 # CHANGES
 set changes [count_changes $block $snapshot]
@@ -218,7 +160,7 @@ foreach inst [$block getInsts] {
     incr left_banned
   }
 }
-set report [open $stage_dir/eco.rpt a]
+set report [open $stage_dir/eco.rpt w]
 puts $report "banned_replaced $replaced banned_left $left_banned"
 puts $report "cells_added [dict get $changes added] cells_removed [dict get $changes removed] cells_resized [dict get $changes resized] cells_moved [dict get $changes moved]"
 puts $report "router_violations $violations antenna_violations $antenna_count"

@@ -3,6 +3,7 @@ NETLIST ?= $(SYNTH_NETLIST)
 EARLY_INPUT ?= $(LAYOUT_DIR)/place/mstrx.def
 FUNC_SDC ?= constraints/mstrx_func.sdc
 OPENROAD ?= openroad
+OPENROAD_VERSION = $(shell $(OPENROAD) -version)
 PICTURE ?= $(LAYOUT_DIR)/place/mstrx.png
 
 SHIFT_SDC ?= constraints/mstrx_shift.sdc
@@ -16,7 +17,33 @@ define run_stage
 		{ tail -n 30 $(LAYOUT_DIR)/$(1)/$(1).log; exit 1; }
 endef
 
-.PHONY: floorplan scan pdn place stitch cts groute droute recover final gds picture picture_routed check_floorplan
+.PHONY: floorplan scan pdn place stitch spares cts groute droute recover final gds picture picture_routed check_floorplan
+
+# EXTRACTION AND TIMING OF ROUTED DATABASES
+# A routed database is extracted from its DEF by the open tool's extractor, which sign-off runs, with the same rules and
+# the technology LEF's via resistance. The layout tool's own extractor gave long Metal4 nets up to 5% less capacitance,
+# and the configuration crossing 0.1 ns more slack than sign-off read (run r25).
+# extract_rules: folder, DEF, SPEF name, updated kit folder (empty for the kit as shipped)
+define extract_rules
+$(1)/$(3)_extract.sha: $(2) $(if $(4),$(4)/lef/sg13g2_tech.lef $(4)/rcx/IHP_rcx_patterns.rules) FORCE
+	$$(call stamp,$$@,flow/extract.tcl flow/settings.tcl $(2) $(if $(4),$(4)/lef/sg13g2_tech.lef $(4)/rcx/IHP_rcx_patterns.rules),$$(OPENROAD_VERSION) $$(PNR_THREADS))
+
+$(1)/$(3).spef: $(1)/$(3)_extract.sha
+	EXTRACT_DEF=$(2) EXTRACT_SPEF=$$@ EXTRACT_KIT_DIR=$(4) THREADS=$$(PNR_THREADS) \
+		$$(OPENROAD) -threads $$(PNR_THREADS) -exit -no_init flow/extract.tcl > $(1)/$(3)_extract.log 2>&1 || \
+		{ tail -n 30 $(1)/$(3)_extract.log; exit 1; }
+endef
+
+# timing_rules: stage folder name, updated kit folder (empty for the kit as shipped)
+define timing_rules
+$$(LAYOUT_DIR)/$(1)/timing.sha: $$(LAYOUT_DIR)/$(1)/mstrx.spef FORCE
+	$$(call stamp,$$@,flow/stage_timing.tcl flow/routed_edit.tcl flow/modes.tcl flow/reports.tcl $$(FLOW_SETTINGS) $$(FUNC_SDC) $$(SHIFT_SDC) constraints/mstrx_common.sdc $$(LAYOUT_DIR)/$(1)/mstrx.odb $$(LAYOUT_DIR)/$(1)/mstrx.spef $(if $(2),$(2)/kit_update.rpt),$$(PNR_VERSION) $$(PNR_THREADS))
+
+$$(LAYOUT_DIR)/$(1)/timing.rpt: $$(LAYOUT_DIR)/$(1)/timing.sha
+	TIMING_STAGE=$(1) TIMING_KIT_DIR=$(2) $$(FLOW_ENV) $$(pnr_run) flow/stage_timing.tcl > $$(LAYOUT_DIR)/$(1)/timing.log 2>&1 || \
+		{ tail -n 30 $$(LAYOUT_DIR)/$(1)/timing.log; exit 1; }
+	cat $$@
+endef
 
 # STAGES
 floorplan: $(LAYOUT_DIR)/floorplan/mstrx.odb
@@ -55,13 +82,14 @@ $(LAYOUT_DIR)/place/mstrx.odb: $(LAYOUT_DIR)/place/inputs.sha
 $(LAYOUT_DIR)/place/mstrx.def $(LAYOUT_DIR)/place/mstrx.v: $(LAYOUT_DIR)/place/mstrx.odb ;
 $(LAYOUT_DIR)/stitch/mstrx.def $(LAYOUT_DIR)/stitch/mstrx.v: $(LAYOUT_DIR)/stitch/mstrx.odb ;
 
-# STITCH, TREE AND ROUTE
+# STITCH, SPARES, TREE AND ROUTE
 stitch: $(LAYOUT_DIR)/stitch/mstrx.odb
+spares: $(LAYOUT_DIR)/spares/mstrx.odb
 cts: $(LAYOUT_DIR)/cts/mstrx.odb
 groute: $(LAYOUT_DIR)/groute/mstrx.odb
 droute: $(LAYOUT_DIR)/droute/mstrx.odb
 recover: $(LAYOUT_DIR)/recover/mstrx.odb
-final: $(LAYOUT_DIR)/final/mstrx.def
+final: $(LAYOUT_DIR)/final/mstrx.def $(LAYOUT_DIR)/final/timing.rpt
 
 $(LAYOUT_DIR)/stitch/inputs.sha: $(LAYOUT_DIR)/place/mstrx.odb FORCE
 	$(call stamp,$@,flow/scan_stitch.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/place/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
@@ -70,8 +98,17 @@ $(LAYOUT_DIR)/stitch/mstrx.odb: $(LAYOUT_DIR)/stitch/inputs.sha
 	$(call run_stage,stitch,flow/scan_stitch.tcl)
 	cat $(LAYOUT_DIR)/stitch/scan.rpt
 
-$(LAYOUT_DIR)/cts/inputs.sha: $(LAYOUT_DIR)/stitch/mstrx.odb FORCE
-	$(call stamp,$@,flow/cts.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/stitch/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
+$(LAYOUT_DIR)/spares/inputs.sha: $(LAYOUT_DIR)/stitch/mstrx.odb FORCE
+	$(call stamp,$@,flow/spares.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/stitch/mstrx.odb $(LAYOUT_DIR)/place/congestion.rpt,$(PNR_VERSION) $(PNR_THREADS))
+
+$(LAYOUT_DIR)/spares/mstrx.odb: $(LAYOUT_DIR)/spares/inputs.sha
+	$(call run_stage,spares,flow/spares.tcl)
+	cat $(LAYOUT_DIR)/spares/spares.rpt
+
+$(LAYOUT_DIR)/spares/mstrx.def $(LAYOUT_DIR)/spares/mstrx.v $(LAYOUT_DIR)/spares/spares.list: $(LAYOUT_DIR)/spares/mstrx.odb ;
+
+$(LAYOUT_DIR)/cts/inputs.sha: $(LAYOUT_DIR)/spares/mstrx.odb FORCE
+	$(call stamp,$@,flow/cts.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/spares/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
 
 $(LAYOUT_DIR)/cts/mstrx.odb: $(LAYOUT_DIR)/cts/inputs.sha
 	$(call run_stage,cts,flow/cts.tcl)
@@ -91,19 +128,27 @@ $(LAYOUT_DIR)/droute/mstrx.odb: $(LAYOUT_DIR)/droute/inputs.sha
 	$(call run_stage,droute,flow/droute.tcl)
 	cat $(LAYOUT_DIR)/droute/droute.rpt
 
-$(LAYOUT_DIR)/recover/inputs.sha: $(LAYOUT_DIR)/droute/mstrx.odb FORCE
-	$(call stamp,$@,flow/recover.tcl flow/routed_edit.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/droute/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
+$(LAYOUT_DIR)/droute/mstrx.def: $(LAYOUT_DIR)/droute/mstrx.odb ;
+
+$(eval $(call extract_rules,$(LAYOUT_DIR)/droute,$(LAYOUT_DIR)/droute/mstrx.def,mstrx,))
+
+$(LAYOUT_DIR)/recover/inputs.sha: $(LAYOUT_DIR)/droute/mstrx.odb $(LAYOUT_DIR)/droute/mstrx.spef FORCE
+	$(call stamp,$@,flow/recover.tcl flow/routed_edit.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/droute/mstrx.odb $(LAYOUT_DIR)/droute/mstrx.spef,$(PNR_VERSION) $(PNR_THREADS))
 
 $(LAYOUT_DIR)/recover/mstrx.odb: $(LAYOUT_DIR)/recover/inputs.sha
 	$(call run_stage,recover,flow/recover.tcl)
 	cat $(LAYOUT_DIR)/recover/recover.rpt
 
 $(LAYOUT_DIR)/final/inputs.sha: $(LAYOUT_DIR)/recover/mstrx.odb FORCE
-	$(call stamp,$@,flow/final.tcl flow/routed_edit.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/recover/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
+	$(call stamp,$@,flow/final.tcl flow/reports.tcl $(FLOW_SETTINGS) $(LAYOUT_DIR)/recover/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
 
 $(LAYOUT_DIR)/final/mstrx.def: $(LAYOUT_DIR)/final/inputs.sha
 	$(call run_stage,final,flow/final.tcl)
-	cat $(LAYOUT_DIR)/final/final.rpt
+
+$(LAYOUT_DIR)/final/mstrx.odb $(LAYOUT_DIR)/final/mstrx.v: $(LAYOUT_DIR)/final/mstrx.def ;
+
+$(eval $(call extract_rules,$(LAYOUT_DIR)/final,$(LAYOUT_DIR)/final/mstrx.def,mstrx,))
+$(eval $(call timing_rules,final,))
 
 # GDS
 GDS := $(LAYOUT_DIR)/final/mstrx.gds
@@ -120,20 +165,21 @@ picture: $(PICTURE)
 
 $(PICTURE): flow/picture.tcl $(LAYOUT_DIR)/place/mstrx.odb
 	LAYOUT_DIR=$(LAYOUT_DIR) PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/place/picture.log 2>&1 || \
+		$(OPENROAD) -gui -no_init flow/picture.tcl > $(LAYOUT_DIR)/place/picture.log 2>&1 || \
 		{ tail -n 30 $(LAYOUT_DIR)/place/picture.log; exit 1; }
 
 ROUTED_PICTURE := $(LAYOUT_DIR)/final/mstrx.png
 
 picture_routed: $(ROUTED_PICTURE)
 
-$(ROUTED_PICTURE): flow/picture.tcl $(LAYOUT_DIR)/final/mstrx.def
+$(ROUTED_PICTURE): flow/picture.tcl flow/settings.tcl $(LAYOUT_DIR)/final/mstrx.def
 	LAYOUT_DIR=$(LAYOUT_DIR) PICTURE=$@ PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/final/picture.log 2>&1 || \
+		$(OPENROAD) -gui -no_init flow/picture.tcl > $(LAYOUT_DIR)/final/picture.log 2>&1 || \
 		{ tail -n 30 $(LAYOUT_DIR)/final/picture.log; exit 1; }
 
 # CHECKS
 check_floorplan: $(LAYOUT_DIR)/place/mstrx.odb $(LAYOUT_DIR)/stitch/mstrx.odb
 	LAYOUT_DIR=$(LAYOUT_DIR) python3 scripts/check_floorplan.py
+
 ALL_TARGETS += place picture check_floorplan final gds picture_routed
 -include flow/handoff.mk

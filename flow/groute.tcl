@@ -3,7 +3,7 @@ source flow/reports.tcl
 open_stage groute cts {slow fast}
 set ::clock_tree_built 1
 read_sdc -mode func $func_sdc
-source $rc_script
+read_layer_rc
 
 # GLOBAL ROUTE
 # Lower layers keep room for pin access, which detailed routing needs most on Metal2
@@ -46,6 +46,7 @@ global_connect
 estimate_parasitics -global_routing
 report_stage_timing $stage_dir/groute.rpt $stage_dir/paths.rpt
 report_design_area
+check_spares $layout_dir/spares/spares.list
 lassign [route_overflow $stage_dir/congestion.rpt] overflow_gcells overflow_tracks overflow_worst
 set report [open $stage_dir/groute.rpt a]
 puts $report "antenna_violations $antenna_count"

@@ -18,14 +18,16 @@ endef
 
 .PHONY: handoff
 
-# handoff_rules: views folder, routed database, DEF, GDS, updated kit folder (empty for the kit as shipped)
+# handoff_rules: views folder, routed database, DEF, GDS, updated kit folder (empty for the kit as shipped), SPEF
 define handoff_rules
-$(1)/inputs.sha: $(3) $(4) FORCE
-	$$(call stamp,$$@,flow/handoff.tcl flow/handoff.mk $$(FLOW_SETTINGS) $$(VIEWS_SDC) $$(SDC_FILES) $$(RTL_FILES) $(2) $(4) $(if $(5),$(5)/kit_update.rpt),$$(PNR_VERSION) $$(PNR_THREADS) $$(HANDOFF_CORNERS))
+$(1)/inputs.sha: $(3) $(4) $(6) FORCE
+	$$(call stamp,$$@,flow/handoff.tcl flow/handoff.mk $$(FLOW_SETTINGS) $$(VIEWS_SDC) $$(SDC_FILES) $$(RTL_FILES) $(2) $(4) $(6) $$(LAYOUT_DIR)/spares/spares.list $(if $(5),$(5)/kit_update.rpt),$$(PNR_VERSION) $$(PNR_THREADS) $$(HANDOFF_CORNERS))
 
 $(1)/checked: $(1)/inputs.sha
 	rm -f $$@ $(1)/mstrx* $(1)/*.log $(1)/ports.txt
 	cp $(4) $(1)/mstrx.gds
+	cp $(6) $(1)/mstrx_typ.spef
+	cp $$(LAYOUT_DIR)/spares/spares.list $(1)/mstrx_spares.txt
 	cp $$(SDC_FILES) $(1)/
 	$$(YOSYS) -q -l $(1)/ports.log -p "read_liberty -lib $$(HANDOFF_PORT_LIBS); \
 		read_slang --ignore-assertions --top mstrx $$(RTL_FILES); tee -q -o $(1)/ports.txt portlist mstrx" \
@@ -51,6 +53,6 @@ endef
 # HAND-OFF VIEWS
 handoff: $(HANDOFF_DIR)/checked
 
-$(eval $(call handoff_rules,$(HANDOFF_DIR),$(LAYOUT_DIR)/final/mstrx.odb,$(LAYOUT_DIR)/final/mstrx.def,$(GDS),))
+$(eval $(call handoff_rules,$(HANDOFF_DIR),$(LAYOUT_DIR)/final/mstrx.odb,$(LAYOUT_DIR)/final/mstrx.def,$(GDS),,$(LAYOUT_DIR)/final/mstrx.spef))
 
 ALL_TARGETS += handoff

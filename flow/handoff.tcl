@@ -78,9 +78,10 @@ switch $step {
     write_verilog -remove_cells $fill_cells $handoff_dir/$design.v
 
     # PARASITICS
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $handoff_dir/${design}_typ.spef
+    # The nominal SPEF is the extraction step's, and the corners get sign-off's spread of it
+    if {![file exists $handoff_dir/${design}_typ.spef]} {
+      error "no extracted SPEF in $handoff_dir"
+    }
     foreach corner {slow fast} {
       scale_spef $handoff_dir/${design}_typ.spef $handoff_dir/${design}_$corner.spef [dict get $capacitance_scale $corner]
     }

@@ -2,7 +2,7 @@ source flow/stage.tcl
 source flow/reports.tcl
 open_stage place pdn slow
 read_sdc $func_sdc
-source $rc_script
+read_layer_rc
 
 # CONSTRAINT CHECK
 # The reset pins carry no input delay on purpose, since set_max_delay bounds them; an untimed endpoint stops the flow
@@ -184,7 +184,25 @@ dict for {stream members} $regen_anchors {
   puts "stream $stream: $index accumulator registers in the east strip at the channel's height"
 }
 
+# TIE NETS
+# A constant needs no buffers, so the placer's repair is kept off the tie cells' nets and repair_design splits them
+# among tie cells afterwards. Left open, the placer built trees of 984 buffers and inverters behind the two tie cells,
+# of which repair_design took back only those in front of SRAM pins.
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_tie(lo|hi)$} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend tie_nets [$output getNet]
+      [$output getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
+set before_placement [snapshot_masters]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -204,7 +222,11 @@ dict for {stream members} $regen_anchors {
     $inst setPlacementStatus PLACED
   }
 }
+foreach net $tie_nets {
+  $net setDoNotTouch 0
+}
 log_area global_placement
+log_trees global_placement $before_placement
 
 # REPAIR
 # Slew, load and setup are repaired on the placed cells, so placed timing is judged after sizing and buffering

@@ -4,12 +4,11 @@ source flow/routed_edit.tcl
 open_stage recover droute {slow fast}
 set ::clock_tree_built 1
 read_sdc -mode func $func_sdc
-source $rc_script
+read_layer_rc
 set block [ord::get_db_block]
 
 # TIMING ON EXTRACTED WIRES
-read_routed_parasitics $stage_dir/routed.spef
-file delete $stage_dir/routed.spef
+read_routed_parasitics $layout_dir/droute/$design.spef
 report_stage_timing $stage_dir/before.rpt $stage_dir/before_paths.rpt
 log_area routed
 
@@ -27,6 +26,7 @@ repair_timing -recover_power $recover_paths_percent -setup_margin $recover_setup
 place_changed_cells $block $snapshot
 set violations [route_changes $stage_dir/drc.rpt]
 log_area recovered
+check_spares $layout_dir/spares/spares.list
 
 # OUTPUTS
 write_db $stage_dir/$design.odb

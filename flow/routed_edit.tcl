@@ -75,11 +75,9 @@ proc count_changes {block snapshot} {
   return $counts
 }
 
-# Extracts the routed wires and reads them at every corner and mode, as sign-off spreads them
+# Reads the routed wires at every corner and mode, as sign-off spreads them. The SPEF comes from the extraction
+# step (flow/extract.tcl), which extracts as sign-off does.
 proc read_routed_parasitics {spef_file} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::rcx_rules
-  write_spef $spef_file
   read_scaled_spef $spef_file {slow fast}
   uplevel #0 {source flow/modes.tcl}
   read_scaled_spef $spef_file {shift_slow shift_fast}

@@ -2,7 +2,7 @@ source flow/stage.tcl
 source flow/reports.tcl
 open_stage stitch place slow
 read_sdc $func_sdc
-source $rc_script
+read_layer_rc
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -117,6 +117,28 @@ set write_port_pins {A_DIN* A_ADDR* A_MEN A_WEN}
 set write_register_density 0.5       ;# at the channel mouths, through global placement
 set band_density_limit 0.65
 set sram_tie_fanout 8               ;# tied SRAM pins that share one tie cell, the fanout limit
+set fanout_limit 8                  ;# the constraints' max fanout, for the classes of buffer trees
+
+# SPARE CELLS
+# Clusters for metal-only fixes, each with the same mix in two rows (the floorplan note gives each type's reason)
+set spare_prefix spare_c
+set spare_rows {
+  {sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+   sg13g2_nand3_1 sg13g2_nor3_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_xor2_1}
+  {sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_slgcp_1}
+}
+set spare_low_tie sg13g2_tielo
+set spare_high_tie sg13g2_tiehi
+set spare_high_pins {RESET_B}        ;# every other input is tied low
+set spare_tie_fanout 8               ;# the kit's fanout limit
+set spare_cell_gap 1                 ;# sites between neighbouring spare cells
+set spare_planned_reach 132.0        ;# um, from a register to the nearest edge of a cluster when the spares are placed
+set spare_reach 150.0                ;# um, from any register to a cluster
+set spare_candidate_step 40.0        ;# um, grid of the spots that clusters are chosen from
+set spare_spacing 20.0               ;# um, least space between two clusters
+set spare_trunk_clearance 10.0       ;# um, either side of each SRAM clock trunk
+set spare_regenerator_margin 10.0    ;# um, above and below the regenerators' rows in the east strip
+set spare_congestion_clearance 20.0  ;# um, around each gcell over capacity at placement
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too
@@ -149,7 +171,7 @@ set antenna_ratio_margin 20
 
 # RECOVERY AFTER ROUTING
 set recover_paths_percent 100        ;# share of the paths with slack that are sized for area and power
-set recover_setup_margin 0.2         ;# ns of setup slack that every sized path keeps
+set recover_setup_margin 0.23        ;# ns of setup slack that every sized path keeps, as sign-off reads it
 
 # DETAILED ROUTE AND FILL
 set route_bottom_layer Metal1

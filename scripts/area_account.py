@@ -24,7 +24,9 @@ GATES = "clock gates"
 SCAN = "scan"
 HOLD = "hold buffers"
 PHYSICAL = "antenna diodes"
-ROWS = [name for name, _ in UNITS if name != SCAN] + [TREE, GATES, SCAN, HOLD, PHYSICAL]
+SPARES = "spare cells"
+ROWS = [name for name, _ in UNITS if name != SCAN] + [TREE, GATES, SCAN, HOLD, PHYSICAL, SPARES]
+SPARE_NAME = r"spare_c\d+_"
 
 TEST_INPUTS = r"scan_en|test_mode|scan_in\[\d+\]"
 TEST_OUTPUTS = r"scan_out\[\d+\]"
@@ -41,6 +43,7 @@ STEPS = [
     ("placement, setup repair", "place", "repair_setup"),
     ("placement, legalization", "place", "legalize"),
     ("scan stitch and test-port buffers", "stitch", "stitch"),
+    ("spare cells", "spares", "spare_cells"),
     ("clock tree", "cts", "clock_tree"),
     ("SRAM clock taps", "cts", "sram_taps"),
     ("tree balance buffers", "cts", "tree_balance"),
@@ -63,6 +66,15 @@ ECO_STEPS = [
     ("ECO, hold repair", "eco", "repair_hold"),
     ("ECO, hold target buffers", "eco", "hold_target"),
     ("ECO, routed", "eco", "routed"),
+]
+# Steps whose stage also logs the cells that they add and remove and the trees of their buffers (trees.rpt)
+TREE_STEPS = [
+    ("timing-driven global placement", "place", "global_placement"),
+]
+TREE_CLASSES = [
+    ("constant", "constant (tie cells)"),
+    ("over_fanout_limit", "over the fanout limit"),
+    ("within_fanout_limit", "within the fanout limit"),
 ]
 AREA_LINE = re.compile(r"(\S+)\s+area_um2\s+([\d.]+)\s+cells\s+(\d+)\s+registers\s+(\d+)\s+"
                        r"clock_gates\s+(\d+)\s+clock_buffers\s+(\d+)$")
@@ -235,6 +247,34 @@ def read_area_log(layout, stage):
     return steps
 
 
+def read_tree_log(layout, stage):
+    path = os.path.join(layout, stage, "trees.rpt")
+    steps = collections.defaultdict(lambda: {"masters": {}, "resized": None, "classes": {}, "trees": []})
+    patterns = {
+        "masters": re.compile(r"(\S+) master (\S+) added (\d+) removed (\d+) area_um2 (-?[\d.]+)$"),
+        "resized": re.compile(r"(\S+) resized cells (\d+) area_um2 (-?[\d.]+)$"),
+        "classes": re.compile(r"(\S+) class (\S+) nets (\d+) cells (\d+) area_um2 ([\d.]+)$"),
+        "trees": re.compile(r"(\S+) tree cells (\d+) loads (\d+) area_um2 ([\d.]+) driver (.+)$"),
+    }
+    for line in read_text(path).splitlines():
+        for kind, pattern in patterns.items():
+            match = pattern.match(line.strip())
+            if match:
+                break
+        else:
+            raise AccountError(f"unreadable line in {path}: {line!r}")
+        step = steps[match.group(1)]
+        if kind == "masters":
+            step["masters"][match.group(2)] = (int(match.group(3)), int(match.group(4)), float(match.group(5)))
+        elif kind == "resized":
+            step["resized"] = (int(match.group(2)), float(match.group(3)))
+        elif kind == "classes":
+            step["classes"][match.group(2)] = (int(match.group(3)), int(match.group(4)), float(match.group(5)))
+        else:
+            step["trees"].append((int(match.group(2)), int(match.group(3)), float(match.group(4)), match.group(5)))
+    return steps
+
+
 # CLASSES
 class Design:
     def __init__(self, ports, instances, masters, sequential):
@@ -391,6 +431,8 @@ def attribute(design, excluded):
     # Registers, clock gates and SRAMs carry their unit in their names
     unit = {}
     for name in design.instances:
+        if name in excluded:
+            continue
         if design.is_sequential(name) or design.is_macro(name):
             index = unit_of_name(name)
             if index is None:
@@ -482,10 +524,13 @@ def main():
     scan = set().union(*scan_parts.values())
     holds = {name for name in instances if re.match(HOLD_NAME, name) and design.is_buffer(name)}
     diodes = {name for name in instances if "ANTENNACELL" in masters[instances[name]["master"]]["class"]}
-    excluded = tree_buffers | diodes
+    spares = {name for name in instances if re.match(SPARE_NAME, name)}
+    excluded = tree_buffers | diodes | spares
     unit, backward, forward = attribute(design, excluded)
 
     def row_of(name):
+        if name in spares:
+            return SPARES
         if name in tree_buffers:
             return TREE
         if name in clock_gates:
@@ -551,6 +596,8 @@ def main():
         f"{', '.join(sorted(clock_ports))}.",
         f"Clock tree buffers are the buffers reached from the clock ports through buffers and clock gates, SRAM "
         f"taps and balance buffers included. Hold buffers are the buffers named by hold repair.",
+        f"Spare cells are the {len(spares):,} cells of the spare clusters, their tie cells included, named "
+        f"spare_cNN_ by the spare stage; their registers are the spare flip-flops.",
         f"Scan: the lockup latch and its tie ({len(parts['lockups'])} cells), {len(parts['inputs']):,} buffers in "
         f"the trees of the test inputs, {len(parts['outputs'])} in front of scan_out and {len(parts['hops'])} on "
         f"chain hops (buffers whose only loads are scan data pins). Hold buffers on chain hops count as hold "
@@ -623,6 +670,46 @@ def main():
     out.append("")
     lines, _ = step_table(ECO_STEPS)
     out += table(headers, lines, "lrrrrr")
+
+    # Cells and trees of the steps that log them, held to the step's line above
+    order = [(stage, step) for _, stage, step in STEPS]
+    for label, stage, step in TREE_STEPS:
+        trees = read_tree_log(args.layout, stage).get(step)
+        if trees is None or trees["resized"] is None or set(trees["classes"]) != {key for key, _ in TREE_CLASSES}:
+            raise AccountError(f"no complete step {step} in {stage}/trees.rpt")
+        earlier_stage, earlier_step = order[order.index((stage, step)) - 1]
+        earlier = logs[earlier_stage][earlier_step]
+        now = logs[stage][step]
+        added = sum(figures[0] for figures in trees["masters"].values())
+        removed = sum(figures[1] for figures in trees["masters"].values())
+        resized, resized_area = trees["resized"]
+        area = sum(figures[2] for figures in trees["masters"].values()) + resized_area
+        if added - removed != now["cells"] - earlier["cells"] or abs(area - (now["area"] - earlier["area"])) > 0.01:
+            raise AccountError(f"{stage}/trees.rpt gives {added - removed:+} cells and {area:+.3f} um2 for {step}, "
+                               f"{stage}/area.rpt {now['cells'] - earlier['cells']:+} and "
+                               f"{now['area'] - earlier['area']:+.3f}")
+        if sum(figures[1] for figures in trees["classes"].values()) != added:
+            raise AccountError(f"the trees in {stage}/trees.rpt do not hold every cell that {step} added")
+        out.append("")
+        out.append(f"Cells that {label} adds and removes ({stage}/trees.rpt)")
+        out.append("")
+        lines = [[master, f"{count_added:,}", f"{count_removed:,}", f"{count_added - count_removed:+,}",
+                  f"{master_area:+,.0f}"]
+                 for master, (count_added, count_removed, master_area) in sorted(trees["masters"].items())]
+        lines.append([f"resized ({resized:,} cells)", "", "", "", f"{resized_area:+,.0f}"])
+        lines.append(["total", f"{added:,}", f"{removed:,}", f"{added - removed:+,}", f"{area:+,.0f}"])
+        out += table(["master", "added", "removed", "net", "area_um2"], lines, "lrrrr")
+        out.append("")
+        lines = [[name, f"{trees['classes'][key][0]:,}", f"{trees['classes'][key][1]:,}",
+                  f"{trees['classes'][key][2]:,.0f}"] for key, name in TREE_CLASSES]
+        out += table(["tree of the added cells", "nets", "cells", "area_um2"], lines, "lrrr")
+        out.append("")
+        largest = [f"{driver} {cells:,} cells for {loads:,} loads ({tree_area:,.0f} um2)"
+                   for cells, loads, tree_area, driver in trees["trees"]]
+        out.append(f"Trees of 100 cells or more, by driver: {'; '.join(largest) or 'none'}.")
+        out.append("The removed cells are the buffers and inverters inside nets that the step takes out before it "
+                   "buffers those nets again. Each added cell is booked to the net whose driver its tree serves. "
+                   "A tree within the fanout limit answers slew, load or the timing weights of the placement.")
 
     # C. POWER
     power = {}
