@@ -181,5 +181,26 @@ $(ROUTED_PICTURE): flow/picture.tcl flow/settings.tcl $(LAYOUT_DIR)/final/mstrx.
 check_floorplan: $(LAYOUT_DIR)/place/mstrx.odb $(LAYOUT_DIR)/stitch/mstrx.odb
 	LAYOUT_DIR=$(LAYOUT_DIR) python3 scripts/check_floorplan.py
 
+# STAGE TIMING AGAINST SIGN-OFF
+# Each stage's own timing of every end, set against the sign-off run's tables of the routed database. It is run by
+# hand after sign-off and never rebuilds a stage, so a missing database, SPEF or table stops it.
+SIGNOFF_RUN ?= build/signoff/$(TOP)
+SPREAD_DIR ?= $(LAYOUT_DIR)/spread
+SPREAD_STAGES := place cts groute recover final
+SPREAD_SPEF_recover ?= $(LAYOUT_DIR)/droute/mstrx.spef
+SPREAD_SPEF_final ?= $(LAYOUT_DIR)/final/mstrx.spef
+
+.PHONY: spread
+spread: $(SPREAD_STAGES:%=$(SPREAD_DIR)/%.tsv)
+	python3 scripts/stage_spread.py --signoff-run $(SIGNOFF_RUN) --unmatched $(SPREAD_DIR)/unmatched.tsv \
+		$(foreach stage,$(SPREAD_STAGES),$(stage)=$(SPREAD_DIR)/$(stage).tsv) > $(SPREAD_DIR)/spread.rpt
+	cat $(SPREAD_DIR)/spread.rpt
+
+$(SPREAD_DIR)/%.tsv: FORCE
+	@mkdir -p $(SPREAD_DIR)
+	rm -f $@
+	SPREAD_STAGE=$* SPREAD_OUT=$@ SPREAD_SPEF=$(SPREAD_SPEF_$*) $(FLOW_ENV) $(pnr_run) flow/endpoint_slacks.tcl \
+		> $(SPREAD_DIR)/$*.log 2>&1 || { tail -n 30 $(SPREAD_DIR)/$*.log; exit 1; }
+
 ALL_TARGETS += place picture check_floorplan final gds picture_routed
 -include flow/handoff.mk
