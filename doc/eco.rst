@@ -121,11 +121,10 @@ found by query, so the stage runs unchanged on a new frozen database.
    function and pins whose output drive resistance is nearest. A banned
    cell with no allowed equivalent (a tri-state buffer) stops the stage,
    because it needs a logic change.
-5. Repair slew, capacitance and fanout, then setup with a margin of 0.13 ns
+5. Repair slew, capacitance and fanout, then setup with a margin of 0.18 ns
    and hold with a margin of 0.03 ns, at both corners and in both modes.
    Setup repair removes no buffer and clones or restructures no gate, so
-   the logic keeps its form. During setup repair the configuration
-   crossing's bound is 0.11 ns shorter than its constraint.
+   the logic keeps its form.
 6. Give each register pin whose hold slack is still under 0.105 ns one
    buffer of its own, placed at the pin, where its setup slack is at least
    0.3 ns.
@@ -133,26 +132,34 @@ found by query, so the stage runs unchanged on a new frozen database.
    so that only new and resized cells move.
 8. Close the incremental global route and route in detail. Only the nets
    whose pins changed lose their wires.
-9. Fill, connect supplies, and write the ODB, DEF, netlist and SPEF to
-   ``build/mstrx/eco``. ``make eco-gds`` merges the GDS from the DEF.
+9. Fill, connect supplies, hold every spare cell to the frozen database's
+   list (the stage stops on any change), and write the ODB, DEF and netlist
+   to ``build/mstrx/eco``. The extraction step then writes the SPEF from the
+   DEF, and the timing step reports on it. ``make eco-gds`` merges the GDS
+   from the DEF.
 
 The stage reports timing before and after, the instances replaced, added,
 resized and moved, and the router and antenna counts. It fails on a routing
 violation or a banned instance left.
 
-The margins come from comparing the stage's timing with sign-off's, end by
-end, on the ECO database of r21 (run r22). The database carries the layer RC
-script's via resistance, a tenth of the LEF's, and with it the stage read
-hold up to 0.053 ns higher than sign-off at single ends. With the LEF's
-values the two agree within 3 ps at the 5th and 95th percentiles, so the
-stage meets the hold target end by end instead of through a larger margin,
-which buffered about 1,800 pins to repair about 100 ends. On register paths
-the stage reads setup lower than sign-off (median 0.07 ns), and the repair
-stops a little short of its margin, so the setup margin of 0.13 ns is kept.
-The configuration crossing is the exception: sign-off's extraction gives its
-weakly driven gates up to 0.105 ns more delay than the stage's, hence the
-guard of 0.11 ns on that bound. Output ports are read lower by the stage
-than by sign-off, so the per-pin step leaves them out.
+The stage times on the parasitics that sign-off reads. The frozen
+database is extracted from its DEF with the updated rules by the open
+extractor that sign-off runs (``flow/extract.tcl``), with the technology
+LEF's via resistance, and read at each corner with sign-off's spread. In
+run r22 the stage still used the layout tool's own extraction with the layer
+RC script's via resistance, a tenth of the LEF's, and read hold up to
+0.053 ns higher than sign-off at single ends. With the LEF's via resistance
+hold agreed within 3 ps, but the configuration crossing was read up to
+0.105 ns faster, and a guard of 0.11 ns on that bound stood in. Run r25
+found the cause: the layout tool's extractor gives long Metal4 nets 2 to 5%
+less capacitance than sign-off's, and three single-drive gates at about
+1 ns slew on the crossing turned that into 0.1 ns. With sign-off's
+extraction the crossing agrees within 3.4 ps at every end, and the guard is
+gone. Since the stage no longer reads register paths 0.06 ns low, the setup
+margin of 0.18 ns is close to the slack that sign-off reads. A hold margin as
+large as the target buffered about 1,800 pins to repair about 100 ends
+(run r22), so the stage meets the hold target end by end. Output ports are
+left out of the per-pin step.
 
 Running
 -------

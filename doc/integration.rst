@@ -278,6 +278,54 @@ shift simulation shifts a pattern through every chain of both databases'
 netlists. In shift mode both clock pins take
 the tester's 25 MHz clock, and ``scan_en`` and ``test_mode`` are 1.
 
+Spare cells
+-----------
+
+Both databases carry the same 102 clusters of spare cells for a later
+metal-only fix, 2,652 cells and 36,273 um2 (2.7% of the routed standard-cell
+area), placed as the floorplan note plans them (*Laoag-MSTRX floorplan*,
+Spare cells). The ECO moved, resized and removed none of them. The hand-off
+views list every spare with its cell, place and orientation in
+``mstrx_spares.txt``. Instances are named ``spare_cNN_<cell>_<k>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - in the block
+   * - ``sg13g2_inv_2``
+     - 2
+     - 204
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - 102 each
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 204 each
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``
+     - 1 each
+     - 102 each
+   * - ``sg13g2_dfrbpq_1``, ``sg13g2_sdfrbpq_1``
+     - 1 each
+     - 102 each
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - 102
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 6 and 1
+     - 612 and 102
+
+Every spare input is tied to a tie cell of its own cluster: reset pins high
+and all other inputs low, so spares neither switch nor load a clock tree,
+and their outputs are open. The spare registers are in no scan chain. Every
+register of the block is within 139.2 um (Manhattan, cell centre to the
+nearest spare) of a cluster with two spare registers, 16 spare gates and a
+clock gate. A fix in the block's metal that uses spares needs the block's
+own sign-off again, and the top sees it only through new views.
+
 Timing models and constraints
 -----------------------------
 

@@ -264,3 +264,30 @@ frozen outline.
      - 4 / 4
      - 0 (extra rules too)
      - 2,070,432
+   * - r24
+     - spare clusters after scan stitching; every stage with the LEF's via resistance, extracted by the layout tool
+     - final, ECO, sign-off's slack, clocks and electrical checks
+     - +0.193 / not recorded (sign-off +0.252; ECO +0.146, target missed)
+     - 0
+     - not recorded (sign-off +0.097; ECO +0.104)
+     - not recorded
+     - not run
+     - 2,108,663
+   * - r25
+     - every routed stage extracted by sign-off's extractor; the ECO's crossing guard removed
+     - final, ECO, whole sign-off of the ECO database, layout, timing, power and IR checks of the frozen one
+     - +0.231 (sign-off +0.2309; ECO +0.182, sign-off +0.1824)
+     - 0
+     - +0.089 (ECO sign-off +0.1050)
+     - 7 gcells at global route
+     - not run
+     - 2,109,603
+   * - r26
+     - tie nets kept from global placement's buffering; the build of release 1.2
+     - final, ECO, sign-off's record checks on both databases, DRC with the kit's extra rules
+     - +0.210 / +0.558 (ECO +0.174 / +0.249)
+     - 0
+     - +0.086 (ECO +0.106)
+     - 3 / 3
+     - router 0
+     - 2,112,121
