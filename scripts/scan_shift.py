@@ -55,9 +55,14 @@ def prepare(args):
         fail(f"no netlist {args.netlist}")
     text = open(args.netlist).read()
     instances = set(re.findall(r"^\s*\w+\s+\\(\S+)\s+\(", text, re.M))
-    scan_flops = len(re.findall(rf"^\s*(?:{args.scan_cells})\s", text, re.M))
+    # Spare scan flops stay out of the chains by design, so they are counted apart
+    scan_names = re.findall(rf"^\s*(?:{args.scan_cells})\s+\\?(\S+)\s", text, re.M)
+    spares = [name for name in scan_names if name.startswith(args.spare_prefix)]
+    scan_flops = len(scan_names) - len(spares)
     if scan_flops != flop_count:
-        fail(f"netlist holds {scan_flops} scan flops, the stitch report {flop_count}")
+        fail(f"netlist holds {scan_flops} scan flops besides {len(spares)} spares, "
+             f"the stitch report {flop_count}")
+    print(f"{scan_flops} scan flops in chains, {len(spares)} spare scan flops left out")
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "mstrx_scan_ends.svh"), "w") as ends:
@@ -119,6 +124,7 @@ def main():
     parser.add_argument("--models", nargs="*", default=[], help="cell and macro models")
     parser.add_argument("--scan-cells", default="sg13g2_sdfrbpq_1|sg13g2_sdfrbpq_2|"
                         "sg13g2_sdfrbp_1|sg13g2_sdfrbp_2")
+    parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default="build/mstrx/checks/scan")
