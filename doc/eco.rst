@@ -218,12 +218,12 @@ netlist.
 Results
 -------
 
-These figures are from run r23, the release run of release 1.1: the frozen
+These figures are from run r27, the release run of release 1.2: the frozen
 database built from the RTL frozen for it and the whole sign-off runs of
 both databases. The first column is the frozen database's own sign-off on
-the kit as shipped. The stage's figures are on its own extraction with
-sign-off's spread, and its setup figures are raw slack, before the stage's
-margin of 0.13 ns.
+the kit as shipped. The stage's figures are on the extraction that sign-off
+runs, with sign-off's spread, and its setup figures are raw slack, before
+the stage's margin of 0.18 ns.
 
 .. list-table::
    :header-rows: 1
@@ -239,48 +239,47 @@ margin of 0.13 ns.
      - 0
      - 0
    * - setup WNS, slow, link_clk / out_clk (ns)
-     - +0.222 (worst)
-     - -0.283 / +0.566
-     - +0.121 / +0.566
-     - +0.174 (worst)
+     - +0.211 (worst)
+     - -0.082 / +0.249
+     - +0.174 / +0.249
+     - +0.175 (worst)
    * - setup TNS, slow (ns)
      - 0
-     - -5.573
+     - -0.354
      - 0
      - 0
    * - hold WNS, fast, link_clk / out_clk (ns)
-     - +0.077 (worst)
-     - +0.077 / +0.095
-     - +0.105 / +0.108
-     - +0.103 (worst)
+     - +0.086 (worst)
+     - +0.091 / +0.100
+     - +0.106 / +0.107
+     - +0.106 (worst)
    * - router violations, antenna violations
      - 0, 0
      - 0, 0
      - 0, 0
      - 0, 0
+   * - spare cells, moved, resized or removed
+     - 2,652
+     -
+     - 0
+     -
 
-On the stage's extraction, the 15% of extra wire capacitance puts the worst
-link path 0.283 ns past the limit on the updated kit. The ECO found no
-banned instance to replace, added 188 cells (161 by hold repair, 73 of them
-at output ports, and 27 at register pins under the hold target), resized
-293 and moved 10, removed none, and routed with no violation. The
-standard-cell area grew by 2,257 um2 (0.17%). Sign-off's worst setup path
-on the ECO database runs from the framer's slot register into stream 0's
-extractor (``u_framer.slot_data`` to ``u_stream0.u_extract.last_ends_q``),
-and its worst hold path from an MSA shadow register to its held register in
-stream 3's extractor. Both are above release 1.0's ECO figures (+0.101 and
-+0.098 ns). In r21, before the ECO took the LEF's via resistance, it ended
-at +0.094 and +0.085 ns (run r22).
+With the 15% of extra wire capacitance the worst link path is 0.082 ns past
+the limit on the updated kit. The ECO found no banned instance to replace,
+added 131 cells (one by slew repair, 120 by hold repair and 10 at register
+pins under the hold target), resized 274 and moved 8, removed none, held
+every spare, and routed with no violation. The standard-cell area grew by
+1,711 um2 (0.13%).
 
-The whole sign-off of the ECO database in the release run passed::
+The release run of the ECO database's sign-off passed::
 
-   PASS  frozen       6 of 6 items passed, 294 s
-   PASS  slack        42 of 42 items passed, 1543 s
+   PASS  frozen       6 of 6 items passed, 941 s
+   PASS  slack        42 of 42 items passed, 3224 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS mstrx_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Every ``[frozen]`` item is unchanged. Static drop is 0.116% on VDD and
-0.120% on VSS, and power 48.6 mW against 47.5 mW before the update.
+Every ``[frozen]`` item is unchanged. Static drop is 0.134% on VDD and
+0.165% on VSS, and power 49.4 mW against 48.3 mW before the update.
 
 On the database of r18 this ECO added 86 cells, resized 48 and moved 10,
 and signed off at +0.101 ns of setup and +0.098 ns of hold.
@@ -293,10 +292,16 @@ copied here. The two files have since taken their shared part from one
 included file, and ``signoff validate`` reads both to the same merged
 configuration as before.
 
-The project's own checks passed on the ECO database in run r23: no banned
-instance and the eight SRAMs unchanged, equivalence of its netlist with the
-RTL, the scan shift simulation (8 chains, 2,986 shifts), current density
-(worst 0.284 of the limit, on a Metal1 rail of VDD) and its targets table
-(24 of 24). The sign-off DRC ran without the kit's extra rules and density
-rules, as for the frozen database. ``make drc-extra`` ran the extra rules
-on this ECO database (862 rules, 0 markers, 1,829 s, run r23).
+On the ECO database of run r27 the project's own checks found the spares
+unchanged (2,652, none moved, resized or removed), current density at
+0.361 of the limit on a Metal1 rail of VDD, and the scan shift simulation
+clean (8 chains, 2,986 shifts) once the check set the spare scan flops
+aside. Its targets table misses 3 of 26: the static drop and current
+density that were to be no worse than release 1.1's (``signoff/pending``).
+No banned instance is left and the eight SRAMs are unchanged, and the
+ECO's netlist is equivalent to the RTL (with ``scan_en`` at 0 and
+``scan_out`` left out). The sign-off DRC ran without the kit's extra rules and density
+rules, as for the frozen database. ``make drc-extra`` ran the extra rules on
+this ECO database (862 rules, 0 markers, 3,986 s, on r26's build of the
+same DEF).
+

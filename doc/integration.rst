@@ -4,7 +4,7 @@ Integration notes
 ``mstrx`` is handed to the hub top as a hard block. These notes give what the
 top needs beyond the interface note: views, pins, clocks, resets, the
 configuration handshake, timing budgets, supplies and layers. Figures are
-from run r23, the release run of Release 1.1, and its sign-off runs.
+from run r27, the release run of Release 1.2, and its sign-off runs.
 
 The hub top integrates the ECO database, which is closed on the updated kit
 (``make handoff-eco``, views in ``build/mstrx/eco/handoff/``). The frozen
@@ -56,9 +56,9 @@ Parasitics are extracted once with the kit's reference rules
 (``IHP_rcx_patterns.rules``), which are nominal and give the typical file.
 The slow file is the typical one with a capacitance unit of 1.12 pF and the
 fast file with 0.88 pF, the spread that sign-off puts on its own extraction.
-Wire resistance is the same in all three. In run r23 sign-off read 778.8,
-695.4 and 612.0 pF of wire capacitance on the frozen database at the slow,
-typical and fast corners, and 896.2, 800.2 and 704.2 pF on the ECO
+Wire resistance is the same in all three. In run r27 sign-off read 783.2,
+699.3 and 615.4 pF of wire capacitance on the frozen database at the slow,
+typical and fast corners, and 901.6, 805.0 and 708.4 pF on the ECO
 database. The ECO database is extracted with the updated
 kit's rules, whose Metal1 to Metal5 capacitance is 15% higher
 (*Laoag-MSTRX kit update ECO*, The release), and spread in the same way.
@@ -173,7 +173,8 @@ ECO database's abstract, and the frozen database has the same pins.
 Budgets count from the mean clock arrival at the block's registers, so the
 top's clock tree must deliver ``link_clk`` and ``out_clk`` to the block pins
 balanced to its own registers at that arrival. In the release run the
-port registers' clock arrivals lie within 0.154 ns of each other. Drivers are
+port registers' clock arrivals lie within 0.186 ns of each other on the
+ECO database and within 0.166 ns on the frozen one. Drivers are
 taken as ``sg13g2_buf_4`` and loads as 20 fF. In mode ``shift`` every port
 gets 25% of the 40 ns period.
 
@@ -244,10 +245,10 @@ Supplies and layers
   on them by vias wherever it crosses.
 - The requirements allow 3% of static drop on each rail for the whole chip,
   and the two levels' drops add. The block's own drop, with every TopMetal1
-  strap pin held at the supply, is 0.116% on VDD and 0.120% on VSS for the
-  ECO database on the updated kit (0.113% and 0.116% for the frozen
-  database), so the top may spend up to 2.88% on each rail up to the
-  straps. The worst current density in the block is 0.284 of the
+  strap pin held at the supply, is 0.134% on VDD and 0.165% on VSS for the
+  ECO database on the updated kit (0.133% and 0.157% for the frozen
+  database), so the top may spend up to 2.83% on each rail up to the
+  straps. The worst current density in the block is 0.361 of the
   technology LEF's DC limit, on a Metal1 rail.
 - The block has no metal fill and its sign-off ran without the density
   rules. Fill and the density check are done at the top.

@@ -291,3 +291,12 @@ frozen outline.
      - 3 / 3
      - router 0
      - 2,112,121
+   * - r27
+     - release 1.2 from a clean clone of 31be78d
+     - final, ECO, hand-off views, whole and release sign-off of both databases
+     - +0.210 / +0.558 (sign-off +0.211; ECO +0.175)
+     - 0
+     - +0.086 (sign-off +0.086; ECO +0.106)
+     - 3 / 3
+     - 0 (extra rules too)
+     - 2,112,121
