@@ -10,11 +10,69 @@ output clock.
 
 ![Routed layout of mstrx](doc/mstrx_layout.png)
 
-The routed layout of release 1.1's frozen database (runs r21 and r23, the
-same DEF; 1635 x 2126 um): the SRAM column east of
+The routed layout of release 1.2's frozen database (runs r26 and r27, the
+same DEF; 1635 x 2126 um), with signal wires hidden: the SRAM column east of
 centre, four facing pairs with stream 0 at the north, link-domain logic in
-the west and the output logic, regenerators included, in the east strip. The
-picture is drawn by `make picture_routed`.
+the west, the output logic in the east strip, and the 102 spare cell
+clusters in magenta. The picture is drawn by `make picture_routed`.
+
+## Release 1.2
+
+Release 1.2 is commit 31be78d. Its RTL is still the one frozen at commit
+7bc22c7, and the locked testbench passes with the same figures. Against
+release 1.1 it changes:
+
+- spare cells in the base layers for a later metal-only fix: 102 clusters
+  of 26 cells each, 2,652 cells and 36,273 um2 (2.7% of the routed
+  standard-cell area), placed by a stage of their own after scan
+  stitching, tied off, kept out of the clock trees and the scan chains, and
+  held unchanged by every later stage and by the ECO (`doc/floorplan.rst`,
+  Spare cells; `doc/integration.rst`, Spare cells);
+- one extraction: every stage after placement reads the technology LEF's
+  via resistance, and every routed database, the ECO's included, is
+  extracted by the extractor that sign-off runs (run r25);
+- the ECO's guard on the configuration crossing is gone, because its cause
+  (the layout tool's extraction) is gone, and its setup margin is 0.18 ns;
+- global placement's buffering of the tie nets is held off, so constants
+  reach their pins from tie cells (run r26);
+- `make spread`, which sets each stage's timing against sign-off's end by
+  end, and `make spare-fault`, which shows the spare reach check failing on
+  a database with one cluster taken out.
+
+The release run (run r27, `runs/r27_release_1_2.rst`) followed release 1.1's
+procedure from a clean clone with an empty build folder. Both levels gave
+SIGNOFF PASS with the release bars (`signoff run signoff/mstrx.toml
+--release` and `signoff run signoff/mstrx_eco.toml --release`), and DRC
+with the kit's extra rules found no marker on either database. The scan
+shift check of the release commit counted the 102 spare scan flops as
+missing from the chains and failed; it was corrected after the release
+commit (commit 49c2253) and passes on both of the release's netlists. The
+hub top integrates release 1.2's ECO database (`make handoff-eco`, views
+and the spare list `mstrx_spares.txt` in `build/mstrx/eco/handoff/`).
+
+| target of release 1.2 | release 1.1 (r23) | release 1.2 (r27) | where |
+|---|---|---|---|
+| spare cells, 1.5% to 3% of the routed standard-cell area | none | 2,652 cells, 36,273 um2, 2.70% | `make targets` |
+| every register within 150 um of a cluster with a spare register and four spare gates | none | worst 139.2 um | `make targets` |
+| the ECO keeps every spare (type, name and place) | none | 2,652 spares, 0 changed | `make eco-targets` |
+| utilization at the floorplan as in release 1.1 | 52.57% | 52.57% | floorplan check, `make targets` |
+| setup slack, frozen / ECO, at least +0.202 / +0.154 ns | +0.222 / +0.174 ns | +0.211 / +0.175 ns | sign-off, slack |
+| hold slack, frozen / ECO, at least +0.066 / +0.098 ns | +0.077 / +0.103 ns | +0.086 / +0.106 ns | sign-off, slack |
+| power, frozen / ECO, within 2% of release 1.1 | 47.49 / 48.56 mW | 48.34 / 49.43 mW (+1.8% each) | sign-off, power |
+
+Throughput, latency, chain balance, mutants and coverage are no worse than
+in release 1.1. Static IR drop and current density are worse, though far
+inside their limits. The frozen database drops 0.133% on VDD and 0.157% on
+VSS against 0.113% and 0.116%, and its worst Metal1 rail carries 0.359 of
+the DC limit against 0.279. The ECO database drops 0.134% and 0.165%
+against 0.116% and 0.120%, at 0.361 of the limit against 0.284. The worst
+points lie at 8x clock buffers: `out_clk`'s root at the east edge, 43 um
+past the last VSS strap, and two tree buffers side by side on one VDD rail.
+Why the rail at that strap's via stack reads 1.56 mV against 0.62 mV in
+release 1.1 was not found (run r27). These three targets of `make targets`
+and the same three of `make eco-targets` are listed in `signoff/pending`,
+and no attempt to meet them has been made yet. Release 1.1 stays buildable
+from commit ba8207e and release 1.0 from commit 6e1f068.
 
 ## Release 1.1
 
@@ -102,31 +160,32 @@ ECO's extraction and met both (run r22).
 
 ## Targets and results
 
-All figures come from run r23 (`runs/r23_release_1_1.rst`), the release
-run of release 1.1. Release 1.0's figures are in `runs/r19_release.rst`.
-The hub top integrates the ECO database; the frozen database is the one
-that the specification's targets were first signed off on.
+All figures come from run r27 (`runs/r27_release_1_2.rst`), the release
+run of release 1.2. Release 1.1's figures are in `runs/r23_release_1_1.rst`
+and release 1.0's in `runs/r19_release.rst`. The hub top integrates the ECO
+database; the frozen database is the one that the specification's targets
+were first signed off on.
 
 | target | specification | frozen database | ECO database, updated kit | where |
 |---|---|---|---|---|
-| link clock | 135 MHz (7.407 ns), 220 ps setup uncertainty | setup slack +0.222 ns at the slow corner | +0.174 ns | sign-off, slack |
+| link clock | 135 MHz (7.407 ns), 220 ps setup uncertainty | setup slack +0.211 ns at the slow corner | +0.175 ns | sign-off, slack |
 | output clock | 140 MHz (7.142 ns), 210 ps setup uncertainty | met, worst path on the link clock | met | sign-off, slack |
-| hold | 50 ps uncertainty, slow and fast corners | +0.077 ns (fast corner) | +0.103 ns | sign-off, slack |
+| hold | 50 ps uncertainty, slow and fast corners | +0.086 ns (fast corner) | +0.106 ns | sign-off, slack |
 | modes | `func` and scan `shift` at 25 MHz | both timed at three corners, all met | all met | sign-off, slack |
-| port budgets | lanes 2.6 ns, configuration 3.2 ns, streams 3.6 ns | met, port registers within 0.154 ns of each other | met, within 0.154 ns | sign-off, sdc and clocks |
+| port budgets | lanes 2.6 ns, configuration 3.2 ns, streams 3.6 ns | met, port registers within 0.166 ns of each other | met, within 0.186 ns | sign-off, sdc and clocks |
 | throughput | at least 7,850 payload bytes per 1000 link cycles | 7,869 | same RTL | bench, `+test=workload` |
 | latency | at most 8 link cycles beyond lane skew | 7 at worst in every bench run, short lines at the shortest blanking included (R14) | same RTL | bench, all runs; write-port model |
 | scan | eight balanced chains | 1,492 or 1,493 flops each, one lockup latch, shifted clean | shifted clean | `make scan-shift`, `make eco-scan-shift` |
 | outline | west and east edges 1.3 times north and south | 1635.0 x 2125.5 um, frozen at RTL freeze, within the locked die area | unchanged | `make targets`, sign-off frozen |
-| utilization at RTL freeze | 54% | 52.57% at the floorplan at the last freeze (commit 7bc22c7), 61.0% routed; 56.39% at the freeze before it (commit 7b4c081), missed | 61.0% routed | floorplan check, `make targets`, sign-off placement |
+| utilization at RTL freeze | 54% | 52.57% at the floorplan at the last freeze (commit 7bc22c7), 62.2% routed with the spares; 56.39% at the freeze before it (commit 7b4c081), missed | 62.3% routed | floorplan check, `make targets`, sign-off placement |
 | pins | lanes west, streams east, configuration south | all on their sides | unchanged | floorplan check, sign-off frozen |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | no wire on TopMetal1 or TopMetal2, grid on TopMetal1 | the same | sign-off routing, `make targets` |
-| static IR drop | within 3% per rail | 0.113% on VDD, 0.116% on VSS, fed at every TopMetal1 strap pin | 0.116%, 0.120% | sign-off, ir |
-| current density | the kit's DC limits | at most 0.279 of the limit (a Metal1 rail) | 0.284 | `make current-density` |
+| static IR drop | within 3% per rail | 0.133% on VDD, 0.157% on VSS, fed at every TopMetal1 strap pin | 0.134%, 0.165% | sign-off, ir |
+| current density | the kit's DC limits | at most 0.359 of the limit (a Metal1 rail) | 0.361 | `make current-density` |
 | DRC and LVS | no marker, every pin on its net | 0 markers, with the kit's extra rules too, LVS clean | 0 markers, with the kit's extra rules too, LVS clean | sign-off, drc and lvs; `make drc-extra` |
 | mutants | 85% of the general draw, 70% of the control draw | 29 of 30, 17 of 20 | same RTL and bench | sign-off, mutants |
 | coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | same RTL and bench | sign-off, coverage |
-| size | about 31,000 cells planned | 57,388 synthesized; the plan is corrected in the specification's Size section | 188 cells added, 293 resized, 10 moved by the ECO | sign-off, size; ECO report |
+| size | about 31,000 cells planned | 57,388 synthesized; the plan is corrected in the specification's Size section | 131 cells added, 274 resized, 8 moved by the ECO | sign-off, size; ECO report |
 
 The latency bound is held for lines separated by at least the shortest legal
 blanking (BS, VB-ID, Mvid, Maud, BE). Lines separated by BE alone are
@@ -135,12 +194,15 @@ cycles late (design review R36).
 
 ## Status
 
-Release 1.1 is signed off. Both of its databases give SIGNOFF PASS in the
-release run r23, with the release bars: the frozen design
-(`signoff/mstrx.toml`) and the ECO database on the updated kit
-(`signoff/mstrx_eco.toml`). The project's own checks pass on both, `make
-targets` and `make eco-targets` each meet all 24 targets, and
-`signoff/pending` holds no row.
+Release 1.2 is signed off by the sign-off command. Both of its databases
+give SIGNOFF PASS in the release run r27, with the release bars: the frozen
+design (`signoff/mstrx.toml`) and the ECO database on the updated kit
+(`signoff/mstrx_eco.toml`). Of the project's own checks, `make targets`
+and `make eco-targets` each miss 3 of their 26 targets (the static IR drop
+and current density that were to be no worse than release 1.1's, Release
+1.2 above), and these rows stand in `signoff/pending`. The scan shift check
+failed at the release commit on the spare scan flops and passes since
+commit 49c2253. Every other own check passes.
 
 The RTL was frozen at commit d8d56b9, opened again for the stream-ID banks,
 the discard state and the line hold (design review R20 to R24), and frozen
@@ -170,34 +232,37 @@ writes the updated views from the installed kit at build time, `make eco`
 repairs timing on the routed database, and `make handoff-eco` writes the
 same hand-off views for it. The flow no longer places banned cells, so the
 ECO found none to replace. On the updated kit the frozen database of
-release 1.1 misses setup by 0.283 ns by the ECO's own timing, and after the
-ECO it signs off (every `[frozen]` item unchanged) with setup slack
-+0.174 ns and hold slack +0.103 ns. It adds 188 cells, resizes 293 and moves
-10, 2,257 um2 in all (run r23).
+release 1.2 misses setup by 0.082 ns by the ECO's own timing, and after the
+ECO it signs off (every `[frozen]` item and every spare cell unchanged) with
+setup slack +0.175 ns and hold slack +0.106 ns. It adds 131 cells, resizes
+274 and moves 8, 1,711 um2 in all (run r27).
 
 ### Open points
 
 None of these fails a sign-off check. Misses of the project's own targets
 stand in `signoff/pending`.
 
-- The ECO times its repair on its own extraction, which differs from
-  sign-off's. With the technology LEF's via resistance the two agree on
-  hold within 3 ps, but the ECO reads the configuration crossing up to
-  0.105 ns faster, so its setup repair keeps a measured guard of 0.11 ns on
-  that bound (run r22). A new frozen database needs that comparison again.
-  The frozen flow's own stages still extract with the database's via
-  resistance, a tenth of the LEF's, and sign-off judges their result.
+- Every routed stage now times on sign-off's extraction. On the final
+  database the stage's setup agrees with sign-off's within 2 ps at every
+  end and its hold within 25 ps, but output-port hold is read 35 to 65 ps
+  low after routing and up to 0.19 ns low at placement (`make spread`, run
+  r27), so the stages repair some port hold that sign-off does not need.
+- Static IR drop and current density are worse than in release 1.1,
+  within their limits (Release 1.2 above). The clock tree's power rose by
+  0.7 mW, and which part of the tree draws it was not found (run r27).
+- Keeping the tie nets from global placement's buffering removed the
+  constant trees, but the routed area did not fall measurably (run r26).
 - The plan's size of 31,000 cells was missed by a factor of nearly two at
   every legal `DESKEW_DEPTH`. The specification's Size section gives the
   counts and where the area goes.
 - Global routing does not end at zero overflow. Single tracks stay over the
-  adjusted capacity on a few edges, 4 in release 1.1 (r21), in the lane and extractor
-  logic of the west, and their number moves with small placement changes.
+  adjusted capacity on a few edges, 3 in release 1.2 (r26), in the lane
+  and extractor logic of the west, and their number moves with small placement changes.
   Detailed routing starts when no edge is more than one track over, and
   ends with no violation. The extra-rule DRC found no marker.
 - The sign-off DRC runs without the density rules (no metal fill). The
   kit's extra rules run in `make drc-extra`, with no marker on either
-  database of release 1.1 (run r23).
+  database of release 1.2 (run r27).
 - The grid has Metal5 straps only over the SRAM column. Elsewhere the
   Metal1 rails climb to the TopMetal1 straps in via stacks, which keeps
   Metal5 free for signals (the floorplan note derives it). The static drop
@@ -224,10 +289,10 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, the extractor's unit test, the
-flow from synthesis through global placement with the floorplan check, the
-equivalence of the placed netlist with the RTL, and the early sign-off on
-the placed DEF.
+checks, the extractor's unit test, the flow from synthesis through global
+placement, scan stitching and the spare stage with the floorplan check,
+the equivalence of the spare stage's netlist with the RTL, and the early
+sign-off on the placed DEF.
 
 | command | result |
 |---|---|
@@ -237,6 +302,8 @@ the placed DEF.
 | `make unit` | the extractor's MSA unit test in the four-state simulator (`tests/cases/extract_msa_tb.sv`) |
 | `make size` | the whole design synthesized at `DESKEW_DEPTH` 8, 16 and 32, for the specification's Size section |
 | `make account` | the routed area by unit and by layout step and the power by kind, of a sign-off run's database |
+| `make spread` | each stage's timing of every end set against a sign-off run's tables of the routed database |
+| `make spare-fault` | the spare reach check run on the final database with one cluster taken out, which it must fail |
 | `make drc-extra` | DRC with the kit's extra rules on both databases, each in a run of its own |
 | `make model` | the two protocol models (outside CI, needs Debian's rumur) and the write-port model |
 | `make all` | synthesis, equivalence, layout to GDS, the routed picture, the kit update ECO and both databases' hand-off views |
@@ -251,8 +318,8 @@ Build results go to `build/`, which may be a link to a cache folder.
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence programs named in
 `tools/README.rst` with their versions and which one runs each step. OpenROAD
-draws the pictures, KLayout merges the GDS, and the IHP SG13G2 PDK is read
-from `$PDK_ROOT`.
+draws the pictures and extracts the routed databases, KLayout merges the
+GDS, and the IHP SG13G2 PDK is read from `$PDK_ROOT`.
 
 ## Documents
 
