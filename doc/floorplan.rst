@@ -451,6 +451,35 @@ within 0.08 ns. Without this, shift mode failed hold on the crossings from
 one domain to the other, hold at the stream outputs, and removal at the
 link reset synchronizer.
 
+Every clock buffer switches on every edge, so its current is steady and
+large: 10 to 30 uW for an 8x buffer. A rail reaches the supply only
+through its via stacks, and each stack from Metal1 to TopMetal1 has about
+42 ohm (Via1 to Via4 in arrays of two 20 ohm cuts, and TopVia1), against
+about 23 ohm for the 75.6 um of rail between two stacks. The drop at a
+cell is therefore mostly its nearest stacks' current. Release 1.2's tree
+stood ten 8x buffers within 60 um east of the column, on a rail end that
+has no VDD stack for 50 um, and both root buffers at the die's edges,
+beyond the last VSS stack. Those spots gave the block's worst drop and
+current density (run r28).
+
+The clock tree stage therefore spreads buffers over the rails, by the
+timer's power of each buffer over 1.2 V. A span of a rail between two
+stacks may carry 14 uA of buffer current, or one buffer alone with less
+than a third of that beside it, and a rail end beyond its last stack
+5 uA. A buffer on a span over budget moves to the free site within 90 um
+and 24 rows that adds the least wire to its nets, with a free site either
+side so that legalization leaves it there. The first spread takes the
+trees' buffers, after the trees are balanced and before repair, so that
+repair times the trees where they stay. The second, after hold repair,
+takes the trees' buffers again and every data buffer and inverter whose
+power at the timer's default activity is 5 uW or more, since repeaters on
+busy nets draw as much as a leaf buffer. In run r28 the first spread moved
+291 of the 2,425 tree buffers, by 49 um on average, the second 72 more
+buffers, and the trees' wire (half perimeter) fell by 0.5%. The stage's
+``rail_drop.rpt`` gives the rail model's worst drops with every cell at the
+timer's power. Data logic reads high there, because the timer takes a
+default activity where sign-off simulates the bench.
+
 At the slow corner on extracted wires the write clock reaches the SRAMs at
 0.83 ns against a mean of 2.36 ns at the link registers, and the read
 clock at 1.60 ns against 2.34 ns at the output registers.

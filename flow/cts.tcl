@@ -158,6 +158,17 @@ if {$gap > $tree_balance_tolerance} {
 detailed_placement
 log_area tree_balance
 
+# RAIL SPANS
+# The tree stood up to ten 8x buffers on a single span of one rail, and its roots at the die edges beyond a rail's
+# last via stack, and those stacks gave the block's worst drop and current density (run r28). The tree's buffers
+# are spread over the rails before repair, so that repair times the tree where it stays.
+source flow/rails.tcl
+set rails [rail_model $block $power_net $ground_net $top_strap_layer $rail_via_columns $rail_width $tech_lef]
+write_moves $stage_dir/rail_spread.rpt [rail_spread_buffers $block $rails $power_net $ground_net $supply_volts \
+  $rail_span_budget $rail_end_budget $rail_spread_reach $rail_spread_rows Inf]
+detailed_placement
+log_area rail_spread
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the built tree's mean arrival, in both modes
 estimate_parasitics -placement
@@ -175,6 +186,15 @@ repair_timing -hold -hold_margin $hold_margin
 log_area repair_hold
 detailed_placement
 improve_placement
+
+# RAIL SPANS AFTER REPAIR
+# Repair's repeaters on busy nets draw as much as the tree's leaf buffers, and the drop and current density that
+# the tree's spread left came from such repeaters (run r28), so they join the tree's buffers in a second spread
+estimate_parasitics -placement
+write_moves $stage_dir/rail_spread_repair.rpt [rail_spread_buffers $block $rails $power_net $ground_net \
+  $supply_volts $rail_span_budget $rail_end_budget $rail_spread_reach $rail_spread_rows $rail_data_watts]
+detailed_placement
+log_area rail_spread_repair
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
@@ -185,6 +205,7 @@ report_clock_skew > $stage_dir/skew.rpt
 report_clock_latency >> $stage_dir/skew.rpt
 report_design_area
 check_spares $layout_dir/spares/spares.list
+rail_report $rails $block $power_net $ground_net $supply_volts $stage_dir/rail_drop.rpt 10
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def

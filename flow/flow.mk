@@ -108,7 +108,7 @@ $(LAYOUT_DIR)/spares/mstrx.odb: $(LAYOUT_DIR)/spares/inputs.sha
 $(LAYOUT_DIR)/spares/mstrx.def $(LAYOUT_DIR)/spares/mstrx.v $(LAYOUT_DIR)/spares/spares.list: $(LAYOUT_DIR)/spares/mstrx.odb ;
 
 $(LAYOUT_DIR)/cts/inputs.sha: $(LAYOUT_DIR)/spares/mstrx.odb FORCE
-	$(call stamp,$@,flow/cts.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/spares/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
+	$(call stamp,$@,flow/cts.tcl flow/rails.tcl flow/modes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/mstrx_common.sdc $(LAYOUT_DIR)/spares/mstrx.odb,$(PNR_VERSION) $(PNR_THREADS))
 
 $(LAYOUT_DIR)/cts/mstrx.odb: $(LAYOUT_DIR)/cts/inputs.sha
 	$(call run_stage,cts,flow/cts.tcl)

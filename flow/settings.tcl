@@ -156,6 +156,12 @@ set tree_balance_buffer sg13g2_buf_2
 set tree_balance_tolerance 0.08      ;# ns between the two trees' mean register arrivals
 set tree_balance_most_buffers 16
 set cts_setup_margin 0.1
+set supply_volts 1.2
+set rail_span_budget 14e-6          ;# A of buffer current on one rail between two via stacks
+set rail_end_budget 5e-6            ;# A beyond a rail's last via stack
+set rail_spread_reach 90.0          ;# um along the rows either way
+set rail_spread_rows 24             ;# rows up and down
+set rail_data_watts 5e-6            ;# W at the timer's default activity, from which a data repeater is spread too
 # Hold into the SRAMs needs about 0.1 ns beyond the Liberty figure
 set hold_margin 0.1
 
