@@ -300,3 +300,39 @@ frozen outline.
      - 3 / 3
      - 0 (extra rules too)
      - 2,112,121
+   * - r28, attempt 1
+     - clock-tree buffers spread over the rails' via stacks, nearest free site
+     - final, ECO, sign-off's power and ir checks on both databases
+     - +0.227 / +0.629 (ECO +0.183 / +0.370)
+     - 0
+     - +0.084 (ECO +0.106)
+     - 10 / 10
+     - router 0
+     - 2,110,508
+   * - r28, attempt 2
+     - as attempt 1, at the free site that adds the least wire
+     - final, ECO, sign-off's power, ir and slack checks on both databases
+     - +0.217 / +0.614 (sign-off +0.218; ECO +0.157)
+     - 0
+     - +0.081 (sign-off +0.081; ECO +0.101)
+     - 5 / 5
+     - router 0
+     - 2,109,937
+   * - r28, attempt 3
+     - as attempt 2 with tighter budgets, and busy repeaters spread after repair
+     - final, ECO, sign-off's power, ir and slack checks on both databases
+     - +0.377 / +1.200 (sign-off +0.378; ECO +0.184)
+     - 0
+     - +0.083 (sign-off +0.065 in shift mode; ECO +0.104)
+     - 4 / 4
+     - router 0
+     - 2,110,367
+   * - r28, attempt 4
+     - attempt 2's budgets with attempt 3's second spread; the flow from r28 on
+     - final, ECO, sign-off's power, ir and slack checks on both databases
+     - +0.222 / +0.710 (sign-off +0.222; ECO +0.178)
+     - 0
+     - +0.078 (sign-off +0.079; ECO +0.103)
+     - 5 / 5
+     - router 0
+     - 2,111,220

@@ -65,14 +65,27 @@ in release 1.1. Static IR drop and current density are worse, though far
 inside their limits. The frozen database drops 0.133% on VDD and 0.157% on
 VSS against 0.113% and 0.116%, and its worst Metal1 rail carries 0.359 of
 the DC limit against 0.279. The ECO database drops 0.134% and 0.165%
-against 0.116% and 0.120%, at 0.361 of the limit against 0.284. The worst
-points lie at 8x clock buffers: `out_clk`'s root at the east edge, 43 um
-past the last VSS strap, and two tree buffers side by side on one VDD rail.
-Why the rail at that strap's via stack reads 1.56 mV against 0.62 mV in
-release 1.1 was not found (run r27). These three targets of `make targets`
-and the same three of `make eco-targets` are listed in `signoff/pending`,
-and no attempt to meet them has been made yet. Release 1.1 stays buildable
-from commit ba8207e and release 1.0 from commit 6e1f068.
+against 0.116% and 0.120%, at 0.361 of the limit against 0.284. Release
+1.1 stays buildable from commit ba8207e and release 1.0 from commit
+6e1f068.
+
+### After release 1.2
+
+Run r28 (`runs/r28_rail_spread.rst`) found the cause of release 1.2's drop
+and current density. A rail reaches the supply only through its via
+stacks of about 42 ohm, and the worst stacks lay under 8x clock buffers:
+ten of the output tree within 60 um east of the column, and both root
+buffers at the die edges, beyond the last VSS strap. The clock tree stage
+now spreads the trees' buffers, and after hold repair also the busy
+repeaters, over the rails (`doc/floorplan.rst`, Clock trees). On the
+databases that the flow now builds, not yet released, static drop is
+0.109% / 0.101% (frozen) and 0.112% / 0.103% (ECO), power 48.43 / 49.50 mW
+and setup and hold slack +0.222 / +0.079 ns and +0.178 / +0.103 ns, all
+within release 1.2's targets. Current density is 0.290 and 0.294 of the
+limit, still above release 1.1's 0.279 and 0.284, after four attempts;
+it stands in `signoff/pending`. These figures come from sign-off's power,
+ir and slack checks alone; no whole sign-off run or release run has been
+made on these databases.
 
 ## Release 1.1
 
@@ -198,9 +211,11 @@ Release 1.2 is signed off by the sign-off command. Both of its databases
 give SIGNOFF PASS in the release run r27, with the release bars: the frozen
 design (`signoff/mstrx.toml`) and the ECO database on the updated kit
 (`signoff/mstrx_eco.toml`). Of the project's own checks, `make targets`
-and `make eco-targets` each miss 3 of their 26 targets (the static IR drop
-and current density that were to be no worse than release 1.1's, Release
-1.2 above), and these rows stand in `signoff/pending`. The scan shift check
+and `make eco-targets` each miss 3 of their 26 targets on release 1.2's
+databases (the static IR drop and current density that were to be no
+worse than release 1.1's, Release 1.2 above). The flow since run r28 meets
+the drop targets, and only current density stands in `signoff/pending`
+(After release 1.2, above). The scan shift check
 failed at the release commit on the spare scan flops and passes since
 commit 49c2253. Every other own check passes.
 
@@ -247,9 +262,13 @@ stand in `signoff/pending`.
   end and its hold within 25 ps, but output-port hold is read 35 to 65 ps
   low after routing and up to 0.19 ns low at placement (`make spread`, run
   r27), so the stages repair some port hold that sign-off does not need.
-- Static IR drop and current density are worse than in release 1.1,
-  within their limits (Release 1.2 above). The clock tree's power rose by
-  0.7 mW, and which part of the tree draws it was not found (run r27).
+- Current density on the flow's databases since run r28 is 0.290 and
+  0.294 of the DC limit, above release 1.1's 0.279 and 0.284, at the VSS
+  stack under two leaf buffers of the output tree. Tighter spread budgets
+  reached 0.225 but cost power over its target (After release 1.2, above).
+- The databases that the flow builds since run r28 differ from release
+  1.2's in the clock trees' and some repeaters' places. They have had
+  sign-off's power, ir and slack checks, and no whole sign-off run.
 - Keeping the tie nets from global placement's buffering removed the
   constant trees, but the routed area did not fall measurably (run r26).
 - The plan's size of 31,000 cells was missed by a factor of nearly two at
