@@ -4,7 +4,7 @@ r28: clock buffers spread over the rails
 Release 1.2 (run r27) missed two of its targets against release 1.1: static
 drop (0.133% on VDD and 0.157% on VSS for the frozen database, against
 0.113% and 0.116%) and current density (0.359 of the DC limit, against
-0.279). Both limits held. r28 finds the cause and makes four attempts at
+0.279). Both limits held. r28 finds the cause and makes five attempts at
 it. Each attempt rebuilt both databases from the floorplan on, from release
 1.2's synthesized netlist, in a build folder of its own, and was judged
 by sign-off's ``power`` and ``ir`` checks
@@ -100,8 +100,13 @@ Attempts
    29 uW inside the 2% target. The VDD side of current density fell to
    0.245 with the repeaters moved, but the VSS stack's landing at
    (1497.88, 1583.82) still carries 46.4 uA: two leaf buffers of the output
-   tree (9.7 and 9.1 uW in sign-off, together 12.9 uA by the timer, under
+   tree (9.7 and 9.1 uW in sign-off, together 12.7 uA by the timer, under
    the 14 uA budget) stand on that span.
+5. Attempt 4 with a span budget of 12 uA, which keeps two such leaf
+   buffers apart. The first spread moved 358 buffers and the second 93.
+   Current density fell to 0.249 and 0.251, but the trees' wire grew by
+   0.6% over attempt 4's, repair added 7,800 um2 of cells, and power rose
+   to 48.76 and 49.83 mW, 0.3 mW over the 2% target on both databases.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +118,7 @@ Attempts
      - attempt 2
      - attempt 3
      - attempt 4
+     - attempt 5
    * - static drop VDD (%)
      - 0.113 / 0.116
      - 0.133 / 0.134
@@ -120,6 +126,7 @@ Attempts
      - 0.108 / 0.111
      - 0.104 / 0.106
      - 0.109 / 0.112
+     - 0.089 / 0.090
    * - static drop VSS (%)
      - 0.116 / 0.120
      - 0.157 / 0.165
@@ -127,6 +134,7 @@ Attempts
      - 0.101 / 0.103
      - 0.091 / 0.094
      - 0.101 / 0.103
+     - 0.100 / 0.104
    * - current density (share of the DC limit)
      - 0.279 / 0.284
      - 0.359 / 0.361
@@ -134,6 +142,7 @@ Attempts
      - 0.292 / 0.306
      - 0.225 / 0.226
      - 0.290 / 0.294
+     - 0.249 / 0.251
    * - power (mW)
      - 48.44 / 49.53 (release 1.1 + 2%)
      - 48.34 / 49.43
@@ -141,6 +150,7 @@ Attempts
      - 48.38 / 49.46
      - 48.50 / 49.54
      - 48.43 / 49.50
+     - 48.76 / 49.83
    * - setup slack (ns)
      - +0.202 / +0.154
      - +0.211 / +0.175
@@ -148,6 +158,7 @@ Attempts
      - +0.218 / +0.157
      - +0.378 / +0.184
      - +0.222 / +0.178
+     - +0.563 / +0.265
    * - hold slack (ns)
      - +0.066 / +0.098
      - +0.086 / +0.106
@@ -155,6 +166,7 @@ Attempts
      - +0.081 / +0.101
      - +0.065 / +0.104
      - +0.079 / +0.103
+     - +0.072 / +0.105
    * - trees' wire, frozen, half perimeter (um)
      -
      - 293,958
@@ -162,6 +174,7 @@ Attempts
      - 292,519
      - 296,651
      - 292,347
+     - 294,127
 
 Attempt 4 is the flow from this run on (``flow/rails.tcl``, called twice by
 the clock tree stage; ``doc/floorplan.rst``, Clock trees). The committed
@@ -171,14 +184,15 @@ buffers: VDD 1.305 mV at ``g_lane[0].u_lane.pair_data[15]`` and VSS
 1.217 mV at ``u_stream1.u_fifo.u_read.str_data[50]``.
 
 Current density stays listed in ``signoff/pending`` with attempt 4's 0.290
-and 0.294. Attempt 3 shows that the figure can fall well below release
-1.1's, and what that costs: its extra moves lengthen the trees, and the
-power target, which attempt 4 meets by 15 uW, leaves no room for them.
+and 0.294. Attempts 3 and 5 show that the figure can fall well below
+release 1.1's, and what that costs: their extra moves lengthen the trees
+(and in attempt 5 repair added cells), and the power target, which
+attempt 4 meets by 15 uW, leaves no room for that.
 
 What was not run
 ----------------
 
 The attempts' databases had no whole sign-off run, no extra-rule DRC and no
 hand-off views checked. Their detailed routing ended with no violation, and
-sign-off's ``power``, ``ir`` and (attempts 2 to 4) ``slack`` checks passed.
+sign-off's ``power``, ``ir`` and (attempts 2 to 5) ``slack`` checks passed.
 Attempt 1's slacks are the flow's own final figures.

@@ -336,3 +336,12 @@ frozen outline.
      - 5 / 5
      - router 0
      - 2,111,220
+   * - r28, attempt 5
+     - attempt 4 with a span budget of 12 uA
+     - final, ECO, sign-off's power, ir and slack checks on both databases
+     - +0.563 / +1.235 (sign-off +0.563; ECO +0.265)
+     - 0
+     - +0.085 (sign-off +0.072 in shift mode; ECO +0.105)
+     - 5 / 5
+     - router 0
+     - 2,119,025

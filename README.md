@@ -82,7 +82,7 @@ databases that the flow now builds, not yet released, static drop is
 0.109% / 0.101% (frozen) and 0.112% / 0.103% (ECO), power 48.43 / 49.50 mW
 and setup and hold slack +0.222 / +0.079 ns and +0.178 / +0.103 ns, all
 within release 1.2's targets. Current density is 0.290 and 0.294 of the
-limit, still above release 1.1's 0.279 and 0.284, after four attempts;
+limit, still above release 1.1's 0.279 and 0.284, after five attempts;
 it stands in `signoff/pending`. These figures come from sign-off's power,
 ir and slack checks alone; no whole sign-off run or release run has been
 made on these databases.
