@@ -457,10 +457,10 @@ through its via stacks, and each stack from Metal1 to TopMetal1 has about
 42 ohm (Via1 to Via4 in arrays of two 20 ohm cuts, and TopVia1), against
 about 23 ohm for the 75.6 um of rail between two stacks. The drop at a
 cell is therefore mostly its nearest stacks' current. Release 1.2's tree
-stood ten 8x buffers within 60 um east of the column, on a rail end that
-has no VDD stack for 50 um, and both root buffers at the die's edges,
-beyond the last VSS stack. Those spots gave the block's worst drop and
-current density (run r28).
+stood seventeen 8x buffers within 60 by 30 um east of the column, most of
+them on rail ends that have no VDD stack for 50 um, and both root buffers
+at the die's edges, beyond the last VSS stack. Those spots gave the
+block's worst drop and current density (run r28).
 
 The clock tree stage therefore spreads buffers over the rails, by the
 timer's power of each buffer over 1.2 V. A span of a rail between two

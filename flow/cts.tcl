@@ -159,9 +159,9 @@ detailed_placement
 log_area tree_balance
 
 # RAIL SPANS
-# The tree stood up to ten 8x buffers on a single span of one rail, and its roots at the die edges beyond a rail's
-# last via stack, and those stacks gave the block's worst drop and current density (run r28). The tree's buffers
-# are spread over the rails before repair, so that repair times the tree where it stays.
+# The tree stood seventeen 8x buffers within 60 by 30 um, and its roots at the die edges beyond a rail's last via
+# stack, and those stacks gave the block's worst drop and current density (run r28). The tree's buffers are spread
+# over the rails before repair, so that repair times the tree where it stays.
 source flow/rails.tcl
 set rails [rail_model $block $power_net $ground_net $top_strap_layer $rail_via_columns $rail_width $tech_lef]
 write_moves $stage_dir/rail_spread.rpt [rail_spread_buffers $block $rails $power_net $ground_net $supply_volts \

@@ -45,11 +45,11 @@ Three spots made release 1.2's figures, and clock buffers make all three:
   buffer on the same rail end. Release 1.1 had the same buffer with the
   same power there, but its rail sent part of the current west to the next
   stack, while release 1.2's rail brought 10.5 uA more from the west.
-- VDD, 1.598 mV, and the worst current density: east of the column at
-  y = 605 to 627 um, ten ``buf_8`` of the output clock's tree stand within
-  60 um, on a rail end that has no VDD stack for its first 50 um. Seven of
-  them are levels 2 to 9 of one branch, each driving a single buffer a few
-  microns away.
+- VDD, 1.598 mV, and the worst current density: east of the column, in
+  x = 1335 to 1394 um and y = 597 to 624 um, seventeen ``buf_8`` of the
+  output clock's tree stand together, most of them on rail ends that have
+  no VDD stack for their first 50 um. Seven of them, of levels 1 to 6,
+  drive a single buffer a few microns away.
 - VSS, 1.70 mV: ``clkbuf_0_link_clk`` stands at x = 13.4 um, 48 um west of
   the first VSS strap.
 

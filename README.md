@@ -74,8 +74,8 @@ against 0.116% and 0.120%, at 0.361 of the limit against 0.284. Release
 Run r28 (`runs/r28_rail_spread.rst`) found the cause of release 1.2's drop
 and current density. A rail reaches the supply only through its via
 stacks of about 42 ohm, and the worst stacks lay under 8x clock buffers:
-ten of the output tree within 60 um east of the column, and both root
-buffers at the die edges, beyond the last VSS strap. The clock tree stage
+seventeen of the output tree within 60 by 30 um east of the column, and
+both root buffers at the die edges, beyond the last VSS strap. The clock tree stage
 now spreads the trees' buffers, and after hold repair also the busy
 repeaters, over the rails (`doc/floorplan.rst`, Clock trees). On the
 databases that the flow now builds, not yet released, static drop is
