@@ -71,10 +71,9 @@ The current cell area is synthesis on the views that sign-off reads (see
 Timing views below), 62,465 cells against 62,795 at freeze. The floorplan
 stage writes the die, its area, the core, both areas and the utilization to
 ``floorplan.rpt`` in its build folder. The floorplan check holds the die to
-the frozen outline and to the locked area, and the utilization within 1.5
-points of 54%. On the frozen core 1.5 points are about 50,000 um2 of cells,
-so a rework of the RTL that moves the cell area by more than that fails the
-check and needs a decision on the outline.
+the frozen outline and to the locked area, and the utilization to at most
+54%. On the frozen core one point is about 34,000 um2 of cells, so a rework
+of the RTL that adds more than the headroom fails the check in CI.
 
 The macro area is eight times 702.83 x 136.97 um.
 
@@ -300,8 +299,7 @@ per clock at the slow corner with the functional constraints (5% derates),
 the write registers placed for each stream, global-route overflow, and each
 stream band's cell density and overflow. The floorplan check holds the
 placed layout to this note: the frozen outline and its locked area, outline
-aspect, utilization at most the placer's density of 60% (54% at RTL
-freeze), macro column, pair
+aspect, utilization at most 54%, macro column, pair
 orientation, keep-outs, channel and corner blockages, channel density, pin
 edges and order, supply layers, band density at most 0.65, scan flops, and
 in the stitched layout eight balanced chains that hold every scan flop once

@@ -11,7 +11,7 @@ SETTING_NAMES = [
     "channel_max_density", "corner_max_density", "signal_layers", "track_layers", "pin_layer_horizontal",
     "pin_layer_vertical", "top_strap_layer", "scan_flop_map", "scan_chain_count", "scan_stitched",
     "band_density_limit", "sram_cell", "cell_lef", "sram_lef", "scan_lockup_cell",
-    "sync_first_stage", "place_density",
+    "sync_first_stage",
 ]
 
 EDGES = [
@@ -218,11 +218,9 @@ def main():
     cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1]
                     for c in floorplan["components"].values() if c[0] in sizes)
     utilization = 100.0 * cell_area / core_area
-    # The outline is frozen, so a later netlist may fill the core further, up to the placer's density target
     target = 100.0 * float(settings["target_utilization"])
-    ceiling = 100.0 * float(settings["place_density"])
-    report.judge("utilization at floorplan", utilization <= ceiling,
-                 f"{utilization:.2f}% of the frozen core ({target:.0f}% at RTL freeze), at most {ceiling:.0f}%")
+    report.judge("utilization at floorplan", utilization <= target,
+                 f"{utilization:.2f}% of the frozen core, at most {target:.0f}%")
 
     # MACROS
     placed = read_def(placed_def)

@@ -48,3 +48,28 @@ spare-fault:
 			echo "FAIL spare-fault: reach must pass on the DEF and fail on registers beyond the limit without the cluster"; \
 			exit 1; \
 		fi
+
+# UTILIZATION FAULT
+# The floorplan check must fail on a netlist that fills the frozen core beyond the target, and pass on the
+# design's own. The larger netlist is the design built with 32 deskew entries a lane, the deepest ring that the
+# specification accepts, synthesized and floorplanned in a folder of its own.
+UTIL_FAULT_DIR := $(UNIT_DIR)/utilization_fault
+
+.PHONY: utilization-fault
+
+utilization-fault: $(DEEP_DIR)/mstrx.sv $(LAYOUT_DIR)/place/mstrx.odb $(LAYOUT_DIR)/stitch/mstrx.odb
+	@mkdir -p $(UTIL_FAULT_DIR)
+	$(MAKE) floorplan BUILD=$(UTIL_FAULT_DIR) RTL_FILES="$(DEEP_RTL)"
+	@LAYOUT_DIR=$(LAYOUT_DIR) python3 scripts/check_floorplan.py > $(UTIL_FAULT_DIR)/original.rpt; \
+		LAYOUT_DIR=$(LAYOUT_DIR) python3 scripts/check_floorplan.py \
+			--floorplan $(UTIL_FAULT_DIR)/floorplan/mstrx.def > $(UTIL_FAULT_DIR)/deep.rpt; \
+		original=$$(grep 'utilization at floorplan' $(UTIL_FAULT_DIR)/original.rpt); \
+		deep=$$(grep 'utilization at floorplan' $(UTIL_FAULT_DIR)/deep.rpt); \
+		echo "design:       $$original"; \
+		echo "deep rings:   $$deep"; \
+		if echo "$$original" | grep -q '^PASS ' && echo "$$deep" | grep -q '^FAIL '; then \
+			echo "PASS utilization-fault: the check passes on the design and fails on the larger netlist"; \
+		else \
+			echo "FAIL utilization-fault: the check must pass on the design and fail on the larger netlist"; \
+			exit 1; \
+		fi

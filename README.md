@@ -323,6 +323,7 @@ sign-off on the placed DEF.
 | `make account` | the routed area by unit and by layout step and the power by kind, of a sign-off run's database |
 | `make spread` | each stage's timing of every end set against a sign-off run's tables of the routed database |
 | `make spare-fault` | the spare reach check run on the final database with one cluster taken out, which it must fail |
+| `make utilization-fault` | the floorplan check run on the design synthesized at `DESKEW_DEPTH` 32, whose utilization (55.64% in run r29) it must fail |
 | `make drc-extra` | DRC with the kit's extra rules on both databases, each in a run of its own |
 | `make model` | the two protocol models (outside CI, needs Debian's rumur) and the write-port model |
 | `make all` | synthesis, equivalence, layout to GDS, the routed picture, the kit update ECO and both databases' hand-off views |
