@@ -54,7 +54,7 @@ reason = "MSA values are held in the link domain and taken when the synchronized
 [[crossing]]
 scheme = "qualified"
 from = ["u_stream*.u_fifo.u_marks.g_entry[*].entry"]
-reason = "a mark queue entry is written at least two link cycles before the mark pointer that publishes it"
+reason = "a mark queue entry and its mark pointer change at the same link edge, and the read side takes the entry only after the pointer has passed two synchronizer stages and its binary register, over a path bounded to one output period"
 
 [[crossing]]
 scheme = "qualified"
