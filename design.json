@@ -76,6 +76,7 @@
       "+test=link_reset",
       "+test=out_reset",
       "+test=rate",
+      "+test=pacing",
       "+test=errors"
     ]
   },

@@ -77,6 +77,12 @@ The memory-port checker tells the model which words in doubt were written,
 and the space of those that were not is given back. The cut-line phase fails
 if the bounds cannot settle the space at a line start or a line end.
 
+A stream whose ``START_LEVEL`` exceeds what the FIFO holds reads nothing
+until its line is cut, and then frees space about as fast as the line brings
+words, so the bounds never settle the cut. A word in doubt of the open line
+that the memory-port checker finds missing settles it instead: the model
+drops the rest of the line and discards from there.
+
 The packer holds at most four words waiting for the memory port, and gives
 up at most one a cycle. Where a run asks for it, the model keeps a lower
 bound on the words waiting, which grows by the words begun in a cycle less
@@ -154,6 +160,24 @@ stream port before the edge at which the slot holding the next line's BE is
 complete on all four lanes. Others bound the spacing of words inside a line
 to the credit interval, from step and modulus with a trim of at least 0, plus
 one cycle.
+
+``+test=pacing`` watches the credits of stream 0 in every output cycle while
+a word waits. A word counts as readable 16 link cycles after both its write
+and the byte or control symbol that settles it. The increment lies between
+step - step / 8 and the modulus, so credits come at least every modulus /
+(step - step / 8) output cycles, rounded up, and at least every cycle when
+step exceeds the modulus.
+
+- While the last word out had no EOL, a readable next word must leave within
+  that interval.
+- Between lines it must leave within one cycle more once the start rule
+  surely holds: some queued line's last word is readable, or the model's
+  stream has discarded for 16 link cycles.
+- A line counts as ended once the FIFO may have run empty while the link
+  side discarded. Words in doubt that were not written are passed over.
+
+Each case prints the output cycles with a word waiting and the longest wait
+without a word.
 
 Latency and throughput
 ----------------------
@@ -300,6 +324,8 @@ Runs
      - 3 ns and one-cycle ``out_rst_n`` pulses at eight phases against ``link_clk`` in mid-frame with a table write in flight, whose register must read back the same twice; an access in the first cycle after each; no word before fresh data; the stream resuming at the first frame start after the reset, with ``OVERFLOW`` grown by the words dropped up to it; no burst when the stream starts again; the rate against step/modulus within the trim range. Then a 3 ns pulse in the first line of a frame, with ``DISCARDING`` set after it, no word written until the next frame start and clear after
    * - ``+test=rate``
      - the rate against step/modulus across three frames whose Mvid and bits per pixel change (24 bpp full and half density, 20 bpp from 4:2:2 at 10 bits); MSA registers; MSAs of 20 and 25 bytes counted and ignored
+   * - ``+test=pacing``
+     - stream 0 alone, with its credits watched while words wait (see above). A 150-word line read at 0.1 word an output cycle with ``START_LEVEL`` 200 on 63 slots, a 600-word line cut when the FIFO fills behind it, then six frames of three 8-word lines each followed by 3,000 fill symbols: every stored word of the cut line leaves, followed by the first slow line as one line, every word checked, 19 line ends and 7 frame starts, ``OVERFLOW`` exact, ``UNDERRUNS`` and ``FILL`` 0. Then ``START_LEVEL`` 300 on 60 slots at 0.92 word an output cycle over three frames, whose first lines of 2,304 to 4,000 bytes are cut at a full FIFO: every word written leaves while the link side discards, 3 frame starts and no line end, ``STREAM_STATUS`` started, ``OVERFLOW`` exact, ``UNDERRUNS`` and ``FILL`` 0. Then trims far below the step, at 18 bpp with Mvid 1 and Nvid 2 and the reset ``FILL_TARGET`` and ``TRIM_SHIFT`` (one 3-word line on 20 slots), and at 640 x 480 and 25.175 MHz with ``TRIM_SHIFT`` 15 (three 50-word lines on 8 slots): every word out within 64 output cycles plus one credit interval a word after the first line's last word is written, no fewer words from the first to the last than 7/8 of step/modulus less one a line, ``UNDERRUNS`` and ``FILL`` 0. Last, Mvid 8,388,608 and Nvid 4,194,304 at 24 bpp on 32 slots, a step above the modulus, in a frame with ``START_LEVEL`` 16 and lines of 200 to 800 bytes, and then one with ``START_LEVEL`` 128, in which every line starts on its own last word and leaves one word an output cycle, with a word waiting in at least 200 output cycles and ``UNDERRUNS`` unchanged. The run must end without the regenerator's assertion stopping it
    * - ``+test=errors``
      - a code error and then a disparity error on lane 2's SR with alignment kept and no word lost, where the words holding lane 2 bytes between the damaged SR and the next SR are counted (14) and must all match; code and disparity errors on every lane; a code error, a disparity error and a data byte in place of the SR on each lane in turn, with every word checked; invalid groups one step from a valid code (the other 3b/4b form of D.x.7, control codes with one bit flipped) and every data byte and control code other than SR, each in both symbol positions and in the column that the disparity forbids, against the error counters; counters and W1C flags; ``DISCARDING`` and ``ACTIVE_STREAM_ID`` at reset, read-only and within block reads; lane 2 moved by one symbol, with ``ALIGN_LOST`` and ``LOCK_LOST`` raised and the lanes realigned; four bad headers losing lock; illegal opcodes, unmapped and read-only addresses, packets that continue past an address error, field widths, reset values
 
@@ -319,8 +345,9 @@ The phases added to sign-off runs can also be run alone, as ``+test=blanking``,
 ``+test=link_discard``, ``+test=queue_loss``, ``+test=realign_counts``,
 ``+test=frame_after_pairs``, ``+test=long_gap``, ``+test=test_mode_pulses``,
 ``+test=overflow_saturation``, ``+test=restart_halves``, ``+test=mark_entries``,
-``+test=short_start``, ``+test=frame_after_loss``, ``+test=pair_words +phase=N``
-and ``+test=line_pairs +phase=N``. A run prints its
+``+test=short_start``, ``+test=frame_after_loss``, ``+test=pair_words +phase=N``,
+``+test=line_pairs +phase=N``, ``+test=cut_restart``, ``+test=full_start``,
+``+test=trim_floor`` and ``+test=step_above_modulus``. A run prints its
 first 30 errors, and ``+error_limit=N`` prints more.
 
 ``make bench`` builds the bench with the two-state simulator and runs every
@@ -372,6 +399,32 @@ yet.
   SOF.
 - The burst phase of ``+test=underrun`` failed with "gap of 25 output cycles
   inside a line, at most 6 expected" and ``UNDERRUNS`` at 12.
+
+The checks of ``+test=pacing`` were seen to fail on the RTL that had
+neither the start on any queued line end or on the discard, nor the bounds
+on the increment. The first lines of each case:
+
+.. code-block:: text
+
+   ERROR at 19299.0 ns: stream 0: no word left for 13 output cycles while word 150 of line 2: 2f5c9dfde4226c79 sof 0 eol 0 (8 bytes) was readable with a line's last word readable, at most 12 expected
+   ERROR at 97030.0 ns: cut restart: 0 of the 114 stored words of cut line B left
+   ERROR at 97030.0 ns: cut restart: the first slow line's last word (word 757 of line 3: 36b9c2c0e5fcdeb1 sof 0 eol 1 (8 bytes)) did not leave
+   ERROR at 107031.3 ns: stream 0: no word left for 3 output cycles while word 894 of line 21: 806dcb623abf617b sof 1 eol 0 (8 bytes) was readable while the link side discarded, at most 2 expected
+   ERROR at 164753.9 ns: full start: 254 of the 254 words written to the FIFO never left
+   ERROR at 185329.1 ns: trim floor, reset trim: stream 0 gave 0 of 3 words in 2079 output cycles after the first line's last word was written, all expected within 79
+   ERROR at 196456.3 ns: stream 0: no word left for 17 output cycles while word 4414 of line 31: f4ca9cb2445f01aa sof 0 eol 0 (8 bytes) was readable inside its line, at most 16 expected
+   [233919655] %Error: mstrx_regen.sv:361: Assertion failed in mstrx_tb.dut.u_stream0.u_regen.accumulator_every_cycle: 'assert' failed.
+
+The cut-line case also left 186 words unsent, and the second trim case gave
+82 of its 150 words. The regenerator's assertion stopped the run in the last
+case, so ``make bench`` reports its last line, ``Aborting...``, and no
+``BENCH FAIL``. Built without assertions, as sign-off simulates,
+``+test=step_above_modulus`` fails on the credit watch alone, with 8 credits
+lost while words waited:
+
+.. code-block:: text
+
+   ERROR at 5964.9 ns: stream 0: no word left for 1 output cycles while word 38 of line 2: e480d612859b1b16 sof 0 eol 0 (8 bytes) was readable inside its line, at most 0 expected
 
 The checks for a line cut while its stream reads and for a swap right after
 a BS were each seen to fail on a copy of the RTL with one fault put in.
@@ -1007,8 +1060,19 @@ Not covered
   a frame start within 40 link cycles of the reset's end may be written or
   discarded.
 - How long a stream holds after a line end is bounded only where a line's
-  last word must leave before the next BE (the blanking and burst phases).
-  The rate checks leave out the cycles between lines.
+  last word must leave before the next BE (the blanking and burst phases),
+  and in ``+test=pacing``. The rate checks leave out the cycles between
+  lines.
+- The credit watch runs only in ``+test=pacing``, on stream 0. It gives the
+  read side 16 link cycles to see a word, a line end or the discard, so a
+  start or credit late by less goes unnoticed, and it never holds a start
+  to the fill reaching ``START_LEVEL``. It takes an MSA with unchanged step
+  and modulus, which the cut-line case sends in every frame, to leave the
+  credits alone.
+- The trim is checked against its floor of 7/8 of the step and, with a step
+  above the modulus, against one credit a cycle. How far it raises the rate
+  above the step, and what the accumulator holds after an MSA with a smaller
+  modulus, are not checked.
 - No swap is placed inside an MSA, or after the VB-ID that follows a BS but
   before Maud. A swap right after a BS is checked in ``+test=act``.
 - An ACT whose boundary falls after a loss of lock, the absence of credits
