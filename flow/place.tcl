@@ -341,6 +341,11 @@ report_wns >> $stage_dir/setup.rpt
 # GLOBAL ROUTE
 global_route -verbose -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 
+# The router writes the report only when some edge is over capacity, and the spare stage reads it
+if {![file exists $stage_dir/congestion.rpt]} {
+  close [open $stage_dir/congestion.rpt w]
+}
+
 # STREAM BANDS
 # Each band is the east strip between the middles of the gaps around its stream's pair
 set core [$block getCoreArea]
@@ -359,16 +364,14 @@ foreach inst [$block getInsts] {
 set strip_lx [expr {$column_ux + $macro_halo}]
 
 set overflow_marks {}
-if {[file exists $stage_dir/congestion.rpt]} {
-  set congestion [open $stage_dir/congestion.rpt]
-  foreach line [split [read $congestion] \n] {
-    regexp {congestion:(\d+)} $line -> excess
-    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
-      lappend overflow_marks [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $excess
-    }
+set congestion [open $stage_dir/congestion.rpt]
+foreach line [split [read $congestion] \n] {
+  regexp {congestion:(\d+)} $line -> excess
+  if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+    lappend overflow_marks [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $excess
   }
-  close $congestion
 }
+close $congestion
 
 set edges {}
 for {set stream 0} {$stream < 4} {incr stream} {
