@@ -34,6 +34,8 @@ module mstrx_fifo_read (
   logic [3:0]  mark_read_low;
   logic [4:0]  mark_next;
   logic        head_load;
+  logic [3:0]  entry_select;   // mark read pointer when the head register loads, else the search pointer
+  logic [10:0] selected_entry;
   logic        head_clk;
   logic        head_valid;
   logic [10:0] head_entry;     // word address, SOF, EOL, no second half
@@ -59,11 +61,19 @@ module mstrx_fifo_read (
   logic        holding;        // a line has ended and the next one waits to start
   logic        eol_pop;
   logic        eol_prefetched;
+  logic [4:0]  search;         // oldest queue entry that may hold an EOL mark
+  logic        search_shown;
+  logic        search_seen;
+  logic        search_step;
+  logic        head_eol;
+  logic        eol_marked;
+  logic [7:0]  eol_address;    // word of the oldest EOL mark
+  logic [8:0]  eol_offset;
   logic        eol_published;
-  logic [8:0]  head_offset;
   logic        line_ready;
   logic        discarding;
   logic        discard_idle;   // the link side discards and nothing is readable
+  logic        discard_ready;  // the link side discards and a word is readable
 
   // READ ISSUE
   // Three slots cover the two cycles from read to capture and the cycle in which a slot is freed,
@@ -115,8 +125,12 @@ module mstrx_fifo_read (
     .gated_clk (head_clk)
   );
 
+  // The entry mux also serves the EOL search below, in every cycle in which the head register does not load
+  assign entry_select = head_load ? mark_read[3:0] : search[3:0];
+  assign selected_entry = mark_entries[11*entry_select +: 11];
+
   always_ff @(posedge head_clk) begin
-    head_entry <= mark_entries[11*mark_read[3:0] +: 11];
+    head_entry <= selected_entry;
   end
 
   // Halves alternate between the memories, so a line starts in the other memory exactly when the
@@ -280,15 +294,43 @@ module mstrx_fifo_read (
   end
 
   // LINE START
-  // After an EOL word has left, the next line waits for the start level again or for its own EOL word
-  // to be readable, so that a line whose first words come in a burst after blanking does not run dry.
-  // A mark is seen a few cycles before its word, so the head mark's EOL counts only once the write
-  // pointer has passed its address.
+  // After an EOL word has left, the next line waits for the start level again or for the last word of
+  // any queued line to be readable, so that a line whose first words come in a burst after blanking does
+  // not run dry. While the link side discards, any readable word will do, because a line cut short has
+  // no EOL and a full FIFO may never reach the start level.
   assign eol_pop = pop && |(slot_eol & head_slot);
   assign eol_prefetched = |(slot_full & slot_eol);
-  assign head_offset = {1'b0, head_entry[10:3] - read_pointer[7:0]};
-  assign eol_published = head_valid && head_entry[1] && head_offset < write_pointer - read_pointer;
-  assign line_ready = fill >= start_level || eol_prefetched || eol_published;
+  assign discard_ready = discarding && fill != '0;
+
+  // Marks and words are published in address order, so only the oldest EOL mark needs a look. Behind a
+  // cut line the head register holds the next frame's SOF mark, so the queue is searched as well. The
+  // search pointer steps over one non-EOL mark a cycle and rests on an EOL mark until the head register
+  // takes it. It looks only inside the synchronized mark pointer's window, and the path from the entry
+  // it selects is bounded to one output period. While the head register loads another entry, the search
+  // sees nothing and waits.
+  assign search_shown = search != mark_write_pointer;
+  assign search_seen = search_shown && (!head_load || search == mark_read);
+  assign search_step = head_load ? search == mark_read : search_shown && !selected_entry[1];
+
+  always_ff @(posedge out_clk or negedge out_reset_n) begin
+    if (!out_reset_n) begin
+      search <= '0;
+    end else if (out_flush) begin
+      search <= '0;
+    end else begin
+      search <= search + 5'(search_step);
+    end
+  end
+
+  // A mark is seen a few cycles before its word, so an EOL mark counts only once the write pointer has
+  // passed its address
+  assign head_eol = head_valid && head_entry[1];
+  assign eol_marked = head_eol || (search_seen && selected_entry[1]);
+  assign eol_address = head_eol ? head_entry[10:3] : selected_entry[10:3];
+  assign eol_offset = {1'b0, eol_address - read_pointer[7:0]};
+  assign eol_published = eol_marked && eol_offset < write_pointer - read_pointer;
+
+  assign line_ready = fill >= start_level || eol_prefetched || eol_published || discard_ready;
 
   always_ff @(posedge out_clk or negedge out_reset_n) begin
     if (!out_reset_n) begin

@@ -72,7 +72,17 @@ module mstrx_regen (
   logic               trim_hold;
   logic               trim_clk;
   logic signed [23:0] trim;
+  logic signed [23:0] trim_following; // the trim after the next edge
+  logic [34:3]        step_following;
+  logic               eighth_narrow; // step / 8 lies below 2^23, so the floor can bind
+  logic signed [35:0] excess;        // step - modulus
+  logic               excess_narrow; // the excess lies within the trim's range
+  logic signed [24:0] capped_sum;
+  logic               trim_under_floor;
+  logic               floored;       // increment = step - step / 8
+  logic               capped;        // increment = modulus
   logic               running;
+  logic [23:0]        trim_operand;
   logic [35:0]        acc;
   logic [36:0]        acc_wide;
   logic [36:0]        step_wide;
@@ -82,8 +92,8 @@ module mstrx_regen (
   logic [36:0]        sum_carry;
   logic [36:0]        over_bits_2;
   logic [36:0]        over_carry_2;
-  logic [36:0]        sum;           // acc + step + trim
-  logic [36:0]        over;          // acc + step + trim - modulus
+  logic [35:0]        sum;           // acc + increment
+  logic [36:0]        over;          // acc + increment - modulus
 
   // MSA CROSSING
   mstrx_sync #(.WIDTH(1)) u_toggle_sync (
@@ -282,9 +292,28 @@ module mstrx_regen (
     end
   end
 
+  // INCREMENT BOUNDS
+  // The increment is step + trim, bounded below by step - step / 8 and above by the modulus. The floor
+  // changes an operand of the accumulator, so it is decided a cycle ahead from the next cycle's trim and
+  // step. The cap only makes the accumulator keep its value, so it is decided in the accumulator's cycle.
+  // Each compare with the trim is 25 bits wide, because where step / 8 or step - modulus lies outside the
+  // trim's range the bound binds either always or never.
+  assign trim_following = out_flush ? '0 : (trim_hold ? trim : trim_next);
+  assign step_following = load ? {partial_sum, product_low[10:3]} : live_step[34:3];
+  assign eighth_narrow = step_following[34:26] == '0;
+  assign trim_under_floor = eighth_narrow && $signed({trim_following[23], trim_following}) + $signed({2'b00, step_following[25:3]}) < 0;
+
+  always_ff @(posedge out_clk) begin
+    floored <= trim_under_floor;
+  end
+
   // ACCUMULATOR
   // Sum and sum minus modulus are formed side by side from carry-save pairs, and each final add uses
-  // parallel-prefix carries, so the add, compare and wrap fit one output cycle.
+  // parallel-prefix carries, so the add, compare and wrap fit one output cycle. A floored increment
+  // enters as step plus the complement of step / 8, with the carry-in in the free low bit of the carry
+  // row. A capped increment adds and takes away the modulus, so the accumulator keeps its value.
+  // A load leaves the accumulator as it is. After a smaller modulus it can lie at or above the modulus,
+  // and it then issues a credit in every cycle and falls by modulus - increment until it lies below.
   function automatic logic [36:0] prefix_add(logic [36:0] left, logic [36:0] right, logic carry_in);
     logic [36:0] propagate_bits;
     logic [36:0] group_generate;
@@ -310,11 +339,18 @@ module mstrx_regen (
   assign acc_wide = {1'b0, acc};
   assign step_wide = {2'b00, live_step};
   assign modulus_wide = ~{3'b000, live_modulus, 7'd0};
-  assign trim_wide = 37'(trim);
+  assign trim_operand = floored ? {1'b1, ~live_step[25:3]} : trim;
+  assign trim_wide = 37'($signed(trim_operand));
+
+  // step + bounded trim >= modulus, where the bounded trim is the operand plus its carry-in
+  assign excess = $signed({1'b0, live_step}) - $signed({2'b00, live_modulus, 7'd0});
+  assign excess_narrow = excess[35:23] == '0 || excess[35:23] == '1;
+  assign capped_sum = {trim_operand[23], trim_operand} + excess[24:0] + 25'(floored);
+  assign capped = excess_narrow ? capped_sum >= 0 : !excess[35];
 
   assign sum_bits = acc_wide ^ step_wide ^ trim_wide;
-  assign sum_carry = {(acc_wide[35:0] & step_wide[35:0]) | (acc_wide[35:0] & trim_wide[35:0]) | (step_wide[35:0] & trim_wide[35:0]), 1'b0};
-  assign sum = prefix_add(sum_bits, sum_carry, 1'b0);
+  assign sum_carry = {(acc_wide[35:0] & step_wide[35:0]) | (acc_wide[35:0] & trim_wide[35:0]) | (step_wide[35:0] & trim_wide[35:0]), floored};
+  assign sum = 36'(prefix_add(sum_bits, sum_carry, 1'b0));
 
   // The modulus enters as its complement, and the carry-in of the final add makes it a subtraction
   assign over_bits_2 = sum_bits ^ sum_carry ^ modulus_wide;
@@ -328,30 +364,38 @@ module mstrx_regen (
     end else if (!running) begin
       acc <= '0;
       credit <= 1'b0;
+    end else if (capped) begin
+      credit <= 1'b1;
     end else if (!over[36]) begin
       acc <= over[35:0];
       credit <= 1'b1;
-    end else if (sum[36]) begin
-      acc <= '0;
-      credit <= 1'b0;
     end else begin
-      acc <= sum[35:0];
+      acc <= sum;
       credit <= 1'b0;
     end
   end
 
   // ACCUMULATOR CHECK
-  function automatic logic [36:0] rate_update(logic [35:0] value, logic [34:0] step, logic [33:0] modulus, logic signed [23:0] offset);
-    logic signed [39:0] total;
+  // The result keeps a bit above the accumulator, so an overflow fails the check
+  function automatic logic [37:0] rate_update(logic [35:0] value, logic [34:0] step, logic [33:0] modulus, logic signed [23:0] offset);
+    logic signed [39:0] added;
+    logic signed [39:0] lowest;
     logic signed [39:0] limit;
-    total = $signed({4'd0, value}) + $signed({5'd0, step}) + 40'(offset);
+    logic signed [39:0] total;
+    added = $signed({5'd0, step}) + 40'(offset);
+    lowest = $signed({5'd0, step - (step >> 3)});
     limit = $signed({6'd0, modulus});
+    if (added < lowest) begin
+      added = lowest;
+    end
+    if (added > limit) begin
+      added = limit;
+    end
+    total = $signed({4'd0, value}) + added;
     if (total >= limit) begin
-      rate_update = {1'b1, 36'(total - limit)};
-    end else if (total < 0) begin
-      rate_update = '0;
+      rate_update = {1'b1, 37'(total - limit)};
     end else begin
-      rate_update = {1'b0, total[35:0]};
+      rate_update = {1'b0, 37'(total)};
     end
   endfunction
 
@@ -359,6 +403,6 @@ module mstrx_regen (
     load |=> live_step == 35'(mvid) * 35'(factor) && live_modulus == 27'(nvid) * 27'd7);
 
   accumulator_every_cycle : assert property (@(posedge out_clk) disable iff (out_flush)
-    running |=> {credit, acc} == $past(rate_update(acc, live_step, {live_modulus, 7'd0}, trim)));
+    running |=> {credit, 1'b0, acc} == $past(rate_update(acc, live_step, {live_modulus, 7'd0}, trim)));
 
 endmodule
