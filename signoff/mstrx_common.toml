@@ -44,7 +44,7 @@ reason = "the MSA toggle and the configuration request and acknowledge qualify h
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_stream*.u_pack.discarding"]
-reason = "a stream's discard state is a level that the read side only uses to stop counting underruns and to hold between lines"
+reason = "a stream's discard state is a level that the read side uses only to stop counting underruns, to hold between lines and to let a cut line's words leave"
 
 [[crossing]]
 scheme = "qualified"
