@@ -188,7 +188,7 @@ a synthesis parameter from 8 to 32). Skew is taken at symbol granularity.
   Symbols that the new alignment repeats are decoded and counted again, and
   symbols that it skips are neither decoded nor counted.
 - ``LINK_STATUS`` shows the lanes aligned from the cycle in which the aligning
-  SRs leave.
+  SRs leave, and locked one link cycle later.
 
 MTP framing and the slot tables
 -------------------------------
@@ -204,6 +204,10 @@ byte order is lane 0, 1, 2, 3.
   becomes slots 0 and 1. Four bad headers in a row, or a loss of alignment,
   clear lock and set ``LOCK_LOST``. A new SR relocks. While locked, the slot
   count runs freely from 0 to 63. An SR elsewhere than slot 0 is dropped.
+- No byte is steered to a stream while unlocked. A loss of alignment or lock
+  ends no line or MSA and starts no discard, so after relock a stream's bytes
+  continue the line or MSA that was open at the loss, unless a swap made at
+  the loss restarts the stream.
 - The payload-ID tables are two banks of 64 entries of 6 bits. One is
   active, the other pending. Entry 0 of both is always 0. Payload ID 0 means
   unallocated.
@@ -241,7 +245,8 @@ read as below, in any state.
   line's pixel bytes. A BE inside a line ends that line first.
 - BS ends the line, if one is open. The next three data bytes are VB-ID,
   Mvid[7:0] and Maud[7:0]. Only VB-ID is used: when its bit 0 (vertical
-  blanking) is 1, the next line starts a new frame.
+  blanking) is 1, the next line starts a new frame. A BE, SS or SE before
+  them ends this wait.
 - SS starts the main stream attributes (MSA), which are the 24 data bytes up
   to SE, in the order of the table below. An MSA with any other length is
   discarded and counted in ``MSA_ERRORS``, at most one in a link cycle. An
@@ -321,7 +326,8 @@ Bits per pixel
 The regenerator takes bits per pixel from MISC0. MISC0[7:5] gives the bits
 per component (000 6, 001 8, 010 10, 011 12, 100 16). MISC0[2:1] gives the
 format (00 RGB and 10 YCbCr 4:4:4 at three components, 01 YCbCr 4:2:2 at
-two). Any other code gives 0, and such an MSA issues no credits.
+two). Any other code gives 0. Such an MSA, and one with Mvid or Nvid 0,
+loads nothing, and the stream keeps the rate it has (none after a reset).
 
 Stream FIFOs
 ------------
@@ -359,11 +365,18 @@ but their words can be written later.
 
 A word becomes readable once its marks are settled, which is when the
 stream's next pixel byte, or the BS, SS, SE or BE that ends its line, has
-been seen. Words are settled one a cycle, in address order, and the packer
-holds four words between their first byte and their settling. Lines of 25
-bytes or fewer at the shortest blanking on 63 slots complete more words than
-the stream port can read, so such lines can only come in bursts. A line that finds the packer's four words taken is dropped
-for want of space, as below.
+been seen. The write side publishes a word 3 link cycles after settling it,
+and the read side takes the pointer through two synchronizer stages and a
+binary register, so ``FILL`` counts the word at most 3 link cycles and 5
+output cycles after it is settled. Given a credit, the word can leave on
+the stream port 2 output cycles after that. Words are settled one a cycle,
+in address order, and the packer holds four words between their first byte
+and their settling. Words that the FIFO refuses, and the words of discarded
+lines, take places too, until each is the oldest and complete (eight bytes,
+or the end of its line). Lines of 25 bytes or fewer at the shortest
+blanking on 63 slots complete more words than the stream port can read, so
+such lines can only come in bursts. A line that finds the packer's four
+words taken is dropped for want of space, as below.
 
 The mark of a line's last word also says whether the word has a second half.
 The read side therefore knows, from the marks alone, that the next line
@@ -396,6 +409,9 @@ reset:
 - any word dropped for want of space: a line refused at its start, a line
   cut short by a full FIFO, or a line that found the packer's queue full.
 
+A line arrives when its first word is written, so a frame start whose first
+word is written after the event ends the discard.
+
 A line dropped because it was packed between two others in one cycle is
 counted in ``OVERFLOW[N]`` but starts no discarding, because no space was
 wanting.
@@ -408,48 +424,64 @@ saturate during start-up and is best cleared once ``DISCARDING`` reads 0.
 
 On the read side a stream whose FIFO is empty while the link side discards
 is between lines. Its credits are dropped without counting as underruns, and
-its next word waits for ``START_LEVEL`` as after an EOL, so the words of a
-line cut short do not leave the stream counting underruns until the next
-frame.
+its next word waits by the start rule, as after an EOL (see Rate
+regeneration). While the link side still discards, any readable word ends
+that wait, so the words of a line cut short leave at the stream's rate and
+do not leave the stream counting underruns until the next frame.
 
 Rate regeneration
 -----------------
 
 Each stream's reads are paced by a credit accumulator on ``out_clk``. When an
 MSA with non-zero Mvid, Nvid and bits per pixel has reached the output
-domain, the regenerator loads
+domain, the regenerator loads step and modulus from it. The accumulator adds
+an increment formed from them and the trim:
 
 .. code-block:: text
 
-   step    = Mvid x bpp x 27
-   modulus = Nvid x 896
-   trim    = (fill - FILL_TARGET) << TRIM_SHIFT       (signed)
+   step      = Mvid x bpp x 27
+   modulus   = Nvid x 896
+   trim      = (fill - FILL_TARGET) << TRIM_SHIFT       (signed)
+   increment = step + trim, at least step - (step >> 3), at most modulus
 
-which follow from the 270 MHz symbol rate, the 140 MHz output clock and
-64-bit words. ``fill`` is the number of readable words as the read side sees
-them, words already taken into the read side's prefetch included, and ``trim`` is saturated to plus or minus 2^23 - 1. In every output
-cycle, once the stream has started:
+Step and modulus follow from the 270 MHz symbol rate, the 140 MHz output
+clock and 64-bit words. ``fill`` is the number of readable words as the read
+side sees them, words already taken into the read side's prefetch included.
+``trim`` is saturated to plus or minus 2^23 - 1 before the bounds apply, and
+``step >> 3`` is step divided by 8, rounded down. In every output cycle, once
+the stream has started:
 
 .. code-block:: text
 
-   sum = acc + step + trim
+   sum = acc + increment
    if sum >= modulus:  acc = sum - modulus, issue a credit
-   elif sum < 0:       acc = 0
    else:               acc = sum
 
-The accumulator is 36 bits wide and updates in every output cycle. A stream
-starts when its fill first reaches ``START_LEVEL`` after a flush, or earlier
-when a line's last word is readable, so that a stream whose lines are
-shorter than ``START_LEVEL`` words still starts. A credit
-reads one word, which leaves on the stream port at the next ``out_clk`` edge.
+The accumulator is 36 bits wide and updates in every output cycle. The
+increment never exceeds the modulus, so a stream issues at most one credit a
+cycle, and ``acc``, which starts at 0, stays below the modulus. A load leaves
+``acc`` as it is, so after a load of a smaller modulus ``acc`` can lie at or
+above the new modulus. It then issues a credit in every cycle and falls by
+modulus - increment a cycle until it lies below. It never grows there, so
+the accumulator cannot overflow for any MSA. The lower bound paces a stream
+whose words wait at no less than 7/8 of its MSA's rate, so the trim corrects
+the rate but never stops it. A credit reads one word, which leaves on the stream port at the next
+``out_clk`` edge.
 
-Every line waits for the same threshold. After a word with EOL has left, the
-next word leaves only once the fill has again reached ``START_LEVEL`` or the
-next line's last word is readable. Until then credits are dropped and not
-counted, so a line that begins after blanking with only a few words written
-does not run dry inside the line. The words read per output cycle over a
-stretch that holds a line end are therefore fewer than step and modulus
-give, and the trim makes up for them over the following lines.
+Every line waits for the same start rule. After a flush, and after every
+word with EOL has left, the next word leaves only once one of these holds:
+
+- the fill has reached ``START_LEVEL``,
+- the last word of any line in the FIFO is readable,
+- the link side discards and the FIFO holds a readable word.
+
+Until then credits are dropped and not counted, so a line that begins after
+blanking with only a few words written does not run dry inside the line.
+The second condition starts lines shorter than ``START_LEVEL`` words, and
+the third lets the words of a line cut for want of space leave, since a
+full FIFO may never reach ``START_LEVEL``. The words read per output cycle
+over a stretch that holds a line end are therefore fewer than step and
+modulus give, and the trim makes up for them over the following lines.
 
 A credit that finds the FIFO empty counts in ``UNDERRUNS[N]`` if the last
 word read did not carry EOL and the link side is not discarding. Otherwise
@@ -462,7 +494,12 @@ empty count as underruns.
 
 No credit is issued until step and modulus come from an MSA taken since the
 later of the two resets. A new MSA loads step and modulus together, at one
-edge.
+edge. The load comes 17 output cycles after the MSA reaches the output
+domain (the ``out_clk`` edge at which it leaves a two-stage synchronizer),
+and the next accumulator update uses the new values. An MSA that arrives
+meanwhile takes the place of the one being loaded, so MSAs that arrive
+fewer than 17 output cycles apart leave the earlier rate in force until
+they stop.
 
 Configuration port
 ------------------
@@ -501,7 +538,9 @@ occur the first one is reported.
   address error. A read of an unmapped register returns 0 and reports an
   address error.
 - An access to a link-domain register while the link domain is in reset, or
-  one that a link reset cuts, is not performed and reports 011.
+  one that a link reset cuts, is not performed and reports 011. Such a read
+  returns 0, and the packet's remaining registers are not accessed (reads of
+  them return 0).
 - An access cut by ``out_rst_n`` gets no response and may or may not have
   been performed, so the hub reads the register back after an output reset. A read then
   returns 0. The remaining registers of that packet are not accessed.
@@ -581,7 +620,7 @@ the cycle of a clear keeps the flag set.
      - ``DESKEW[L]``
      - RO
      - 0
-     - [5:0] lane L's delay in symbol times, valid while aligned, saturating at 63
+     - [5:0] symbol times from lane L's SR to the symbol position in which the aligned SRs leave (0 or 1 on the lane whose SR came last), valid while aligned, saturating at 63
    * - 0A0h + N
      - ``ACTIVE_STREAM_ID[N]``
      - RO
@@ -650,7 +689,7 @@ at once, and release is synchronized inside.
      - output domain
    * - ``link_rst_n`` alone
      - lanes, alignment, lock, both tables, both stream-ID banks, MSAs and counters clear; every stream discards until its next MSA and frame start
-     - the FIFOs flush, outputs stay idle until the link domain is out of reset, and streams wait for ``START_LEVEL`` again; no credit is issued until a new MSA arrives; link-domain accesses report 011
+     - the FIFOs flush, outputs stay idle from at most 6 output cycles after ``link_rst_n`` falls until the link domain is out of reset, and streams wait by the start rule again; no credit is issued until a new MSA arrives; link-domain accesses report 011
    * - ``out_rst_n`` alone
      - FIFO writes stop and dropped words count in ``OVERFLOW`` until the read side is back, then every stream discards until its next frame start; the held MSAs are sent to the output domain again, each once its stream has no MSA partly received (1 to 24 data bytes since its SS) and four link cycles have passed since its held MSA was last taken or sent (an MSA taken meanwhile is sent instead)
      - configuration, regenerators and read sides clear; ``cfg_in_ready`` is low

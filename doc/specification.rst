@@ -417,14 +417,31 @@ at 0. A mark queue entry holds the word address, SOF, EOL and the
 no-second-half flag.
 
 The read side holds its output after a word with EOL has left until the fill
-reaches ``start_level`` or the next EOL word is readable. The second is known
-from a full prefetch slot that holds EOL, or from the head mark when it
-carries EOL and its address lies below the synchronized write pointer, since
-a mark can be seen up to a few cycles before its word. The head mark is the
-mark of the oldest word whose SRAM read has not been issued, so a frame's SOF
-mark leaves the head as soon as its word is prefetched. The stream's
-``discarding`` level crosses to the read side through ``mstrx_sync``. While
-it is high and the fill is 0, the read side is between lines and holds.
+reaches ``start_level``, the last word of some queued line is readable, or
+the link side discards and the fill is not 0. An EOL word is known to be
+readable from a full prefetch slot that holds EOL, or from the oldest EOL
+mark when its address lies below the synchronized write pointer, since a
+mark can be seen up to a few cycles before its word. Marks and words are
+published in address order, so the oldest EOL mark's word is readable
+whenever any queued line's last word is. The head mark is the mark of the
+oldest word whose SRAM read has not been issued. Behind it a search pointer
+steps through the queue, inside the synchronized mark pointer's window, over
+one non-EOL mark a cycle, and rests on the first EOL mark until the head
+takes it. It shares the head register's entry multiplexer in the cycles in
+which the head does not load. Behind a line cut for want of space, which
+has no marks, the head holds the next frame's SOF mark and the search finds
+that frame's first line end. The stream's ``discarding`` level crosses to
+the read side through ``mstrx_sync``. While it is high and the fill is 0,
+the read side is between lines and holds.
+
+The regenerator's increment is step plus trim, bounded as the interface note
+says. The floor is decided a cycle ahead from the next cycle's trim and
+step, and a floored increment enters the accumulator's carry-save add as
+step plus the complement of step / 8 with a carry-in. Each compare with the
+trim is 25 bits wide, because where step / 8 or step - modulus lies outside
+the trim's range the bound binds either always or never. When the cap binds
+the accumulator keeps its value and issues a credit, which equals adding and
+taking away the modulus.
 
 Configuration
 ~~~~~~~~~~~~~
