@@ -91,7 +91,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Upper macro's registers in the upper rows, the shared address and enable in the middle, the lower macro's below
+# The FIFO's write half joins them, since only its pointers cross the channel. Left free, the write halves of streams
+# 0 and 1 settled north-east of the column and drew their packers north of it, so the write buses ran down the column's
+# west side and global routing overflowed at its north-west corner (run r29).
+foreach inst [$block getInsts] {
+  if {[regexp {^u_stream([0-3])\.u_fifo\.u_write\.} [$inst getName] -> stream] &&
+      [[$inst getMaster] getName] in $registers && ![dict exists $write_registers $stream [$inst getName]]} {
+    dict set write_registers $stream [$inst getName] [list 1 [dict get $channels $stream column_lx] $inst]
+  }
+}
+
+# Upper macro's registers in the upper rows, the shared address and enable and the write half in the middle, the lower
+# macro's below
 set anchored [dict create]
 dict for {stream members} $write_registers {
   set column_lx [dict get $channels $stream column_lx]
