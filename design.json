@@ -76,7 +76,6 @@
       "+test=link_reset",
       "+test=out_reset",
       "+test=rate",
-      "+test=pacing",
       "+test=errors"
     ]
   },

@@ -161,8 +161,8 @@ complete on all four lanes. Others bound the spacing of words inside a line
 to the credit interval, from step and modulus with a trim of at least 0, plus
 one cycle.
 
-``+test=pacing`` watches the credits of stream 0 in every output cycle while
-a word waits. A word counts as readable 16 link cycles after both its write
+The pacing phases at the end of ``+test=rate`` watch the credits of stream 0
+in every output cycle while a word waits. A word counts as readable 16 link cycles after both its write
 and the byte or control symbol that settles it. The increment lies between
 step - step / 8 and the modulus, so credits come at least every modulus /
 (step - step / 8) output cycles, rounded up, and at least every cycle when
@@ -323,9 +323,7 @@ Runs
    * - ``+test=out_reset``
      - 3 ns and one-cycle ``out_rst_n`` pulses at eight phases against ``link_clk`` in mid-frame with a table write in flight, whose register must read back the same twice; an access in the first cycle after each; no word before fresh data; the stream resuming at the first frame start after the reset, with ``OVERFLOW`` grown by the words dropped up to it; no burst when the stream starts again; the rate against step/modulus within the trim range. Then a 3 ns pulse in the first line of a frame, with ``DISCARDING`` set after it, no word written until the next frame start and clear after
    * - ``+test=rate``
-     - the rate against step/modulus across three frames whose Mvid and bits per pixel change (24 bpp full and half density, 20 bpp from 4:2:2 at 10 bits); MSA registers; MSAs of 20 and 25 bytes counted and ignored
-   * - ``+test=pacing``
-     - stream 0 alone, with its credits watched while words wait (see above). A 150-word line read at 0.1 word an output cycle with ``START_LEVEL`` 200 on 63 slots, a 600-word line cut when the FIFO fills behind it, then six frames of three 8-word lines each followed by 3,000 fill symbols: every stored word of the cut line leaves, followed by the first slow line as one line, every word checked, 19 line ends and 7 frame starts, ``OVERFLOW`` exact, ``UNDERRUNS`` and ``FILL`` 0. Then ``START_LEVEL`` 300 on 60 slots at 0.92 word an output cycle over three frames, whose first lines of 2,304 to 4,000 bytes are cut at a full FIFO: every word written leaves while the link side discards, 3 frame starts and no line end, ``STREAM_STATUS`` started, ``OVERFLOW`` exact, ``UNDERRUNS`` and ``FILL`` 0. Then trims far below the step, at 18 bpp with Mvid 1 and Nvid 2 and the reset ``FILL_TARGET`` and ``TRIM_SHIFT`` (one 3-word line on 20 slots), and at 640 x 480 and 25.175 MHz with ``TRIM_SHIFT`` 15 (three 50-word lines on 8 slots): every word out within 64 output cycles plus one credit interval a word after the first line's last word is written, no fewer words from the first to the last than 7/8 of step/modulus less one a line, ``UNDERRUNS`` and ``FILL`` 0. Last, Mvid 8,388,608 and Nvid 4,194,304 at 24 bpp on 32 slots, a step above the modulus, in a frame with ``START_LEVEL`` 16 and lines of 200 to 800 bytes, and then one with ``START_LEVEL`` 128, in which every line starts on its own last word and leaves one word an output cycle, with a word waiting in at least 200 output cycles and ``UNDERRUNS`` unchanged. The run must end without the regenerator's assertion stopping it
+     - the rate against step/modulus across three frames whose Mvid and bits per pixel change (24 bpp full and half density, 20 bpp from 4:2:2 at 10 bits); MSA registers; MSAs of 20 and 25 bytes counted and ignored. Then the pacing phases: stream 0 alone, with its credits watched while words wait (see above). A 150-word line read at 0.1 word an output cycle with ``START_LEVEL`` 200 on 63 slots, a 600-word line cut when the FIFO fills behind it, then six frames of three 8-word lines each followed by 3,000 fill symbols: every stored word of the cut line leaves, followed by the first slow line as one line, every word checked, 19 line ends and 7 frame starts, ``OVERFLOW`` exact, ``UNDERRUNS`` and ``FILL`` 0. Then ``START_LEVEL`` 300 on 60 slots at 0.92 word an output cycle over three frames, whose first lines of 2,304 to 4,000 bytes are cut at a full FIFO: every word written leaves while the link side discards, 3 frame starts and no line end, ``STREAM_STATUS`` started, ``OVERFLOW`` exact, ``UNDERRUNS`` and ``FILL`` 0. Then trims far below the step, at 18 bpp with Mvid 1 and Nvid 2 and the reset ``FILL_TARGET`` and ``TRIM_SHIFT`` (one 3-word line on 20 slots), and at 640 x 480 and 25.175 MHz with ``TRIM_SHIFT`` 15 (three 50-word lines on 8 slots): every word out within 64 output cycles plus one credit interval a word after the first line's last word is written, no fewer words from the first to the last than 7/8 of step/modulus less one a line, ``UNDERRUNS`` and ``FILL`` 0. Last, Mvid 8,388,608 and Nvid 4,194,304 at 24 bpp on 32 slots, a step above the modulus, in a frame with ``START_LEVEL`` 16 and lines of 200 to 800 bytes, and then one with ``START_LEVEL`` 128, in which every line starts on its own last word and leaves one word an output cycle, with a word waiting in at least 200 output cycles and ``UNDERRUNS`` unchanged. The run must end without the regenerator's assertion stopping it
    * - ``+test=errors``
      - a code error and then a disparity error on lane 2's SR with alignment kept and no word lost, where the words holding lane 2 bytes between the damaged SR and the next SR are counted (14) and must all match; code and disparity errors on every lane; a code error, a disparity error and a data byte in place of the SR on each lane in turn, with every word checked; invalid groups one step from a valid code (the other 3b/4b form of D.x.7, control codes with one bit flipped) and every data byte and control code other than SR, each in both symbol positions and in the column that the disparity forbids, against the error counters; counters and W1C flags; ``DISCARDING`` and ``ACTIVE_STREAM_ID`` at reset, read-only and within block reads; lane 2 moved by one symbol, with ``ALIGN_LOST`` and ``LOCK_LOST`` raised and the lanes realigned; four bad headers losing lock; illegal opcodes, unmapped and read-only addresses, packets that continue past an address error, field widths, reset values
 
@@ -400,7 +398,7 @@ yet.
 - The burst phase of ``+test=underrun`` failed with "gap of 25 output cycles
   inside a line, at most 6 expected" and ``UNDERRUNS`` at 12.
 
-The checks of ``+test=pacing`` were seen to fail on the RTL that had
+The pacing phases' checks were seen to fail on the RTL that had
 neither the start on any queued line end or on the discard, nor the bounds
 on the increment. The first lines of each case:
 
@@ -1061,9 +1059,9 @@ Not covered
   discarded.
 - How long a stream holds after a line end is bounded only where a line's
   last word must leave before the next BE (the blanking and burst phases),
-  and in ``+test=pacing``. The rate checks leave out the cycles between
+  and in the pacing phases. The rate checks leave out the cycles between
   lines.
-- The credit watch runs only in ``+test=pacing``, on stream 0. It gives the
+- The credit watch runs only in the pacing phases, on stream 0. It gives the
   read side 16 link cycles to see a word, a line end or the discard, so a
   start or credit late by less goes unnoticed, and it never holds a start
   to the fill reaching ``START_LEVEL``. It takes an MSA with unchanged step
