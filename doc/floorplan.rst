@@ -281,6 +281,14 @@ Left free (run r14), stream 1's packer settled north of the column, its
 write bus ran down the column's west side, and global routing overflowed at
 the column's north-west corner.
 
+The 56 registers of each stream's FIFO write half (``u_fifo.u_write``: word
+and mark pointers, publication and space) join them in the middle rows,
+since only its pointers cross the channel, so 138 registers stand at each
+mouth. Left free (run r29), the write halves of streams 0 and 1 settled
+north-east of the column and drew their packers north of it, and global
+routing overflowed at the halo's north-west corner by 48 tracks on 38
+gcells.
+
 The 36 accumulator registers of each stream's regenerator stand in the
 middle of the east strip at the height of the stream's channel through
 global placement in the same way, so that each regenerator settles in its
