@@ -41,11 +41,11 @@ of 31,000 cells at about 28 um2 each.
    * - quantity
      - plan estimate
      - at RTL freeze (run r14)
-     - current RTL (run r17)
+     - current RTL (run r29)
    * - cell area
      - 875,000 um2
      - 1,063,062 um2
-     - 1,058,741 um2
+     - 1,037,470 um2
    * - macro area
      - 770,133 um2
      - 770,133 um2
@@ -53,7 +53,7 @@ of 31,000 cells at about 28 um2 each.
    * - core needed at 54%
      - 3,046,543 um2
      - 3,394,806 um2
-     - 3,386,804 um2
+     - 3,347,413 um2
    * - core
      - 1529.76 x 1992.06 um
      - 1614.72 x 2101.68 um
@@ -65,10 +65,10 @@ of 31,000 cells at about 28 um2 each.
    * - utilization at the floorplan
      -
      - 54.02%
-     - 53.89%
+     - 53.26%
 
 The current cell area is synthesis on the views that sign-off reads (see
-Timing views below), 62,465 cells against 62,795 at freeze. The floorplan
+Timing views below), 59,805 cells against 62,795 at freeze. The floorplan
 stage writes the die, its area, the core, both areas and the utilization to
 ``floorplan.rpt`` in its build folder. The floorplan check holds the die to
 the frozen outline and to the locked area, and the utilization to at most

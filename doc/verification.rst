@@ -325,7 +325,7 @@ Runs
    * - ``+test=rate``
      - the rate against step/modulus across three frames whose Mvid and bits per pixel change (24 bpp full and half density, 20 bpp from 4:2:2 at 10 bits); MSA registers; MSAs of 20 and 25 bytes counted and ignored. Then the pacing phases: stream 0 alone, with its credits watched while words wait (see above). A 150-word line read at 0.1 word an output cycle with ``START_LEVEL`` 200 on 63 slots, a 600-word line cut when the FIFO fills behind it, then six frames of three 8-word lines each followed by 3,000 fill symbols: every stored word of the cut line leaves, followed by the first slow line as one line, every word checked, 19 line ends and 7 frame starts, ``OVERFLOW`` exact, ``UNDERRUNS`` and ``FILL`` 0. Then ``START_LEVEL`` 300 on 60 slots at 0.92 word an output cycle over three frames, whose first lines of 2,304 to 4,000 bytes are cut at a full FIFO: every word written leaves while the link side discards, 3 frame starts and no line end, ``STREAM_STATUS`` started, ``OVERFLOW`` exact, ``UNDERRUNS`` and ``FILL`` 0. Then trims far below the step, at 18 bpp with Mvid 1 and Nvid 2 and the reset ``FILL_TARGET`` and ``TRIM_SHIFT`` (one 3-word line on 20 slots), and at 640 x 480 and 25.175 MHz with ``TRIM_SHIFT`` 15 (three 50-word lines on 8 slots): every word out within 64 output cycles plus one credit interval a word after the first line's last word is written, no fewer words from the first to the last than 7/8 of step/modulus less one a line, ``UNDERRUNS`` and ``FILL`` 0. Last, Mvid 8,388,608 and Nvid 4,194,304 at 24 bpp on 32 slots, a step above the modulus, in a frame with ``START_LEVEL`` 16 and lines of 200 to 800 bytes, and then one with ``START_LEVEL`` 128, in which every line starts on its own last word and leaves one word an output cycle, with a word waiting in at least 200 output cycles and ``UNDERRUNS`` unchanged. The run must end without the regenerator's assertion stopping it
    * - ``+test=errors``
-     - a code error and then a disparity error on lane 2's SR with alignment kept and no word lost, where the words holding lane 2 bytes between the damaged SR and the next SR are counted (14) and must all match; code and disparity errors on every lane; a code error, a disparity error and a data byte in place of the SR on each lane in turn, with every word checked; invalid groups one step from a valid code (the other 3b/4b form of D.x.7, control codes with one bit flipped) and every data byte and control code other than SR, each in both symbol positions and in the column that the disparity forbids, against the error counters; counters and W1C flags; ``DISCARDING`` and ``ACTIVE_STREAM_ID`` at reset, read-only and within block reads; lane 2 moved by one symbol, with ``ALIGN_LOST`` and ``LOCK_LOST`` raised and the lanes realigned; four bad headers losing lock; illegal opcodes, unmapped and read-only addresses, packets that continue past an address error, field widths, reset values
+     - a code error and then a disparity error on lane 2's SR with alignment kept and no word lost, where the words holding lane 2 bytes between the damaged SR and the next SR are counted (14) and must all match; code and disparity errors on every lane; a code error, a disparity error and a data byte in place of the SR on each lane in turn, with every word checked; invalid groups one step from a valid code (the other 3b/4b form of D.x.7, control codes with one bit flipped) and every data byte and control code other than SR, each in both symbol positions and in the column that the disparity forbids, against the error counters; counters and W1C flags; ``DISCARDING``, ``STREAM_STATUS`` and ``ACTIVE_STREAM_ID`` at reset, read-only and within block reads; lane 2 moved by one symbol, with ``ALIGN_LOST`` and ``LOCK_LOST`` raised and the lanes realigned; four bad headers losing lock; illegal opcodes, unmapped and read-only addresses, packets that continue past an address error, field widths, reset values
 
 ``+test=codes`` is not a sign-off run either. It sends every data byte and
 control code on free slots of lane 1, in runs that visit both columns, and
@@ -423,6 +423,11 @@ lost while words waited:
 .. code-block:: text
 
    ERROR at 5964.9 ns: stream 0: no word left for 1 output cycles while word 38 of line 2: e480d612859b1b16 sof 0 eol 0 (8 bytes) was readable inside its line, at most 0 expected
+
+The errors run's reading of ``STREAM_STATUS`` while every stream discards
+with an empty FIFO, which must be 0, was seen to fail on a copy of the RTL
+whose discard start ignores the fill (mutant 109 of run r29's draw, stuck
+in all four streams), where every stream reads 0002.
 
 The checks for a line cut while its stream reads and for a swap right after
 a BS were each seen to fail on a copy of the RTL with one fault put in.

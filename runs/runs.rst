@@ -345,3 +345,21 @@ frozen outline.
      - 5 / 5
      - router 0
      - 2,119,025
+   * - r29, first layout
+     - read side and regenerator repair (59,805 cells)
+     - global route, refused: 48 tracks on 38 gcells, 3 on one edge
+     - +0.476 / +0.917 (groute)
+     - 0
+     - +0.076
+     - 38 / 48
+     -
+     -
+   * - r29
+     - as above, the FIFO write halves held at the channel mouths
+     - final, ECO, whole sign-off of both databases
+     - +0.239 / +0.363 (sign-off +0.239; ECO +0.151)
+     - 0
+     - +0.066 (sign-off, shift mode; ECO +0.105)
+     - 6 / 6
+     - router 0
+     - 2,169,946

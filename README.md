@@ -10,11 +10,45 @@ output clock.
 
 ![Routed layout of mstrx](doc/mstrx_layout.png)
 
-The routed layout of release 1.2's frozen database (runs r26 and r27, the
-same DEF; 1635 x 2126 um), with signal wires hidden: the SRAM column east of
-centre, four facing pairs with stream 0 at the north, link-domain logic in
-the west, the output logic in the east strip, and the 102 spare cell
-clusters in magenta. The picture is drawn by `make picture_routed`.
+The routed layout of the frozen database of run r29 (1635 x 2126 um), with
+signal wires hidden: the SRAM column east of centre, four facing pairs with
+stream 0 at the north, link-domain logic in the west, the output logic in
+the east strip, and the 100 spare cell clusters in magenta. The picture is
+drawn by `make picture_routed`.
+
+## Read side and regenerator repair
+
+After release 1.2 three faults of the stream read side and the rate
+regenerator were found by simulation at the ports. A stream stopped for
+good after a line cut for want of space, because the read side looked for
+the next line's end only at the head of the mark queue. A trim larger than
+the step stopped a stream's credits while words waited. A step larger than
+the modulus overflowed the accumulator. The RTL is repaired at commit
+c18d67a. The read side starts a line on any queued line end whose word is
+readable, or while the link side discards, and the increment is bounded to
+step - step / 8 and the modulus (`doc/interface.rst`, Stream FIFOs and Rate
+regeneration, which also close eleven gaps and one error of the note). The
+testbench's rate run has pacing phases that fail on the RTL before the
+repair and pass after it.
+
+The design was laid out again from synthesis, and the kit update ECO was
+run on the new frozen database (run r29, `runs/r29_read_side_repair.rst`).
+No ECO or metal-only change was made for the repair, so no script or patch
+of one exists. The first layout stopped at the global route gate, because
+the FIFO write halves of streams 0 and 1 settled north-east of the column
+and drew their packers north of it. The write halves now stand at their
+channel mouths through global placement (`doc/floorplan.rst`, Placement and
+checks). Both databases give SIGNOFF PASS in whole runs of run r29 (29 and
+30 checks passed), and after the testbench's last change the bench,
+gate-level, mutant and coverage checks passed again on both. Four of the
+project's own targets against release 1.1 are missed (Status below). No
+release run, extra-rule DRC or hand-off record has
+been made on them, so release 1.2 stays the last release.
+
+The floorplan check in CI fails again above the 54% utilization of RTL
+freeze, and `make utilization-fault` shows it failing on the design built
+with 32 deskew entries a lane (55.64%). The repaired netlist fills 53.26%
+of the frozen core.
 
 ## Release 1.2
 
@@ -72,20 +106,11 @@ against 0.116% and 0.120%, at 0.361 of the limit against 0.284. Release
 ### After release 1.2
 
 Run r28 (`runs/r28_rail_spread.rst`) found the cause of release 1.2's drop
-and current density. A rail reaches the supply only through its via
-stacks of about 42 ohm, and the worst stacks lay under 8x clock buffers:
-seventeen of the output tree within 60 by 30 um east of the column, and
-both root buffers at the die edges, beyond the last VSS strap. The clock tree stage
-now spreads the trees' buffers, and after hold repair also the busy
-repeaters, over the rails (`doc/floorplan.rst`, Clock trees). On the
-databases that the flow now builds, not yet released, static drop is
-0.109% / 0.101% (frozen) and 0.112% / 0.103% (ECO), power 48.43 / 49.50 mW
-and setup and hold slack +0.222 / +0.079 ns and +0.178 / +0.103 ns, all
-within release 1.2's targets. Current density is 0.290 and 0.294 of the
-limit, still above release 1.1's 0.279 and 0.284, after five attempts;
-it stands in `signoff/pending`. These figures come from sign-off's power,
-ir and slack checks alone; no whole sign-off run or release run has been
-made on these databases.
+and current density: a rail reaches the supply only through its via stacks
+of about 42 ohm, and the worst stacks lay under 8x clock buffers. The clock
+tree stage spreads the trees' buffers, and after hold repair also the busy
+repeaters, over the rails (`doc/floorplan.rst`, Clock trees). Run r29's
+databases, built with it, meet release 1.1's drop and current density.
 
 ## Release 1.1
 
@@ -173,32 +198,35 @@ ECO's extraction and met both (run r22).
 
 ## Targets and results
 
-All figures come from run r27 (`runs/r27_release_1_2.rst`), the release
-run of release 1.2. Release 1.1's figures are in `runs/r23_release_1_1.rst`
-and release 1.0's in `runs/r19_release.rst`. The hub top integrates the ECO
-database; the frozen database is the one that the specification's targets
-were first signed off on.
+All figures come from run r29 (`runs/r29_read_side_repair.rst`): the
+whole sign-off runs of the repaired design's frozen and ECO databases, and
+the bench, mutant and coverage checks run again after the last testbench
+change. Release 1.2's figures are in `runs/r27_release_1_2.rst`, release
+1.1's in `runs/r23_release_1_1.rst` and release 1.0's in
+`runs/r19_release.rst`. The hub top integrates the ECO database; the frozen
+database is the one that the specification's targets were first signed off
+on.
 
 | target | specification | frozen database | ECO database, updated kit | where |
 |---|---|---|---|---|
-| link clock | 135 MHz (7.407 ns), 220 ps setup uncertainty | setup slack +0.211 ns at the slow corner | +0.175 ns | sign-off, slack |
+| link clock | 135 MHz (7.407 ns), 220 ps setup uncertainty | setup slack +0.239 ns at the slow corner | +0.151 ns | sign-off, slack |
 | output clock | 140 MHz (7.142 ns), 210 ps setup uncertainty | met, worst path on the link clock | met | sign-off, slack |
-| hold | 50 ps uncertainty, slow and fast corners | +0.086 ns (fast corner) | +0.106 ns | sign-off, slack |
+| hold | 50 ps uncertainty, slow and fast corners | +0.066 ns (fast corner, mode shift) | +0.105 ns | sign-off, slack |
 | modes | `func` and scan `shift` at 25 MHz | both timed at three corners, all met | all met | sign-off, slack |
-| port budgets | lanes 2.6 ns, configuration 3.2 ns, streams 3.6 ns | met, port registers within 0.166 ns of each other | met, within 0.186 ns | sign-off, sdc and clocks |
+| port budgets | lanes 2.6 ns, configuration 3.2 ns, streams 3.6 ns | met, port registers within 0.229 ns of each other | met, within 0.254 ns | sign-off, sdc and clocks |
 | throughput | at least 7,850 payload bytes per 1000 link cycles | 7,869 | same RTL | bench, `+test=workload` |
 | latency | at most 8 link cycles beyond lane skew | 7 at worst in every bench run, short lines at the shortest blanking included (R14) | same RTL | bench, all runs; write-port model |
-| scan | eight balanced chains | 1,492 or 1,493 flops each, one lockup latch, shifted clean | shifted clean | `make scan-shift`, `make eco-scan-shift` |
+| scan | eight balanced chains | 1,495 or 1,496 flops each, one lockup latch, shifted clean | shifted clean | `make scan-shift`, `make eco-scan-shift` |
 | outline | west and east edges 1.3 times north and south | 1635.0 x 2125.5 um, frozen at RTL freeze, within the locked die area | unchanged | `make targets`, sign-off frozen |
-| utilization at RTL freeze | 54% | 52.57% at the floorplan at the last freeze (commit 7bc22c7), 62.2% routed with the spares; 56.39% at the freeze before it (commit 7b4c081), missed | 62.3% routed | floorplan check, `make targets`, sign-off placement |
+| utilization at RTL freeze | 54% | 53.26% at the floorplan with the repaired RTL (commit c18d67a), 63.9% routed with the spares; 52.57% at the freeze before it (commit 7bc22c7); 56.39% at commit 7b4c081, missed | 64.0% routed | floorplan check, `make targets`, sign-off placement |
 | pins | lanes west, streams east, configuration south | all on their sides | unchanged | floorplan check, sign-off frozen |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | no wire on TopMetal1 or TopMetal2, grid on TopMetal1 | the same | sign-off routing, `make targets` |
-| static IR drop | within 3% per rail | 0.133% on VDD, 0.157% on VSS, fed at every TopMetal1 strap pin | 0.134%, 0.165% | sign-off, ir |
-| current density | the kit's DC limits | at most 0.359 of the limit (a Metal1 rail) | 0.361 | `make current-density` |
-| DRC and LVS | no marker, every pin on its net | 0 markers, with the kit's extra rules too, LVS clean | 0 markers, with the kit's extra rules too, LVS clean | sign-off, drc and lvs; `make drc-extra` |
+| static IR drop | within 3% per rail | 0.104% on VDD, 0.100% on VSS, fed at every TopMetal1 strap pin | 0.107%, 0.102% | sign-off, ir |
+| current density | the kit's DC limits | at most 0.221 of the limit (a Metal1 rail) | 0.227 | `make current-density` |
+| DRC and LVS | no marker, every pin on its net | 0 markers, LVS clean; the kit's extra rules were not run on r29 | 0 markers, LVS clean | sign-off, drc and lvs |
 | mutants | 85% of the general draw, 70% of the control draw | 29 of 30, 17 of 20 | same RTL and bench | sign-off, mutants |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | same RTL and bench | sign-off, coverage |
-| size | about 31,000 cells planned | 57,388 synthesized; the plan is corrected in the specification's Size section | 131 cells added, 274 resized, 8 moved by the ECO | sign-off, size; ECO report |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | same RTL and bench | sign-off, coverage |
+| size | about 31,000 cells planned | 59,805 synthesized; the plan is corrected in the specification's Size section | 65 cells added, 462 resized, 42 moved by the ECO | sign-off, size; ECO report |
 
 The latency bound is held for lines separated by at least the shortest legal
 blanking (BS, VB-ID, Mvid, Maud, BE). Lines separated by BE alone are
@@ -207,31 +235,36 @@ cycles late (design review R36).
 
 ## Status
 
-Release 1.2 is signed off by the sign-off command. Both of its databases
-give SIGNOFF PASS in the release run r27, with the release bars: the frozen
-design (`signoff/mstrx.toml`) and the ECO database on the updated kit
-(`signoff/mstrx_eco.toml`). Of the project's own checks, `make targets`
-and `make eco-targets` each miss 3 of their 26 targets on release 1.2's
-databases (the static IR drop and current density that were to be no
-worse than release 1.1's, Release 1.2 above). The flow since run r28 meets
-the drop targets, and only current density stands in `signoff/pending`
-(After release 1.2, above). The scan shift check
-failed at the release commit on the spare scan flops and passes since
-commit 49c2253. Every other own check passes.
+The repaired design is signed off by the sign-off command: both databases
+of run r29 give SIGNOFF PASS in whole runs, the frozen design
+(`signoff/mstrx.toml`, 29 checks passed) and the ECO database on the
+updated kit (`signoff/mstrx_eco.toml`, 30 passed). The bench, gate-level,
+mutant and coverage checks were run again on both after the testbench's
+last change, and passed again (mutants 29 of 30 and 17 of 20). No release run has been made on them, and release
+1.2 (run r27) stays the last release. Every own check passes but `make
+targets` and `make eco-targets`, which each miss 4 of their 26 targets on
+run r29's whole-run reports. Those targets hold the design to release 1.1's
+figures. Both tables miss utilization at the floorplan and power, the
+frozen one hold slack by 0.1 ps and the ECO one setup slack by 3 ps. Both
+also miss 16 of 20 control mutants, a figure of the whole runs: with the
+errors run's new check the rerun catches 17 of 20, release 1.1's figure.
+The limits all hold, and each remaining miss stands in `signoff/pending`
+with its figure.
 
 The RTL was frozen at commit d8d56b9, opened again for the stream-ID banks,
 the discard state and the line hold (design review R20 to R24), and frozen
 again at commit 67c8987. It was opened once more for design review R14,
 because a stream of short lines at the shortest blanking missed the latency
 bound by one or two cycles, and frozen at commit 7b4c081 (56.39% utilization
-at the floorplan, which missed the 54% of freeze). It was opened a last time
-for the area and power recovery above, and is frozen again at commit
-7bc22c7, the last that changed it.
+at the floorplan, which missed the 54% of freeze). It was opened for the
+area and power recovery above and frozen at commit 7bc22c7, and opened a
+last time for the read side and regenerator repair, at commit c18d67a, the
+last that changed it.
 
 The outline stays the one frozen at RTL freeze: a die of 1635.0 x 2125.5 um
 (3.48 mm2), which the locked limits hold as a die area. The synthesized
-cells take 1,014,028 um2 and the eight SRAMs 770,133 um2, so the core is at
-52.57% utilization, within the 54% of freeze.
+cells take 1,037,470 um2 and the eight SRAMs 770,133 um2, so the core is at
+53.26% utilization, within the 54% of freeze.
 
 Every layout step, the kit update, the ECO and the hand-off read the views
 that sign-off reads: the flow platform's cell Liberty and LEF, the kit's
@@ -246,11 +279,11 @@ absorbed by an ECO on the frozen routed database (`doc/eco.rst`). `make kit`
 writes the updated views from the installed kit at build time, `make eco`
 repairs timing on the routed database, and `make handoff-eco` writes the
 same hand-off views for it. The flow no longer places banned cells, so the
-ECO found none to replace. On the updated kit the frozen database of
-release 1.2 misses setup by 0.082 ns by the ECO's own timing, and after the
-ECO it signs off (every `[frozen]` item and every spare cell unchanged) with
-setup slack +0.175 ns and hold slack +0.106 ns. It adds 131 cells, resizes
-274 and moves 8, 1,711 um2 in all (run r27).
+ECO found none to replace. On the updated kit the frozen database of run
+r29 misses setup by 0.290 ns by the ECO's own timing, and after the ECO it
+signs off (every `[frozen]` item and every spare cell unchanged) with setup
+slack +0.151 ns and hold slack +0.105 ns. It adds 65 cells, resizes 462 and
+moves 42, 2,016 um2 in all (run r29).
 
 ### Open points
 
@@ -262,35 +295,43 @@ stand in `signoff/pending`.
   end and its hold within 25 ps, but output-port hold is read 35 to 65 ps
   low after routing and up to 0.19 ns low at placement (`make spread`, run
   r27), so the stages repair some port hold that sign-off does not need.
-- Current density on the flow's databases since run r28 is 0.290 and
-  0.294 of the DC limit, above release 1.1's 0.279 and 0.284, at the VSS
-  stack under two leaf buffers of the output tree. Tighter spread budgets
-  reached 0.225 but cost power over its target (After release 1.2, above).
-- The databases that the flow builds since run r28 differ from release
-  1.2's in the clock trees' and some repeaters' places. They have had
-  sign-off's power, ir and slack checks, and no whole sign-off run.
+- Power is 51.50 mW frozen and 52.72 mW ECO, 3.2 mW over release 1.2's.
+  The repaired regenerator's bound compares switch with the trim in every
+  output cycle, and the clock trees take 1.43 mW more (run r29). No attempt
+  to win it back has been made.
+- The rate run's pacing phases watch one stream's credits with a margin of
+  16 link cycles, so a start or credit late by less is not seen, and they
+  check neither how far the trim raises the rate above the step nor what
+  the accumulator holds after a smaller modulus (`doc/verification.rst`,
+  Not covered).
+- Across a loss of alignment or lock, a line or MSA open at the loss is
+  neither ended nor discarded, so the hub can receive the bytes before the
+  loss and after relock joined in one line (interface note, MTP framing).
 - Keeping the tie nets from global placement's buffering removed the
   constant trees, but the routed area did not fall measurably (run r26).
 - The plan's size of 31,000 cells was missed by a factor of nearly two at
   every legal `DESKEW_DEPTH`. The specification's Size section gives the
   counts and where the area goes.
 - Global routing does not end at zero overflow. Single tracks stay over the
-  adjusted capacity on a few edges, 3 in release 1.2 (r26), in the lane
-  and extractor logic of the west, and their number moves with small placement changes.
+  adjusted capacity on a few edges, 6 in run r29, in the lane and
+  extractor logic of the west, and their number moves with small placement
+  changes.
   Detailed routing starts when no edge is more than one track over, and
   ends with no violation. The extra-rule DRC found no marker.
 - The sign-off DRC runs without the density rules (no metal fill). The
   kit's extra rules run in `make drc-extra`, with no marker on either
-  database of release 1.2 (run r27).
+  database of release 1.2 (run r27); they were not run on run r29's.
 - The grid has Metal5 straps only over the SRAM column. Elsewhere the
   Metal1 rails climb to the TopMetal1 straps in via stacks, which keeps
   Metal5 free for signals (the floorplan note derives it). The static drop
   was computed with every TopMetal1 strap pin as an ideal source, so the hub
   top's own drop comes on top.
-- Sign-off's mutant draw of r21 and r23 leaves 13 and 92, which change no output,
-  93, which the extractor's unit test catches but the bench does not reach,
-  and 106, a missing reset of ``append_high`` in the extractor
-  (`doc/verification.rst`). Mutant 22 of release 1.0's draw was caught only
+- Sign-off's mutant draw leaves 13 and 92, which change no output, 93,
+  which the extractor's unit test catches but the bench does not reach, and
+  106, a missing reset of ``append_high`` in the extractor
+  (`doc/verification.rst`). Mutant 109 of run r29's draw, in the read side's
+  discard start, survived the whole runs and is caught by the errors run
+  since. Mutant 22 of release 1.0's draw was caught only
   through the seed (`doc/verification.rst`).
 - The reference model does not model a BS or BE inside an MSA, and no bench
   run sends one; the extractor's unit test does.
