@@ -203,7 +203,13 @@ The first four stand in ``signoff/pending``; the mutant figure is the
 whole runs', before the errors run's new check, and the rerun meets it. The power rise is in the clock trees
 (+1.43 mW) and the combinational logic (+1.49 mW); no attempt to win it
 back was made in this run. Not run on r29's databases: the extra-rule DRC
-(``make drc-extra``), the release runs and ``make spread``. A CI dry run
-was not made; the floorplan check's new bar was seen failing on the
-design at ``DESKEW_DEPTH`` 32 (``make utilization-fault``: 55.64%) and
-passing on the repaired netlist (53.26%).
+(``make drc-extra``), the release runs and ``make spread``. The floorplan
+check's bar was seen failing on the design at ``DESKEW_DEPTH`` 32 (``make
+utilization-fault``: 55.64%) and passing on the repaired netlist (53.26%).
+
+A CI dry run of commit f98bdc1 (a fresh clone, an empty build folder,
+``HOME`` pointing at a folder that did not exist, ``.ci/run``) passed in
+1,487 s on an otherwise idle machine, over the 20-minute aim. The function
+checks took 1,326 s of it (bench 934 s, mutants to 1,157 s, coverage to
+1,326 s on 12 jobs), the flow through global placement, the floorplan
+check, equivalence and the early sign-off the rest.

@@ -295,6 +295,9 @@ stand in `signoff/pending`.
   end and its hold within 25 ps, but output-port hold is read 35 to 65 ps
   low after routing and up to 0.19 ns low at placement (`make spread`, run
   r27), so the stages repair some port hold that sign-off does not need.
+- CI takes about 25 minutes, over its 20-minute aim: a dry run of commit
+  f98bdc1 on an idle machine took 1,487 s, 1,326 s of it in the bench,
+  mutant and coverage checks (run r29).
 - Power is 51.50 mW frozen and 52.72 mW ECO, 3.2 mW over release 1.2's.
   The repaired regenerator's bound compares switch with the trim in every
   output cycle, and the clock trees take 1.43 mW more (run r29). No attempt
