@@ -17,7 +17,11 @@ Area and power recovery moved the extractor's MSA capture to L5 and rebuilt
 its compaction and the packer's queue data path. A review of those changes,
 given only the requirements and the specification, found R37 to R40; its
 exhaustive checks of every slot pair against every carried MSA state and of
-every compaction mask found no other fault.
+every compaction mask found no other fault. The read side and regenerator
+repair after release 1.2 changed the start rule and the rate arithmetic. A
+review of it, given the requirements, the specification and the two
+changed modules, worked the rules through their limits and found R41 to
+R47, with no hang and no lost or misrouted word.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +232,38 @@ every compaction mask found no other fault.
      - low
      - The behaviour is the design's since the first RTL. The interface note now states at most one count a link cycle.
      - documents; ``make unit``, several discards in one pair
+   * - R41
+     - Inside a line the FIFO runs dry, then one word is published, with a credit in every cycle. The credit of the cycle in which ``FILL`` first reads 1 finds no word ready to leave and counts in ``UNDERRUNS``, which the note's rule does not say.
+     - medium
+     - Open. Shown in a simulation of the read side alone, not yet at the ports. Either the note says that a word counted in ``FILL`` can leave one output cycle later, or the read side keeps that credit.
+     - none yet
+   * - R42
+     - A cut line's words leave while the link side discards, the FIFO runs empty, and the discard ends with the FIFO still empty. The note's underrun rule then counted later empty credits, but the read side stays between lines and counts none.
+     - medium
+     - The interface note's rule now includes the case: no credit counts once the FIFO has run empty while the link side discarded, until a word leaves.
+     - documents; bench ``+test=rate``, pacing phases (``UNDERRUNS`` 0 after cut lines)
+   * - R43
+     - ``FILL_TARGET`` 511 with ``TRIM_SHIFT`` 12 on a stream of 0.68 word an output cycle: the fill cannot pass about 253, so the trim slows the reads below the write rate, and lines are cut every frame. The note bounds only ``START_LEVEL``.
+     - medium
+     - Open. A ``FILL_TARGET`` above the fill that the FIFO can hold keeps the trim negative. The note should bound it as it bounds ``START_LEVEL``, or the regenerator should clamp it.
+     - none yet
+   * - R44
+     - An EOL word leaves while the next line is already readable. The credit of the next cycle is dropped, which the start rule did not say.
+     - low
+     - The interface note now says that the rule is tested from the cycle after the EOL word leaves.
+     - documents
+   * - R45
+     - A cut line's words drain while the link side discards. The trim takes one more update at fill 0 before it holds, so it holds one step of ``1 << TRIM_SHIFT`` below its last value.
+     - low
+     - Open. Hold the trim also while the read side is about to mark the stream between lines, or state the extra step.
+     - none yet
+   * - R46
+     - After a load whose step reaches the new modulus, ``acc`` above the modulus never falls; the note said it falls by modulus - increment.
+     - low
+     - The note now says it falls by 0 while the increment is the modulus. Every cycle still gives a credit, the rate the step asks for.
+     - documents; the regenerator's accumulator assertion
+   * - R47
+     - The specification said that a line cut for want of space has no marks. One that opens a frame carries its SOF mark.
+     - low
+     - The specification now says that it has no EOL mark. The search steps over the SOF mark.
+     - documents

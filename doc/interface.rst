@@ -459,17 +459,20 @@ the stream has started:
 
 The accumulator is 36 bits wide and updates in every output cycle. The
 increment never exceeds the modulus, so a stream issues at most one credit a
-cycle, and ``acc``, which starts at 0, stays below the modulus. A load leaves
-``acc`` as it is, so after a load of a smaller modulus ``acc`` can lie at or
-above the new modulus. It then issues a credit in every cycle and falls by
-modulus - increment a cycle until it lies below. It never grows there, so
-the accumulator cannot overflow for any MSA. The lower bound paces a stream
-whose words wait at no less than 7/8 of its MSA's rate, so the trim corrects
-the rate but never stops it. A credit reads one word, which leaves on the stream port at the next
-``out_clk`` edge.
+cycle, and ``acc``, which starts at 0, stays below the modulus. A load
+leaves ``acc`` as it is, so after a load of a smaller modulus ``acc`` can
+lie at or above the new modulus. It then issues a credit in every cycle and
+falls by modulus - increment a cycle (0 while the increment is the modulus)
+until it lies below. It never grows there, so the accumulator cannot
+overflow for any MSA. The lower bound paces a stream whose words wait at no
+less than 7/8 of its MSA's rate, so the trim corrects the rate but never
+stops it. A credit reads one word, which leaves on the stream port at the
+next ``out_clk`` edge.
 
 Every line waits for the same start rule. After a flush, and after every
-word with EOL has left, the next word leaves only once one of these holds:
+word with EOL has left, the next word leaves only once one of these holds,
+tested from the output cycle after the EOL word left, so the credit of that
+cycle is dropped:
 
 - the fill has reached ``START_LEVEL``,
 - the last word of any line in the FIFO is readable,
@@ -484,13 +487,14 @@ over a stretch that holds a line end are therefore fewer than step and
 modulus give, and the trim makes up for them over the following lines.
 
 A credit that finds the FIFO empty counts in ``UNDERRUNS[N]`` if the last
-word read did not carry EOL and the link side is not discarding. Otherwise
-it is dropped, and ``trim`` is held at its last value while the FIFO stays
-empty. The discard state reaches the read side through a two-stage
-synchronizer. When the discard ends before the FIFO has run empty, the next
-frame's first word follows the cut line's words, without an EOL between them
-and without a wait for ``START_LEVEL``, and credits that then find the FIFO
-empty count as underruns.
+word read did not carry EOL, the link side is not discarding, and the FIFO
+has not run empty while the link side discarded since that word left.
+Otherwise it is dropped, and ``trim`` is held at its last value while the
+FIFO stays empty. The discard state reaches the read side through a two-
+stage synchronizer. When the discard ends before the FIFO has run empty, the
+next frame's first word follows the cut line's words, without an EOL between
+them and without a wait for ``START_LEVEL``, and credits that then find the
+FIFO empty count as underruns.
 
 No credit is issued until step and modulus come from an MSA taken since the
 later of the two resets. A new MSA loads step and modulus together, at one

@@ -429,7 +429,7 @@ steps through the queue, inside the synchronized mark pointer's window, over
 one non-EOL mark a cycle, and rests on the first EOL mark until the head
 takes it. It shares the head register's entry multiplexer in the cycles in
 which the head does not load. Behind a line cut for want of space, which
-has no marks, the head holds the next frame's SOF mark and the search finds
+has no EOL mark, the head holds the next frame's SOF mark and the search finds
 that frame's first line end. The stream's ``discarding`` level crosses to
 the read side through ``mstrx_sync``. While it is high and the fill is 0,
 the read side is between lines and holds.

@@ -302,6 +302,12 @@ stand in `signoff/pending`.
   The repaired regenerator's bound compares switch with the trim in every
   output cycle, and the clock trees take 1.43 mW more (run r29). No attempt
   to win it back has been made.
+- A review of the repair found R41 to R47 (`doc/design_review.rst`). Three
+  stay open: a credit counted as an underrun in the cycle in which a word
+  first shows in `FILL` after the FIFO ran dry (R41, shown only in a
+  simulation of the read side alone), a `FILL_TARGET` above what the FIFO
+  can hold that keeps the trim negative and cuts lines (R43), and one extra
+  trim step when a cut line's words drain during a discard (R45).
 - The rate run's pacing phases watch one stream's credits with a margin of
   16 link cycles, so a start or credit late by less is not seen, and they
   check neither how far the trim raises the rate above the step nor what
