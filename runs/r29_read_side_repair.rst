@@ -201,8 +201,25 @@ miss 4 of 26 each. Those targets hold the design to release 1.1's figures:
 
 The first four stand in ``signoff/pending``; the mutant figure is the
 whole runs', before the errors run's new check, and the rerun meets it. The power rise is in the clock trees
-(+1.43 mW) and the combinational logic (+1.49 mW); no attempt to win it
-back was made in this run. Not run on r29's databases: the extra-rule DRC
+(+1.43 mW) and the combinational logic (+1.49 mW). The flow was rebuilt from
+the RTL before the repair (commit 6fb206f, its own build folder) and only
+sign-off's power check run on it: 48.425 mW, as in run r28. Summed from the
+two runs' per-instance power:
+
+.. code-block:: text
+
+   cells                        before (6fb206f)        r29          change
+   named cells of the changed units   5.63 mW        5.77 mW      +0.14 mW
+   clock tree buf_8               855   4.931 mW   1,158   6.456 mW   +1.525 mW
+   clock tree buf_4               429   2.095 mW     433   1.664 mW   -0.431 mW
+   clock tree buf_2             1,131   3.006 mW   1,090   3.332 mW   +0.325 mW
+   synthesis remap cells        2,755   0.664 mW   7,149   1.657 mW   +0.994 mW
+   placement rebuffer cells     9,665   2.798 mW  10,627   3.425 mW   +0.627 mW
+   other synthesized gates     40,736   3.938 mW  40,939   3.536 mW   -0.402 mW
+
+So the new logic itself takes little. The rest is a tree built with more 8x
+buffers and a synthesis result restructured across the design. No attempt to
+win it back was made in this run. Not run on r29's databases: the extra-rule DRC
 (``make drc-extra``), the release runs and ``make spread``. The floorplan
 check's bar was seen failing on the design at ``DESKEW_DEPTH`` 32 (``make
 utilization-fault``: 55.64%) and passing on the repaired netlist (53.26%).

@@ -298,10 +298,11 @@ stand in `signoff/pending`.
 - CI takes about 25 minutes, over its 20-minute aim: a dry run of commit
   f98bdc1 on an idle machine took 1,487 s, 1,326 s of it in the bench,
   mutant and coverage checks (run r29).
-- Power is 51.50 mW frozen and 52.72 mW ECO, 3.2 mW over release 1.2's.
-  The repaired regenerator's bound compares switch with the trim in every
-  output cycle, and the clock trees take 1.43 mW more (run r29). No attempt
-  to win it back has been made.
+- Power is 51.50 mW frozen and 52.72 mW ECO, 3.1 mW over the same flow on
+  the RTL before the repair (48.425 mW). The changed units' named cells
+  take 0.14 mW of it, the clock trees 1.42 mW (more 8x buffers) and
+  synthesis's restructured gates across the design the rest (run r29). No
+  attempt to win it back has been made.
 - A review of the repair found R41 to R47 (`doc/design_review.rst`). Three
   stay open: a credit counted as an underrun in the cycle in which a word
   first shows in `FILL` after the FIFO ran dry (R41, shown only in a
