@@ -219,8 +219,12 @@ two runs' per-instance power:
 
 So the new logic itself takes little. The rest is a tree built with more 8x
 buffers and a synthesis result restructured across the design. No attempt to
-win it back was made in this run. Not run on r29's databases: the extra-rule DRC
-(``make drc-extra``), the release runs and ``make spread``. The floorplan
+win it back was made in this run.
+
+DRC with the kit's extra rules (``signoff/mstrx_drc.toml`` and
+``signoff/mstrx_eco_drc.toml``, ``--only drc``, side by side) found no
+marker on either database, in 1,734 s each. Not run on r29's databases:
+the release runs, the hand-off hash record and ``make spread``. The floorplan
 check's bar was seen failing on the design at ``DESKEW_DEPTH`` 32 (``make
 utilization-fault``: 55.64%) and passing on the repaired netlist (53.26%).
 

@@ -41,9 +41,10 @@ channel mouths through global placement (`doc/floorplan.rst`, Placement and
 checks). Both databases give SIGNOFF PASS in whole runs of run r29 (29 and
 30 checks passed), and after the testbench's last change the bench,
 gate-level, mutant and coverage checks passed again on both. Four of the
-project's own targets against release 1.1 are missed (Status below). No
-release run, extra-rule DRC or hand-off record has
-been made on them, so release 1.2 stays the last release.
+project's own targets against release 1.1 are missed (Status below). DRC with
+the kit's extra rules finds no marker on either database. No release run
+or hand-off record has been made on them, so release 1.2 stays the last
+release.
 
 The floorplan check in CI fails again above the 54% utilization of RTL
 freeze, and `make utilization-fault` shows it failing on the design built
@@ -223,7 +224,7 @@ on.
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | no wire on TopMetal1 or TopMetal2, grid on TopMetal1 | the same | sign-off routing, `make targets` |
 | static IR drop | within 3% per rail | 0.104% on VDD, 0.100% on VSS, fed at every TopMetal1 strap pin | 0.107%, 0.102% | sign-off, ir |
 | current density | the kit's DC limits | at most 0.221 of the limit (a Metal1 rail) | 0.227 | `make current-density` |
-| DRC and LVS | no marker, every pin on its net | 0 markers, LVS clean; the kit's extra rules were not run on r29 | 0 markers, LVS clean | sign-off, drc and lvs |
+| DRC and LVS | no marker, every pin on its net | 0 markers, with the kit's extra rules too, LVS clean | 0 markers, with the kit's extra rules too, LVS clean | sign-off, drc and lvs; `make drc-extra` |
 | mutants | 85% of the general draw, 70% of the control draw | 29 of 30, 17 of 20 | same RTL and bench | sign-off, mutants |
 | coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | same RTL and bench | sign-off, coverage |
 | size | about 31,000 cells planned | 59,805 synthesized; the plan is corrected in the specification's Size section | 65 cells added, 462 resized, 42 moved by the ECO | sign-off, size; ECO report |
@@ -330,7 +331,7 @@ stand in `signoff/pending`.
   ends with no violation. The extra-rule DRC found no marker.
 - The sign-off DRC runs without the density rules (no metal fill). The
   kit's extra rules run in `make drc-extra`, with no marker on either
-  database of release 1.2 (run r27); they were not run on run r29's.
+  database of release 1.2 (run r27) or of run r29.
 - The grid has Metal5 straps only over the SRAM column. Elsewhere the
   Metal1 rails climb to the TopMetal1 straps in via stacks, which keeps
   Metal5 free for signals (the floorplan note derives it). The static drop
