@@ -213,12 +213,13 @@ two runs' per-instance power:
    clock tree buf_8               855   4.931 mW   1,158   6.456 mW   +1.525 mW
    clock tree buf_4               429   2.095 mW     433   1.664 mW   -0.431 mW
    clock tree buf_2             1,131   3.006 mW   1,090   3.332 mW   +0.325 mW
-   synthesis remap cells        2,755   0.664 mW   7,149   1.657 mW   +0.994 mW
-   placement rebuffer cells     9,665   2.798 mW  10,627   3.425 mW   +0.627 mW
+   repair's remapped gates      2,755   0.664 mW   7,149   1.657 mW   +0.994 mW
+   repair's rebuffer cells      9,665   2.798 mW  10,627   3.425 mW   +0.627 mW
    other synthesized gates     40,736   3.938 mW  40,939   3.536 mW   -0.402 mW
 
 So the new logic itself takes little. The rest is a tree built with more 8x
-buffers and a synthesis result restructured across the design. No attempt to
+buffers and more gates remapped and rebuffered by the layout's timing repair
+across the design (the synthesized netlist has none of these names). No attempt to
 win it back was made in this run.
 
 DRC with the kit's extra rules (``signoff/mstrx_drc.toml`` and

@@ -301,8 +301,9 @@ stand in `signoff/pending`.
   mutant and coverage checks (run r29).
 - Power is 51.50 mW frozen and 52.72 mW ECO, 3.1 mW over the same flow on
   the RTL before the repair (48.425 mW). The changed units' named cells
-  take 0.14 mW of it, the clock trees 1.42 mW (more 8x buffers) and
-  synthesis's restructured gates across the design the rest (run r29). No
+  take 0.14 mW of it, the clock trees 1.42 mW (more 8x buffers) and the
+  gates that the layout's timing repair remapped and rebuffered across the
+  design the rest (run r29). No
   attempt to win it back has been made.
 - A review of the repair found R41 to R47 (`doc/design_review.rst`). Three
   stay open: a credit counted as an underrun in the cycle in which a word
