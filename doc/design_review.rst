@@ -243,10 +243,10 @@ R47, with no hang and no lost or misrouted word.
      - The interface note's rule now includes the case: no credit counts once the FIFO has run empty while the link side discarded, until a word leaves.
      - documents; bench ``+test=rate``, pacing phases (``UNDERRUNS`` 0 after cut lines)
    * - R43
-     - ``FILL_TARGET`` 511 with ``TRIM_SHIFT`` 12 on a stream of 0.68 word an output cycle: the fill cannot pass about 253, so the trim slows the reads below the write rate, and lines are cut every frame. The note bounds only ``START_LEVEL``.
+     - ``FILL_TARGET`` 511 with ``TRIM_SHIFT`` 12 on a stream of 0.68 word an output cycle: the fill never reaches the target, so the trim slows the reads below the write rate, and lines are cut every frame. The note bounded only ``START_LEVEL``.
      - medium
-     - Open. A ``FILL_TARGET`` above the fill that the FIFO can hold keeps the trim negative. The note should bound it as it bounds ``START_LEVEL``, or the regenerator should clamp it.
-     - none yet
+     - The interface note bounds ``FILL_TARGET`` at 237, as ``START_LEVEL``, less what the fill gains within a line, and says that a higher value keeps the trim negative and cuts lines wherever the data comes faster than the slowed reads. The regenerator does not clamp it.
+     - documents
    * - R44
      - An EOL word leaves while the next line is already readable. The credit of the next cycle is dropped, which the start rule did not say.
      - low

@@ -648,12 +648,12 @@ the cycle of a clear keeps the flag set.
      - ``START_LEVEL``
      - RW
      - 64
-     - [8:0] fill at which reading starts and each line restarts; above 246 a line longer than the FIFO can fill it first and be cut
+     - [8:0] fill at which reading starts and each line restarts; at most 237, since a word needs 4 free words as the write side sees them and on 63 slots up to 15 words are written while the fill crosses to the read side and the first read crosses back; above it a line longer than the FIFO can be cut while the reads keep up
    * - 1
      - ``FILL_TARGET``
      - RW
      - 128
-     - [8:0] fill that the trim steers to
+     - [8:0] fill that the trim steers to; at most 237, as for ``START_LEVEL``, less what the fill gains within a line; above that the fill cannot safely reach the target, so the trim holds the reads below the MSA's rate (down to 7/8) and lines are cut where the data comes faster
    * - 2
      - ``TRIM_SHIFT``
      - RW

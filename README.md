@@ -305,12 +305,16 @@ stand in `signoff/pending`.
   gates that the layout's timing repair remapped and rebuffered across the
   design the rest (run r29). No
   attempt to win it back has been made.
-- A review of the repair found R41 to R47 (`doc/design_review.rst`). Three
+- A review of the repair found R41 to R47 (`doc/design_review.rst`). Two
   stay open: a credit counted as an underrun in the cycle in which a word
   first shows in `FILL` after the FIFO ran dry (R41, shown only in a
-  simulation of the read side alone), a `FILL_TARGET` above what the FIFO
-  can hold that keeps the trim negative and cuts lines (R43), and one extra
-  trim step when a cut line's words drain during a discard (R45).
+  simulation of the read side alone), and one extra trim step when a cut
+  line's words drain during a discard (R45).
+- `START_LEVEL` is bounded at 237, and `FILL_TARGET` at 237 less what the
+  fill gains within a line, in the interface note only (R43): the design
+  takes any value up to 511. Above the bound a long line can be cut, or the
+  trim stays negative and cuts lines wherever the data comes faster than the
+  slowed reads.
 - The rate run's pacing phases watch one stream's credits with a margin of
   16 link cycles, so a start or credit late by less is not seen, and they
   check neither how far the trim raises the rate above the step nor what
